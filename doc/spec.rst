@@ -1,0 +1,350 @@
+Prestwick-IFS specification
+===========================
+
+Prestwick-IFS chooses the AV1 dual interpolation filter pair for one luma block
+once motion search has fixed its vector. It forms all nine predictions (three
+horizontal kernels by three vertical kernels) exactly as the AV1 8-bit
+single-reference convolution does, measures each against the source block by
+SATD, adds the cost of signalling the pair and returns the cheapest pair. The
+design is one flat hard macro, ``ifs``, on ASAP7 at 1.125 GHz, with six
+256x128 SRAMs and three 128x64 two-port register files. Ports, formats and
+the register map are in the interface manual.
+
+Data flow
+---------
+
+A job names a square block of 8, 16 or 32 pixels in one of two source
+superblock buffers, a position in one of two reference windows, the two
+neighbour contexts and lambda. The block is processed in strips four columns
+wide, from the left.
+
+For each strip the front end reads ``N+7`` reference row segments of 11 pixels,
+one every four cycles. A segment goes to three horizontal lanes (regular,
+smooth, sharp). Each lane forms one intermediate sample a cycle and writes it
+into its 16-bit field of the strip's row word in its own transpose buffer.
+
+The back end reads the strip back, one row word a cycle. The word goes from the
+SRAM pins to the three vertical engines that share that horizontal kernel. An
+engine has four column lanes, and each lane applies one vertical tap a cycle.
+An output row of four pixels takes eight reads, so every engine forms one
+pixel every two cycles. All nine engines work on the same output row in lock
+step, so one read address serves the three transpose buffers and one source
+row serves all nine engines.
+
+Each engine subtracts its prediction from the source and passes the residual
+row to its SATD unit. Four residual rows form a 4x4 block, which is
+transformed by an unnormalized Hadamard and summed as absolute values. After
+the job's last strip the nine totals go to the decision unit, which adds the
+rate cost, picks the cheapest pair and queues the result.
+
+Each transpose buffer has two halves that alternate by strip, across job
+boundaries too, so the front end fills strip ``s+1`` while the back end reads
+strip ``s``.
+
+Arithmetic
+----------
+
+The coefficients are those of the AV1 Bitstream and Decoding Process
+Specification, section 7.11.3.4 (``Subpel_Filters``, filter indices 0, 1 and 2),
+at 16 phases. The horizontal phase is ``ref_x[3:0]`` and the vertical phase
+``ref_y[3:0]``. Kernels are regular 0, smooth 1 and sharp 2, and pair
+``p = 3*v + h`` uses horizontal kernel ``h`` and vertical kernel ``v``.
+
+With ``X, Y`` the integer position, ``fx, fy`` the phases, ``ref`` the window and
+``c_k[f][t]`` tap ``t`` of kernel ``k`` at phase ``f``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - quantity
+     - definition
+     - range
+   * - intermediate ``I[r][c]``
+     - ``(sum_t c_h[fx][t] * ref[Y-3+r][X-3+c+t] + 2^14 + 4) >> 3``
+     - 263 to 7913, 16 bits
+   * - vertical sum ``A[y][c]``
+     - ``sum_t c_v[fy][t] * I[y+t][c] - 2^18 + 2^10``
+     - 22-bit signed
+   * - prediction
+     - ``clip(A >> 11, 0, 255)``, arithmetic shift
+     - 8 bits
+   * - residual
+     - ``src[y][c] - prediction``
+     - 9-bit signed
+   * - SATD
+     - sum over the 4x4 blocks of ``sum |H R H|``, ``H`` the 4x4 Hadamard
+     - 24 bits
+   * - rate
+     - ``rate_h[ctx_h][h] + rate_v[ctx_v][v]``
+     - 13 bits
+   * - cost
+     - ``SATD + ((lambda * rate + 256) >> 9)``
+     - 25 bits
+
+The intermediate carries an offset of 2^11 that keeps it positive, and the
+vertical sum removes it again (``128 * 2^11 = 2^18``), so the prediction equals
+AV1's ``Round2(sum, 11)`` clipped to 8 bits. The winner is the pair of least
+cost, and of equal costs the lower ``p``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - unit
+     - module
+     - function
+   * - sequencer
+     - ``ifs_sequencer``
+     - job queue, buffer states, strip schedule, addresses, coefficients,
+       clock gate enables
+   * - fill
+     - ``ifs_fill``
+     - takes both fill streams and writes the beats into the SRAMs
+   * - reference read
+     - ``ifs_reference_read``
+     - reads both banks of a window and aligns the row segment
+   * - source select
+     - ``ifs_source_select``
+     - picks and registers the source pixels of an output row
+   * - horizontal lane
+     - ``ifs_horizontal_lane``
+     - 8-tap horizontal filter, one sample a cycle
+   * - transpose buffer
+     - ``ifs_transpose_buffer``
+     - one 128x64 two-port register file with its write and read ports
+   * - vertical engine
+     - ``ifs_vertical_engine``
+     - column lanes with carry-save accumulators, rounding, clip, residual
+   * - SATD
+     - ``ifs_satd``
+     - 4x4 Hadamard and 24-bit total
+   * - decision
+     - ``ifs_decision``
+     - rate tables in flops, nine costs, minimum
+   * - result queue
+     - ``ifs_result_queue``
+     - two result entries and the result port
+   * - ring node
+     - ``ifs_ring_node``
+     - ring frames on ``ring_clk``, registers and the crossing to ``clk``
+   * - wrappers
+     - ``ifs_sram_256x128``, ``ifs_sram_128x64_2p``, ``ifs_clock_gate``,
+       ``ifs_sync``
+     - SRAMs, clock gates and synchronizers
+
+Sizing parameter
+^^^^^^^^^^^^^^^^
+
+``VERT_TAPS`` is the number of vertical taps that each engine applies a cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - VERT_TAPS
+     - organisation
+   * - 2
+     - two column lanes an engine, each serving two columns in turn (column
+       phases 0 and 1); a strip takes ``16N`` back-end cycles
+   * - 4
+     - four column lanes, one a column; ``8N`` back-end cycles a strip
+   * - 8
+     - eight column lanes working on two strips at once (a strip pass); two
+       horizontal lanes and two transpose buffers for each kernel; 15-pixel
+       segments serve both strips; ``8N`` back-end cycles a pass of two strips
+
+Below, ``SP`` is the number of strips in a pass (2 at ``VERT_TAPS`` 8, else 1),
+and ``PH`` the number of column phases (2 at ``VERT_TAPS`` 2, else 1).
+
+Internal interfaces
+^^^^^^^^^^^^^^^^^^^
+
+Cycle ``n`` is the clock period that begins at rising edge ``n``. A signal
+"given in cycle ``n``" is the output of a register updated at edge ``n``, and
+is registered by its receiver at edge ``n+1``. Every unit uses a synchronous
+active-high reset ``rst`` from the reset synchronizer of its domain.
+
+Reference read request (sequencer to reference read), one a strip row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - signal
+     - width
+     - meaning
+   * - ``ref_rd_valid``
+     - 1
+     - read the segment of one window row
+   * - ``ref_rd_window``
+     - 1
+     - window
+   * - ``ref_rd_row``
+     - 7
+     - window row, ``Y-3+r`` for strip row ``r``
+   * - ``ref_rd_col``
+     - 7
+     - window column of the segment's first pixel, ``X-3+4*s`` for strip
+       ``s`` (``X-3+8*q`` for pass ``q`` when ``SP`` is 2)
+   * - ``ref_rd_tag``
+     - 7
+     - transpose write address of the row: ``{half, r[5:0]}``
+
+The reference read unit addresses both banks of the window, takes the two
+16-pixel groups that hold the segment and registers the aligned segment
+(``seg_valid``, ``seg_pixels`` of ``8*(7+4*SP)`` bits with the first pixel at
+the LSB, and ``seg_tag``). Requests come at least four cycles apart.
+
+Horizontal lane (one per kernel and strip of a pass):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - signal
+     - width
+     - meaning
+   * - ``seg_valid``, ``seg_pixels``, ``seg_tag``
+     - 1, 88, 7
+     - the 11-pixel segment of one strip row
+   * - ``coef``
+     - 72
+     - taps 0 to 7 of the kernel at the job's horizontal phase, 9-bit signed,
+       tap 0 at the LSB; valid with ``seg_valid`` and registered with the
+       segment
+   * - ``tb_wen``, ``tb_waddr``, ``tb_wmask``, ``tb_wdata``
+     - 1, 7, 64, 64
+     - write of one 16-bit sample into field ``c`` (bits ``16c+15:16c``) of row
+       word ``seg_tag``
+   * - ``row_done``, ``row_done_tag``
+     - 1, 7
+     - the row's fourth sample is written in this cycle
+
+A lane forms columns 0 to 3 of a segment in four consecutive cycles and has a
+fixed latency.
+
+Back-end tap issue (sequencer to transpose buffers and vertical engines), one a
+cycle while the back end runs. The read address goes to the SRAMs and the tap
+fields to the engines in the same cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - signal
+     - width
+     - meaning
+   * - ``tb_ren``, ``tb_raddr``
+     - 1, 7
+     - read of row word ``{half, y+t}``, shared by the three buffers
+   * - ``tap_valid``
+     - 1
+     - equal to ``tb_ren``
+   * - ``tap_index``
+     - 3
+     - ``t``, 0 to 7
+   * - ``tap_phase``
+     - 1
+     - column phase ``k`` (``VERT_TAPS`` 2 only, else 0)
+   * - ``tap_job_first``
+     - 1
+     - with ``t`` 0 of phase 0: this output row is the job's first
+   * - ``tap_job_last``
+     - 1
+     - with ``t`` 0 of phase 0: this output row is the job's last
+   * - ``back_coef``
+     - 3 x 72
+     - taps of each vertical kernel at the job's vertical phase; changes only
+       in the cycle that issues ``t`` 0 of the job's first row
+
+The engine registers the Booth digits of ``back_coef[v][t]`` at the edge that
+registers the read address, so the digits and the read data meet in the next
+cycle. Every ``PH*8`` consecutive issues form one output row, in the order
+``k`` then ``t``.
+
+Source pixels (source select to the engines): the sequencer issues the source
+SRAM read (``src_rd_en``, ``src_rd_buffer``, ``src_rd_addr``, ``src_rd_slice``)
+in the same cycle ``n`` as ``t`` 0 of phase 0 of an output row. ``src_pixels``
+(``32*SP`` bits, column 0 at the LSB) then holds that row's source pixels in
+cycles ``n+2`` to ``n+1+8*PH``.
+
+Vertical engine outputs: ``res_valid`` and ``res_row`` (``4*SP`` residuals of 9
+bits, column 0 at the LSB), with ``res_job_first`` and ``res_job_last``. With
+``t`` 0 of phase ``k`` issued in cycle ``n``, the buffer reads at edges ``n+1``
+to ``n+8``, the accumulator holds all eight taps after edge ``n+9``, and the
+residuals of that phase are registered at edge ``n+10``. This is the vertical
+latency of nine cycles from the read of tap 0. ``res_valid`` is high for one
+cycle a row, after the last phase.
+
+SATD: takes ``res_valid``, ``res_row``, ``res_job_first`` and ``res_job_last``;
+gives ``total_valid`` (one cycle) and ``total`` (24 bits, held until the next
+``total_valid``) once the job's last 4x4 block is summed.
+
+Decision: ``job_push`` with ``job_info`` (tag, lambda, ``ctx_h``, ``ctx_v``,
+error code) from the sequencer, once a job in order, when the job's back end
+starts or, for an error job, when it is answered. It keeps up to two entries.
+For a job without error it waits for ``total_valid`` and the nine totals, which
+is the selection cycle, then gives ``res_push`` and ``res_word``. An error job
+at the head of its entries is answered without totals.
+
+Result queue: ``res_push`` and ``res_word`` in; the result port out; ``res_pop``
+to the sequencer in the cycle in which a result leaves the port.
+
+Configuration (ring node to decision and clock gates): ``cfg_wr_en``,
+``cfg_addr`` (8 bits) and ``cfg_wdata`` (16 bits) for one write, on the
+configuration clock; ``cfg_gate_en`` (registered) one cycle before that write
+edge; ``gating_control`` (8 bits); ``cfg_rdata`` from the decision unit for rate
+addresses; ``status`` from the sequencer.
+
+Fill events (fill to sequencer): for each window and source buffer,
+``fill_start`` with the first beat accepted, ``fill_done`` with a last beat on
+the right count, ``fill_abort`` with a last beat on the wrong count. The
+sequencer gives the fill unit the empty flag of each buffer.
+
+Clock gate enables (sequencer to the gates): ``gate_front``,
+``gate_back``, ``gate_decision``, ``gate_ref[3:0]``, ``gate_src[1:0]`` and
+``gate_tb``. An enable given in cycle ``n`` is registered beside the gate at edge
+``n+1`` and opens edge ``n+2``, so each enable rises two cycles before the first
+edge that its group needs and stays high until the group's last output strobe
+has fallen.
+
+Clocks and gates
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - gated clock
+     - enable
+     - registers
+   * - ``clk_front``
+     - front end has work
+     - reference read, horizontal lanes
+   * - ``clk_back[0..2]``
+     - back end has work
+     - group ``h``: engines of pairs ``h``, ``h+3``, ``h+6`` and their SATD
+       units; group 0 also the source select
+   * - ``clk_decision``
+     - a job has started and its result is not yet taken
+     - decision datapath
+   * - ``clk_cfg``
+     - synchronized ring write
+     - rate tables, gating control
+   * - ``clk_ref[0..3]``
+     - window filling or read by the front end
+     - reference SRAMs (window ``w`` bank ``b`` is SRAM ``2w+b``)
+   * - ``clk_src[0..1]``
+     - buffer filling or read by the back end
+     - source SRAMs
+   * - ``clk_tb[0..2]``
+     - front end or back end has work
+     - transpose buffers
+
+The sequencer, fill, result queue and the ``clk`` side of the ring node run on
+``clk`` itself. Every gate is open while ``rst`` is high and while
+``scan_mode`` is 1, and each gating control bit forces its gates open.
