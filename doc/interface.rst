@@ -228,8 +228,8 @@ Job descriptor
 
 The motion vector is carried as the window position that it points at. With
 ``X`` the integer part of ``ref_x``, ``Y`` that of ``ref_y`` and ``N`` the block
-size, the eight-tap filters read window columns ``X-3`` to ``X+N+4`` and rows
-``Y-3`` to ``Y+N+4``. A job is an error job when one of these holds, and the
+size, the eight-tap filters read window columns ``X-3`` to ``X+N+3`` and rows
+``Y-3`` to ``Y+N+3``. A job is an error job when one of these holds, and the
 lowest code that applies is returned:
 
 .. list-table::
@@ -243,10 +243,11 @@ lowest code that applies is returned:
    * - 2
      - ``8*src_x + N > 64`` or ``8*src_y + N > 64``
    * - 3
-     - ``X < 3``, ``Y < 3``, ``X + N + 4 > 79`` or ``Y + N + 4 > 79``
+     - ``X < 3``, ``Y < 3``, ``X + N + 3 > 79`` or ``Y + N + 3 > 79``
 
 An error job reads no buffer and changes no buffer state, so its last-use bits
-are ignored. It does not wait for its buffers to be full. Its result is
+are ignored. It does not wait for its buffers to be full, only for a free
+result slot and for every earlier job to reach the back end. Its result is
 returned in order, after the results of all earlier jobs.
 
 Result word
@@ -384,7 +385,8 @@ and drops the frame, and the host resends it. The crossing is a
 request and acknowledge handshake and takes up to eight ``ring_clk`` cycles, so
 a second write that follows a write with no gap is busy. A read collect frame
 returns the value of the last completed read in bytes 2 and 3 with accepted, or
-busy while a read request is still crossing. Bytes of frames for other nodes,
+busy while a read request is still crossing, in which case bytes 2 and 3 pass
+unchanged. Bytes of frames for other nodes,
 and bytes 1 to 3 of write and read request frames, leave unchanged. A node that
 receives command 3 passes the frame on with its status unchanged.
 
