@@ -347,9 +347,10 @@ The ring is a daisy chain of nodes on ``ring_clk``. Each node registers every
 byte and passes it on one cycle later, so the host sees every frame come back.
 A frame is four bytes on four consecutive cycles with ``ring_in_valid`` high,
 and frames may follow each other with no gap. A node counts the bytes of a
-frame from the first valid byte after a cycle with ``ring_in_valid`` low, so a
-frame that is broken by a low cycle is dropped by the node and passed on as
-received.
+frame from the first valid byte after a cycle with ``ring_in_valid`` low. A
+frame broken by a low cycle is not performed. Its byte 0 has already been
+passed on with ``hops`` less one and, at the addressed node, its status, and
+the remaining bytes pass unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -381,9 +382,11 @@ received.
 
 A write or a read request is accepted when the node's crossing to ``clk`` is
 free, and is then applied in the ``clk`` domain. Otherwise the node sets busy
-and drops the frame, and the host resends it. The crossing is a
-request and acknowledge handshake and takes up to eight ``ring_clk`` cycles, so
-a second write that follows a write with no gap is busy. A read collect frame
+and drops the frame, and the host resends it. The crossing is a request and
+acknowledge handshake. It is free again five ``ring_clk`` cycles after the
+frame's last byte, or later while ``rst_n`` is asserted, so a write or read
+request that follows another with fewer than five idle cycles between them is
+busy, and a read collect is busy for three cycles after its read request. A read collect frame
 returns the value of the last completed read in bytes 2 and 3 with accepted, or
 busy while a read request is still crossing, in which case bytes 2 and 3 pass
 unchanged. Bytes of frames for other nodes,
@@ -479,7 +482,7 @@ A job's six rates (three horizontal kernels at ``ctx_h`` and three vertical at
 cycle in which the job's nine SATD totals are taken by the decision unit. A
 ring write applied to the table before that cycle applies to the job, and a
 later one does not. The host that needs a known table for a job writes it before
-sending the job and waits for the frame to come back accepted, plus eight
+sending the job and waits for the frame to come back accepted, plus five
 ``ring_clk`` cycles.
 
 Resets
@@ -504,7 +507,8 @@ cycle after its reset ends.
      - clears the job queue, every job in flight, the results waiting, every
        buffer state (to empty), the fill counters, the rate tables, the gating
        control and the status counters. The ring domain keeps running. A ring
-       write accepted during the reset is applied when it ends.
+       write or read whose crossing has not completed when the reset begins is
+       applied when the reset ends.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - clears the ring node: its byte counter, a frame in passage and the
@@ -514,6 +518,6 @@ cycle after its reset ends.
 
 After ``ring_rst_n`` ends, the node ignores ``ring_in_valid`` until it has been
 low for one cycle, so that the rest of a frame in passage is not read as a new
-frame. At power-up both resets must be asserted together, with both clocks
+frame. Until then it passes no byte on. At power-up both resets must be asserted together, with both clocks
 running, for the longer of the two minimums. The ``clk`` domain ignores ring
 requests while the ring domain is in reset.

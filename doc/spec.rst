@@ -296,8 +296,8 @@ to the sequencer in the cycle in which a result leaves the port.
 
 Configuration (ring node to decision and clock gates): ``cfg_wr_en``,
 ``cfg_addr`` (8 bits) and ``cfg_wdata`` (16 bits) for one write, on the
-configuration clock; ``cfg_gate_en`` (registered) one cycle before that write
-edge; ``gating_control`` (8 bits); ``cfg_rdata`` from the decision unit for rate
+configuration clock; ``cfg_gate_en`` two cycles before that write edge, as for
+the other gate enables; ``gating_control`` (8 bits); ``cfg_rdata`` from the decision unit for rate
 addresses; ``status`` from the sequencer.
 
 Fill events (fill to sequencer): for each window and source buffer,
@@ -348,3 +348,151 @@ Clocks and gates
 The sequencer, fill, result queue and the ``clk`` side of the ring node run on
 ``clk`` itself. Every gate is open while ``rst`` is high and while
 ``scan_mode`` is 1, and each gating control bit forces its gates open.
+
+Schedule and throughput
+-----------------------
+
+A strip pass takes ``4*(N+7)`` cycles in the front end and ``8*N*PH`` cycles in
+the back end. The back end sets the rate at every block size, and a block of
+``N/(4*SP)`` passes takes the back-end cycles below, before gaps between passes
+and jobs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - VERT_TAPS
+     - 8x8 front
+     - 8x8 back
+     - 16x16 front
+     - 16x16 back
+     - 32x32 front
+     - 32x32 back
+   * - 2
+     - 120
+     - 256
+     - 368
+     - 1024
+     - 1248
+     - 4096
+   * - 4
+     - 120
+     - 128
+     - 368
+     - 512
+     - 1248
+     - 2048
+   * - 8
+     - 60
+     - 64
+     - 184
+     - 256
+     - 624
+     - 1024
+
+The 16x16 target of 600 cycles leaves 88 cycles a block for gaps at
+``VERT_TAPS`` 4. At ``VERT_TAPS`` 2 a 16x16 block takes over 1,024 cycles and
+misses the target.
+
+The back end may start a pass once its rows 0 to 7 are complete. From then on
+it reads row ``r`` first at back-end cycle ``r`` (for ``r < 8``) or ``8*(r-7)+7``,
+while the front end completes row ``r`` about ``4*(r+1)`` cycles after the pass
+began, plus the lane latency. The front end gains four cycles a row, so every
+row is complete before its first read, and a read and a write never meet on
+one address. Because the front end of pass ``s+1`` runs while the back end reads
+pass ``s``, the back end finds the next pass ready whenever
+``4*(N+7) <= 8*N*PH``, which holds for every block size.
+
+Jobs on alternate windows overlap in the same way across job boundaries. A job
+whose window was just refilled waits for the 400 beats of its fill.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 8 52
+
+   * - memory
+     - macro
+     - count
+     - organisation
+   * - reference windows
+     - fakeram_256x128
+     - 4
+     - window ``w`` bank ``b`` is SRAM ``2w+b``; bank 0 holds the even 16-pixel
+       groups of each row (three words a row, 240 words), bank 1 the odd groups
+       (two words a row, 160 words)
+   * - source buffers
+     - fakeram_256x128
+     - 2
+     - one 64x64 superblock each, four words a row (256 words)
+   * - transpose buffers
+     - fakeregfile_128x64
+     - 3 (6 at ``VERT_TAPS`` 8)
+     - one a horizontal kernel, two halves of 64 row words, one write and one
+       read a cycle
+
+A segment of 11 pixels (15 at ``VERT_TAPS`` 8) always lies within two adjacent
+16-pixel groups, one even and one odd, so one read of both banks returns it.
+A strip has at most 39 rows, which fit in a half of 64 words.
+
+A window or source buffer has one SRAM port, shared by its fill and its
+reader. A fill writes only an empty buffer and a job reads only full or
+retiring buffers, so the two never meet. Each 256x128 SRAM has its own clock
+gate, opened while its buffer is filling or read.
+
+The shipped Verilog model of fakeregfile_128x64 has ports that differ from its
+Liberty and LEF views, so the project's own model stands in for simulation.
+Both SRAM views are typical only, and their timing carries a 10% derate on top
+of the 5% OCV.
+
+Resets
+------
+
+Both resets are synchronized by two flip-flops without reset. A reset asserted
+at any time reaches the synchronizer output after at most three edges of its
+clock, and the domain is in reset from that cycle. Every clock gate opens while
+its domain's synchronized reset is high, so the gated registers see the reset
+edge at the next rising edge, and the enable register beside each gate clears
+at the same edge.
+
+The minimum of ``rst_n`` is eight ``clk`` cycles. Three cycles carry the
+assertion through the synchronizer, one opens the gates, and one resets every
+register, gated or not. The rest is margin for a release that falls near a clock
+edge. The ring side of a crossing that was in progress holds its request and
+data, so after ``rst_n`` the ``clk`` side completes that request, or repeats it
+with the same data.
+
+The minimum of ``ring_rst_n`` is four ``ring_clk`` cycles, three for the
+synchronizer and one to clear the node. The ``clk`` side synchronizes
+``ring_rst_n`` as well and holds its half of the crossing cleared while it is
+low, so a ring request flip-flop that powers up at 1 is never taken as a write.
+This holds whichever reset ends first.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - mode
+     - ``clk``
+     - ``ring_clk``
+     - conditions
+   * - func
+     - 889 ps
+     - 10 ns, asynchronous
+     - ``scan_en`` 0, ``scan_mode`` 0
+   * - shift
+     - 5 ns
+     - 5 ns
+     - ``scan_en`` 1, ``scan_mode`` 1, every clock gate open
+
+Every register is a scan flip-flop after synthesis. There are 32 chains of at
+most 500 flip-flops, stitched in placement order. Chains 30 and 31 hold the
+``ring_clk`` registers, so no chain crosses clocks, and no chain ends on the
+first stage of a synchronizer. The ASAP7 scan flip-flop has only an inverting
+output, so the chains invert at every stage. ``scan_mode`` drives the test
+enable of every clock gate.

@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again
+later, by working concrete cases through it. Each finding below had a failing
+case, and each has a fix in the design and a test or run that covers it. Bench
+runs are named by their plusargs (``test=NAME``), and physical runs by their
+record in ``runs/``.
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Job n names window 0 with its last-use bit and job n+1 names window 0
+       again, expecting a refill. Once job n's front end is done, window 0 still
+       reads as filled and job n+1 filters the old window. Source buffers alike.
+     - Buffer states empty, filling, full and retiring. A last-use job makes
+       its buffer retiring, a window empties when that job's front end has read
+       its last segment, a source buffer when its back end has read its last
+       row. Fills only into empty buffers.
+     - ``test=reuse``; ``test=workload`` for alternating windows
+   * - R2
+     - high
+     - Rate tables loaded over the ring right after reset, while no job runs,
+       get no clock edge behind a closed decision gate, yet the acknowledge
+       returns and the first job uses the reset rates.
+     - Rate tables and the gating control have their own gate, opened by the
+       synchronized ring write, and the acknowledge returns only after the write
+       edge.
+     - ``test=ring``
+   * - R3
+     - high
+     - The enable registers beside the gates reset to 0 on the first edge, so
+       gated groups never see an edge with reset high and leave reset in their
+       power-up state. Icarus hides it, since an X enable makes an edge.
+     - Every gate is held open while its domain's synchronized reset is high.
+       The reset minimums are derived from the synchronizer and gate depths.
+     - ``test=resets``; four-state reset simulation; gate-level runs from
+       random starts
+   * - R4
+     - high
+     - A 256x128 SRAM has one clock pin and two clients. With its gate following
+       the fill, the front end reads a window while the fill gate is closed.
+     - Each reference and source SRAM has its own gate, opened by its fill or
+       its reader; each transpose buffer by its writer or reader.
+     - ``test=fills``
+   * - R5
+     - medium
+     - rst_n falls during a job transfer. job_ready is still 1 from its
+       register, the sender sees the transfer complete, and the same edge's
+       synchronous reset clears the queue, so the descriptor is lost.
+     - Every ready and valid output is its register ANDed with the inverted
+       synchronized reset, and a domain is in reset from the first cycle its
+       synchronized reset is high.
+     - ``test=resets``
+   * - R6
+     - medium
+     - Ring frames come faster than the crossing to ``clk``, and during a
+       ``clk`` reset no acknowledge comes, so writes are lost silently. A byte
+       in the first cycle after ring_rst_n rises is sampled in reset.
+     - Frames carry a status set by the addressed node (accepted or busy) and
+       busy frames are resent. Reads are a request and a later collect. A node
+       ignores ring_in after its reset until valid has been low once.
+     - ``test=ring``; ``test=resets``
+   * - R7
+     - medium
+     - Turned 90 degrees along the north and south edges, two 256x128 SRAMs make
+       a 168 um row, and their M4 pins face along M4 with the obstruction behind
+       them, so they cannot be reached.
+     - The SRAMs keep R0 or MY and stand in a row of three pairs along the
+       south edge, pin edges facing shared channels. The outline is computed
+       with the channels.
+     - floorplan and placement runs in ``runs/``; the floorplan check in CI
+   * - R8
+     - medium
+     - In func mode scan_out has no output delay, the resets have no bound,
+       and in shift mode the ring ports have no constraint, so endpoints are
+       unconstrained.
+     - Every port is constrained in both modes. The resets have a maximum delay
+       of one ``clk`` period with no hold check.
+     - ``signoff --early`` in both modes and the placement check in CI
+   * - R9
+     - medium
+     - An 8x8 job followed by a 32x32 job leaves the back end idle about 97
+       cycles while it waits for the whole first strip.
+     - The back end starts a strip once its first eight rows are written, and
+       reads a row only after all four samples are in.
+     - ``test=reuse`` (mixed sizes, cycles checked); the transpose buffer
+       assertion

@@ -1,0 +1,289 @@
+module ifs_decision (
+  input  logic         clk_decision,
+  input  logic         clk_cfg,
+  input  logic         rst,
+  input  logic         job_push,
+  input  logic [34:0]  job_info,
+  input  logic         total_valid,
+  input  logic [215:0] totals,
+  input  logic         cfg_wr_en,
+  input  logic [7:0]   cfg_addr,
+  input  logic [15:0]  cfg_wdata,
+  output logic [11:0]  cfg_rdata,
+  output logic         res_push,
+  output logic [63:0]  res_word
+);
+
+  logic [127:0][11:0] rate;
+  logic               rate_write;
+  logic [11:0]        rate_data;
+
+  logic [1:0][34:0]   job_entry;
+  logic               write_slot;
+  logic               read_slot;
+  logic [1:0]         job_count;
+  logic [34:0]        head;
+  logic               head_valid;
+  logic [7:0]         head_tag;
+  logic [15:0]        head_lambda;
+  logic [3:0]         head_ctx_h;
+  logic [3:0]         head_ctx_v;
+  logic [2:0]         head_error;
+  logic               error_answer;
+  logic               pop;
+
+  logic               busy;
+  logic               start;
+  logic               prepare;
+  logic [215:0]       satd;
+  logic [2:0][11:0]   rate_h;
+  logic [2:0][11:0]   rate_v;
+  logic [15:0]        lambda;
+
+  logic [1:0]         next_h;
+  logic [1:0]         next_v;
+  logic               operand_load;
+  logic [15:0]        operand;
+  logic               multiply;
+  logic [1:0]         step;
+  logic [3:0]         pair;
+  logic [17:0]        lambda_triple;
+  logic [17:0]        multiple_low;
+  logic [17:0]        multiple_high;
+  logic [20:0]        step_sum;
+  logic [16:0]        accumulator;
+  logic [3:0]         nibble;
+  logic [20:0]        product;
+  logic               product_ready;
+  logic [19:0]        rate_cost;
+  logic               rate_cost_ready;
+  logic [24:0]        cost;
+  logic               compare;
+  logic [3:0]         compare_pair;
+  logic [24:0]        best_cost;
+  logic [23:0]        best_satd;
+  logic [3:0]         best_pair;
+  logic               finish;
+  logic [7:0]         result_tag;
+  logic [2:0]         result_error;
+
+  // rate tables, kernel 3 entries read as 0
+  // reset writes zero into every entry, so the flops need no reset term of their own
+  assign rate_write = cfg_wr_en & ~cfg_addr[7];
+  assign rate_data = rst ? 12'd0 : cfg_wdata[11:0];
+
+  for (genvar entry = 0; entry < 128; entry++) begin : g_rate
+    if (entry % 4 == 3) begin : g_none
+      assign rate[entry] = 12'd0;
+    end else begin : g_entry
+      logic [11:0] value;
+      always_ff @(posedge clk_cfg) begin
+        if (rst || (rate_write && cfg_addr[6:0] == 7'(entry))) begin
+          value <= rate_data;
+        end
+      end
+      assign rate[entry] = value;
+    end
+  end
+
+  assign cfg_rdata = cfg_addr[7] ? 12'd0 : rate[cfg_addr[6:0]];
+
+  // job entries
+  assign head = job_entry[read_slot];
+  assign head_valid = job_count != 2'd0;
+  assign head_tag = head[7:0];
+  assign head_lambda = head[23:8];
+  assign head_ctx_h = head[27:24];
+  assign head_ctx_v = head[31:28];
+  assign head_error = head[34:32];
+
+  always_ff @(posedge clk_decision) begin
+    if (job_push) begin
+      job_entry[write_slot] <= job_info;
+    end
+  end
+
+  always_ff @(posedge clk_decision) begin
+    if (rst) begin
+      write_slot <= 1'b0;
+      read_slot <= 1'b0;
+      job_count <= 2'd0;
+    end else begin
+      if (job_push) begin
+        write_slot <= ~write_slot;
+      end
+      if (pop) begin
+        read_slot <= ~read_slot;
+      end
+      job_count <= job_count + {1'b0, job_push} - {1'b0, pop};
+    end
+  end
+
+  // selection cycle
+  assign start = total_valid & ~busy;
+
+  always_ff @(posedge clk_decision) begin
+    if (start) begin
+      satd <= totals;
+      lambda <= head_lambda;
+      for (int k = 0; k < 3; k++) begin
+        rate_h[k] <= rate[{1'b0, head_ctx_h, 2'(k)}];
+        rate_v[k] <= rate[{1'b1, head_ctx_v, 2'(k)}];
+      end
+    end else if (compare) begin
+      satd <= {24'd0, satd[215:24]};
+    end
+  end
+
+  // rate sum of the next pair
+  assign operand_load = prepare | (multiply & (step == 2'd3) & (pair != 4'd8));
+
+  always_ff @(posedge clk_decision) begin
+    if (start) begin
+      next_h <= 2'd0;
+      next_v <= 2'd0;
+    end else if (operand_load) begin
+      next_h <= (next_h == 2'd2) ? 2'd0 : next_h + 2'd1;
+      next_v <= (next_h == 2'd2) ? next_v + 2'd1 : next_v;
+    end
+  end
+
+  always_ff @(posedge clk_decision) begin
+    if (operand_load) begin
+      operand <= {3'd0, {1'b0, rate_h[next_h]} + {1'b0, rate_v[next_v]}};
+    end else if (multiply) begin
+      operand <= {4'd0, operand[15:4]};
+    end
+  end
+
+  // lambda times the rate sum, four bits a cycle from the bottom
+  function automatic logic [17:0] lambda_multiple(input logic [1:0] digit, input logic [15:0] single,
+                                                  input logic [17:0] triple);
+    case (digit)
+      2'd0: lambda_multiple = 18'd0;
+      2'd1: lambda_multiple = {2'd0, single};
+      2'd2: lambda_multiple = {1'd0, single, 1'b0};
+      default: lambda_multiple = triple;
+    endcase
+  endfunction
+
+  always_ff @(posedge clk_decision) begin
+    if (prepare) begin
+      lambda_triple <= {2'd0, lambda} + {1'd0, lambda, 1'b0};
+    end
+  end
+
+  assign multiple_low = lambda_multiple(operand[1:0], lambda, lambda_triple);
+  assign multiple_high = lambda_multiple(operand[3:2], lambda, lambda_triple);
+  assign step_sum = {4'd0, accumulator} + {3'd0, multiple_low} + {1'd0, multiple_high, 2'd0};
+
+  // product bits 7:0 are below the rounding point and are dropped
+  always_ff @(posedge clk_decision) begin
+    if (prepare) begin
+      accumulator <= 17'd0;
+    end else if (multiply) begin
+      accumulator <= (step == 2'd3) ? 17'd0 : step_sum[20:4];
+      nibble <= step_sum[3:0];
+      if (step == 2'd3) begin
+        product <= {step_sum[16:0], nibble};
+      end
+    end
+  end
+
+  // rounded rate cost and pair cost
+  always_ff @(posedge clk_decision) begin
+    if (product_ready) begin
+      rate_cost <= product[20:1] + {19'd0, product[0]};
+    end
+    if (rate_cost_ready) begin
+      cost <= {1'b0, satd[23:0]} + {5'd0, rate_cost};
+    end
+  end
+
+  // least cost, ties to the lower pair
+  // the best registers double as the result word, cleared for an error job
+  always_ff @(posedge clk_decision) begin
+    if (error_answer) begin
+      best_cost <= 25'd0;
+      best_satd <= 24'd0;
+      best_pair <= 4'd0;
+    end else if (compare && (compare_pair == 4'd0 || cost < best_cost)) begin
+      best_cost <= cost;
+      best_satd <= satd[23:0];
+      best_pair <= compare_pair;
+    end
+  end
+
+  // sequence
+  always_ff @(posedge clk_decision) begin
+    if (rst) begin
+      busy <= 1'b0;
+      prepare <= 1'b0;
+      multiply <= 1'b0;
+      step <= 2'd0;
+      pair <= 4'd0;
+      product_ready <= 1'b0;
+      rate_cost_ready <= 1'b0;
+      compare <= 1'b0;
+      compare_pair <= 4'd0;
+      finish <= 1'b0;
+    end else begin
+      prepare <= start;
+      product_ready <= multiply & (step == 2'd3);
+      rate_cost_ready <= product_ready;
+      compare <= rate_cost_ready;
+      finish <= compare & (compare_pair == 4'd8);
+      if (start) begin
+        busy <= 1'b1;
+      end else if (finish) begin
+        busy <= 1'b0;
+      end
+      if (prepare) begin
+        multiply <= 1'b1;
+        step <= 2'd0;
+        pair <= 4'd0;
+      end else if (multiply) begin
+        step <= step + 2'd1;
+        if (step == 2'd3) begin
+          pair <= pair + 4'd1;
+          multiply <= pair != 4'd8;
+        end
+      end
+      if (start) begin
+        compare_pair <= 4'd0;
+      end else if (compare) begin
+        compare_pair <= compare_pair + 4'd1;
+      end
+    end
+  end
+
+  // results
+  assign error_answer = head_valid & (head_error != 3'd0) & ~busy;
+  assign pop = finish | error_answer;
+
+  always_ff @(posedge clk_decision) begin
+    if (rst) begin
+      res_push <= 1'b0;
+    end else begin
+      res_push <= pop;
+    end
+  end
+
+  always_ff @(posedge clk_decision) begin
+    if (pop) begin
+      result_tag <= head_tag;
+      result_error <= error_answer ? head_error : 3'd0;
+    end
+  end
+
+  assign res_word = {result_tag, best_satd, best_cost, result_error, best_pair};
+
+  // totals only for a waiting job at the head, and never into a full queue
+  always @(posedge clk_decision) begin
+    if (!rst) begin
+      assert (!(total_valid && (busy || !head_valid || head_error != 3'd0)));
+      assert (!(job_push && job_count == 2'd2 && !pop));
+    end
+  end
+
+endmodule
