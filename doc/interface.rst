@@ -421,7 +421,7 @@ Register map
      - results returned since ``rst_n``, modulo 2^16
 
 Rate entries with kernel 3 and addresses above 0x82 read 0, and writes to them
-are ignored. Writes to 0x81 and 0x82 are ignored. ``rst_n`` clears the rate
+are ignored. Data bits that a register does not hold read 0. Writes to 0x81 and 0x82 are ignored. ``rst_n`` clears the rate
 tables and the gating control to 0.
 
 .. list-table::

@@ -1,0 +1,215 @@
+module ifs_horizontal_lane (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        seg_valid,
+  input  logic [87:0] seg_pixels,
+  input  logic [6:0]  seg_tag,
+  input  logic [71:0] coef,
+  output logic        tb_wen,
+  output logic [6:0]  tb_waddr,
+  output logic [63:0] tb_wmask,
+  output logic [63:0] tb_wdata,
+  output logic        row_done,
+  output logic [6:0]  row_done_tag
+);
+
+  localparam int WIDTH = 19;
+  localparam int TAPS = 8;
+  localparam int ROWS = 5 * TAPS + 1;
+  localparam int SPLIT = 5;
+
+  // each booth row of a tap carries an inverted sign bit that adds 2^(10+2i)
+  // for rows 0 to 3 and 2^16 for the top row; the constant row takes these
+  // off for all taps and adds the rounding term 2^14 + 4
+  localparam int SIGN_BIAS = TAPS * (2**10 + 2**12 + 2**14 + 2**16 + 2**16);
+  localparam logic [WIDTH-1:0] CONSTANT_ROW = WIDTH'(2**14 + 4 - SIGN_BIAS);
+
+  function automatic int rows_at(input int level);
+    int count;
+    count = ROWS;
+    for (int l = 0; l < level; l++) begin
+      count = count - count / 3;
+    end
+    return count;
+  endfunction
+
+  function automatic int level_count();
+    int level;
+    level = 0;
+    while (rows_at(level) > 2) begin
+      level = level + 1;
+    end
+    return level;
+  endfunction
+
+  localparam int LEVELS = level_count();
+  localparam int SPLIT_ROWS = rows_at(SPLIT);
+
+  // segment, taps and column sequence
+  (* keep *) logic [87:0] window;
+  (* keep *) logic [71:0] taps;
+  logic [6:0]  tag;
+  logic        active;
+  logic [1:0]  column;
+
+  always_ff @(posedge clk) begin
+    if (seg_valid) begin
+      window <= seg_pixels;
+      taps <= coef;
+      tag <= seg_tag;
+    end else begin
+      window <= {8'd0, window[87:8]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      column <= 2'd0;
+    end else if (seg_valid) begin
+      active <= 1'b1;
+      column <= 2'd0;
+    end else begin
+      active <= active && column != 2'd3;
+      column <= column + 2'd1;
+    end
+  end
+
+  // booth rows, digits taken from the pixels and multiples from the taps
+  logic [ROWS*WIDTH-1:0]       product_rows;
+  logic [SPLIT_ROWS*WIDTH-1:0] split_next;
+  (* keep *) logic [SPLIT_ROWS*WIDTH-1:0] tree_rows;
+  logic [2*WIDTH-1:0]          final_rows;
+
+  for (genvar t = 0; t < TAPS; t++) begin : tap
+    logic [7:0]  pixel;
+    logic [8:0]  pixel_bits;
+    logic [10:0] multiple;
+    logic [3:0]  negative;
+    logic [8:0]  top_product;
+
+    assign pixel = window[8*t +: 8];
+    assign pixel_bits = {pixel, 1'b0};
+    assign multiple = {{2{taps[9*t+8]}}, taps[9*t +: 9]};
+
+    for (genvar i = 0; i < 4; i++) begin : digit
+      logic [2:0]  triple;
+      logic        one;
+      logic        two;
+      logic [10:0] magnitude;
+      logic [10:0] product;
+
+      assign triple = pixel_bits[2*i +: 3];
+      assign one = triple[1] ^ triple[0];
+      assign two = (triple == 3'b100) || (triple == 3'b011);
+      assign negative[i] = triple[2] & ~(triple[1] & triple[0]);
+      assign magnitude = ({11{one}} & multiple) | ({11{two}} & {multiple[9:0], 1'b0});
+      assign product = magnitude ^ {11{negative[i]}};
+
+      if (i == 0) begin : first_row
+        assign product_rows[(5*t)*WIDTH +: WIDTH] = WIDTH'({~product[10], product[9:0]});
+      end else begin : next_row
+        assign product_rows[(5*t+i)*WIDTH +: WIDTH] =
+            WIDTH'({~product[10], product[9:0], 1'b0, negative[i-1]} << (2 * i - 2));
+      end
+    end
+
+    // the top digit is pixel bit 7 alone and never negative
+    assign top_product = {9{pixel[7]}} & taps[9*t +: 9];
+    assign product_rows[(5*t+4)*WIDTH +: WIDTH] =
+        WIDTH'({~top_product[8], top_product[7:0], 1'b0, negative[3]} << 6);
+  end
+
+  assign product_rows[(ROWS-1)*WIDTH +: WIDTH] = CONSTANT_ROW;
+
+  // carry-save reduction, registered after SPLIT levels
+  for (genvar l = 0; l < LEVELS; l++) begin : level
+    localparam int IN_ROWS = rows_at(l);
+    localparam int OUT_ROWS = rows_at(l + 1);
+    logic [IN_ROWS*WIDTH-1:0]  operand;
+    logic [OUT_ROWS*WIDTH-1:0] result;
+
+    if (l == 0) begin : first
+      assign operand = product_rows;
+    end else if (l == SPLIT) begin : registered
+      assign operand = tree_rows;
+    end else begin : chained
+      assign operand = level[l-1].result;
+    end
+
+    for (genvar g = 0; g < IN_ROWS / 3; g++) begin : adder
+      logic [WIDTH-1:0] a;
+      logic [WIDTH-1:0] b;
+      logic [WIDTH-1:0] c;
+      logic [WIDTH-2:0] carry;
+
+      assign a = operand[(3*g)*WIDTH +: WIDTH];
+      assign b = operand[(3*g+1)*WIDTH +: WIDTH];
+      assign c = operand[(3*g+2)*WIDTH +: WIDTH];
+      assign carry = (a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0])
+                   | (b[WIDTH-2:0] & c[WIDTH-2:0]);
+      assign result[(2*g)*WIDTH +: WIDTH] = a ^ b ^ c;
+      assign result[(2*g+1)*WIDTH +: WIDTH] = {carry, 1'b0};
+    end
+
+    for (genvar r = 0; r < IN_ROWS % 3; r++) begin : pass
+      assign result[(2*(IN_ROWS/3)+r)*WIDTH +: WIDTH] = operand[(3*(IN_ROWS/3)+r)*WIDTH +: WIDTH];
+    end
+  end
+
+  assign split_next = level[SPLIT-1].result;
+  assign final_rows = level[LEVELS-1].result;
+
+  logic       tree_valid;
+  logic [1:0] tree_column;
+  logic [6:0] tree_tag;
+
+  always_ff @(posedge clk) begin
+    tree_rows <= split_next;
+    tree_column <= column;
+    tree_tag <= tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tree_valid <= 1'b0;
+    end else begin
+      tree_valid <= active;
+    end
+  end
+
+  // final add and write
+  logic [15:0]      rounded;
+  logic [2:0]       unused_fraction;
+  logic [15:0]      sample;
+  logic [3:0]       write_field;
+  logic [6:0]       write_tag;
+  logic             write_valid;
+  logic             write_last;
+
+  assign {rounded, unused_fraction} = final_rows[WIDTH-1:0] + final_rows[2*WIDTH-1:WIDTH];
+
+  always_ff @(posedge clk) begin
+    sample <= rounded;
+    write_field <= 4'b0001 << tree_column;
+    write_tag <= tree_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+      write_last <= 1'b0;
+    end else begin
+      write_valid <= tree_valid;
+      write_last <= tree_valid && tree_column == 2'd3;
+    end
+  end
+
+  assign tb_wen = write_valid;
+  assign tb_waddr = write_tag;
+  assign tb_wmask = {{16{write_field[3]}}, {16{write_field[2]}}, {16{write_field[1]}}, {16{write_field[0]}}};
+  assign tb_wdata = {4{sample}};
+  assign row_done = write_last;
+  assign row_done_tag = write_tag;
+
+endmodule
