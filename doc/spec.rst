@@ -214,8 +214,8 @@ Horizontal lane (one per kernel and strip of a pass):
    * - ``coef``
      - 72
      - taps 0 to 7 of the kernel at the job's horizontal phase, 9-bit signed,
-       tap 0 at the LSB; valid with ``seg_valid`` and registered with the
-       segment
+       tap 0 at the LSB; registered with the segment, and changed only between
+       jobs, at least four cycles after the previous job's last request
    * - ``tb_wen``, ``tb_waddr``, ``tb_wmask``, ``tb_wdata``
      - 1, 7, 64, 64
      - write of one 16-bit sample into field ``c`` (bits ``16c+15:16c``) of row
@@ -267,8 +267,8 @@ cycle. Every ``PH*8`` consecutive issues form one output row, in the order
 ``k`` then ``t``.
 
 Source pixels (source select to the engines): the sequencer issues the source
-SRAM read (``src_rd_en``, ``src_rd_buffer``, ``src_rd_addr``, ``src_rd_slice``)
-in the same cycle ``n`` as ``t`` 0 of phase 0 of an output row. ``src_pixels``
+SRAM read (``src_rd_en``, ``src_rd_buffer``, ``src_rd_addr``, and
+``src_rd_slice``, which is bits 3:2 of the first column) in the same cycle ``n`` as ``t`` 0 of phase 0 of an output row. ``src_pixels``
 (``32*SP`` bits, column 0 at the LSB) then holds that row's source pixels in
 cycles ``n+2`` to ``n+1+8*PH``.
 
@@ -307,8 +307,8 @@ sequencer gives the fill unit the empty flag of each buffer.
 
 Clock gate enables (sequencer to the gates): ``gate_front``,
 ``gate_back``, ``gate_decision``, ``gate_ref[3:0]``, ``gate_src[1:0]`` and
-``gate_tb``. An enable given in cycle ``n`` is registered beside the gate at edge
-``n+1`` and opens edge ``n+2``, so each enable rises two cycles before the first
+``gate_tb``. Each is a function of sequencer registers. An enable given in
+cycle ``n`` is registered beside the gate at edge ``n+1`` and opens edge ``n+2``, so each enable rises two cycles before the first
 edge that its group needs and stays high until the group's last output strobe
 has fallen.
 
@@ -391,7 +391,10 @@ and jobs.
      - 1024
 
 The 16x16 target of 600 cycles leaves 88 cycles a block for gaps at
-``VERT_TAPS`` 4. At ``VERT_TAPS`` 2 a 16x16 block takes over 1,024 cycles and
+``VERT_TAPS`` 4, and back-to-back 16x16 jobs on alternate windows run with no
+gap (512 cycles a block in ``test=workload``). At ``VERT_TAPS`` 8, 8x8 jobs are
+held to about 81 cycles a block by the two result slots and the 43 cycles that
+the decision unit takes to cost a job. At ``VERT_TAPS`` 2 a 16x16 block takes over 1,024 cycles and
 misses the target.
 
 The back end may start a pass once its rows 0 to 7 are complete. From then on
