@@ -13,6 +13,7 @@ module ifs_horizontal_lane (
   output logic [6:0]  row_done_tag
 );
 
+  // the sample is bits 18:3 of the sum, so the sum is kept modulo 2^19
   localparam int WIDTH = 19;
   localparam int TAPS = 8;
   localparam int ROWS = 5 * TAPS + 1;
@@ -46,8 +47,8 @@ module ifs_horizontal_lane (
   localparam int SPLIT_ROWS = rows_at(SPLIT);
 
   // segment, taps and column sequence
-  (* keep *) logic [87:0] window;
-  (* keep *) logic [71:0] taps;
+  logic [87:0] window;
+  logic [71:0] taps;
   logic [6:0]  tag;
   logic        active;
   logic [1:0]  column;
@@ -78,7 +79,7 @@ module ifs_horizontal_lane (
   // booth rows, digits taken from the pixels and multiples from the taps
   logic [ROWS*WIDTH-1:0]       product_rows;
   logic [SPLIT_ROWS*WIDTH-1:0] split_next;
-  (* keep *) logic [SPLIT_ROWS*WIDTH-1:0] tree_rows;
+  logic [SPLIT_ROWS*WIDTH-1:0] tree_rows;
   logic [2*WIDTH-1:0]          final_rows;
 
   for (genvar t = 0; t < TAPS; t++) begin : tap

@@ -12,11 +12,10 @@ module ifs_satd #(
   output logic [23:0]      total
 );
 
-  // A block's SATD is the sum over columns v of 2 max(|A0|, |C0|) +
-  // 2 max(|A1|, |C1|), with A0, A1 = T0 +- T1 and C0, C1 = T2 +- T3 and Tr
-  // the horizontal transform of row r, because |x + y| + |x - y| = 2 max(|x|, |y|).
-  // Each row is streamed one transform column a cycle (4*SP cycles) straight
-  // from res_row, which the engine holds until its next row.
+  // A row is streamed from res_row one transform column a cycle, so the
+  // engine must hold res_row for 4*SP cycles after res_valid (it holds it
+  // until its next row). Since |x + y| + |x - y| = 2 max(|x|, |y|), the last
+  // vertical butterfly is replaced by a maximum of two magnitudes.
   localparam int ELEMENTS = 4 * SP;
   localparam int INDEX_BITS = (SP == 2) ? 3 : 2;
 
@@ -176,8 +175,13 @@ module ifs_satd #(
   assign larger_difference = (pair_store[0][21:11] > magnitude_difference) ? pair_store[0][21:11]
                                                                            : magnitude_difference;
 
+  // pair_max is 0 between blocks, so the running sum can add every cycle
   always_ff @(posedge clk) begin
-    pair_max <= {1'b0, larger_sum} + {1'b0, larger_difference};
+    if (magnitude_valid && magnitude_late) begin
+      pair_max <= {1'b0, larger_sum} + {1'b0, larger_difference};
+    end else begin
+      pair_max <= '0;
+    end
     pair_clear <= magnitude_clear;
     pair_last <= magnitude_last;
   end
@@ -197,9 +201,7 @@ module ifs_satd #(
   assign running_next = (pair_clear ? 24'd0 : running) + {11'd0, pair_max, 1'b0};
 
   always_ff @(posedge clk) begin
-    if (pair_valid) begin
-      running <= running_next;
-    end
+    running <= running_next;
     if (pair_valid && pair_last) begin
       total <= running_next;
     end

@@ -191,6 +191,7 @@ module ifs_sequencer #(
   logic [1:0][1:0] win_state;
   logic [1:0][1:0] src_state;
   logic [1:0]      slots_used;
+  logic            res_pop_q;
   logic            slot_free;
   logic            job_start;
   logic            error_push;
@@ -359,11 +360,15 @@ module ifs_sequencer #(
   assign error_push = head_decoded & (head_error_q != 3'd0) & ~fe_job & slot_free
                     & (rec_wait == 2'b00);
 
+  // res_pop is registered first because res_ready arrives late from the port,
+  // so a slot is freed one cycle after its result leaves
   always_ff @(posedge clk) begin
     if (rst) begin
+      res_pop_q <= 1'b0;
       slots_used <= 2'd0;
     end else begin
-      slots_used <= slots_used + {1'b0, queue_pop} - {1'b0, res_pop};
+      res_pop_q <= res_pop;
+      slots_used <= slots_used + {1'b0, queue_pop} - {1'b0, res_pop_q};
     end
   end
 
@@ -764,7 +769,7 @@ module ifs_sequencer #(
       status <= {1'b0, src_fill_error, ref_fill_error, res_valid, queue_count,
                  rec_valid != 2'b00, fe_job, src_state[1], src_state[0],
                  win_state[1], win_state[0]};
-      result_count <= result_count + {15'd0, res_pop};
+      result_count <= result_count + {15'd0, res_pop_q};
     end
   end
 

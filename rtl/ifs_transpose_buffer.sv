@@ -10,7 +10,8 @@ module ifs_transpose_buffer (
   output logic [63:0] rdata
 );
 
-  ifs_sram_128x64_2p u_sram (
+  // read data comes straight from the macro pins
+  ifs_sram_128x64_2p memory (
     .clk  (clk),
     .wen  (wen),
     .waddr(waddr),
@@ -21,31 +22,28 @@ module ifs_transpose_buffer (
     .rdata(rdata)
   );
 
-  // fields written since the row's current use began; read only by the
-  // assertion, so synthesis removes it
+  // fields written in each row word since field 0 began its current use;
+  // only the assertion reads them
   logic [3:0] written [128];
-  logic [3:0] field_written;
+  logic [3:0] write_fields;
 
   for (genvar f = 0; f < 4; f++) begin : field
-    assign field_written[f] = wmask[16*f];
+    assign write_fields[f] = wen && (&wmask[16*f +: 16]);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int a = 0; a < 128; a++) begin
-        written[a] <= 4'd0;
+      for (int word = 0; word < 128; word++) begin
+        written[word] <= 4'd0;
       end
+    end else if (write_fields[0]) begin
+      written[waddr] <= write_fields;
     end else if (wen) begin
-      if (field_written[0]) begin
-        written[waddr] <= field_written;
-      end else begin
-        written[waddr] <= written[waddr] | field_written;
-      end
+      written[waddr] <= written[waddr] | write_fields;
     end
   end
 
-  // no row word is read before its four samples are in
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst && ren) begin
       assert (written[raddr] == 4'hf);
     end

@@ -68,7 +68,7 @@ module ifs_vertical_engine #(
   logic [PH-1:0][DIGITS-1:0] booth_two;
   logic [DIGITS-1:0]         booth_negative;
   logic [DIGITS-2:0]         booth_sign;
-  (* keep *) logic [3:0]     read_top_count;
+  logic [3:0]                read_top_count;
   logic                      read_valid;
   logic                      read_first;
   logic                      read_last;
@@ -113,6 +113,35 @@ module ifs_vertical_engine #(
 
   assign load_value = LOAD_BASE + {10'd0, read_top_count, 8'd0};
 
+  // accumulate stage control
+  logic                    accum_done;
+  logic                    accum_final;
+  logic                    accum_phase;
+  logic                    accum_job_first;
+  logic                    accum_job_last;
+  logic                    row_complete;
+  logic [COLUMNS-1:0][8:0] residual;
+
+  assign row_complete = read_valid && read_last && (PH == 1 || read_phase);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accum_done <= 1'b0;
+      accum_final <= 1'b0;
+    end else begin
+      accum_done <= read_valid && read_last;
+      accum_final <= row_complete;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accum_phase <= read_phase;
+    if (row_complete) begin
+      accum_job_first <= row_job_first;
+      accum_job_last <= row_job_last;
+    end
+  end
+
   function automatic logic [2*WIDTH-1:0] compress(input logic [WIDTH-1:0] a,
                                                    input logic [WIDTH-1:0] b,
                                                    input logic [WIDTH-1:0] c);
@@ -144,6 +173,9 @@ module ifs_vertical_engine #(
     logic [WIDTH-1:0]             accum_carry;
     logic [10:0]                  rounded;
     logic [10:0]                  unused_fraction;
+    logic [7:0]                   prediction;
+    logic [7:0]                   source;
+    logic [8:0]                   difference;
 
     // samples are 263 to 7913, so bits 15:13 of a field are never used
     for (genvar k = 0; k < PH; k++) begin : field
@@ -194,52 +226,13 @@ module ifs_vertical_engine #(
       accum_carry <= level4_carry;
     end
 
+    // round, clip and subtract from the source
     assign {rounded, unused_fraction} = accum_sum + accum_carry;
-  end
-
-  // accumulate stage control
-  logic accum_done;
-  logic accum_final;
-  logic accum_phase;
-  logic accum_job_first;
-  logic accum_job_last;
-  logic row_complete;
-
-  assign row_complete = read_valid && read_last && (PH == 1 || read_phase);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      accum_done <= 1'b0;
-      accum_final <= 1'b0;
-    end else begin
-      accum_done <= read_valid && read_last;
-      accum_final <= row_complete;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    accum_phase <= read_phase;
-    if (row_complete) begin
-      accum_job_first <= row_job_first;
-      accum_job_last <= row_job_last;
-    end
-  end
-
-  // round, clip and subtract from the source
-  logic [COLUMNS-1:0][8:0] residual;
-
-  for (genvar lane = 0; lane < LANES; lane++) begin : lane_result
-    logic [10:0] rounded;
-    logic [7:0]  prediction;
-    logic [7:0]  source;
-    logic [8:0]  difference;
-
-    assign rounded = lane_tree[lane].rounded;
     assign prediction = rounded[10] ? 8'd0 : (|rounded[9:8]) ? 8'd255 : rounded[7:0];
 
-    if (PH == 2) begin : paired
+    if (PH == 2) begin : paired_source
       assign source = accum_phase ? src_pixels[8*(2*lane+1) +: 8] : src_pixels[8*(2*lane) +: 8];
-    end else begin : single
+    end else begin : single_source
       assign source = src_pixels[8*lane +: 8];
     end
 
@@ -254,6 +247,7 @@ module ifs_vertical_engine #(
     end
   end
 
+  // residual stage
   logic result_strobe;
 
   always_ff @(posedge clk) begin

@@ -37,6 +37,8 @@ module ifs_tb;
   localparam logic [7:0] OP_RESET = 8'h10;
   localparam logic [7:0] OP_PERF = 8'h11;
   localparam logic [7:0] OP_IDLE = 8'h12;
+  localparam logic [7:0] OP_RACE = 8'h13;
+  localparam logic [7:0] OP_RACE_CHECK = 8'h14;
   localparam logic [7:0] OP_RING = 8'h20;
   localparam logic [7:0] OP_RING_WAIT = 8'h21;
   localparam logic [7:0] OP_RING_RESET = 8'h22;
@@ -165,6 +167,7 @@ module ifs_tb;
   int rst_high_edges;
   int ring_low_edges;
   bit main_in_reset;
+  bit main_reset_seen;
   bit main_reset_active;
   bit ring_reset_active;
   int main_resets;
@@ -183,6 +186,7 @@ module ifs_tb;
   // results expected, in order
   int expect_fifo [FIFO_DEPTH];
   int expect_item [FIFO_DEPTH];
+  longint expect_accept [FIFO_DEPTH];
   int expect_head;
   int expect_tail;
   int results_total;
@@ -192,6 +196,9 @@ module ifs_tb;
   real result_ns [RESULT_LOG];
   bit result_hold;
   logic [63:0] result_held;
+  longint last_latency;
+  int race_old;
+  int race_new;
 
   // fill streams, 0 reference and 1 source
   int fill_fifo [2][FIFO_DEPTH];
@@ -308,6 +315,7 @@ module ifs_tb;
   // main domain reset check
   task automatic enter_main_reset();
     main_in_reset = 1'b1;
+    main_reset_seen = 1'b1;
     main_resets = main_resets + 1;
     results_dropped = results_dropped + (expect_tail - expect_head);
     expect_head = expect_tail;
@@ -317,7 +325,7 @@ module ifs_tb;
     for (int s = 0; s < 2; s++) begin
       fill_gap[s] = 0;
       if (fill_active[s]) begin
-        fill_beat[s] = 0;
+        fill_beat[s] = int'(script[fill_word[s]][63:48]);
         fill_accepted[s] = 0;
         word_beats[fill_word[s]] = 0;
         present_beat(s);
@@ -371,6 +379,7 @@ module ifs_tb;
     if (job_valid && job_ready) begin
       expect_fifo[expect_tail % FIFO_DEPTH] = job_word;
       expect_item[expect_tail % FIFO_DEPTH] = jobs_accepted;
+      expect_accept[expect_tail % FIFO_DEPTH] = cycle;
       expect_tail = expect_tail + 1;
       jobs_accepted = jobs_accepted + 1;
       if (stall_cycles > 0) stall_accepted = stall_accepted + 1;
@@ -394,8 +403,8 @@ module ifs_tb;
       fill_data[s] = sources[image * SOURCE_BEATS + (fill_beat[s] % SOURCE_BEATS)];
     if (fill_beat[s] >= (s == 0 ? WINDOW_BEATS : SOURCE_BEATS))
       fill_data[s] = fill_data[s] ^ random_word();
-    fill_last[s] = (fill_beat[s] == beats - 1);
-    if (fill_beat[s] == 0 || !word[40])
+    fill_last[s] = (fill_beat[s] == beats - 1) && !word[41];
+    if (fill_beat[s] == int'(word[63:48]) || !word[40])
       fill_select[s] = word[0];
     else
       fill_select[s] = 1'($urandom);
@@ -408,7 +417,7 @@ module ifs_tb;
       fill_word[s] = fill_fifo[s][fill_head[s] % FIFO_DEPTH];
       fill_head[s] = fill_head[s] + 1;
       fill_active[s] = 1'b1;
-      fill_beat[s] = 0;
+      fill_beat[s] = int'(script[fill_word[s]][63:48]);
       fill_accepted[s] = 0;
       present_beat(s);
       fill_offer[s] = 1'b1;
@@ -433,7 +442,7 @@ module ifs_tb;
       fill_accepted[s] = fill_accepted[s] + 1;
       word_beats[fill_word[s]] = word_beats[fill_word[s]] + 1;
       fill_offer[s] = 1'b0;
-      if (fill_last[s]) begin
+      if (fill_beat[s] == int'(script[fill_word[s]][39:24]) - 1) begin
         fill_active[s] = 1'b0;
         fills_done[s] = fills_done[s] + 1;
         word_done[fill_word[s]] = 1'b1;
@@ -452,7 +461,13 @@ module ifs_tb;
   task automatic take_results();
     logic [255:0] word;
     logic [63:0] expected;
+    logic [63:0] alternative;
     int item;
+    // the power-up state is random until the first reset has reached the domain
+    if (!main_reset_seen) begin
+      res_ready = 1'b0;
+      return;
+    end
     if (result_hold && rst_n && !main_reset_active) begin
       if (!res_valid)
         fail("res_valid fell before the result was taken");
@@ -483,11 +498,28 @@ module ifs_tb;
         fail($sformatf("result %016h offered with no job outstanding", res_data));
       word = script[expect_fifo[expect_head % FIFO_DEPTH]];
       item = expect_item[expect_head % FIFO_DEPTH];
+      last_latency = cycle - expect_accept[expect_head % FIFO_DEPTH];
       expect_head = expect_head + 1;
       expected = word[191:128];
-      if (res_data != expected)
+      alternative = {expected[63:56], word[247:192]};
+      // a result that may come from either of two rate tables
+      if (word[247:192] != 0) begin
+        if (res_data == expected) begin
+          race_old = race_old + 1;
+          $display("clk %0d: result %0d from the old table, %0d cycles after its descriptor",
+                   cycle, results_total, last_latency);
+        end else if (res_data == alternative) begin
+          race_new = race_new + 1;
+          $display("clk %0d: result %0d from the new table, %0d cycles after its descriptor",
+                   cycle, results_total, last_latency);
+        end else begin
+          fail($sformatf("result %0d (job %0d, descriptor %032h): expected %016h or %016h, received %016h",
+                         results_total, item, word[127:0], expected, alternative, res_data));
+        end
+      end else if (res_data != expected) begin
         fail($sformatf("result %0d (job %0d, descriptor %032h): expected %016h, received %016h",
                        results_total, item, word[127:0], expected, res_data));
+      end
       if (trace) $display("clk %0d: result %0d %016h", cycle, results_total, res_data);
       if (results_total < RESULT_LOG) begin
         result_cycle[results_total] = cycle;
@@ -830,11 +862,13 @@ module ifs_tb;
   endfunction
 
   function automatic string summary();
-    return $sformatf({"jobs queued %0d accepted %0d, results %0d of %0d outstanding, ",
-                      "reference fill %0d/%0d beats %0d, source fill %0d/%0d beats %0d, ring %0d/%0d busy %0b"},
-                     job_tail - job_head, jobs_accepted, results_total, expect_tail - expect_head,
-                     fill_head[0], fill_tail[0], fill_accepted[0], fill_head[1], fill_tail[1], fill_accepted[1],
-                     ring_head, ring_tail, ring_busy);
+    string jobs;
+    string fills;
+    jobs = $sformatf("jobs queued %0d accepted %0d, results %0d of %0d outstanding",
+                     job_tail - job_head, jobs_accepted, results_total, expect_tail - expect_head);
+    fills = $sformatf("reference fill %0d/%0d beats %0d, source fill %0d/%0d beats %0d",
+                      fill_head[0], fill_tail[0], fill_accepted[0], fill_head[1], fill_tail[1], fill_accepted[1]);
+    return $sformatf("%s, %s, ring %0d/%0d busy %0b", jobs, fills, ring_head, ring_tail, ring_busy);
   endfunction
 
   task automatic wait_quiet(input longint timeout, input string what);
@@ -926,6 +960,7 @@ module ifs_tb;
     rst_high_edges = 0;
     ring_low_edges = 0;
     main_in_reset = 1'b0;
+    main_reset_seen = 1'b0;
     main_reset_active = 1'b1;
     ring_reset_active = 1'b1;
     main_resets = 0;
@@ -944,6 +979,9 @@ module ifs_tb;
     results_dropped = 0;
     result_hold = 1'b0;
     result_held = '0;
+    last_latency = 0;
+    race_old = 0;
+    race_new = 0;
     for (int s = 0; s < 2; s++) begin
       fill_head[s] = 0;
       fill_tail[s] = 0;
@@ -1130,6 +1168,27 @@ module ifs_tb;
           repeat (int'(word[7:0])) @(negedge ring_clk);
         end
         OP_PERF: check_perf(word);
+        OP_RACE: begin
+          longint delay;
+          start = cycle;
+          while (jobs_accepted < int'(word[31:0])) begin
+            if (cycle - start > longint'(word[95:64]))
+              fail($sformatf("timeout waiting for %0d descriptors to be accepted: %s", word[31:0], summary()));
+            @(negedge clk);
+          end
+          if (last_latency == 0)
+            fail("race with no earlier result to time it by");
+          delay = last_latency + longint'(signed'(word[47:32]));
+          if (delay < 0)
+            fail($sformatf("race offset %0d is longer than the last result's latency of %0d cycles",
+                           signed'(word[47:32]), last_latency));
+          repeat (delay) @(negedge clk);
+        end
+        OP_RACE_CHECK: begin
+          $display("races: %0d results from the old table, %0d from the new", race_old, race_new);
+          if (race_old < int'(word[15:0]) || race_new < int'(word[31:16]))
+            fail($sformatf("races need at least %0d old and %0d new results", word[15:0], word[31:16]));
+        end
         OP_IDLE: begin
           if (!quiet()) fail($sformatf("idle window with traffic pending: %s", summary()));
           $display("FIGURE idle_start_ns %0d", longint'($realtime));

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import copy
 import math
 import random
 import sys
@@ -29,6 +30,8 @@ OP_CHECK_BEATS = 0x0E
 OP_RESET = 0x10
 OP_PERF = 0x11
 OP_IDLE = 0x12
+OP_RACE = 0x13
+OP_RACE_CHECK = 0x14
 OP_RING = 0x20
 OP_RING_WAIT = 0x21
 OP_RING_RESET = 0x22
@@ -46,6 +49,11 @@ SIZES = (8, 16, 32)
 TIMEOUT = 400000
 RING_TIMEOUT = 40000
 FULL_MASK = 0xFFFFFFFF
+
+# race offsets in clk cycles from the previous result's latency; a ring write queued about 100
+# cycles before that latency is the last to reach the selection cycle, and ring_clk jitter
+# moves the boundary by about ten
+RACE_OFFSETS = tuple(range(-148, -51, 4))
 
 # integer offsets of the source images inside their windows
 SOURCE_ORIGINS = {0: (4, 8, 8), 1: (5, 6, 10), 2: (1, 7, 7), 4: (2, 8, 8), 5: (0, 9, 5), 7: (7, 10, 10)}
@@ -166,20 +174,29 @@ class Case:
 
     # streams
 
-    def fill_ref(self, window, image, beats=m.WINDOW_BEATS, noise=True, apply=True):
-        index = self.add(OP_REF_FILL, (window, 0, 1), (image, 8, 16), (beats, 24, 16), (int(noise), 40, 1))
-        if apply and beats == m.WINDOW_BEATS:
+    def fill_ref(self, window, image, beats=m.WINDOW_BEATS, noise=True, apply=True, first=0, last=True):
+        """Sends beats first to beats-1 of the image, with last on the final one unless last is
+        False."""
+        if not 0 <= first < beats:
+            raise ValueError(f"{self.name}: first beat {first} of {beats}")
+        index = self.add(OP_REF_FILL, (window, 0, 1), (image, 8, 16), (beats, 24, 16), (int(noise), 40, 1),
+                         (int(not last), 41, 1), (first, 48, 16))
+        if apply and beats == m.WINDOW_BEATS and first == 0 and last:
             self.win[window] = image
         return index
 
-    def fill_src(self, buffer, image, beats=m.SOURCE_BEATS, noise=True, apply=True):
-        index = self.add(OP_SRC_FILL, (buffer, 0, 1), (image, 8, 16), (beats, 24, 16), (int(noise), 40, 1))
-        if apply and beats == m.SOURCE_BEATS:
+    def fill_src(self, buffer, image, beats=m.SOURCE_BEATS, noise=True, apply=True, first=0, last=True):
+        if not 0 <= first < beats:
+            raise ValueError(f"{self.name}: first beat {first} of {beats}")
+        index = self.add(OP_SRC_FILL, (buffer, 0, 1), (image, 8, 16), (beats, 24, 16), (int(noise), 40, 1),
+                         (int(not last), 41, 1), (first, 48, 16))
+        if apply and beats == m.SOURCE_BEATS and first == 0 and last:
             self.src[buffer] = image
         return index
 
     def job(self, size, src_x, src_y, src_buffer, window, ref_x, ref_y, ctx_h=0, ctx_v=0, lam=0,
-            src_last=0, win_last=0, tag=None):
+            src_last=0, win_last=0, tag=None, other_regs=None):
+        """With other_regs, the result may also be the one under those rate tables."""
         if tag is None:
             tag = self.tag
             self.tag = (self.tag + 1) % 256
@@ -198,9 +215,15 @@ class Case:
             window_image = WINDOWS[self.win[window]]
             source_image = SOURCES[self.src[src_buffer]]
             expected = m.job_result(window_image, source_image, desc, self.regs["rate_h"], self.regs["rate_v"])
+        other = 0
+        if other_regs is not None:
+            other = m.job_result(window_image, source_image, desc, other_regs["rate_h"], other_regs["rate_v"])
+            other &= (1 << 56) - 1
+            if other == 0 or other == expected & ((1 << 56) - 1):
+                raise ValueError(f"{self.name}: the two tables give no distinct results")
         if self.junk:
             desc |= self.rng.getrandbits(62) << 66
-        self.add(OP_JOB, (desc, 0, 128), (expected, 128, 64))
+        self.add(OP_JOB, (desc, 0, 128), (expected, 128, 64), (other, 192, 56))
         self.jobs += 1
         self.results += 1
         return expected
@@ -325,6 +348,14 @@ class Case:
 
     def idle(self, cycles):
         self.add(OP_IDLE, (cycles, 0, 32))
+
+    def race(self, offset, timeout=TIMEOUT):
+        """Once every job so far is accepted, waits as long as the last result took from its
+        descriptor, plus offset cycles."""
+        self.add(OP_RACE, (self.jobs, 0, 32), (offset & 0xFFFF, 32, 16), (timeout, 64, 32))
+
+    def race_check(self, old=1, new=1):
+        self.add(OP_RACE_CHECK, (old, 0, 16), (new, 16, 16))
 
     def reset(self, main=0, ring=0, hold=6, refill=False, held=False):
         """With refill, the bench fills every buffer after the reset that no pending fill of its
@@ -635,26 +666,76 @@ def case_backpressure():
     return c
 
 
-def case_ring():
-    c = Case("ring", 51, 300000)
-    c.junk = False
-    c.phase(1, "all rate tables over the ring right after reset, gating by activity")
+# unmapped addresses, with every bit of the address set in some of them
+UNMAPPED = (0x83, 0x84, 0x85, 0x86, 0x87, 0x88, 0x8B, 0x8C, 0x90, 0x9F, 0xA0, 0xA2, 0xC0, 0xC1, 0xC6, 0xE9,
+            0xFC, 0xFD, 0xFE, 0xFF)
+
+
+def read_all_zero(c):
     for address in range(0x80):
-        if address & 3 == 3 and address % 16 not in (3, 7):
-            continue
-        data = c.rng.randrange(1 << 16)
-        c.write(address, data)
-    c.ring_wait()
-    for address in (0x00, 0x03, 0x2A, 0x47, 0x7E, 0x7F):
-        c.read(address)
+        c.read(address, 0)
     c.read(m.GATING_CONTROL, 0)
     c.read(m.STATUS, 0)
     c.read(m.RESULT_COUNT, 0)
-    c.read(0x83, 0)
-    c.read(0xFF, 0)
+
+
+def race_descriptor(c, window, src_buffer, ctx_h, ctx_v, address, old, new):
+    """An 8x8 job at lambda 512 whose result changes when the rate at address goes from old to
+    new."""
+    tables = []
+    for rate in (old, new):
+        regs = copy.deepcopy(c.regs)
+        m.apply_register_write(regs, address, rate)
+        tables.append(regs)
+    origin = SOURCE_ORIGINS[c.src[src_buffer]]
+    assert origin[0] == c.win[window]
+    for _ in range(100):
+        src_x = c.rng.randrange(8)
+        src_y = c.rng.randrange(8)
+        x = 8 * src_x + origin[1] + c.rng.randint(-1, 1)
+        y = 8 * src_y + origin[2] + c.rng.randint(-1, 1)
+        if not (3 <= x <= 67 and 3 <= y <= 67):
+            continue
+        desc = m.pack_descriptor(0, src_x, src_y, src_buffer, 0, window, 0, 16 * x + c.rng.randrange(16),
+                                 16 * y + c.rng.randrange(16), ctx_h, ctx_v, 512, 0)
+        results = [m.job_result(WINDOWS[c.win[window]], SOURCES[c.src[src_buffer]], desc,
+                                regs["rate_h"], regs["rate_v"]) for regs in tables]
+        if results[0] != results[1]:
+            d = m.unpack_descriptor(desc)
+            return (0, src_x, src_y, src_buffer, window, d["ref_x"], d["ref_y"], ctx_h, ctx_v, 512), tables
+    raise ValueError(f"{c.name}: no job tells the two rate tables apart")
+
+
+def case_ring():
+    c = Case("ring", 51, 400000)
+    c.junk = False
+    c.phase(1, "every register reads 0 after power-up")
+    read_all_zero(c)
+    for address in UNMAPPED[::4]:
+        c.read(address, 0)
+
+    c.phase(2, "distinct values in every rate entry, all read back")
+    values = c.rng.sample(range(1, 4096), 0x80)
+    for address in range(0x80):
+        data = values[address]
+        if c.rng.random() < 0.25:
+            data |= c.rng.randrange(1, 16) << 12
+        c.write(address, data, gap=5)
+    c.write(m.GATING_CONTROL, 0xA5, gap=5)
+    for address in (0x81, 0x82) + UNMAPPED[::3]:
+        c.write(address, c.rng.randrange(1, 1 << 16), gap=5)
+    c.ring_wait()
+    for address in range(0x80):
+        c.read(address)
+    c.read(m.GATING_CONTROL)
+    c.read(m.STATUS, 0)
+    c.read(m.RESULT_COUNT, 0)
+    for address in UNMAPPED:
+        c.read(address, 0)
+    c.write(m.GATING_CONTROL, 0)
     c.ring_wait()
 
-    c.phase(2, "jobs with the loaded rates")
+    c.phase(3, "jobs with the loaded rates")
     c.fill_ref(0, 4)
     c.fill_ref(1, 2)
     c.fill_src(0, 0)
@@ -664,7 +745,7 @@ def case_ring():
                      ctx=(c.rng.randrange(16), c.rng.randrange(16)), lam=c.rng.randrange(1 << 16))
     c.quiet()
 
-    c.phase(3, "rate writes while jobs run, to entries those jobs do not use")
+    c.phase(4, "rate writes while jobs run, to entries those jobs do not use")
     for k in range(6):
         c.random_job(size=1, window=k % 2, src_buffer=k % 2, ctx=(3, 7), lam=c.rng.randrange(4096))
     for kernel in range(3):
@@ -684,7 +765,19 @@ def case_ring():
     c.read(m.GATING_CONTROL)
     c.ring_wait()
 
-    c.phase(4, "back-to-back frames and frames while the crossing is busy")
+    c.phase(5, "gating control set and cleared while jobs run")
+    for k, size in enumerate((2, 1, 2, 1, 2, 1, 2, 1, 2)):
+        c.random_job(size=size, window=k % 2, src_buffer=k % 2, ctx=(3, 7), lam=c.rng.randrange(4096))
+    patterns = [0xFF, 0x00]
+    patterns += [value for bit in range(8) for value in (1 << bit, 0x00)]
+    patterns += [0xFF ^ (1 << bit) for bit in range(8)]
+    patterns += [0xFF, 0x00]
+    for value in patterns:
+        c.write(m.GATING_CONTROL, value)
+        c.read(m.GATING_CONTROL)
+    c.quiet()
+
+    c.phase(6, "back-to-back frames and frames while the crossing is busy")
     c.write(0x14, 0x0123, gap=12, exact="accepted")
     c.write(0x15, 0x0456, chain=True, exact="busy")
     c.write(0x15, 0x0456, gap=4)
@@ -706,7 +799,7 @@ def case_ring():
         c.passing(hops, hops % 4, c.rng.randrange(256), c.rng.randrange(1 << 16), status=c.rng.randrange(4),
                   chain=hops > 1, gap=5)
 
-    c.phase(5, "broken frames are dropped")
+    c.phase(7, "broken frames are dropped")
     broken = m.ring_frame(0, m.RING_WRITE, 0x30, 0x0F0F)
     c.frame(broken, broken, mask=0x00FFFF00, gap=12, nbytes=3)
     broken = m.ring_frame(0, m.RING_READ_REQUEST, 0x81, 0)
@@ -715,7 +808,7 @@ def case_ring():
     c.read(0x30)
     c.read(0x31)
 
-    c.phase(6, "status, count and the registers that ignore writes")
+    c.phase(8, "status, count and the registers that ignore writes")
     c.read(m.STATUS, status_word((FULL, FULL), (FULL, FULL)))
     c.read(m.RESULT_COUNT, 0, count=True)
     c.write(m.STATUS, 0xFFFF)
@@ -728,6 +821,32 @@ def case_ring():
     c.read(0x90, 0)
     c.read(0x4B, 0)
     c.ring_wait()
+
+    c.phase(9, "a rate write racing the selection cycle of a job")
+    address = m.rate_address("h", 5, 0)
+    params, (_, new_regs) = race_descriptor(c, 0, 0, 5, 9, address, 900, 100)
+    c.write(address, 900)
+    c.ring_wait(extra=5)
+    c.job(*params)
+    c.quiet()
+    for offset in RACE_OFFSETS:
+        c.job(*params, other_regs=new_regs)
+        c.race(offset)
+        c.write(address, 100, exact="accepted")
+        c.ring_wait(extra=5)
+        c.job(*params)
+        c.quiet()
+        c.write(address, 900)
+        c.ring_wait(extra=5)
+    c.race_check()
+
+    c.phase(10, "both resets at their minimum lengths clear every register")
+    c.write(m.GATING_CONTROL, 0x7E)
+    c.ring_wait()
+    c.quiet()
+    c.reset(main=8, ring=4, hold=5)
+    c.ring_wait()
+    read_all_zero(c)
     c.end()
     return c
 
@@ -796,6 +915,41 @@ def case_fills():
     c.fill_src(1, 3)
     for k in range(3):
         c.random_job(size=0, window=1, src_buffer=1, ctx=(0, 0))
+    c.quiet()
+    c.read(m.STATUS, status_word((FULL, FULL), (FULL, FULL), ref_error=1, src_error=1))
+    c.ring_wait()
+
+    c.phase(6, "rst_n alone in the middle of both fills, then the stale rest of each fill")
+    c.gaps()
+    c.random_job(size=0, window=0, src_buffer=0, ctx=(0, 0), win_last=1, src_last=1)
+    c.fill_ref(0, 5, beats=200, last=False)
+    c.fill_src(0, 4, beats=128, last=False)
+    c.wait_fills()
+    c.quiet()
+    c.reset(main=8)
+    c.read(m.STATUS, 0)
+
+    # a fetch unit that missed the reset goes on with the old beats
+    c.fill_ref(0, 5, first=200)
+    c.fill_src(0, 4, first=128)
+    c.fill_ref(1, 6)
+    c.fill_src(1, 2)
+    c.win[0] = 0
+    c.src[0] = 1
+    c.random_job(size=0, window=0, src_buffer=1, ctx=(0, 0))
+    c.random_job(size=0, window=1, src_buffer=0, ctx=(0, 0))
+    c.wait_fills()
+    c.wait(300)
+    c.read(m.STATUS, status_word((EMPTY, FULL), (EMPTY, FULL), queued=2, ref_error=1, src_error=1))
+
+    c.phase(7, "refills from beat 0 after the stale beats")
+    c.fill_ref(0, 0)
+    c.wait_results(c.results - 1)
+    c.wait(100)
+    c.read(m.STATUS, status_word((FULL, FULL), (EMPTY, FULL), queued=1, ref_error=1, src_error=1))
+    c.fill_src(0, 1)
+    for k in range(4):
+        c.random_job(size=k % 2, window=0, src_buffer=0, ctx=(0, 0))
     c.quiet()
     c.read(m.STATUS, status_word((FULL, FULL), (FULL, FULL), ref_error=1, src_error=1))
     c.ring_wait()
