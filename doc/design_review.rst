@@ -97,3 +97,54 @@ Findings of the first review
        reads a row only after all four samples are in.
      - ``test=reuse`` (mixed sizes, cycles checked); the transpose buffer
        assertion
+
+Findings of the second review
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - A ring write to a rate entry lands while a decision forms its nine costs
+       over several cycles, so the chosen pair fits neither the old nor the new
+       table.
+     - The decision unit registers the job's six rates in the same cycle as its
+       nine totals (the selection cycle), and the interface manual states that
+       a write applied before that cycle applies to the job and a later one does
+       not.
+     - ``test=ring`` (25 races around the selection cycle, each result equal to
+       the old or the new table's, both seen)
+   * - S2
+     - high
+     - After ``rst_n`` alone in mid-fill, a fetch unit that was not reset sends
+       the rest of the old fill, whose last beat would make the window full
+       after 200 beats, with shifted and stale rows.
+     - A fill makes its buffer full only if its last beat is beat 400 (256 for a
+       source buffer), and otherwise returns it to empty with the fill error
+       bit set. The fetch unit restarts any interrupted fill from beat 0.
+     - ``test=fills`` (stale rest of a window fill and of a source fill)
+   * - S3
+     - medium
+     - The ring's gating controls have no defined effect. Read as switching a
+       group off, a write in mid-job stops the sharp group and a wrong pair wins.
+     - Each gating control bit forces its clocks on and is ORed with the
+       sequencer's enable, so no ring write can stop a clock that a job needs.
+     - ``test=ring`` (every bit pattern written in mid-job, results checked)
+   * - S4
+     - medium
+     - At power-up the ``clk`` domain leaves reset long before the ring domain,
+       sees a ring request flip-flop that powered up at 1 and writes a random
+       value into a rate entry.
+     - The ``clk`` side synchronizes ``ring_rst_n`` too and holds its half of the
+       crossing cleared while the ring domain is in reset, so the order in which
+       the resets end does not matter.
+     - ``test=ring`` and ``test=resets_ring`` (every register reads 0 after both
+       resets); the four-state reset simulation; gate-level runs from random and
+       all-ones starts
