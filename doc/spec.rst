@@ -224,8 +224,9 @@ Horizontal lane (one per kernel and strip of a pass):
      - 1, 7
      - the row's fourth sample is written in this cycle
 
-A lane forms columns 0 to 3 of a segment in four consecutive cycles and has a
-fixed latency.
+A lane forms columns 0 to 3 of a segment in four consecutive cycles. With
+``seg_valid`` given in cycle ``m``, column ``c`` is written in cycle ``m+3+c`` and
+``row_done`` comes in cycle ``m+6``.
 
 Back-end tap issue (sequencer to transpose buffers and vertical engines), one a
 cycle while the back end runs. The read address goes to the SRAMs and the tap
@@ -278,11 +279,14 @@ bits, column 0 at the LSB), with ``res_job_first`` and ``res_job_last``. With
 to ``n+8``, the accumulator holds all eight taps after edge ``n+9``, and the
 residuals of that phase are registered at edge ``n+10``. This is the vertical
 latency of nine cycles from the read of tap 0. ``res_valid`` is high for one
-cycle a row, after the last phase.
+cycle a row, after the last phase, and ``res_row`` holds its value until the
+residuals of the next phase are registered, at least 8 cycles later.
 
 SATD: takes ``res_valid``, ``res_row``, ``res_job_first`` and ``res_job_last``;
 gives ``total_valid`` (one cycle) and ``total`` (24 bits, held until the next
-``total_valid``) once the job's last 4x4 block is summed.
+``total_valid``) ``4*SP+3`` cycles after the ``res_valid`` of the job's last
+row. The back-end gates stay open 32 cycles after the last tap, which covers
+the 10 cycles to the last residual and these 7 (11 at ``VERT_TAPS`` 8).
 
 Decision: ``job_push`` with ``job_info`` (tag, lambda, ``ctx_h``, ``ctx_v``,
 error code) from the sequencer, once a job in order, when the job's back end
