@@ -89,27 +89,48 @@ module ifs_reference_read #(
     end
   end
 
-  // align the segment, first pixel at the LSB
-  logic [127:0] data_even;
-  logic [127:0] data_odd;
-  logic [255:0] pair;
+  // order the two groups and register them beside the SRAMs, so that the
+  // long wire from the SRAM row and the aligner get a cycle each
+  localparam int SPAN = 8 * (15 + PIXELS);
+
+  logic [127:0]    data_even;
+  logic [127:0]    data_odd;
+  logic [255:0]    pair;
+  logic [SPAN-1:0] pair_q;
+  logic            pair_valid;
+  logic [3:0]      pair_offset;
+  logic [6:0]      pair_tag;
 
   assign data_even = read_window ? sram_rd_data[2*128 +: 128] : sram_rd_data[0 +: 128];
   assign data_odd = read_window ? sram_rd_data[3*128 +: 128] : sram_rd_data[1*128 +: 128];
   assign pair = read_odd_first ? {data_even, data_odd} : {data_odd, data_even};
 
   always_ff @(posedge clk) begin
+    pair_q <= pair[SPAN-1:0];
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
+      pair_valid <= 1'b0;
       seg_valid <= 1'b0;
     end else begin
-      seg_valid <= read_valid;
+      pair_valid <= read_valid;
+      seg_valid <= pair_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
-      seg_pixels <= pair[8*read_offset +: 8*PIXELS];
-      seg_tag <= read_tag;
+      pair_offset <= read_offset;
+      pair_tag <= read_tag;
+    end
+  end
+
+  // align the segment, first pixel at the LSB
+  always_ff @(posedge clk) begin
+    if (pair_valid) begin
+      seg_pixels <= pair_q[8*pair_offset +: 8*PIXELS];
+      seg_tag <= pair_tag;
     end
   end
 
