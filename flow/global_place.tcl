@@ -1,0 +1,2 @@
+# port and repair buffers from global placement take their supplies
+global_connect

@@ -1,0 +1,181 @@
+# Scan chains by placement, after the first global placement so that the pin
+# placer sees them. Chains 0 to 29 take the clk flops in column groups from
+# west to east, each running south along the group's west half and back north
+# along its east half, so both ends lie near the north edge where the scan pins
+# are. The ring_clk flops fill chains 30 and 31 alone, so no chain crosses
+# clocks. SDFHx has only QN, so every chain inverts from flop to flop.
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+set ring_chains $::env(SCAN_RING_CHAINS)
+set chain_limit $::env(SCAN_CHAIN_LIMIT)
+
+# the clock port behind a pin, through clock gates, buffers and inverters
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# A synchronizer's first stage takes an asynchronous reset port or a register
+# of the other clock, at most through buffers and inverters.
+proc first_stage {inst clock} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] in {rst_n ring_rst_n}}]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return [expr {[clock_source [$source findITerm CLK]] ne $clock}]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$source findITerm A] getNet]
+    } else {
+      return 0
+    }
+  }
+  return 0
+}
+
+# flops by clock
+set clk_flops {}
+set ring_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_source [$inst findITerm CLK]]
+  lassign [$inst getLocation] x y
+  switch $clock {
+    clk { lappend clk_flops [list $x $y $inst] }
+    ring_clk { lappend ring_flops [list $x $y $inst] }
+    default { utl::error FLW 921 "scan_stitch: no clock port found for [$inst getName]" }
+  }
+}
+
+# column groups of near equal size, each folded into a U
+proc fold_chains {flops groups} {
+  set flops [lsort -integer -index 0 $flops]
+  set total [llength $flops]
+  set chains {}
+  for {set group 0} {$group < $groups} {incr group} {
+    set first [expr {$group * $total / $groups}]
+    set last [expr {($group + 1) * $total / $groups - 1}]
+    set members [lrange $flops $first $last]
+    set half [expr {[llength $members] / 2}]
+    set down [lsort -integer -decreasing -index 1 [lrange $members 0 [expr {$half - 1}]]]
+    set up [lsort -integer -increasing -index 1 [lrange $members $half end]]
+    set chain {}
+    foreach flop [concat $down $up] {
+      lappend chain [lindex $flop 2]
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+set clk_groups [expr {$chain_count - [llength $ring_chains]}]
+set clk_chains [fold_chains $clk_flops $clk_groups]
+set ring_groups [fold_chains $ring_flops [llength $ring_chains]]
+set chains {}
+set ring_index 0
+set clk_index 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  if {$chain in $ring_chains} {
+    lappend chains [list ring_clk [lindex $ring_groups $ring_index]]
+    incr ring_index
+  } else {
+    lappend chains [list clk [lindex $clk_chains $clk_index]]
+    incr clk_index
+  }
+}
+
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lassign [lindex $chains $chain] clock flops
+  if {[llength $flops] == 0 || [llength $flops] > $chain_limit} {
+    utl::error FLW 922 "scan_stitch: chain $chain would hold [llength $flops] flops"
+  }
+
+  # no chain ends on a synchronizer's first stage
+  set tail [llength $flops]
+  while {$tail > 0 && [first_stage [lindex $flops $tail-1] $clock]} {
+    incr tail -1
+  }
+  if {$tail == 0} {
+    utl::error FLW 923 "scan_stitch: chain $chain holds only synchronizer first stages"
+  }
+  set flops [concat [lrange $flops 0 $tail-2] [lrange $flops $tail end] [lindex $flops $tail-1]]
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $net
+  }
+  foreach flop $flops {
+    [$flop findITerm SI] connect $net
+    set output [$flop findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$flop getName]_scan"]
+      $output connect $net
+    }
+  }
+
+  # the RTL ties scan_out low; its tie and buffers go
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $net
+  while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] <= 1} {
+    set next "NULL"
+    foreach iterm [$tied getITerms] {
+      set driver [$iterm getInst]
+      set input [$driver findITerm A]
+      if {$input ne "NULL"} {
+        set next [$input getNet]
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $tied
+    set tied $next
+  }
+
+  puts $report [format "%2d %-8s %4d %s %s" $chain $clock [llength $flops] \
+    [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+}
+close $report
+puts "scan_stitch: [llength $clk_flops] clk flops on $clk_groups chains,\
+  [llength $ring_flops] ring_clk flops on [llength $ring_chains]"
