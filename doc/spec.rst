@@ -503,3 +503,96 @@ most 500 flip-flops, stitched in placement order. Chains 30 and 31 hold the
 first stage of a synchronizer. The ASAP7 scan flip-flop has only an inverting
 output, so the chains invert at every stage. ``scan_mode`` drives the test
 enable of every clock gate.
+
+Filter path stages
+------------------
+
+The slack-spread check groups register-to-register paths by the registers
+below. Cycle ``m`` is the cycle of the reference read request, and cycle ``n``
+the cycle that issues tap 0 of an output row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - cycle
+     - registers
+     - logic in front of them
+   * - m+1
+     - ``sram_rd_en``, ``sram_rd_addr_even``, ``sram_rd_addr_odd``,
+       ``request_*``
+     - bank addresses from the window row and column
+   * - m+3
+     - ``pair_q``, ``pair_offset``, ``pair_tag``
+     - SRAM read data, window select and group order
+   * - m+4
+     - ``seg_pixels``, ``seg_tag``, ``seg_valid``
+     - 16-way byte aligner
+   * - m+5
+     - lane ``window``, ``taps``, ``tag``, ``column``
+     - segment and coefficient load
+   * - m+6 to m+9
+     - lane ``tree_rows``, ``tree_column``, ``tree_tag``
+     - column select, eight products and the first adder levels
+   * - m+7 to m+10
+     - lane ``sample``, ``write_field``, ``write_tag``, ``write_valid``
+     - last adder levels and the rounding shift, then the buffer write
+   * - n+1
+     - engine ``booth_one``, ``booth_two``, ``booth_negative``, ``booth_sign``,
+       ``read_valid``, ``read_first``, ``read_last``
+     - tap select and Booth recoding of the coefficient, beside the buffer read
+   * - n+2 to n+9
+     - engine ``lane_tree[j].accum_sum``, ``lane_tree[j].accum_carry``
+     - buffer read data, Booth partial products and the 7:2 carry-save
+       compression into the accumulator
+   * - n+10
+     - engine ``residual``, ``res_valid``
+     - carry-propagate add, clip and the subtraction of ``src_pixels``
+
+The buffer read to accumulator stage has no register after the SRAM, and
+carries the 218 ps clock-to-output of the register file with its 10% derate.
+Its logic is Booth digit selection and four full-adder levels.
+
+Sizes
+-----
+
+At ``VERT_TAPS`` 4 the first synthesis gave 84,666 cells, of which 77,695 are
+logic cells, 8,728 flip-flops and 10,703 um2 of cell area (run r01). The nine
+engines take about 33,000 cells, the nine SATD units 15,000, the three
+horizontal lanes 14,000 and the decision unit 12,000. ASAP7 has no enable
+flip-flop, so each held register bit costs a multiplexer as well. ``VERT_TAPS``
+2 gives 72,240 cells and misses the throughput target, and ``VERT_TAPS`` 8 gives
+135,833 cells and twelve macros, over the ceiling of 100,000, so ``VERT_TAPS`` 4
+is the only value that meets every target.
+
+Floorplan
+---------
+
+The core is sized at the floorplan so that the standard cells and the macros,
+with the channels between the SRAM pairs counted, fill 54% of it, and the die
+is 1.6 times as wide as it is tall. From the synthesized area this gives a die
+of 266.5 um by 166.6 um (44,400 um2).
+
+The six 256x128 SRAMs (16.72 um by 84 um) stand in a row along the south edge
+from the west corner, flush with the core's west and south edges. They form
+three pairs, window 0, window 1 and the source buffers, and the two SRAMs of a
+pair face a shared channel of 12 um with their pin edges, the western one in
+MY and the eastern one in R0. They are never turned by 90 degrees, because
+their M4 pins would then run along M4 with the macro behind them. Soft
+placement blockages keep logic out of the channels, and each macro has a halo
+of 2 um.
+
+The three transpose buffers stand in the band above the SRAM row, one in each
+engine group's area, with their pin edges towards their engines. The stream
+ports are on the west edge above the SRAM row, on M4 and M6, the result ports
+on the east edge, and the ring, clock, reset and scan ports on the north edge.
+
+Power grid
+----------
+
+Rails run on M1 and M2 at the row pitch. M5 straps at 5.4 um gather them into
+a mesh of M8 and M9 straps 1.6 um wide at 10.8 um, and the M9 straps are the
+block's supply pins. The SRAMs' M4 supply pins join the M5 straps through a
+macro grid. Signals use M2 to M7. Via arrays between M5 and M8 and between M8
+and M9 have a cut pitch of 0.078 um and 0.114 um, which keeps the cuts at the
+deck's spacing.
