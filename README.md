@@ -20,7 +20,7 @@ clock tree, routing or sign-off yet, so it is **not signed off**.
 | clock at SS, setup | 889 ps; placed WNS -45 ps or better | placed WNS -4.5 ps, TNS -9.7 ps (ideal clocks) | runs/r04 |
 | 16x16 block, sustained | at most 600 cycles | 512 | bench `test=workload` |
 | bit-exact with the AV1 convolution | every result | all ten bench runs pass | bench |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make signoff-bench` |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 (survivors in doc/verification.rst) | `make signoff-bench` |
 | coverage, lines and branches | 90% | 99.9% and 99.2% | `make signoff-bench` |
 | vertical latency | at most 9 cycles | 9 (RTL assertion) | bench |
 | outline | 1.6:1, 54% at floorplan | 266.5 x 166.6 um, 54.4% | runs/r04 |
