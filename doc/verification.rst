@@ -81,3 +81,11 @@ them:
 The four power-only survivors can show only in power, which the project's
 idle-power check on the final netlist is meant to measure. That check is not
 built yet.
+
+Sizes not under the testbench
+-----------------------------
+
+The testbench runs the design at ``VERT_TAPS`` 4 only, because it may not
+override parameters. ``VERT_TAPS`` 2 and 8 were simulated only in the RTL's
+unit and smoke benches during design, which are not kept in the repository, so
+their results are not covered here.
