@@ -28,6 +28,37 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after synthesis; the RTL ties scan_out to 0"
 
+# clock-domain crossings, all in the ring node and the reset synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_sync_rst.stage"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through a two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_sync_ring_rst.stage", "u_sync_ring_rst_clk.stage"]
+modes = ["func"]
+reason = "ring_rst_n is released through a two-stage synchronizer on ring_clk and another on clk, which holds the clk half of the crossing cleared"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.ack"]
+reason = "four-phase request and acknowledge between ring_clk and clk, each through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_read", "u_ring_node.hold_addr", "u_ring_node.hold_data"]
+reason = "loaded on ring_clk while the crossing is free and held until the acknowledge returns; clk reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.read_data"]
+to = ["u_ring_node.read_value"]
+reason = "written on clk before the acknowledge and held; ring_clk takes it only with the synchronized acknowledge"
+
 # port budgets the specification leaves to the project: scan ports in both
 # modes, the streams and the ring at the shift clock, and the clock and reset
 # drivers
