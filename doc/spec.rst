@@ -348,10 +348,23 @@ Clocks and gates
    * - ``clk_tb[0..2]``
      - front end or back end has work
      - transpose buffers
+   * - ``clk_fill``
+     - a fill beat is offered or staged
+     - the two write stages of both fill streams
 
-The sequencer, fill, result queue and the ``clk`` side of the ring node run on
-``clk`` itself. Every gate is open while ``rst`` is high and while
-``scan_mode`` is 1, and each gating control bit forces its gates open.
+The sequencer, the fill counters, the result queue and the ``clk`` side of the
+ring node run on ``clk`` itself. Every gate is open while ``rst`` is high and
+while ``scan_mode`` is 1, and each gating control bit forces its gates open.
+``clk_fill`` has no gating control bit.
+
+Each gate registers its enable, so a gate opens one cycle after its enable is
+raised. ``clk_fill`` is the exception. A fill stage takes a beat in the cycle
+that offers it, so this gate takes ``ref_fill_valid`` and ``src_fill_valid``
+directly. Its enable is timed against the latch in the gate like any other
+path from a stream input. The gate was added because the idle window of the
+workload drew 17% of the full-load standard-cell power with the 512 stage
+registers on the free clock (run r05, after the clock tree), against the 15%
+target.
 
 Schedule and throughput
 -----------------------

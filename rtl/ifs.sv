@@ -282,8 +282,22 @@ module ifs #(
   logic [7:0]   src_wr_addr;
   logic [127:0] src_wr_data;
 
+  // The fill stages take a beat in the cycle that offers it, so this gate
+  // opens on the stream's valid directly, without a registered enable.
+  logic clk_fill;
+  logic fill_stage_busy;
+
+  ifs_clock_gate #(.REGISTERED(1'b0)) u_gate_fill (
+    .clk        (clk),
+    .rst        (rst),
+    .enable     (ref_fill_valid | src_fill_valid | fill_stage_busy),
+    .test_enable(scan_mode),
+    .gclk       (clk_fill)
+  );
+
   ifs_fill u_fill (
     .clk            (clk),
+    .clk_stage      (clk_fill),
     .rst            (rst),
     .ref_fill_valid (ref_fill_valid),
     .ref_fill_ready (ref_fill_ready),
@@ -310,7 +324,8 @@ module ifs #(
     .ref_wr_data    (ref_wr_data),
     .src_wr_en      (src_wr_en),
     .src_wr_addr    (src_wr_addr),
-    .src_wr_data    (src_wr_data)
+    .src_wr_data    (src_wr_data),
+    .stage_busy     (fill_stage_busy)
   );
 
   // reference windows, window w bank b in SRAM 2w+b

@@ -1,5 +1,6 @@
 module ifs_fill (
   input  logic         clk,
+  input  logic         clk_stage,
   input  logic         rst,
 
   input  logic         ref_fill_valid,
@@ -29,7 +30,8 @@ module ifs_fill (
   output logic [127:0] ref_wr_data,
   output logic [1:0]   src_wr_en,
   output logic [7:0]   src_wr_addr,
-  output logic [127:0] src_wr_data
+  output logic [127:0] src_wr_data,
+  output logic         stage_busy
 );
 
   localparam int REF_BEATS = 400;
@@ -124,7 +126,8 @@ module ifs_fill (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // clk_stage runs while a beat is offered or staged
+  always_ff @(posedge clk_stage) begin
     ref_stage_sram <= {ref_window, ref_group[0]};
     ref_stage_addr <= ref_group[0] ? ref_addr_odd : ref_addr_even;
     ref_stage_data <= ref_fill_data;
@@ -204,12 +207,14 @@ module ifs_fill (
   end
 
   // beat k of a source fill is word k
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage) begin
     src_stage_sram <= src_buffer;
     src_stage_addr <= src_count[7:0];
     src_stage_data <= src_fill_data;
     src_wr_addr <= src_stage_addr;
     src_wr_data <= src_stage_data;
   end
+
+  assign stage_busy = ref_stage_en | src_stage_en;
 
 endmodule

@@ -81,13 +81,13 @@ fi
 # self-test on a copy of the RTL whose clock gates stay closed during reset, which can also be
 # made by hand and checked again with --rtl:
 #   mkdir -p build/xcheck/bad && cp rtl/*.sv build/xcheck/bad/
-#   sed -i 's/\.ENA *(enable_q | rst)/.ENA (enable_q)/' build/xcheck/bad/ifs_clock_gate.sv
+#   sed -i 's/\.ENA *(gate_enable | rst)/.ENA (gate_enable)/' build/xcheck/bad/ifs_clock_gate.sv
 #   tests/reset_xcheck/run.sh --rtl build/xcheck/bad
 bad=$build/bad
 rm -rf "$bad"
 mkdir -p "$bad"
 cp "$rtl"/*.sv "$bad"/
-sed -i 's/\.ENA *(enable_q | rst)/.ENA (enable_q)/' "$bad/ifs_clock_gate.sv"
+sed -i 's/\.ENA *(gate_enable | rst)/.ENA (gate_enable)/' "$bad/ifs_clock_gate.sv"
 if cmp -s "$rtl/ifs_clock_gate.sv" "$bad/ifs_clock_gate.sv"; then
   echo "FAIL, self-test: the gate enable in ifs_clock_gate.sv no longer matches the edit"
   exit 1
