@@ -10,3 +10,6 @@ set_timing_derate -late -net_delay 1.05
 set macro_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 set_timing_derate -early -cell_delay 0.90 $macro_cells
 set_timing_derate -late -cell_delay 1.10 $macro_cells
+
+# clock-tree slew limit, built to hold at the slow corner
+set_max_transition 60 -clock_path [all_clocks]

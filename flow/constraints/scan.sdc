@@ -14,14 +14,6 @@ for {set chain 0} {$chain < 32} {incr chain} {
   }
 }
 
-# in functional mode every scan port is timed against clk
-if {$mode eq "func"} {
-  set clk_scan_in [concat $clk_scan_in $ring_scan_in]
-  set clk_scan_out [concat $clk_scan_out $ring_scan_out]
-  set ring_scan_in {}
-  set ring_scan_out {}
-}
-
 # scan_en and scan_mode are static in either mode and reach every scan flop
 # and clock gate, so they have the whole period
 set scan_controls [get_ports {scan_en scan_mode}]
@@ -31,9 +23,14 @@ set_input_delay {*}$clk_outside -max $scan_budget $clk_scan_in
 set_input_delay {*}$clk_outside -min 0 $clk_scan_in
 set_output_delay {*}$clk_outside -max $scan_budget $clk_scan_out
 set_output_delay {*}$clk_outside -min 0 $clk_scan_out
-if {[llength $ring_scan_in]} {
-  set_input_delay {*}$ring_outside -max $scan_budget $ring_scan_in
-  set_input_delay {*}$ring_outside -min 0 $ring_scan_in
-  set_output_delay {*}$ring_outside -max $scan_budget $ring_scan_out
-  set_output_delay {*}$ring_outside -min 0 $ring_scan_out
+set_input_delay {*}$ring_outside -max $scan_budget $ring_scan_in
+set_input_delay {*}$ring_outside -min 0 $ring_scan_in
+set_output_delay {*}$ring_outside -max $scan_budget $ring_scan_out
+set_output_delay {*}$ring_outside -min 0 $ring_scan_out
+
+# The flow reads no case analysis, so scan_en also reaches the ring_clk
+# registers as a clk input. It is static in either sign-off mode, and that
+# path is no crossing, so the flow leaves it out.
+if {!$hold_test_pins} {
+  set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
