@@ -28,6 +28,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted after synthesis; the RTL ties scan_out to 0"
 
+# job descriptor bits 127:66 are reserved and ignored
+[[allow]]
+what = "unread_input"
+names = ["job_data[66]", "job_data[67]", "job_data[68]", "job_data[69]", "job_data[70]", "job_data[71]", "job_data[72]", "job_data[73]", "job_data[74]", "job_data[75]", "job_data[76]", "job_data[77]", "job_data[78]", "job_data[79]", "job_data[80]", "job_data[81]", "job_data[82]", "job_data[83]", "job_data[84]", "job_data[85]", "job_data[86]", "job_data[87]", "job_data[88]", "job_data[89]", "job_data[90]", "job_data[91]", "job_data[92]", "job_data[93]", "job_data[94]", "job_data[95]", "job_data[96]", "job_data[97]", "job_data[98]", "job_data[99]", "job_data[100]", "job_data[101]", "job_data[102]", "job_data[103]", "job_data[104]", "job_data[105]", "job_data[106]", "job_data[107]", "job_data[108]", "job_data[109]", "job_data[110]", "job_data[111]", "job_data[112]", "job_data[113]", "job_data[114]", "job_data[115]", "job_data[116]", "job_data[117]", "job_data[118]", "job_data[119]", "job_data[120]", "job_data[121]", "job_data[122]", "job_data[123]", "job_data[124]", "job_data[125]", "job_data[126]", "job_data[127]"]
+reason = "reserved bits of the job descriptor, which the interface manual says are ignored"
+
 # clock-domain crossings, all in the ring node and the reset synchronizers
 [[crossing]]
 scheme = "reset"
