@@ -33,10 +33,10 @@ settings := --text "VERT_TAPS=$(VERT_TAPS)" --text "DONT_USE=$(dont_use)" --text
 rtl := $(sort $(wildcard $(RTL_DIR)/*.sv))
 constraints := $(sort $(wildcard $(CURDIR)/flow/constraints/*.sdc))
 
-.PHONY: all netlist synth floorplan pdn scan pins place ci-place check-floorplan report \
+.PHONY: all netlist synth floorplan pdn scan pins place dplace cts grt route eco final ci-place check-floorplan report \
 	test-check-floorplan clean-flow
 
-all: place
+all: final
 
 # synthesis
 netlist_inputs := $(rtl) $(settings) --config $(config):design,libraries,synthesis
@@ -49,21 +49,23 @@ netlist:
 	@$(stamp) check $(build)/netlist.stamp $(netlist_inputs) --output $(build)/synth.v \
 	&& echo "netlist: inputs unchanged" || { \
 	  rm -f $(build)/netlist.stamp && \
+	  $(stamp) write $(build)/netlist.pending $(netlist_inputs) && \
 	  $(orfs) do-yosys-canonicalize do-yosys && \
 	  cp $(results)/1_2_yosys.v $(build)/synth.v && \
 	  cp $(reports)/synth_stat.txt $(build)/synth_stat.txt && \
-	  $(stamp) write $(build)/netlist.stamp $(netlist_inputs); }
+	  mv $(build)/netlist.pending $(build)/netlist.stamp; }
 
 synth: netlist
 	@$(stamp) check $(build)/synth.stamp $(synth_inputs) --output $(build)/synth.odb \
 	&& echo "synth: inputs unchanged" || { \
 	  rm -f $(build)/synth.stamp && \
+	  $(stamp) write $(build)/synth.pending $(synth_inputs) && \
 	  cp $(build)/synth.v $(results)/1_2_yosys.v && \
 	  echo 'source $(CURDIR)/flow/constraints/ifs.sdc' > $(results)/1_2_yosys.sdc && \
 	  $(orfs) do-1_synth && \
 	  cp $(results)/1_synth.odb $(build)/synth.odb && \
 	  cp $(results)/1_synth.sdc $(build)/synth.sdc && \
-	  $(stamp) write $(build)/synth.stamp $(synth_inputs); }
+	  mv $(build)/synth.pending $(build)/synth.stamp; }
 
 # floorplan: outline, macros, keep-outs and taps
 floorplan_inputs := $(build)/synth.stamp $(CURDIR)/flow/floorplan_size.tcl \
@@ -73,12 +75,13 @@ floorplan: synth
 	@$(stamp) check $(build)/floorplan.stamp $(floorplan_inputs) --output $(build)/floorplan.odb \
 	&& echo "floorplan: inputs unchanged" || { \
 	  rm -f $(build)/floorplan.stamp && \
+	  $(stamp) write $(build)/floorplan.pending $(floorplan_inputs) && \
 	  cp $(build)/synth.odb $(results)/1_synth.odb && \
 	  cp $(build)/synth.sdc $(results)/1_synth.sdc && \
 	  $(orfs) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell && \
 	  cp $(results)/2_3_floorplan_tapcell.odb $(build)/floorplan.odb && \
 	  cp $(results)/2_1_floorplan.sdc $(build)/floorplan.sdc && \
-	  $(stamp) write $(build)/floorplan.stamp $(floorplan_inputs); }
+	  mv $(build)/floorplan.pending $(build)/floorplan.stamp; }
 
 # power grid
 pdn_inputs := $(build)/floorplan.stamp $(CURDIR)/flow/pdn.tcl \
@@ -88,11 +91,12 @@ pdn: floorplan
 	@$(stamp) check $(build)/pdn.stamp $(pdn_inputs) --output $(build)/pdn.odb \
 	&& echo "pdn: inputs unchanged" || { \
 	  rm -f $(build)/pdn.stamp && \
+	  $(stamp) write $(build)/pdn.pending $(pdn_inputs) && \
 	  cp $(build)/floorplan.odb $(results)/2_3_floorplan_tapcell.odb && \
 	  cp $(build)/floorplan.sdc $(results)/2_1_floorplan.sdc && \
 	  $(orfs) do-2_4_floorplan_pdn && \
 	  cp $(results)/2_4_floorplan_pdn.odb $(build)/pdn.odb && \
-	  $(stamp) write $(build)/pdn.stamp $(pdn_inputs); }
+	  mv $(build)/pdn.pending $(build)/pdn.stamp; }
 
 # scan flops in place of the plain ones
 scan_inputs := $(build)/pdn.stamp $(CURDIR)/flow/scan_swap.tcl \
@@ -102,12 +106,13 @@ scan: pdn
 	@$(stamp) check $(build)/scan.stamp $(scan_inputs) --output $(build)/scan.odb \
 	&& echo "scan: inputs unchanged" || { \
 	  rm -f $(build)/scan.stamp && \
+	  $(stamp) write $(build)/scan.pending $(scan_inputs) && \
 	  cp $(build)/pdn.odb $(results)/2_4_floorplan_pdn.odb && \
 	  cp $(build)/floorplan.sdc $(results)/2_1_floorplan.sdc && \
 	  $(call openroad_script,scan_swap) && \
 	  $(orfs) do-2_floorplan.sdc && \
 	  cp $(results)/2_floorplan.odb $(build)/scan.odb && \
-	  $(stamp) write $(build)/scan.stamp $(scan_inputs); }
+	  mv $(build)/scan.pending $(build)/scan.stamp; }
 
 # chains stitched from a first placement, then pins
 pins_inputs := $(build)/scan.stamp $(CURDIR)/flow/scan_stitch.tcl $(CURDIR)/flow/pins.tcl \
@@ -117,11 +122,12 @@ pins: scan
 	@$(stamp) check $(build)/pins.stamp $(pins_inputs) --output $(build)/pins.odb \
 	&& echo "pins: inputs unchanged" || { \
 	  rm -f $(build)/pins.stamp && \
+	  $(stamp) write $(build)/pins.pending $(pins_inputs) && \
 	  cp $(build)/scan.odb $(results)/2_floorplan.odb && \
 	  cp $(build)/floorplan.sdc $(results)/2_floorplan.sdc && \
 	  $(orfs) do-3_1_place_gp_skip_io do-3_2_place_iop && \
 	  cp $(results)/3_2_place_iop.odb $(build)/pins.odb && \
-	  $(stamp) write $(build)/pins.stamp $(pins_inputs); }
+	  mv $(build)/pins.pending $(build)/pins.stamp; }
 
 # global placement
 place_inputs := $(build)/pins.stamp $(CURDIR)/flow/global_place.tcl \
@@ -131,10 +137,106 @@ place: pins
 	@$(stamp) check $(build)/place.stamp $(place_inputs) --output $(build)/place.odb \
 	&& echo "place: inputs unchanged" || { \
 	  rm -f $(build)/place.stamp && \
+	  $(stamp) write $(build)/place.pending $(place_inputs) && \
 	  cp $(build)/pins.odb $(results)/3_2_place_iop.odb && \
 	  $(orfs) do-3_3_place_gp && \
 	  cp $(results)/3_3_place_gp.odb $(build)/place.odb && \
-	  $(stamp) write $(build)/place.stamp $(place_inputs); }
+	  mv $(build)/place.pending $(build)/place.stamp; }
+
+# repair and detailed placement
+dplace_inputs := $(build)/place.stamp --config $(config):design,libraries,placement
+
+dplace: place
+	@$(stamp) check $(build)/dplace.stamp $(dplace_inputs) --output $(build)/dplace.odb \
+	&& echo "dplace: inputs unchanged" || { \
+	  rm -f $(build)/dplace.stamp && \
+	  $(stamp) write $(build)/dplace.pending $(dplace_inputs) && \
+	  cp $(build)/place.odb $(results)/3_3_place_gp.odb && \
+	  cp $(build)/floorplan.sdc $(results)/2_floorplan.sdc && \
+	  $(orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+	  cp $(results)/3_place.odb $(build)/dplace.odb && \
+	  cp $(results)/3_place.sdc $(build)/dplace.sdc && \
+	  mv $(build)/dplace.pending $(build)/dplace.stamp; }
+
+# clock tree, then timing repair against the built tree
+cts_inputs := $(build)/dplace.stamp $(constraints) $(CURDIR)/flow/cts_pre.tcl \
+	$(CURDIR)/flow/cts_post.tcl $(CURDIR)/flow/reload_sdc.tcl \
+	--config $(config):design,libraries,cts
+
+cts: dplace
+	@$(stamp) check $(build)/cts.stamp $(cts_inputs) --output $(build)/cts.odb \
+	&& echo "cts: inputs unchanged" || { \
+	  rm -f $(build)/cts.stamp && \
+	  $(stamp) write $(build)/cts.pending $(cts_inputs) && \
+	  cp $(build)/dplace.odb $(results)/3_place.odb && \
+	  cp $(build)/dplace.sdc $(results)/3_place.sdc && \
+	  $(orfs) do-4_1_cts do-4_cts && \
+	  cp $(results)/4_cts.odb $(build)/cts.odb && \
+	  cp $(results)/4_cts.sdc $(build)/cts.sdc && \
+	  mv $(build)/cts.pending $(build)/cts.stamp; }
+
+# global routing with repair and antenna diodes
+grt_inputs := $(build)/cts.stamp --config $(config):design,libraries,cts,routing
+
+grt: cts
+	@$(stamp) check $(build)/grt.stamp $(grt_inputs) --output $(build)/grt.odb \
+	&& echo "grt: inputs unchanged" || { \
+	  rm -f $(build)/grt.stamp && \
+	  $(stamp) write $(build)/grt.pending $(grt_inputs) && \
+	  cp $(build)/cts.odb $(results)/4_cts.odb && \
+	  cp $(build)/cts.sdc $(results)/4_cts.sdc && \
+	  $(orfs) do-5_1_grt && \
+	  cp $(results)/5_1_grt.odb $(build)/grt.odb && \
+	  cp $(results)/5_1_grt.sdc $(build)/grt.sdc && \
+	  cp $(results)/route.guide $(build)/route.guide && \
+	  mv $(build)/grt.pending $(build)/grt.stamp; }
+
+# detailed routing
+route_inputs := $(build)/grt.stamp --config $(config):design,libraries,routing
+
+route: grt
+	@$(stamp) check $(build)/route.stamp $(route_inputs) --output $(build)/route.odb \
+	&& echo "route: inputs unchanged" || { \
+	  rm -f $(build)/route.stamp && \
+	  $(stamp) write $(build)/route.pending $(route_inputs) && \
+	  cp $(build)/grt.odb $(results)/5_1_grt.odb && \
+	  cp $(build)/grt.sdc $(results)/5_1_grt.sdc && \
+	  cp $(build)/route.guide $(results)/route.guide && \
+	  $(orfs) do-5_2_route && \
+	  cp $(results)/5_2_route.odb $(build)/route.odb && \
+	  mv $(build)/route.pending $(build)/route.stamp; }
+
+# timing ECO on the routed database
+eco_inputs := $(build)/route.stamp $(CURDIR)/flow/eco.tcl $(CURDIR)/flow/reload_sdc.tcl \
+	--config $(config):design,libraries,routing
+
+eco: route
+	@$(stamp) check $(build)/eco.stamp $(eco_inputs) --output $(build)/eco.odb \
+	&& echo "eco: inputs unchanged" || { \
+	  rm -f $(build)/eco.stamp && \
+	  $(stamp) write $(build)/eco.pending $(eco_inputs) && \
+	  cp $(build)/route.odb $(results)/5_2_route.odb && \
+	  cp $(build)/grt.sdc $(results)/5_1_grt.sdc && \
+	  $(call openroad_script,eco) && \
+	  cp $(results)/5_2_eco.odb $(build)/eco.odb && \
+	  mv $(build)/eco.pending $(build)/eco.stamp; }
+
+# filler cells, final report, parasitics and GDS. The final report reads the
+# SDC that the flow wrote at global routing, whose port budgets already count
+# from the tree, and then the extracted SPEF.
+final_inputs := $(build)/eco.stamp --config $(config):design,libraries
+
+final: eco
+	@$(stamp) check $(build)/final.stamp $(final_inputs) --output $(build)/final.gds \
+	&& echo "final: inputs unchanged" || { \
+	  rm -f $(build)/final.stamp && \
+	  $(stamp) write $(build)/final.pending $(final_inputs) && \
+	  cp $(build)/eco.odb $(results)/5_2_route.odb && \
+	  cp $(build)/grt.sdc $(results)/5_1_grt.sdc && \
+	  $(orfs) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+	    do-6_final.sdc do-6_report do-gds && \
+	  for kind in odb gds v sdc spef def; do cp $(results)/6_final.$$kind $(build)/final.$$kind; done && \
+	  mv $(build)/final.pending $(build)/final.stamp; }
 
 clean-flow:
 	rm -rf $(build) $(orfs_work)/*/asap7/ifs/$(variant)
@@ -179,6 +281,7 @@ test-check-floorplan:
 	    > $(build)/test-check-floorplan.log; then \
 	  echo "check_floorplan.py passed a turned SRAM"; exit 1; fi
 	@grep "^FAIL sram orientation: .* R90" $(build)/test-check-floorplan.log
+	@$(MAKE) --no-print-directory test-floorplan-faults
 
 # cell counts after synthesis and placement, placed timing and a picture
 report_run = REPORT_DB=$(1) $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/$(2).tcl RUN_LOG_NAME_STEM=$(2) \
@@ -207,3 +310,28 @@ signoff-bench:
 
 signoff-early: place
 	signoff run signoff/ifs.toml --early $(build)/place.odb --out build/signoff/early
+
+# project checks on the final layout, gate-level checks and hand-off views
+include flow/checks/checks.mk
+include tests/gate_level.mk
+include flow/views/views.mk
+
+# The full sign-off from a clean checkout: the layout to GDS, the sign-off
+# command in both modes, then the project's own checks. Every step runs, and
+# the target fails at the end if one of them failed.
+signoff_steps := signoff-run ci-place check-final-floorplan test-reset scan-shift \
+	test-scan-shift idle-power test-idle-power checks test-checks
+
+.PHONY: signoff signoff-run check-final-floorplan
+signoff: final
+	+@status=0; for step in $(signoff_steps); do \
+	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \
+	done; exit $$status
+
+signoff-run:
+	signoff run signoff/ifs.toml --out build/signoff/ifs
+
+# utilization, outline, pin sides, SLVT share and chains on the final layout
+check-final-floorplan:
+	python3 flow/check_floorplan.py --floorplan $(build)/floorplan.def \
+	  --placed $(build)/final.def --config flow/config.mk $(lefs)

@@ -61,3 +61,27 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+
+# cts
+# The tree is built with ideal port budgets. The hook then reads the SDC again
+# so that the budgets count from the built tree, and repairs timing itself.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# long tree wires left leaf buffer inputs at up to 73 ps at SS (run r05)
+export CTS_BUF_DISTANCE = 50
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export IFS_SDC = $(SDC_FILE)
+# Routed parasitics took 1 ps of setup from a run repaired with no setup
+# margin (run r05). A hold margin of 20 ps took 7,947 buffers against 3,124 at
+# 10 ps (run r07), so the last hold misses are left to the ECO stage.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 10
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/reload_sdc.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# routed slews came out up to 7% over the Liberty limit of 320 ps (run r05)
+export SLEW_MARGIN = 15
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export SKIP_REPORT_METRICS = 1
