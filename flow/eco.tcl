@@ -44,7 +44,11 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing_helper
+
+# Rebuffering crashed (signal 11) on the routed database of r07, in
+# makeBufferedNet on a reset buffer, so setup repair here sizes, swaps
+# thresholds, clones and splits loads, and hold repair inserts its buffers.
+repair_timing_helper -skip_buffering
 detailed_placement
 
 set touched {}

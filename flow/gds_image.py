@@ -23,10 +23,11 @@ def main():
     if args.layers:
         view.load_layer_props(args.layers)
     view.max_hier()
-    view.zoom_fit()
-    box = view.box()
+    cellview = view.active_cellview()
+    box = cellview.cell.dbbox()
     if box.width() <= 0 or box.height() <= 0:
         sys.exit(f"gds_image: {args.gds} has an empty layout")
+    view.zoom_box(box)
     height = max(1, round(args.width * box.height() / box.width()))
     view.save_image(args.png, args.width, height)
     print(f"gds_image: {args.png} {args.width}x{height}")

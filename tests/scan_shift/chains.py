@@ -335,15 +335,22 @@ def command_break(args):
     else:
         design = Design(args.netlist, args.models)
         fanout = defaultdict(int)
+        # the gate above each flop, through the clock tree's buffers and inverters
         for name, (cell, _) in design.netlist.instances.items():
             if SCAN_FLOP.match(cell):
                 net = design.pin_net(name, "CLK")
-                if net in design.driver:
-                    gate, pin = design.driver[net]
-                    if CLOCK_GATE.match(design.cell(gate)):
-                        fanout[gate] += 1
+                for _ in range(64):
+                    if net not in design.driver:
+                        break
+                    driver, pin = design.driver[net]
+                    if CLOCK_GATE.match(design.cell(driver)):
+                        fanout[driver] += 1
+                        break
+                    if not re.match(r"^(BUF|INV|CKINV|HB)", design.cell(driver)):
+                        break
+                    net = design.pin_net(driver, "A")
         if not fanout:
-            sys.exit("break: no clock gate drives a scan flop directly")
+            sys.exit("break: no clock gate drives a scan flop")
         gate = max(fanout, key=fanout.get)
         start, end = instance_span(text, gate)
         connection = re.search(r"\.SE\(([^()]*)\)", text[start:end])
