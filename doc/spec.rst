@@ -535,6 +535,11 @@ the cycle that issues tap 0 of an output row.
      - ``sram_rd_en``, ``sram_rd_addr_even``, ``sram_rd_addr_odd``,
        ``request_*``
      - bank addresses from the window row and column
+   * - m+2
+     - ``read_valid``, ``read_window``, ``read_odd_first``, ``read_offset``,
+       ``read_tag``
+     - none, the request is held beside the SRAM read, so the spread check
+       leaves these out
    * - m+3
      - ``pair_q``, ``pair_offset``, ``pair_tag``
      - SRAM read data, window select and group order
@@ -561,6 +566,11 @@ the cycle that issues tap 0 of an output row.
    * - n+10
      - engine ``residual``, ``res_valid``
      - carry-propagate add, clip and the subtraction of ``src_pixels``
+
+Synthesis names some of these registers after the net they drive, so
+``tree_rows`` appears as ``level[5].operand``, ``write_tag`` as
+``row_done_tag``, ``write_valid`` as ``tb_wen`` and ``residual`` as
+``res_row`` in the netlist.
 
 The buffer read to accumulator stage has no register after the SRAM, and
 carries the 218 ps clock-to-output of the register file with its 10% derate.
@@ -609,3 +619,61 @@ block's supply pins. The SRAMs' M4 supply pins join the M5 straps through a
 macro grid. Signals use M2 to M7. Via arrays between M5 and M8 and between M8
 and M9 have a cut pitch of 0.078 um and 0.114 um, which keeps the cuts at the
 deck's spacing.
+
+Clock tree
+----------
+
+The tree of ``clk`` is built of BUFx12 cells from the clock port to the gates
+and the free registers, and below each gate to its registers. Each SRAM and
+register-file gate drives only its macro's clock pin, so it is moved beside
+that pin before the tree is built, and the tree reaches it like any other
+sink. The tree builder estimates clock wires on M5, because the tree is routed
+on the upper layers. ``ring_clk`` has a tree of its own.
+
+The SDC limits the slew on clock paths to 60 ps, and the tree is built to meet
+it at SS. Port budgets count from the mean clock arrival at the registers, so
+the SDC is read again once the tree is built, and timing is repaired against
+that tree with a setup margin of 10 ps and a hold margin of 10 ps. Hold misses
+left after routing are repaired by the ECO stage on the routed database with
+extracted parasitics.
+
+Flow stages
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - stage
+     - work
+   * - synth
+     - Yosys with LVT, RVT and SLVT cells, no adder map, hierarchy kept
+   * - floorplan, pdn
+     - outline from the synthesized area, macros, taps, power grid
+   * - scan
+     - every flip-flop swapped for its scan twin
+   * - pins
+     - a first placement, chains stitched by location, pins by side
+   * - place, dplace
+     - global placement, repair and legalization
+   * - cts
+     - gates beside their macros, the clock tree, repair against the tree
+   * - grt
+     - global routing on M2 to M7, repair, antenna diodes
+   * - route
+     - detailed routing
+   * - eco
+     - extraction at both corners, timing repair and incremental routing
+       where slack is negative
+   * - final
+     - filler and decap cells, extraction, netlist, DEF and GDS
+
+Each stage keeps its database under ``build/flow/`` with a hash of its inputs'
+content, and ``make`` redoes a stage only when that hash changes.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the first full pass to GDS (run r07). A later change to
+``rtl/`` needs a reason from a report, a review or a failing test, and its
+commit message states that reason.

@@ -78,9 +78,8 @@ them:
    * - front-end hold count test stuck at 0
      - the front-end clock stays on; power only
 
-The four power-only survivors can show only in power, which the project's
-idle-power check on the final netlist is meant to measure. That check is not
-built yet.
+The four power-only survivors can show only in power. The idle-power check on
+the final netlist measures the gates as a whole, not each mutant.
 
 Sizes not under the testbench
 -----------------------------
@@ -89,3 +88,50 @@ The testbench runs the design at ``VERT_TAPS`` 4 only, because it may not
 override parameters. ``VERT_TAPS`` 2 and 8 were simulated only in the RTL's
 unit and smoke benches during design, which are not kept in the repository, so
 their results are not covered here.
+
+Gate level and layout
+---------------------
+
+The sign-off command runs the testbench on the synthesized and the final
+netlist. The project adds the checks below, which ``make signoff`` runs on the
+final layout, each with a self-test on a broken input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - check
+     - what it does
+     - self-test
+   * - ``make scan-shift``
+     - traces every chain in the netlist from ``scan_in`` to ``scan_out``,
+       checks the chain rules, and shifts a random pattern through all 32
+       chains in Icarus at 5 ns on cell models generated from Liberty
+     - two scan inputs of one chain swapped, and one clock gate's test enable
+       tied low
+   * - ``make idle-power``
+     - runs the workload on the netlist in Verilator, cuts the dump into the
+       full-load and idle windows that the testbench prints, and compares
+       their standard-cell power at TT with the SPEF in OpenSTA
+     - the full-load window given as the idle one
+   * - ``make check-clock-slew``
+     - slew at every pin of the clock network, found from the timing graph,
+       against the SDC's clock-path limit at SS, TT and FF in both modes
+     - every clock buffer swapped for the weakest buffer
+   * - ``make check-stage-slack``
+     - worst setup slack at SS of each register stage of the filter paths
+       (see the specification's stage table), and their spread
+     - a tight bound on one stage, and one stage's registers renamed
+   * - ``make check-fanout``
+     - loads of every register, counted through buffers and inverters
+     - 40 extra loads on one register
+   * - ``make check-final-floorplan``
+     - utilization and outline at the floorplan, pin sides, SLVT share and
+       scan chains on the final DEF
+     - a taller core, a wider die, a pin on the wrong edge, every cell SLVT,
+       an SRAM turned by 90 degrees
+
+The scan shift is simulated without delays, so hold on the scan links rests on
+static timing in shift mode. The fanout check counts every register, control
+registers such as valids and selects included, and the scan input of the next
+flip-flop in the chain.

@@ -5,3 +5,6 @@ r01,synthesis,8,135833,17212,,,,,,over the 100000 cell ceiling; 12 macros
 r02,global placement,4,,,-32.1,-123.0,-11.0,,,res_ready to result counter
 r03,global placement,4,80599,11234,-99.2,-1545.0,-10.9,,,SRAM read data to segment aligner
 r04,global placement,4,81227,11303,-4.5,-9.7,-13.0,,,read_window select to pair_q
+r05,detailed routing,4,,11729,-1.0,-1.0,-3.9,0,,ECO stopped; sign-off --only on the routed database
+r06,global routing,4,,,0.7,,10.0,0,,detailed routing killed out of memory
+r07,final,4,86642,11710,-34.6,-34.6,-6.0,0,425,first full pass; SIGNOFF FAIL on rtl drc slack electrical
