@@ -630,8 +630,9 @@ that pin before the tree is built, and the tree reaches it like any other
 sink. The tree builder estimates clock wires on M5, because the tree is routed
 on the upper layers. ``ring_clk`` has a tree of its own.
 
-The SDC limits the slew on clock paths to 60 ps, and the tree is built to meet
-it at SS. Port budgets count from the mean clock arrival at the registers, so
+The SDC limits the slew on clock paths to 60 ps, and the tree is to meet it at
+SS. In run r07 the register clock pins meet it at every corner, and 68 pins of
+gate outputs, macro clock pins and leaf buffer inputs do not. Port budgets count from the mean clock arrival at the registers, so
 the SDC is read again once the tree is built, and timing is repaired against
 that tree with a setup margin of 10 ps and a hold margin of 10 ps. Hold misses
 left after routing are repaired by the ECO stage on the routed database with

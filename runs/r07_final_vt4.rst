@@ -72,6 +72,13 @@ The project's checks on the same layout:
      - written and checked; the FF model's clock-to-output is 0.50 to 0.66 of
        the SS model's
 
+Clock arrivals at SS with the final SPEF (rising edge, midway between early
+and late) put the SRAM clock pins at 376.5 to 395.5 ps and the register files
+at 372.0 to 389.2 ps. The registers they talk to lie at 352.0 to 396.8 ps
+(fill, mean 373.6 ps), 362.1 to 412.9 ps (reference read, mean 395.3 ps) and
+359.9 to 411.7 ps (horizontal lanes), so each macro is clocked within the
+spread of its partners.
+
 The slow path and the slew misses come from the reset net. ``rst`` gates
 ``res_valid``, and its INVx13 driver spreads 64 fF over the die, so the wire
 to one buffer alone takes 184 ps. A copy of the reset register beside the
