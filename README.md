@@ -29,7 +29,7 @@ below).
 | coverage, lines and branches | 90% | 99.9% and 99.2% | r07 sign-off |
 | vertical latency | at most 9 cycles | 9 (RTL assertion) | bench |
 | outline | 1.6:1, 54% at floorplan | 266.98 x 166.86 um (44,548 um2), 54.3% | r07 |
-| cells | about 50,000 placed, ceiling 100,000 | 86,642 in the final layout, 84,868 at synthesis | r07 |
+| cells | about 50,000 placed, ceiling 100,000 | 86,642 in the final layout without taps, fillers and decaps, 84,868 at synthesis | r07 |
 | SLVT share | at most 35% of cells | 20.5% | r07, `make check-final-floorplan` |
 | 32 scan chains of at most 500 | | 28 to 296 flops, every chain shifts a pattern | r07, `make scan-shift` |
 | clock-pin slew | 60 ps at typical, tree built to it at SS | register pins at most 41.5 ps at TT; 68 tree pins over at SS (worst 161.5 ps) | r07, `make checks` |
