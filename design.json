@@ -9,6 +9,7 @@
     "rtl/ifs_fill.sv",
     "rtl/ifs_reference_read.sv",
     "rtl/ifs_source_select.sv",
+    "rtl/ifs_lane_control.sv",
     "rtl/ifs_horizontal_lane.sv",
     "rtl/ifs_vertical_engine.sv",
     "rtl/ifs_satd.sv",

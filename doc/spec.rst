@@ -113,6 +113,9 @@ Units
    * - horizontal lane
      - ``ifs_horizontal_lane``
      - 8-tap horizontal filter, one sample a cycle
+   * - lane control
+     - ``ifs_lane_control``
+     - column sequence and transpose-buffer write control, shared by the lanes
    * - transpose buffer
      - ``ifs_transpose_buffer``
      - one 128x64 two-port register file with its write and read ports
@@ -216,13 +219,28 @@ Horizontal lane (one per kernel and strip of a pass):
      - taps 0 to 7 of the kernel at the job's horizontal phase, 9-bit signed,
        tap 0 at the LSB; registered with the segment, and changed only between
        jobs, at least four cycles after the previous job's last request
-   * - ``tb_wen``, ``tb_waddr``, ``tb_wmask``, ``tb_wdata``
-     - 1, 7, 64, 64
-     - write of one 16-bit sample into field ``c`` (bits ``16c+15:16c``) of row
-       word ``seg_tag``
-   * - ``row_done``, ``row_done_tag``
-     - 1, 7
-     - the row's fourth sample is written in this cycle
+   * - ``sample``
+     - 16
+     - the lane's intermediate sample of the current column
+
+Every lane takes the same ``seg_valid`` and ``seg_tag``, so the column sequence
+and the write control are one shared unit, ``ifs_lane_control``, whose outputs
+drive the write ports of all six transpose buffers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - signal
+     - width
+     - meaning
+   * - ``write_valid``, ``write_tag``, ``write_field``
+     - 1, 7, 4
+     - write of each lane's ``sample`` into field ``c`` (bits ``16c+15:16c``,
+       ``write_field`` one-hot) of row word ``seg_tag``
+   * - ``write_last``
+     - 1
+     - the row's fourth sample is written in this cycle (``row_done``)
 
 A lane forms columns 0 to 3 of a segment in four consecutive cycles. With
 ``seg_valid`` given in cycle ``m``, column ``c`` is written in cycle ``m+3+c`` and
@@ -547,13 +565,14 @@ the cycle that issues tap 0 of an output row.
      - ``seg_pixels``, ``seg_tag``, ``seg_valid``
      - 16-way byte aligner
    * - m+5
-     - lane ``window``, ``taps``, ``tag``, ``column``
+     - lane ``window``, ``taps``; lane control ``tag``, ``column``
      - segment and coefficient load
    * - m+6 to m+9
-     - lane ``tree_rows``, ``tree_column``, ``tree_tag``
+     - lane ``tree_rows``; lane control ``tree_column``, ``tree_tag``
      - column select, eight products and the first adder levels
    * - m+7 to m+10
-     - lane ``sample``, ``write_field``, ``write_tag``, ``write_valid``
+     - lane ``sample``; lane control ``write_field``, ``write_tag``,
+       ``write_valid``
      - last adder levels and the rounding shift, then the buffer write
    * - n+1
      - engine ``booth_one``, ``booth_two``, ``booth_negative``, ``booth_sign``,
@@ -568,9 +587,8 @@ the cycle that issues tap 0 of an output row.
      - carry-propagate add, clip and the subtraction of ``src_pixels``
 
 Synthesis names some of these registers after the net they drive, so
-``tree_rows`` appears as ``level[5].operand``, ``write_tag`` as
-``row_done_tag``, ``write_valid`` as ``tb_wen`` and ``residual`` as
-``res_row`` in the netlist.
+``tree_rows`` appears as ``level[5].operand`` and ``residual`` as ``res_row``
+in the netlist.
 
 The buffer read to accumulator stage has no register after the SRAM, and
 carries the 218 ps clock-to-output of the register file with its 10% derate.
@@ -678,3 +696,18 @@ RTL freeze
 The RTL is frozen as of the first full pass to GDS (run r07). A later change to
 ``rtl/`` needs a reason from a report, a review or a failing test, and its
 commit message states that reason.
+
+Changes after the freeze, each with its reason:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change
+     - reason
+   * - the six horizontal lanes' column sequence and write control moved into
+       one shared ``ifs_lane_control``; the lanes keep their datapath
+     - the sign-off rtl check of run r07 found 14 differences from the RTL in
+       cycle 0 of its random runs, on lane 2's transpose write address:
+       synthesis had merged the lanes' equal control registers into one, so
+       from a random start the RTL's six copies and the netlist's one differ

@@ -387,54 +387,56 @@ module ifs #(
     .seg_tag          (seg_tag)
   );
 
-  // horizontal lanes and transpose buffers, kernel h strip j
+  // lane control, shared by every lane, and the horizontal lanes and
+  // transpose buffers, kernel h strip j
+  logic        lane_write_valid;
+  logic [6:0]  lane_write_tag;
+  logic [3:0]  lane_write_field;
+  logic        lane_write_last;
+  logic [63:0] tb_wmask;
   logic [2:0][64*SP-1:0] tb_rdata;
-  logic [2:0][SP-1:0]    lane_row_done;
-  logic [2:0][SP-1:0][6:0] lane_row_done_tag;
+
+  ifs_lane_control u_lane_control (
+    .clk        (clk_front),
+    .rst        (rst),
+    .seg_valid  (seg_valid),
+    .seg_tag    (seg_tag),
+    .write_valid(lane_write_valid),
+    .write_tag  (lane_write_tag),
+    .write_field(lane_write_field),
+    .write_last (lane_write_last)
+  );
+
+  assign tb_wmask = {{16{lane_write_field[3]}}, {16{lane_write_field[2]}},
+                     {16{lane_write_field[1]}}, {16{lane_write_field[0]}}};
+  assign row_done = lane_write_last;
+  assign row_done_tag = lane_write_tag;
 
   for (genvar h = 0; h < 3; h++) begin : g_kernel
     for (genvar j = 0; j < SP; j++) begin : g_strip
-      logic        tb_wen;
-      logic [6:0]  tb_waddr;
-      logic [63:0] tb_wmask;
-      logic [63:0] tb_wdata;
+      logic [15:0] sample;
 
       ifs_horizontal_lane u_lane (
-        .clk         (clk_front),
-        .rst         (rst),
-        .seg_valid   (seg_valid),
-        .seg_pixels  (seg_pixels[32*j +: 88]),
-        .seg_tag     (seg_tag),
-        .coef        (front_coef[72*h +: 72]),
-        .tb_wen      (tb_wen),
-        .tb_waddr    (tb_waddr),
-        .tb_wmask    (tb_wmask),
-        .tb_wdata    (tb_wdata),
-        .row_done    (lane_row_done[h][j]),
-        .row_done_tag(lane_row_done_tag[h][j])
+        .clk        (clk_front),
+        .seg_valid  (seg_valid),
+        .seg_pixels (seg_pixels[32*j +: 88]),
+        .coef       (front_coef[72*h +: 72]),
+        .sample     (sample)
       );
 
       ifs_transpose_buffer u_tb (
         .clk  (clk_tb[h]),
         .rst  (rst),
-        .wen  (tb_wen),
-        .waddr(tb_waddr),
+        .wen  (lane_write_valid),
+        .waddr(lane_write_tag),
         .wmask(tb_wmask),
-        .wdata(tb_wdata),
+        .wdata({4{sample}}),
         .ren  (tb_ren),
         .raddr(tb_raddr),
         .rdata(tb_rdata[h][64*j +: 64])
       );
     end
   end
-
-  // every lane is in lock step with lane 0
-  assign row_done = lane_row_done[0][0];
-  assign row_done_tag = lane_row_done_tag[0][0];
-
-  logic unused_row_done;
-
-  assign unused_row_done = (^lane_row_done) ^ (^lane_row_done_tag);
 
   // back end
   logic [32*SP-1:0] src_pixels;

@@ -1,16 +1,9 @@
 module ifs_horizontal_lane (
   input  logic        clk,
-  input  logic        rst,
   input  logic        seg_valid,
   input  logic [87:0] seg_pixels,
-  input  logic [6:0]  seg_tag,
   input  logic [71:0] coef,
-  output logic        tb_wen,
-  output logic [6:0]  tb_waddr,
-  output logic [63:0] tb_wmask,
-  output logic [63:0] tb_wdata,
-  output logic        row_done,
-  output logic [6:0]  row_done_tag
+  output logic [15:0] sample
 );
 
   // the sample is bits 18:3 of the sum, so the sum is kept modulo 2^19
@@ -46,33 +39,17 @@ module ifs_horizontal_lane (
   localparam int LEVELS = level_count();
   localparam int SPLIT_ROWS = rows_at(SPLIT);
 
-  // segment, taps and column sequence
+  // segment and taps; the column sequence and the write control are in
+  // ifs_lane_control, shared by every lane
   logic [87:0] window;
   logic [71:0] taps;
-  logic [6:0]  tag;
-  logic        active;
-  logic [1:0]  column;
 
   always_ff @(posedge clk) begin
     if (seg_valid) begin
       window <= seg_pixels;
       taps <= coef;
-      tag <= seg_tag;
     end else begin
       window <= {8'd0, window[87:8]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      active <= 1'b0;
-      column <= 2'd0;
-    end else if (seg_valid) begin
-      active <= 1'b1;
-      column <= 2'd0;
-    end else begin
-      active <= active && column != 2'd3;
-      column <= column + 2'd1;
     end
   end
 
@@ -161,56 +138,18 @@ module ifs_horizontal_lane (
   assign split_next = level[SPLIT-1].result;
   assign final_rows = level[LEVELS-1].result;
 
-  logic       tree_valid;
-  logic [1:0] tree_column;
-  logic [6:0] tree_tag;
-
   always_ff @(posedge clk) begin
     tree_rows <= split_next;
-    tree_column <= column;
-    tree_tag <= tag;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      tree_valid <= 1'b0;
-    end else begin
-      tree_valid <= active;
-    end
-  end
-
-  // final add and write
-  logic [15:0]      rounded;
-  logic [2:0]       unused_fraction;
-  logic [15:0]      sample;
-  logic [3:0]       write_field;
-  logic [6:0]       write_tag;
-  logic             write_valid;
-  logic             write_last;
+  // final add
+  logic [15:0] rounded;
+  logic [2:0]  unused_fraction;
 
   assign {rounded, unused_fraction} = final_rows[WIDTH-1:0] + final_rows[2*WIDTH-1:WIDTH];
 
   always_ff @(posedge clk) begin
     sample <= rounded;
-    write_field <= 4'b0001 << tree_column;
-    write_tag <= tree_tag;
   end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      write_valid <= 1'b0;
-      write_last <= 1'b0;
-    end else begin
-      write_valid <= tree_valid;
-      write_last <= tree_valid && tree_column == 2'd3;
-    end
-  end
-
-  assign tb_wen = write_valid;
-  assign tb_waddr = write_tag;
-  assign tb_wmask = {{16{write_field[3]}}, {16{write_field[2]}}, {16{write_field[1]}}, {16{write_field[0]}}};
-  assign tb_wdata = {4{sample}};
-  assign row_done = write_last;
-  assign row_done_tag = write_tag;
 
 endmodule

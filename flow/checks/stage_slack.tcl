@@ -8,10 +8,11 @@ lassign [open_session stage_slack] corner mode
 set spread_limit [check_input CHECK_SPREAD 120]
 
 # Stage registers by netlist name. Synthesis names a register that drives a
-# module output after the port, so tree_rows is level[5].operand, write_tag
-# row_done_tag, write_valid tb_wen and residual res_row.
+# module output after the port, so tree_rows is level[5].operand and residual
+# res_row. The lanes' column sequence and write control are one shared copy,
+# u_lane_control.
 set reference {^u_reference_read/}
-set lane {^g_kernel\[\d+\]\.g_strip\[\d+\]\.u_lane/}
+set lane {^(g_kernel\[\d+\]\.g_strip\[\d+\]\.u_lane|u_lane_control)/}
 set engine {^g_pair\[\d+\]\.u_engine/}
 set stages [list \
   "m+1 read address" $reference {sram_rd_en sram_rd_addr_even sram_rd_addr_odd {request_\w+}} \
@@ -19,7 +20,7 @@ set stages [list \
   "m+4 segment" $reference {seg_pixels seg_tag seg_valid} \
   "m+5 lane load" $lane {window taps tag column} \
   "m+6 lane tree" $lane {{level\[5\]\.operand} tree_column tree_tag} \
-  "m+7 lane write" $lane {sample write_field row_done_tag tb_wen} \
+  "m+7 lane write" $lane {sample write_field write_tag write_valid} \
   "n+1 engine read" $engine {booth_one booth_two booth_negative booth_sign read_valid read_first read_last} \
   "n+2 engine accumulate" $engine {{lane_tree\[\d+\]\.accum_sum} {lane_tree\[\d+\]\.accum_carry}} \
   "n+10 engine residual" $engine {res_row res_valid} \
