@@ -1,7 +1,8 @@
 # Timing ECO on the routed database. Slack is read from extracted parasitics
-# at both corners. Where it is negative, repair_timing edits the netlist, the
-# placer legalizes, and only the nets of new, resized or moved cells are routed
-# again.
+# at both corners. Where it is negative, repair_design and repair_timing edit
+# the netlist, the placer legalizes only where cells changed, the incremental
+# global route gives the changed nets guides, and the detailed router routes
+# the block again.
 # OpenSTA crashed reading a SPEF after port delays with a reference pin, so
 # the parasitics come first and the constraints after them.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -45,10 +46,16 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Rebuffering crashed (signal 11) on the routed database of r07, in
-# makeBufferedNet on a reset buffer, so setup repair here sizes, swaps
-# thresholds, clones and splits loads, and hold repair inserts its buffers.
-repair_timing_helper -skip_buffering
+# Slew, capacitance and wire length first: on the routed database of r07
+# this split the reset net that fed res_valid (375 ps of slew at SS) and took
+# that output from -34.5 to +6.1 ps. repair_timing then crashed (signal 11) in
+# rebuffering (makeBufferedNet) and in buffer removal (UnbufferMove), so it
+# sizes, swaps thresholds, swaps pins and clones for setup, and inserts
+# buffers for hold only; on r07 that gave +13.6 ps setup and +10.0 ps hold.
+repair_design_helper
+report_slack "after repair_design"
+repair_timing_helper -skip_buffering -skip_buffer_removal
+report_slack "after repair_timing"
 detailed_placement
 
 set touched {}
@@ -68,13 +75,25 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
-dict for {name net} $touched {
+# The detailed router routes every net that has a guide, whatever wiring it
+# already has: on r07, with only the touched nets' wires removed, its first
+# pass ended with 2.8 million violations and it stopped in its connectivity
+# check (signal 11). So every signal wire is removed, the global route's
+# guides stay (the touched nets get new ones from the incremental global
+# route), and the block is routed again from the guides.
+set removed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr removed
   }
 }
-puts "eco: $changed cells new, resized or moved; [dict size $touched] nets routed again"
+puts "eco: $changed cells new, resized or moved, [dict size $touched] nets touched;\
+  $removed signal wires removed for routing again"
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1 \

@@ -12,8 +12,11 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# the default arrays put V6 and V7 cuts 34 nm apart, and the deck wants 45
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# The default arrays put V6 and V7 cuts 34 nm apart, and the deck wants 45.
+# A stack through the 1.6 um M8 strap made M6 pads 1.54 um tall (M6.W.2 allows
+# 640 nm) and left the end V7 cuts without M7 enclosure (V7.M7.EN.1), run r07.
+# Six rows give 444 nm pads, and the V6 pads enclose the end V7 cuts by 11 nm.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 # likewise V8, whose default array breaks the stream-out check
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
