@@ -1,8 +1,7 @@
 # Timing ECO on the routed database. Slack is read from extracted parasitics
 # at both corners. Where it is negative, repair_design and repair_timing edit
-# the netlist, the placer legalizes only where cells changed, the incremental
-# global route gives the changed nets guides, and the detailed router routes
-# the block again.
+# the netlist, the placer legalizes only where cells changed, and the block is routed
+# again, globally and in detail.
 # OpenSTA crashed reading a SPEF after port delays with a reference pin, so
 # the parasitics come first and the constraints after them.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -44,8 +43,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-global_route -start_incremental
-
 # Slew, capacitance and wire length first: on the routed database of r07
 # this split the reset net that fed res_valid (375 ps of slew at SS) and took
 # that output from -34.5 to +6.1 ps. repair_timing then crashed (signal 11) in
@@ -78,9 +75,10 @@ foreach inst [$block getInsts] {
 # The detailed router routes every net that has a guide, whatever wiring it
 # already has: on r07, with only the touched nets' wires removed, its first
 # pass ended with 2.8 million violations and it stopped in its connectivity
-# check (signal 11). So every signal wire is removed, the global route's
-# guides stay (the touched nets get new ones from the incremental global
-# route), and the block is routed again from the guides.
+# check (signal 11). An incremental global route after removing every wire
+# stopped on congestion (GRT-0232) after 20 minutes. So every signal wire is
+# removed, the block is routed globally again as in the global-route stage,
+# and then in detail.
 set removed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -95,7 +93,13 @@ foreach net [$block getNets] {
 puts "eco: $changed cells new, resized or moved, [dict size $touched] nets touched;\
   $removed signal wires removed for routing again"
 
-global_route -end_incremental
+set pin_access_args {}
+append_env_var pin_access_args dbProcessNode -db_process_node 1
+append_env_var pin_access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var pin_access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$pin_access_args
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_2_eco_congestion.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 
