@@ -1,6 +1,10 @@
 #!/usr/bin/env python3
 """Cuts one time window out of a VCD file: the header, the values at the window's start and the
-changes inside it."""
+changes inside it.
+
+Identifier codes that begin with '#' are renamed: OpenSTA's read_vcd takes such a code for a time
+stamp and stops (stoll), as it did on run r08's dump, where the bench's dump_from had the code
+'#^('."""
 
 import argparse
 import re
@@ -28,6 +32,56 @@ def read_header(handle):
     return text, int(match.group(1)) * UNITS[match.group(2)]
 
 
+VAR = re.compile(r"^(\s*\$var\s+\S+\s+\d+\s+)(\S+)(\s.*)$")
+CODE_CHARS = [chr(c) for c in range(33, 127) if chr(c) not in "#$"]
+
+
+def rename_codes(header):
+    """Header with every code that begins with '#' renamed, and the renaming."""
+    used = set()
+    for line in header.splitlines():
+        match = VAR.match(line)
+        if match:
+            used.add(match.group(2))
+    renamed = {}
+    serial = 0
+    lines = []
+    for line in header.splitlines(keepends=True):
+        match = VAR.match(line)
+        if match and match.group(2).startswith("#"):
+            code = match.group(2)
+            if code not in renamed:
+                while True:
+                    serial += 1
+                    digits = []
+                    number = serial
+                    while number:
+                        number, digit = divmod(number, len(CODE_CHARS))
+                        digits.append(CODE_CHARS[digit])
+                    candidate = "".join(digits)
+                    if candidate not in used:
+                        break
+                used.add(candidate)
+                renamed[code] = candidate
+            line = match.group(1) + renamed[code] + match.group(3) + "\n"
+        lines.append(line)
+    return "".join(lines), renamed
+
+
+def rename_line(line, renamed):
+    """One value line with its code renamed."""
+    first = line[0]
+    if first in "01xzXZ":
+        code = line[1:].rstrip()
+        if code in renamed:
+            return first + renamed[code] + "\n"
+    elif first in "bBrR":
+        parts = line.split()
+        if len(parts) == 2 and parts[1] in renamed:
+            return parts[0] + " " + renamed[parts[1]] + "\n"
+    return line
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--vcd", required=True)
@@ -40,6 +94,7 @@ def main():
 
     with open(args.vcd) as source, open(args.output, "w") as output:
         header, unit = read_header(source)
+        header, renamed = rename_codes(header)
         start = round(args.start_ns * 1e6 / unit)
         end = round(args.end_ns * 1e6 / unit)
 
@@ -72,7 +127,7 @@ def main():
         output.write(header)
         output.write(f"#{start}\n$dumpvars\n")
         for code in sorted(values):
-            output.write(values[code])
+            output.write(rename_line(values[code], renamed))
         output.write("$end\n")
 
         # changes inside, copied in blocks up to the first time stamp after the end
@@ -98,8 +153,11 @@ def main():
                         stop = match.start()
                         break
                     last = stamp
-                output.write(text if stop is None else text[:stop])
-                changes += (text if stop is None else text[:stop]).count("\n")
+                kept = text if stop is None else text[:stop]
+                if renamed:
+                    kept = "".join(rename_line(line, renamed) for line in kept.splitlines(keepends=True))
+                output.write(kept)
+                changes += kept.count("\n")
                 if stop is not None or not block:
                     break
             if stop is None:
@@ -117,7 +175,8 @@ def main():
             output.write(f"#{end}\n")
 
     print(f"cut_vcd: {args.output}: {start * unit / 1e6:.3f} to {end * unit / 1e6:.3f} ns,"
-          f" {len(values)} values at the start, {changes} lines of changes")
+          f" {len(values)} values at the start, {changes} lines of changes,"
+          f" {len(renamed)} codes renamed")
 
 
 if __name__ == "__main__":
