@@ -636,7 +636,9 @@ a mesh of M8 and M9 straps 1.6 um wide at 10.8 um, and the M9 straps are the
 block's supply pins. The SRAMs' M4 supply pins join the M5 straps through a
 macro grid. Signals use M2 to M7. Via arrays between M5 and M8 and between M8
 and M9 have a cut pitch of 0.078 um and 0.114 um, which keeps the cuts at the
-deck's spacing.
+deck's spacing. The stacks from M5 to M8 have six rows of cuts, so their M6
+pads are 444 nm tall (the deck allows 640) and the V6 pads enclose the end V7
+cuts by 11 nm.
 
 Clock tree
 ----------
@@ -645,14 +647,19 @@ The tree of ``clk`` is built of BUFx12 cells from the clock port to the gates
 and the free registers, and below each gate to its registers. Each SRAM and
 register-file gate drives only its macro's clock pin, so it is moved beside
 that pin before the tree is built, and the tree reaches it like any other
-sink. The tree builder estimates clock wires on M5, because the tree is routed
+sink. A gate that drives an SRAM's 25 fF clock pin is an ICGx8DC in the
+layout, the library's strongest gate with the same pins and function; the RTL
+names ICGx2. The tree builder estimates clock wires on M5, because the tree is routed
 on the upper layers. ``ring_clk`` has a tree of its own.
 
 The SDC limits the slew on clock paths to 60 ps, and the tree is to meet it at
-SS. In run r07 the register clock pins meet it at every corner, and 68 pins of
-gate outputs, macro clock pins and leaf buffer inputs do not. Port budgets count from the mean clock arrival at the registers, so
+SS. In run r07 the register clock pins met it at every corner, and 68 pins of
+gate outputs, macro clock pins and leaf buffer inputs did not. With the SRAM
+gates resized, run r08 has no macro clock pin over it; 35 pins at SS, most of
+them leaf buffer inputs that the tree feeds over long unbuffered branches,
+still miss it. Port budgets count from the mean clock arrival at the registers, so
 the SDC is read again once the tree is built, and timing is repaired against
-that tree with a setup margin of 10 ps and a hold margin of 10 ps. Hold misses
+that tree with a setup margin of 10 ps and a hold margin of 10 ps. Misses
 left after routing are repaired by the ECO stage on the routed database with
 extracted parasitics.
 
@@ -682,8 +689,10 @@ Flow stages
    * - route
      - detailed routing
    * - eco
-     - extraction at both corners, timing repair and incremental routing
-       where slack is negative
+     - where slack is negative: extraction at both corners, slew and
+       capacitance repair, timing repair by sizing, threshold swaps, pin swaps,
+       cloning and hold buffers, legalization, then global and detailed
+       routing of the whole block again
    * - final
      - filler and decap cells, extraction, netlist, DEF and GDS
 

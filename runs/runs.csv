@@ -8,3 +8,5 @@ r04,global placement,4,81227,11303,-4.5,-9.7,-13.0,,,read_window select to pair_
 r05,detailed routing,4,,11729,-1.0,-1.0,-3.9,0,,ECO stopped; sign-off --only on the routed database
 r06,global routing,4,,,0.7,,10.0,0,,detailed routing killed out of memory
 r07,final,4,86642,11710,-34.6,-34.6,-6.0,0,425,first full pass; SIGNOFF FAIL on rtl drc slack electrical
+r08,final,4,86107,11681,-58.9,-360.6,-3.0,0,0,make signoff from a clean checkout; SIGNOFF OPEN on slack clocks electrical
+r08t,global routing,4,,,13.6,,10.0,0,,trial: clock split after the tree from r08's placement; not routed

@@ -8,43 +8,46 @@ against the source by SATD, adds the rate cost and returns the cheapest pair.
 It holds two reference windows and two source superblocks in six 256x128 SRAMs
 and its intermediate rows in three 128x64 register files.
 
-<img src="runs/img/r07_final.png" width="480" alt="final layout, run r07">
+<img src="runs/img/r08_final.png" width="480" alt="final layout, run r08">
 
-The design has been through the whole flow once, from a clean synthesis to
-GDS, and the sign-off command has run on it in both modes (run r07). Its
-verdict is **SIGNOFF OPEN**: 25 checks pass, and items of rtl, drc, slack and
-electrical fail. Each of them is listed in `signoff/pending` with its figure
-and cause, so the design is **not signed off**. The RTL is frozen (see
-below).
+The design has been through the whole flow twice. In run r08, `make signoff`
+built it from a clean checkout to GDS and ran the sign-off command in both
+modes and the project's own checks. The command's verdict is **SIGNOFF
+OPEN**: 25 checks pass, and items of slack, clocks and electrical fail. Each
+of them, and each miss of the project's own checks, is listed in
+`signoff/pending` with its figure and cause, so the design is **not signed
+off**. The RTL is frozen (see below).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, setup | 889 ps, every mode and corner | -34.6 ps on the reset-gated `res_valid` output, every register path met | r07 sign-off |
-| hold, every corner | 0 ps | -6.0 ps at FF on two scan inputs | r07 sign-off |
+| clock at SS, setup | 889 ps, every mode and corner | -58.9 ps from the `ref_fill_valid` input to the fill clock gate's enable (20 endpoints); every register-to-register path met | r08 sign-off |
+| hold, every corner | 0 ps | -3.0 ps at FF on one `job_data` input path | r08 sign-off |
 | 16x16 block, sustained | at most 600 cycles | 512 | bench `test=workload` |
-| bit-exact with the AV1 convolution | every result | all ten bench runs pass on RTL, synthesized and final netlists | r07 sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 (survivors in doc/verification.rst) | r07 sign-off |
-| coverage, lines and branches | 90% | 99.9% and 99.2% | r07 sign-off |
+| bit-exact with the AV1 convolution | every result | all bench runs pass on RTL, synthesized and final netlists | r08 sign-off |
+| netlist equal to the RTL | | every output proved; 8,869 of 9,040 register next states proved, the rest without a difference in 64 random runs | r08 sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 (survivors in doc/verification.rst) | r08 sign-off |
+| coverage, lines and branches | 90% | 99.9% and 99.2% | r08 sign-off |
 | vertical latency | at most 9 cycles | 9 (RTL assertion) | bench |
-| outline | 1.6:1, 54% at floorplan | 266.98 x 166.86 um (44,548 um2), 54.3% | r07 |
-| cells | about 50,000 placed, ceiling 100,000 | 86,642 in the final layout without taps, fillers and decaps, 84,868 at synthesis | r07 |
-| SLVT share | at most 35% of cells | 20.5% | r07, `make check-final-floorplan` |
-| 32 scan chains of at most 500 | | 28 to 296 flops, every chain shifts a pattern | r07, `make scan-shift` |
-| clock-pin slew | 60 ps at typical, tree built to it at SS | register pins at most 41.5 ps at TT; 68 tree pins over at SS (worst 161.5 ps) | r07, `make checks` |
-| port skew | the sign-off command's limit | passes | r07 sign-off |
-| power at TT | | 78.0 mW (SRAM models: estimate) | r07 sign-off |
-| IR drop | at most 3% | passes | r07 sign-off |
-| idle power | at most 15% of full load | 9.1% (4.22 of 46.20 mW of standard cells at TT; 17.0% on the clock-tree database of r05, before the fill gate) | r07, `make idle-power` |
-| slack spread, filter stages | within 120 ps | 264.9 ps | r07, `make checks` |
-| datapath fanout | at most 32 | 272 registers over, worst 988 | r07, `make checks` |
-| DRC | none beyond a stock block's | 357 M6.W.2 and 68 V7.M7.EN.1 in the grid's via stacks | r07 sign-off |
-| LVS | | passes (metal traced to cell pins) | r07 sign-off |
+| outline | 1.6:1, 54% at floorplan | 266.54 x 166.59 um (44,404 um2), 54.4% | r08 |
+| cells | about 50,000 placed, ceiling 100,000 | 86,107 in the final layout without taps, fillers and decaps, 84,115 at synthesis | r08 |
+| SLVT share | at most 35% of cells | 25.2% | r08, `make check-final-floorplan` |
+| 32 scan chains of at most 500 | | 28 to 294 flops, every chain shifts a pattern | r08, `make scan-shift` |
+| clock-pin slew | 60 ps at typical, tree built to it at SS | register pins at most 32.8 ps at TT and 38.7 ps at SS; 13 tree pins over at TT (worst 89.4 ps), 35 at SS (worst 94.6 ps) | r08, `make checks` |
+| port skew | the sign-off command's limit | 45.9 ps against 44.45 ps at SS; TT and FF pass | r08 sign-off |
+| slew, capacitance, fanout | Liberty's limits | one pin at 331.8 ps against 320 ps | r08 sign-off |
+| power at TT | | 78.2 mW, 46.1 mW of it in the SRAM models (estimate) | r08 sign-off |
+| IR drop | at most 3% | 2.64% | r08 sign-off |
+| idle power | at most 15% of full load | 9.5% (4.39 of 46.33 mW of standard cells at TT) | r08, `make idle-power` |
+| slack spread, filter stages | within 120 ps | 276.3 ps | r08, `make checks` |
+| datapath fanout | at most 32 | 278 registers over, worst 954 | r08, `make checks` |
+| DRC | none beyond a stock block's | none | r08 sign-off |
+| LVS | | passes (metal traced to cell pins) | r08 sign-off |
 
 Figures that rest on the SRAM and register-file models are estimates, because
 those models have typical timing only. The die area that 54% utilization and
-1.6:1 give is 44,548 um2.
+1.6:1 give is 44,404 um2 (r08; 44,548 um2 in r07, from its own synthesis).
 
 ## Layout of the repository
 
@@ -83,8 +86,9 @@ and calls it.
     make signoff
     make views
 
-`make signoff` builds the layout from a clean checkout to GDS (about two hours
-on 8 threads, most of it detailed routing), runs `signoff run
+`make signoff` builds the layout from a clean checkout to GDS (2 h 55 min on
+8 threads in run r08, sign-off and own checks included; most of it is the two
+detailed routes, of the routed stage and of the ECO, at about 32 GB each), runs `signoff run
 signoff/ifs.toml` in both modes, and then the project's own checks, each with
 its self-test: the ECO's status, the floorplan and scan chains on the final
 DEF, the four-state reset check, the scan shift through every chain, idle
@@ -103,17 +107,21 @@ report` gives cell counts, placed timing and a picture, and `VERT_TAPS=2` or
 ## RTL freeze
 
 The RTL is frozen as of the first full pass (run r07). A later RTL change needs
-a reason from a report, a review or a failing test, written in its commit.
+a reason from a report, a review or a failing test, written in its commit. The
+changes since, with their reasons, are listed in the specification's RTL
+freeze section (doc/spec.rst).
 
 ## Open items
 
-- The sign-off fails on the items in `signoff/pending`. The setup miss and the
-  slew misses are on the reset net that gates `res_valid`, and the hold misses
-  are on two scan inputs. The ECO that should repair them stops inside
-  OpenROAD's repair_timing (signal 11) on the routed database.
-- The power grid's via stacks from M5 to M8 break M6.W.2 and V7.M7.EN.1.
-- The rtl check's random runs differ from the RTL in cycle 0 only, on one
-  merged register.
-- Clock-tree slew, stage slack spread and datapath fanout miss their targets
-  (see `signoff/pending`).
+- The sign-off fails on the items in `signoff/pending`. The setup miss is on
+  the input path to the fill clock gate's enable, which carries a hold buffer
+  and meets a gate clocked early; the flow's own timing does not see it, and
+  why is not yet found. The hold miss is on one input at FF, the port-skew
+  miss is 1.5 ps on 8 port registers at SS, and one slew pin is on a long
+  repair-buffer wire.
+- Clock-tree slew misses 60 ps on leaf buffer inputs that the tree builder
+  feeds over long branches; a trial split of those branches
+  (`flow/trials`, run r08 record) is not yet in the flow.
+- Stage slack spread and datapath fanout miss their targets (see
+  `signoff/pending`); the fanout needs duplicated registers in the RTL.
 - The cell count is about 1.7 times the planned 50,000.
