@@ -55,8 +55,10 @@ with 25 checks passed and wrote ``runs/signoff.csv``.
      - setup -58.9 ps at SS, func, from the ``ref_fill_valid`` input to the
        fill clock gate's enable (20 endpoints, 360.6 ps in all): a 179 ps hold
        buffer sits on that input, and the gate is clocked 194 ps before the
-       mean arrival that the port budget counts from; the flow's own timing
-       after the ECO read +19.7 ps. Hold -3.0 ps at FF on one ``job_data``
+       mean arrival that the port budget counts from. The ECO's session, with
+       both corners loaded, read +19.7 ps worst setup; a session with SS
+       alone on the final layout (``flow/trials/gate_enable_path.tcl``)
+       reads -56.8 ps for this path, without the scan case analysis too. Hold -3.0 ps at FF on one ``job_data``
        input path in both modes. Every register-to-register path met.
    * - clocks
      - port skew 45.9 ps against 44.45 ps at SS on 8 of 644 port registers;

@@ -115,8 +115,10 @@ freeze section (doc/spec.rst).
 
 - The sign-off fails on the items in `signoff/pending`. The setup miss is on
   the input path to the fill clock gate's enable, which carries a hold buffer
-  and meets a gate clocked early; the flow's own timing does not see it, and
-  why is not yet found. The hold miss is on one input at FF, the port-skew
+  and meets a gate clocked early. An SS-only session on the final layout sees
+  it (-56.8 ps), but the ECO's session with both corners loaded read +19.7 ps
+  worst setup; how that session counts the port budget from the mean clock
+  arrival is not yet checked. The hold miss is on one input at FF, the port-skew
   miss is 1.5 ps on 8 port registers at SS, and one slew pin is on a long
   repair-buffer wire.
 - Clock-tree slew misses 60 ps on leaf buffer inputs that the tree builder
