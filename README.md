@@ -12,8 +12,11 @@ and its intermediate rows in three 128x64 register files.
 
 The design has been through the whole flow twice. In run r08, `make signoff`
 built it from a clean checkout to GDS and ran the sign-off command in both
-modes and the project's own checks. The command's verdict is **SIGNOFF
-OPEN**: 25 checks pass, and items of slack, clocks and electrical fail. Each
+modes and the project's own checks. Inside that run the command said SIGNOFF
+FAIL, because items had stopped failing and new ones had come; with
+`signoff/pending` brought up to date, its verdict on the same layout is
+**SIGNOFF OPEN**: 25 checks pass, and items of slack, clocks and electrical
+fail. Each
 of them, and each miss of the project's own checks, is listed in
 `signoff/pending` with its figure and cause, so the design is **not signed
 off**. The RTL is frozen (see below).
