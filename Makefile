@@ -33,7 +33,7 @@ settings := --text "VERT_TAPS=$(VERT_TAPS)" --text "DONT_USE=$(dont_use)" --text
 rtl := $(sort $(wildcard $(RTL_DIR)/*.sv))
 constraints := $(sort $(wildcard $(CURDIR)/flow/constraints/*.sdc))
 
-.PHONY: all netlist synth floorplan pdn scan pins place dplace cts grt route eco final ci-place check-floorplan report \
+.PHONY: all netlist synth floorplan pdn scan pins place dplace cts grt route eco swap final ci-place check-floorplan report \
 	test-check-floorplan clean-flow
 
 all: final
@@ -228,17 +228,32 @@ eco-status:
 	@if [ -f $(build)/eco.failed ]; then cat $(build)/eco.failed; exit 1; fi
 	@echo "eco: repaired or nothing to repair"
 
+# threshold swaps on the rerouted database, against its own extraction
+swap_inputs := $(build)/eco.stamp $(CURDIR)/flow/eco_swap.tcl $(CURDIR)/flow/reload_sdc.tcl \
+	$(constraints) --config $(config):design,libraries,eco
+
+swap: eco
+	@$(stamp) check $(build)/swap.stamp $(swap_inputs) --output $(build)/swap.odb \
+	&& echo "swap: inputs unchanged" || { \
+	  rm -f $(build)/swap.stamp && \
+	  $(stamp) write $(build)/swap.pending $(swap_inputs) && \
+	  cp $(build)/eco.odb $(results)/5_2_swap_in.odb && \
+	  cp $(build)/grt.sdc $(results)/5_1_grt.sdc && \
+	  $(call openroad_script,eco_swap) && \
+	  cp $(results)/5_2_swap.odb $(build)/swap.odb && \
+	  mv $(build)/swap.pending $(build)/swap.stamp; }
+
 # filler cells, final report, parasitics and GDS. The final report reads the
 # SDC that the flow wrote at global routing, whose port budgets already count
 # from the tree, and then the extracted SPEF.
-final_inputs := $(build)/eco.stamp --config $(config):design,libraries
+final_inputs := $(build)/swap.stamp --config $(config):design,libraries
 
-final: eco
+final: swap
 	@$(stamp) check $(build)/final.stamp $(final_inputs) --output $(build)/final.gds \
 	&& echo "final: inputs unchanged" || { \
 	  rm -f $(build)/final.stamp && \
 	  $(stamp) write $(build)/final.pending $(final_inputs) && \
-	  cp $(build)/eco.odb $(results)/5_2_route.odb && \
+	  cp $(build)/swap.odb $(results)/5_2_route.odb && \
 	  cp $(build)/grt.sdc $(results)/5_1_grt.sdc && \
 	  $(orfs) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 	    do-6_final.sdc do-6_report do-gds && \

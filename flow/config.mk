@@ -85,3 +85,14 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export SLEW_MARGIN = 15
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export SKIP_REPORT_METRICS = 1
+
+# eco
+# Threshold swaps on the rerouted database (flow/eco_swap.tcl), in ps. The
+# port-skew target lies below the sign-off limit (44.45 ps at SS in run r08).
+# A driver is made faster where a pin's slew passes SWAP_SLEW_FRACTION of
+# SWAP_SLEW_LIMIT, the smallest of the Liberty limits at SS, TT and FF.
+export SWAP_SETUP_MARGIN = 5
+export SWAP_HOLD_MARGIN = 3
+export SWAP_PORT_SKEW = 40
+export SWAP_SLEW_LIMIT = 320
+export SWAP_SLEW_FRACTION = 0.95

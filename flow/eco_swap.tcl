@@ -1,0 +1,361 @@
+# Last timing misses on the rerouted ECO database, mended by threshold swaps
+# only. A swap keeps the cell's footprint and pins, so the wiring stays as
+# routed and the extracted parasitics stay valid for the whole session. The
+# ECO's own repair sees no wire on the nets that it creates: in run r08 a hold
+# buffer it put on the ref_fill_valid input came out 71 ps slower once routed
+# and left the fill gate's enable 57.9 ps short at SS. Here every figure
+# comes from the routed wiring.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_2_swap_in.odb
+source $::env(LAYER_PARASITICS_FILE)
+
+set spef $::env(RESULTS_DIR)/5_2_swap.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+source [file join [file dirname [info script]] reload_sdc.tcl]
+
+# margins and targets in ps, the session's time unit
+set setup_margin $::env(SWAP_SETUP_MARGIN)
+set hold_margin $::env(SWAP_HOLD_MARGIN)
+set port_skew_target $::env(SWAP_PORT_SKEW)
+set slew_target [expr {$::env(SWAP_SLEW_FRACTION) * $::env(SWAP_SLEW_LIMIT)}]
+
+proc ps {value} {
+  return [format %.1f $value]
+}
+
+proc report_state {label} {
+  puts "swap: $label setup slow [ps [worst_slack -corner slow -max]] ps,\
+    hold fast [ps [worst_slack -corner fast -min]] ps,\
+    hold slow [ps [worst_slack -corner slow -min]] ps"
+}
+
+# threshold flavours, slowest first
+set flavors {R L SL}
+
+proc flavor_of {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavor]} {
+    return [list $stem $flavor]
+  }
+  return {}
+}
+
+# the master one flavour faster (step 1) or slower (step -1), or ""
+proc neighbour {master step} {
+  set parsed [flavor_of $master]
+  if {$parsed eq ""} {
+    return ""
+  }
+  lassign $parsed stem flavor
+  set index [expr {[lsearch $::flavors $flavor] + $step}]
+  if {$index < 0 || $index >= [llength $::flavors]} {
+    return ""
+  }
+  set name $stem[lindex $::flavors $index]
+  if {[[ord::get_db] findMaster $name] eq "NULL"} {
+    return ""
+  }
+  return $name
+}
+
+# cells are handled as timing-graph objects: their names carry brackets that
+# a name pattern would take as wildcards
+set swaps 0
+proc swap {cell master} {
+  set old [get_property $cell ref_name]
+  replace_cell $cell [lindex [get_lib_cells */$master] 0]
+  incr ::swaps
+  return $old
+}
+
+proc cell_of_pin {pin} {
+  return [get_cells -quiet -of_objects $pin]
+}
+
+proc master_of {cell} {
+  return [get_property $cell ref_name]
+}
+
+proc is_sequential {master} {
+  return [regexp {^(DFF|SDF|ICG|DHL|DLL|fake)} $master]
+}
+
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+# worst setup and hold slack over a cell's pins and both corners
+proc cell_slacks {cell} {
+  set setup 1e6
+  set hold 1e6
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    set s [get_property $pin slack_max]
+    set h [get_property $pin slack_min]
+    if {$s ne "" && $s < $setup} { set setup $s }
+    if {$h ne "" && $h < $hold} { set hold $h }
+  }
+  return [list $setup $hold]
+}
+
+# failing endpoints and the cell names on their worst paths, read before any
+# swap, since a swap frees the paths that the search returned
+proc failing_paths {delay corner margin} {
+  set found {}
+  foreach end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 300 \
+      -endpoint_path_count 1 -slack_max $margin] {
+    set cells {}
+    foreach pin [[$end path] pins] {
+      set cell [cell_of_pin $pin]
+      if {$cell ne "" && ![is_sequential [master_of $cell]] && $cell ni $cells} {
+        lappend cells $cell
+      }
+    }
+    lappend found [list [get_property $end endpoint] $cells]
+  }
+  return $found
+}
+
+proc endpoint_slack {pin side} {
+  return [get_property $pin slack_$side]
+}
+
+# setup at slow: the cells of each failing path one flavour faster, each kept
+# only where it leaves hold no worse than the margin or than before
+proc mend_setup {margin hold_margin} {
+  for {set round 0} {$round < 6} {incr round} {
+    set ::seen_setup {}
+    set paths [failing_paths max slow $margin]
+    if {![llength $paths]} {
+      return
+    }
+    set kept 0
+    foreach item $paths {
+      lassign $item endpoint cells
+      foreach inst $cells {
+        if {[endpoint_slack $endpoint max] >= $margin} {
+          break
+        }
+        set key [get_full_name $inst]
+        if {[dict exists $::seen_setup $key]} {
+          continue
+        }
+        dict set ::seen_setup $key 1
+        set faster [neighbour [master_of $inst] 1]
+        if {$faster eq ""} {
+          continue
+        }
+        lassign [cell_slacks $inst] setup_before hold_before
+        set old [swap $inst $faster]
+        lassign [cell_slacks $inst] setup_after hold_after
+        if {$setup_after <= $setup_before ||
+            ($hold_after < $hold_margin && $hold_after < $hold_before)} {
+          swap $inst $old
+        } else {
+          incr kept
+        }
+      }
+    }
+    report_state "setup round $round, $kept cells faster"
+    if {!$kept} {
+      return
+    }
+  }
+}
+
+# hold: cells on each failing path one flavour slower, where setup keeps the
+# margin
+proc mend_hold {margin setup_margin} {
+  for {set round 0} {$round < 6} {incr round} {
+    set ::seen_hold {}
+    set paths {}
+    foreach corner {fast slow} {
+      lappend paths {*}[failing_paths min $corner $margin]
+    }
+    if {![llength $paths]} {
+      return
+    }
+    set kept 0
+    foreach item $paths {
+      lassign $item endpoint cells
+      foreach inst $cells {
+        if {[endpoint_slack $endpoint min] >= $margin} {
+          break
+        }
+        set key [get_full_name $inst]
+        if {[dict exists $::seen_hold $key]} {
+          continue
+        }
+        dict set ::seen_hold $key 1
+        set slower [neighbour [master_of $inst] -1]
+        if {$slower eq ""} {
+          continue
+        }
+        lassign [cell_slacks $inst] setup_before hold_before
+        set old [swap $inst $slower]
+        lassign [cell_slacks $inst] setup_after hold_after
+        if {$hold_after <= $hold_before || $setup_after < $setup_margin} {
+          swap $inst $old
+        } else {
+          incr kept
+        }
+      }
+    }
+    report_state "hold round $round, $kept cells slower"
+    if {!$kept} {
+      return
+    }
+  }
+}
+
+# registers that take an input or drive an output through logic alone
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set regs {}
+  set seen {}
+  foreach {direction forward} {INPUT 1 OUTPUT 0} {
+    set todo {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] eq $direction && [$bterm getNet] ne "NULL" &&
+          ![string match scan_* [$bterm getName]] &&
+          [[$bterm getNet] getSigType] ni {CLOCK POWER GROUND}} {
+        lappend todo [$bterm getNet]
+      }
+    }
+    while {[llength $todo]} {
+      set net [lindex $todo end]
+      set todo [lrange $todo 0 end-1]
+      if {[dict exists $seen $forward,[$net getName]]} {
+        continue
+      }
+      dict set seen $forward,[$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[is_sequential [$master getName]]} {
+          if {![string match ICG* [$master getName]]} {
+            dict set regs [plain_name [$inst getName]] 1
+          }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          set next [$other getNet]
+          if {$next eq "NULL" || [$next isSpecial]} {
+            continue
+          }
+          if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+            lappend todo $next
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $regs]
+}
+
+# the instance that drives a pin's net
+proc driver_of {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  foreach other [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    return [cell_of_pin $other]
+  }
+  return ""
+}
+
+# port registers far from the mean clock arrival at slow: their leaf clock
+# buffer one flavour faster or slower
+proc mend_port_skew {target} {
+  set latencies [dict get [::clock_arrival::latencies] clk]
+  set sum 0.0
+  dict for {pin corners} $latencies {
+    set sum [expr {$sum + [dict get $corners slow]}]
+  }
+  set mean [expr {$sum / [dict size $latencies]}]
+  set regs {}
+  foreach name [port_registers] {
+    dict set regs $name 1
+  }
+  set mean [sta::time_sta_ui $mean]
+  set worst 0.0
+  set leaves {}
+  dict for {pin corners} $latencies {
+    set inst [plain_name [get_full_name [get_cells -of_objects $pin]]]
+    if {![dict exists $regs $inst]} {
+      continue
+    }
+    set off [expr {[sta::time_sta_ui [dict get $corners slow]] - $mean}]
+    set worst [expr {max($worst, abs($off))}]
+    if {abs($off) > $target} {
+      set leaf [driver_of $pin]
+      if {$leaf ne ""} {
+        dict set leaves [get_full_name $leaf] [list $leaf [expr {$off > 0 ? 1 : -1}]]
+      }
+      puts "swap: port register $inst clocked [ps $off] ps from the mean"
+    }
+  }
+  puts "swap: port registers [dict size $regs], worst [ps $worst] ps from the mean [ps $mean] ps"
+  dict for {name item} $leaves {
+    lassign $item leaf step
+    set other [neighbour [master_of $leaf] $step]
+    if {$other eq ""} {
+      puts "swap: leaf $name ([master_of $leaf]) has no flavour to step to"
+      continue
+    }
+    swap $leaf $other
+    puts "swap: leaf $name to $other"
+  }
+}
+
+# input pins whose slew passes the target: the net's driver in the fastest
+# flavour
+proc mend_slew {target} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $target} {
+      set driver [driver_of $pin]
+      if {$driver ne ""} {
+        dict set drivers [get_full_name $driver] $driver
+      }
+      puts "swap: slew [ps $slew] ps at [get_full_name $pin]"
+    }
+  }
+  dict for {name driver} $drivers {
+    set faster [neighbour [master_of $driver] 2]
+    if {$faster eq ""} {
+      set faster [neighbour [master_of $driver] 1]
+    }
+    if {$faster ne ""} {
+      swap $driver $faster
+      puts "swap: driver $name to $faster"
+    } else {
+      puts "swap: driver $name ([master_of $driver]) has no faster flavour"
+    }
+  }
+}
+
+report_state before
+mend_port_skew $port_skew_target
+mend_slew $slew_target
+report_state "after port skew and slew"
+mend_setup $setup_margin $hold_margin
+mend_hold $hold_margin $setup_margin
+report_state after
+mend_port_skew $port_skew_target
+puts "swap: [sta::max_slew_violation_count] pins over their slew limit"
+puts "swap: $swaps threshold swaps"
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_swap.odb
