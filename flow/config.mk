@@ -78,14 +78,6 @@ export IFS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
 
-# routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/reload_sdc.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-# routed slews came out up to 7% over the Liberty limit of 320 ps (run r05)
-export SLEW_MARGIN = 15
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-export SKIP_REPORT_METRICS = 1
-
 # eco
 # Threshold swaps on the rerouted database (flow/eco_swap.tcl), in ps. The
 # port-skew target lies below the sign-off limit (44.45 ps at SS in run r08).
@@ -96,3 +88,11 @@ export SWAP_HOLD_MARGIN = 3
 export SWAP_PORT_SKEW = 40
 export SWAP_SLEW_LIMIT = 320
 export SWAP_SLEW_FRACTION = 0.95
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/reload_sdc.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# routed slews came out up to 7% over the Liberty limit of 320 ps (run r05)
+export SLEW_MARGIN = 15
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export SKIP_REPORT_METRICS = 1
