@@ -160,7 +160,7 @@ dplace: place
 
 # clock tree, then timing repair against the built tree
 cts_inputs := $(build)/dplace.stamp $(constraints) $(CURDIR)/flow/cts_pre.tcl \
-	$(CURDIR)/flow/cts_post.tcl $(CURDIR)/flow/reload_sdc.tcl \
+	$(CURDIR)/flow/cts_post.tcl $(CURDIR)/flow/clock_split.tcl $(CURDIR)/flow/reload_sdc.tcl \
 	--config $(config):design,libraries,cts
 
 cts: dplace
@@ -208,7 +208,7 @@ route: grt
 
 # timing ECO on the routed database
 eco_inputs := $(build)/route.stamp $(CURDIR)/flow/eco.tcl $(CURDIR)/flow/reload_sdc.tcl \
-	--config $(config):design,libraries,routing
+	--config $(config):design,libraries,routing,eco
 
 eco: route
 	@$(stamp) check $(build)/eco.stamp $(eco_inputs) --output $(build)/eco.odb \

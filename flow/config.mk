@@ -79,6 +79,9 @@ export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
 
 # eco
+# The ECO's repair times the nets it creates without wire, and a hold
+# buffer's routed wire added 71 ps in run r08 (flow/eco.tcl).
+export ECO_HOLD_SETUP_MARGIN = 80
 # Threshold swaps on the rerouted database (flow/eco_swap.tcl), in ps. The
 # port-skew target lies below the sign-off limit (44.45 ps at SS in run r08).
 # A driver is made faster where a pin's slew passes SWAP_SLEW_FRACTION of

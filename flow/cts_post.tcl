@@ -2,6 +2,12 @@ source [file join [file dirname [info script]] reload_sdc.tcl]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# The tree builder leaves far leaf buffers on one long branch, whose inputs
+# broke the 60 ps clock-path limit (35 pins at SS in run r08). Split them
+# before the repair, so that hold is repaired against the final tree.
+source [file join [file dirname [info script]] clock_split.tcl]
+clock_split BUFx12_ASAP7_75t_L 50 30
+
 report_clock_skew -setup
 report_clock_skew -hold
 report_worst_slack -max

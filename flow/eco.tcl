@@ -49,10 +49,17 @@ foreach inst [$block getInsts] {
 # rebuffering (makeBufferedNet) and in buffer removal (UnbufferMove), so it
 # sizes, swaps thresholds, swaps pins and clones for setup, and inserts
 # buffers for hold only; on r07 that gave +13.6 ps setup and +10.0 ps hold.
+# The nets that these repairs create have no parasitics in this session, so
+# a new hold buffer is timed as if it drove no wire. In run r08 one such buffer
+# on the ref_fill_valid input was timed at 108 ps and came out at 179 ps once
+# routed, which left the fill gate's enable 57.9 ps short. Hold buffers are
+# therefore placed only where setup keeps ECO_HOLD_SETUP_MARGIN.
 repair_design_helper
 report_slack "after repair_design"
-repair_timing_helper -skip_buffering -skip_buffer_removal
-report_slack "after repair_timing"
+repair_timing_helper -setup -skip_buffering -skip_buffer_removal
+report_slack "after setup repair"
+repair_timing_helper -hold -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
+report_slack "after hold repair"
 detailed_placement
 
 set touched {}

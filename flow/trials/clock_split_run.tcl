@@ -7,7 +7,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TRIAL_ODB)
 source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [info script]] .. reload_sdc.tcl]
-source [file join [file dirname [info script]] clock_split.tcl]
+source [file join [file dirname [info script]] .. clock_split.tcl]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_worst_slack -max

@@ -1,4 +1,3 @@
-# Trial, not part of the flow (flow/trials/clock_split_run.tcl runs it).
 # The tree builder leaves the last branches of a tree unbuffered: in run r07 a
 # BUFx12 drove 13 leaf buffers 45 to 60 um away over 104 um of wire, and their
 # inputs saw up to 150 ps at SS on the routed layout against the SDC's 60 ps
