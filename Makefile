@@ -229,7 +229,8 @@ eco-status:
 	@echo "eco: repaired or nothing to repair"
 
 # threshold swaps on the rerouted database, against its own extraction
-swap_inputs := $(build)/eco.stamp $(CURDIR)/flow/eco_swap.tcl $(CURDIR)/flow/reload_sdc.tcl \
+swap_inputs := $(build)/eco.stamp $(CURDIR)/flow/eco_extract.tcl $(CURDIR)/flow/eco_swap.tcl \
+	$(CURDIR)/flow/reload_sdc.tcl \
 	$(constraints) --config $(config):design,libraries,eco
 
 swap: eco
@@ -239,6 +240,7 @@ swap: eco
 	  $(stamp) write $(build)/swap.pending $(swap_inputs) && \
 	  cp $(build)/eco.odb $(results)/5_2_swap_in.odb && \
 	  cp $(build)/grt.sdc $(results)/5_1_grt.sdc && \
+	  $(call openroad_script,eco_extract) && \
 	  $(call openroad_script,eco_swap) && \
 	  cp $(results)/5_2_swap.odb $(build)/swap.odb && \
 	  mv $(build)/swap.pending $(build)/swap.stamp; }

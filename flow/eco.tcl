@@ -31,9 +31,11 @@ source [file join [file dirname [info script]] reload_sdc.tcl]
 report_slack before
 
 set block [ord::get_db_block]
+# Extraction reorders the wires and drops their patch shapes, so the routed
+# database goes on as it was read (run r08s).
 if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
   puts "eco: no repair needed"
-  orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
+  file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_eco.odb
   exit
 }
 

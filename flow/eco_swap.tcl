@@ -10,12 +10,9 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_2_swap_in.odb
 source $::env(LAYER_PARASITICS_FILE)
 
-set spef $::env(RESULTS_DIR)/5_2_swap.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+# parasitics from flow/eco_extract.tcl
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_swap.spef
 }
 source [file join [file dirname [info script]] reload_sdc.tcl]
 
