@@ -657,11 +657,17 @@ SS. In run r07 the register clock pins met it at every corner, and 68 pins of
 gate outputs, macro clock pins and leaf buffer inputs did not. With the SRAM
 gates resized, run r08 has no macro clock pin over it; 35 pins at SS, most of
 them leaf buffer inputs that the tree feeds over long unbuffered branches,
-still miss it. Port budgets count from the mean clock arrival at the registers, so
+still miss it. Once the tree is built, each clock net whose loads see more
+than 50 ps in the estimate is split: a driver far from its loads gets a BUFx12
+at their centre, and the loads are halved along the longer side, with a BUFx12
+for each half, until each net's loads lie within 30 um of each other. The
+estimate takes the 29 ohm/um that extraction gave the routed clock nets of run
+r07. Port budgets count from the mean clock arrival at the registers, so
 the SDC is read again once the tree is built, and timing is repaired against
 that tree with a setup margin of 10 ps and a hold margin of 10 ps. Misses
 left after routing are repaired by the ECO stage on the routed database with
-extracted parasitics.
+extracted parasitics, and the last ones by threshold swaps on the rerouted
+layout.
 
 Flow stages
 -----------
@@ -683,16 +689,23 @@ Flow stages
    * - place, dplace
      - global placement, repair and legalization
    * - cts
-     - gates beside their macros, the clock tree, repair against the tree
+     - gates beside their macros, the clock tree, far clock loads split,
+       repair against the tree
    * - grt
      - global routing on M2 to M7, repair, antenna diodes
    * - route
      - detailed routing
    * - eco
      - where slack is negative: extraction at both corners, slew and
-       capacitance repair, timing repair by sizing, threshold swaps, pin swaps,
-       cloning and hold buffers, legalization, then global and detailed
-       routing of the whole block again
+       capacitance repair, setup repair by sizing, threshold swaps, pin swaps
+       and cloning, hold buffers only where setup keeps 80 ps, legalization,
+       then global and detailed routing of the whole block again
+   * - swap
+     - extraction of the rerouted layout, then threshold swaps only: leaf
+       clock buffers of port registers more than 40 ps from the mean arrival,
+       drivers of pins over 95% of the slew limit, cells on setup paths under
+       5 ps and on hold paths under 3 ps, each kept only where the other
+       check holds
    * - final
      - filler and decap cells, extraction, netlist, DEF and GDS
 

@@ -3,6 +3,7 @@
 # shapes: a block written after it streamed a GDS that broke V1.M2.EN.2
 # 30,225 times and lost nine M2 paths (run r08s).
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_2_swap_in.odb
 source $::env(LAYER_PARASITICS_FILE)
 define_process_corner -ext_model_index 0 X
