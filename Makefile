@@ -33,7 +33,7 @@ settings := --text "VERT_TAPS=$(VERT_TAPS)" --text "DONT_USE=$(dont_use)" --text
 rtl := $(sort $(wildcard $(RTL_DIR)/*.sv))
 constraints := $(sort $(wildcard $(CURDIR)/flow/constraints/*.sdc))
 
-.PHONY: all netlist synth floorplan pdn scan pins place dplace cts grt route eco swap final ci-place check-floorplan report \
+.PHONY: all netlist synth floorplan pdn scan pins place dplace cts grt route eco swap wire final ci-place check-floorplan report \
 	test-check-floorplan clean-flow
 
 all: final
@@ -245,17 +245,32 @@ swap: eco
 	  cp $(results)/5_2_swap.odb $(build)/swap.odb && \
 	  mv $(build)/swap.pending $(build)/swap.stamp; }
 
+# slew misses left after the swaps: a buffer each, and their nets routed again
+wire_inputs := $(build)/swap.stamp $(CURDIR)/flow/eco_wire.tcl $(CURDIR)/flow/reload_sdc.tcl \
+	$(constraints) --config $(config):design,libraries,eco,wire
+
+wire: swap
+	@$(stamp) check $(build)/wire.stamp $(wire_inputs) --output $(build)/wire.odb \
+	&& echo "wire: inputs unchanged" || { \
+	  rm -f $(build)/wire.stamp && \
+	  $(stamp) write $(build)/wire.pending $(wire_inputs) && \
+	  cp $(build)/swap.odb $(results)/5_2_wire_in.odb && \
+	  cp $(build)/grt.sdc $(results)/5_1_grt.sdc && \
+	  $(call openroad_script,eco_wire) && \
+	  cp $(results)/5_2_wire.odb $(build)/wire.odb && \
+	  mv $(build)/wire.pending $(build)/wire.stamp; }
+
 # filler cells, final report, parasitics and GDS. The final report reads the
 # SDC that the flow wrote at global routing, whose port budgets already count
 # from the tree, and then the extracted SPEF.
-final_inputs := $(build)/swap.stamp --config $(config):design,libraries
+final_inputs := $(build)/wire.stamp --config $(config):design,libraries
 
-final: swap
+final: wire
 	@$(stamp) check $(build)/final.stamp $(final_inputs) --output $(build)/final.gds \
 	&& echo "final: inputs unchanged" || { \
 	  rm -f $(build)/final.stamp && \
 	  $(stamp) write $(build)/final.pending $(final_inputs) && \
-	  cp $(build)/swap.odb $(results)/5_2_route.odb && \
+	  cp $(build)/wire.odb $(results)/5_2_route.odb && \
 	  cp $(build)/grt.sdc $(results)/5_1_grt.sdc && \
 	  $(orfs) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 	    do-6_final.sdc do-6_report do-gds && \

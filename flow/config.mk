@@ -92,6 +92,10 @@ export SWAP_PORT_SKEW = 40
 export SWAP_SLEW_LIMIT = 320
 export SWAP_SLEW_FRACTION = 0.95
 
+# wire
+# buffer for a slew miss that the swaps leave (flow/eco_wire.tcl)
+export WIRE_BUFFER = BUFx12f_ASAP7_75t_SL
+
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/reload_sdc.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
