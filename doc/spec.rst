@@ -706,6 +706,10 @@ Flow stages
        drivers of pins over 95% of the slew limit, cells on setup paths under
        5 ps and on hold paths under 3 ps, each kept only where the other
        check holds
+   * - wire
+     - a buffer halfway along the net of each pin still over 95% of the
+       slew limit, legalized with every other cell locked, and only those
+       nets routed again
    * - final
      - filler and decap cells, extraction, netlist, DEF and GDS
 

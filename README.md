@@ -102,7 +102,7 @@ session of its own, with ideal input drivers), the scan netlist, SPEF and SDC
 into `build/views/` and checks them.
 
 The stages are `make synth`, `floorplan`, `pdn`, `scan`, `pins`, `place`,
-`dplace`, `cts`, `grt`, `route`, `eco` and `final`. Each keeps its database under
+`dplace`, `cts`, `grt`, `route`, `eco`, `swap`, `wire` and `final`. Each keeps its database under
 `build/flow/vt4/` and is redone only when its inputs' content changes. `make
 report` gives cell counts, placed timing and a picture, and `VERT_TAPS=2` or
 `8` builds the other sizes.
