@@ -93,8 +93,12 @@ export SWAP_SLEW_LIMIT = 320
 export SWAP_SLEW_FRACTION = 0.95
 
 # wire
-# buffer for a slew miss that the swaps leave (flow/eco_wire.tcl)
+# buffer for a slew miss that the swaps leave (flow/eco_wire.tcl), and the
+# setup margin kept by a delay cell for a hold miss: the net that it cuts is
+# timed without its wire there, which took up to 4 ps of slew off the
+# driver in a trial on r09's routed layout
 export WIRE_BUFFER = BUFx12f_ASAP7_75t_SL
+export WIRE_HOLD_SETUP_MARGIN = 30
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/reload_sdc.tcl

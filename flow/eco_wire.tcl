@@ -1,7 +1,9 @@
-# Slew misses that a threshold swap cannot mend: a pin still over its limit
-# after the swaps gets a buffer halfway along its net, and only the nets of
-# those buffers are routed again. In run r08s a BUFx16f in SLVT still brought
-# 324.9 ps to wire7996/A over 103 um, against 320 ps.
+# Misses that a threshold swap cannot mend, mended by new buffers whose nets
+# alone are routed again. A pin still over its slew limit gets a buffer
+# halfway along its net: in run r08s a BUFx16f in SLVT still brought 324.9 ps
+# to wire7996/A over 103 um, against 320 ps. A hold miss gets a delay cell
+# beside its endpoint, so that the new net is only a few um long and its
+# timing without parasitics holds.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_2_wire_in.odb
@@ -25,8 +27,20 @@ foreach pin [get_pins -hierarchical * -filter "direction == input"] {
     puts "wire: [get_full_name $pin] at [format %.1f $slew] ps"
   }
 }
-if {![llength $over]} {
-  puts "wire: no pin over [format %.1f $limit] ps"
+set hold_margin $::env(SWAP_HOLD_MARGIN)
+set setup_margin $::env(WIRE_HOLD_SETUP_MARGIN)
+set short {}
+foreach corner {fast slow} {
+  foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $end endpoint]
+    if {[get_property $pin direction] eq "input" && [get_cells -quiet -of_objects $pin] ne ""} {
+      dict set short [get_full_name $pin] $pin
+    }
+  }
+}
+puts "wire: [llength $over] pins over [format %.1f $limit] ps, [dict size $short] hold endpoints under 0 ps"
+if {![llength $over] && ![dict size $short]} {
   file copy -force $::env(RESULTS_DIR)/5_2_wire_in.odb $::env(RESULTS_DIR)/5_2_wire.odb
   exit
 }
@@ -62,6 +76,59 @@ foreach pin $over {
   }
 }
 
+# hold: the smallest delay cell that brings the endpoint to the margin while
+# setup through it keeps WIRE_HOLD_SETUP_MARGIN; none where even the smallest
+# breaks setup. The net that loses the endpoint also loses its parasitics in
+# this session, so its wire delay is left out of the setup figure.
+set delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set added 0
+set refused 0
+dict for {label pin} $short {
+  set load [sta::sta_to_db_pin $pin]
+  set before [get_property $pin slack_min]
+  set old_net [$load getNet]
+  lassign [$load getAvgXY] found x y
+  set name holdfix_[incr count]
+  insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list $pin] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $name -net_name ${name}_net
+  set new_net [$load getNet]
+  set buffer ""
+  foreach iterm [$new_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set chosen ""
+  foreach master $delay_cells {
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    if {[get_property $pin slack_max] < $setup_margin} {
+      break
+    }
+    set chosen $master
+    if {[get_property $pin slack_min] >= $hold_margin} {
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    # even the smallest cell breaks setup: the endpoint goes back on its net
+    $load disconnect
+    $load connect $old_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $new_net
+    incr refused
+    puts "wire: hold at $label [format %.1f $before] ps left, setup too short for a delay cell"
+    continue
+  }
+  replace_cell $cell [lindex [get_lib_cells */$chosen] 0]
+  puts "wire: hold at $label [format %.1f $before] -> [format %.1f [get_property $pin slack_min]] ps with $chosen"
+  incr added
+  dict set touched [$old_net getName] $old_net
+  dict set touched [$new_net getName] $new_net
+}
+puts "wire: $added delay cells, $refused hold endpoints left"
+
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -74,7 +141,11 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "wire: $count buffers, [dict size $touched] nets to route again"
+puts "wire: [dict size $touched] nets to route again"
+if {[info exists ::env(WIRE_NO_ROUTE)]} {
+  puts "wire: trial without routing"
+  exit
+}
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_wire_drc.rpt -verbose 1 \
