@@ -272,22 +272,33 @@ proc driver_of {pin} {
   return ""
 }
 
-# port registers far from the mean clock arrival at slow: their leaf clock
-# buffer one flavour faster or slower
-proc mend_port_skew {target} {
+# the clock input of a tree cell: A of a buffer or inverter, CLK of a gate
+proc clock_input {cell} {
+  foreach name {A CLK} {
+    set pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == $name"]
+    if {$pin ne ""} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+# port registers far from the mean clock arrival at slow: the nearest cell up
+# their clock path that still has a flavour to step to, faster for a late
+# register and slower for an early one. Returns the worst offset.
+proc mend_port_skew {target {apply 1}} {
   set latencies [dict get [::clock_arrival::latencies] clk]
   set sum 0.0
   dict for {pin corners} $latencies {
     set sum [expr {$sum + [dict get $corners slow]}]
   }
-  set mean [expr {$sum / [dict size $latencies]}]
+  set mean [sta::time_sta_ui [expr {$sum / [dict size $latencies]}]]
   set regs {}
   foreach name [port_registers] {
     dict set regs $name 1
   }
-  set mean [sta::time_sta_ui $mean]
   set worst 0.0
-  set leaves {}
+  set steps {}
   dict for {pin corners} $latencies {
     set inst [plain_name [get_full_name [get_cells -of_objects $pin]]]
     if {![dict exists $regs $inst]} {
@@ -295,25 +306,29 @@ proc mend_port_skew {target} {
     }
     set off [expr {[sta::time_sta_ui [dict get $corners slow]] - $mean}]
     set worst [expr {max($worst, abs($off))}]
-    if {abs($off) > $target} {
-      set leaf [driver_of $pin]
-      if {$leaf ne ""} {
-        dict set leaves [get_full_name $leaf] [list $leaf [expr {$off > 0 ? 1 : -1}]]
+    if {abs($off) <= $target || !$apply} {
+      continue
+    }
+    puts "swap: port register $inst clocked [ps $off] ps from the mean"
+    set step [expr {$off > 0 ? 1 : -1}]
+    set cell [driver_of $pin]
+    for {set depth 0} {$cell ne "" && $depth < 4} {incr depth} {
+      if {[neighbour [master_of $cell] $step] ne ""} {
+        dict set steps [get_full_name $cell] [list $cell $step]
+        break
       }
-      puts "swap: port register $inst clocked [ps $off] ps from the mean"
+      set input [clock_input $cell]
+      set cell [expr {$input eq "" ? "" : [driver_of $input]}]
     }
   }
   puts "swap: port registers [dict size $regs], worst [ps $worst] ps from the mean [ps $mean] ps"
-  dict for {name item} $leaves {
-    lassign $item leaf step
-    set other [neighbour [master_of $leaf] $step]
-    if {$other eq ""} {
-      puts "swap: leaf $name ([master_of $leaf]) has no flavour to step to"
-      continue
-    }
-    swap $leaf $other
-    puts "swap: leaf $name to $other"
+  dict for {name item} $steps {
+    lassign $item cell step
+    set other [neighbour [master_of $cell] $step]
+    swap $cell $other
+    puts "swap: clock cell $name to $other"
   }
+  return $worst
 }
 
 # input pins whose slew passes the target: the net's driver in the fastest
@@ -345,13 +360,17 @@ proc mend_slew {target} {
 }
 
 report_state before
-mend_port_skew $port_skew_target
+for {set pass 0} {$pass < 3} {incr pass} {
+  if {[mend_port_skew $port_skew_target] <= $port_skew_target} {
+    break
+  }
+}
 mend_slew $slew_target
 report_state "after port skew and slew"
 mend_setup $setup_margin $hold_margin
 mend_hold $hold_margin $setup_margin
 report_state after
-mend_port_skew $port_skew_target
+mend_port_skew $port_skew_target 0
 puts "swap: [sta::max_slew_violation_count] pins over their slew limit"
 puts "swap: $swaps threshold swaps"
 
