@@ -99,6 +99,10 @@ export SWAP_SLEW_FRACTION = 0.95
 # driver in a trial on r09's routed layout
 export WIRE_BUFFER = BUFx12f_ASAP7_75t_SL
 export WIRE_HOLD_SETUP_MARGIN = 30
+# Hold delay cells are off: in run r09 the incremental detailed route of
+# their four nets stopped on DRT-1231 (a pin without access point) after
+# 35 minutes, with 179 violations left.
+export WIRE_HOLD = 0
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/reload_sdc.tcl

@@ -30,7 +30,7 @@ foreach pin [get_pins -hierarchical * -filter "direction == input"] {
 set hold_margin $::env(SWAP_HOLD_MARGIN)
 set setup_margin $::env(WIRE_HOLD_SETUP_MARGIN)
 set short {}
-foreach corner {fast slow} {
+foreach corner [expr {$::env(WIRE_HOLD) ? {fast slow} : {}}] {
   foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
       -endpoint_path_count 1 -slack_max 0] {
     set pin [get_property $end endpoint]
