@@ -10,3 +10,5 @@ r06,global routing,4,,,0.7,,10.0,0,,detailed routing killed out of memory
 r07,final,4,86642,11710,-34.6,-34.6,-6.0,0,425,first full pass; SIGNOFF FAIL on rtl drc slack electrical
 r08,final,4,86107,11681,-58.9,-360.6,-3.0,0,0,make signoff from a clean checkout; SIGNOFF OPEN on slack clocks electrical
 r08t,global routing,4,,,13.6,,10.0,0,,trial: clock split after the tree from r08's placement; not routed
+r08s,final,4,86107,,3.8,0.0,3.2,0,0,threshold swaps on r08's ECO database; SIGNOFF FAIL on record only; electrical open (1 slew pin)
+r09,final,4,85983,11688,7.2,0.0,-3.7,0,0,make signoff from a clean checkout; SIGNOFF OPEN on slack (hold)

@@ -8,49 +8,47 @@ against the source by SATD, adds the rate cost and returns the cheapest pair.
 It holds two reference windows and two source superblocks in six 256x128 SRAMs
 and its intermediate rows in three 128x64 register files.
 
-<img src="runs/img/r08_final.png" width="480" alt="final layout, run r08">
+<img src="runs/img/r09_final.png" width="480" alt="final layout, run r09">
 
-The design has been through the whole flow twice. In run r08, `make signoff`
-built it from a clean checkout to GDS and ran the sign-off command in both
-modes and the project's own checks. Inside that run the command said SIGNOFF
-FAIL, because items had stopped failing and new ones had come; with
-`signoff/pending` brought up to date, its verdict on the same layout is
-**SIGNOFF OPEN**: 25 checks pass, and items of slack, clocks and electrical
-fail. Each
-of them, and each miss of the project's own checks, is listed in
-`signoff/pending` with its figure and cause, so the design is **not signed
-off**. The RTL is frozen (see below).
+The design has been through the whole flow three times. In run r09, `make
+signoff` built it from a clean checkout to GDS and ran the sign-off command in
+both modes and the project's own checks. The command passes every check but
+hold, which misses by 3.7 ps at FF on one input path (and by less on one
+more endpoint), so its verdict is **SIGNOFF OPEN** with that item in
+`signoff/pending`. The project's own checks miss clock-tree slew, stage slack
+spread and datapath fanout, also listed there with their figures and causes.
+The design is therefore **not signed off**. The RTL is frozen (see below).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, setup | 889 ps, every mode and corner | -58.9 ps from the `ref_fill_valid` input to the fill clock gate's enable (20 endpoints); every register-to-register path met | r08 sign-off |
-| hold, every corner | 0 ps | -3.0 ps at FF on one `job_data` input path | r08 sign-off |
+| clock at SS, setup | 889 ps, every mode and corner | met at every corner and mode (+7.3 ps worst at SS in the swap stage) | r09 sign-off |
+| hold, every corner | 0 ps | -3.7 ps at FF, -1.0 ps at TT, -0.3 ps at SS on the `src_fill_data[106]` input path; -0.9 ps on one more endpoint at FF | r09 sign-off |
 | 16x16 block, sustained | at most 600 cycles | 512 | bench `test=workload` |
-| bit-exact with the AV1 convolution | every result | all bench runs pass on RTL, synthesized and final netlists | r08 sign-off |
-| netlist equal to the RTL | | every output proved; 8,869 of 9,040 register next states proved, the rest without a difference in 64 random runs | r08 sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 (survivors in doc/verification.rst) | r08 sign-off |
-| coverage, lines and branches | 90% | 99.9% and 99.2% | r08 sign-off |
+| bit-exact with the AV1 convolution | every result | all bench runs pass on RTL, synthesized and final netlists | r09 sign-off |
+| netlist equal to the RTL | | passes; 171 of 27,911 compare points rest on 20,000 random cycles, not a proof | r09 sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 (survivors in doc/verification.rst) | r09 sign-off |
+| coverage, lines and branches | 90% | 99.9% and 99.2% | r09 sign-off |
 | vertical latency | at most 9 cycles | 9 (RTL assertion) | bench |
-| outline | 1.6:1, 54% at floorplan | 266.54 x 166.59 um (44,404 um2), 54.4% | r08 |
-| cells | about 50,000 placed, ceiling 100,000 | 86,107 in the final layout without taps, fillers and decaps, 84,115 at synthesis | r08 |
-| SLVT share | at most 35% of cells | 25.2% | r08, `make check-final-floorplan` |
+| outline | 1.6:1, 54% at floorplan | 266.54 x 166.59 um (44,404 um2), 54.4% | r09 |
+| cells | about 50,000 placed, ceiling 100,000 | 85,983 in the final layout without taps, fillers and decaps, 84,115 at synthesis | r09 |
+| SLVT share | at most 35% of cells | 25.2% | r09, `make check-final-floorplan` |
 | 32 scan chains of at most 500 | | 28 to 294 flops, every chain shifts a pattern | r08, `make scan-shift` |
 | clock-pin slew | 60 ps at typical, tree built to it at SS | register pins at most 32.8 ps at TT and 38.7 ps at SS; 13 tree pins over at TT (worst 89.4 ps), 35 at SS (worst 94.6 ps) | r08, `make checks` |
-| port skew | the sign-off command's limit | 45.9 ps against 44.45 ps at SS; TT and FF pass | r08 sign-off |
-| slew, capacitance, fanout | Liberty's limits | one pin at 331.8 ps against 320 ps | r08 sign-off |
-| power at TT | | 78.2 mW, 46.1 mW of it in the SRAM models (estimate) | r08 sign-off |
-| IR drop | at most 3% | 2.64% | r08 sign-off |
-| idle power | at most 15% of full load | 9.5% (4.39 of 46.33 mW of standard cells at TT) | r08, `make idle-power` |
+| port skew | the sign-off command's limit | 38.0 ps against 44.45 ps at SS, met at every corner | r09 sign-off |
+| slew, capacitance, fanout | Liberty's limits | met | r09 sign-off |
+| power at TT | | 78.5 mW, 46.1 mW of it in the SRAM models (estimate) | r09 sign-off |
+| IR drop | at most 3% | 2.64% | r09 sign-off |
+| idle power | at most 15% of full load | 9.6% (4.48 of 46.82 mW of standard cells at TT) | r09, `make idle-power` |
 | slack spread, filter stages | within 120 ps | 276.3 ps | r08, `make checks` |
 | datapath fanout | at most 32 | 278 registers over, worst 954 | r08, `make checks` |
-| DRC | none beyond a stock block's | none | r08 sign-off |
-| LVS | | passes (metal traced to cell pins) | r08 sign-off |
+| DRC | none beyond a stock block's | none | r09 sign-off |
+| LVS | | passes (metal traced to cell pins) | r09 sign-off |
 
 Figures that rest on the SRAM and register-file models are estimates, because
 those models have typical timing only. The die area that 54% utilization and
-1.6:1 give is 44,404 um2 (r08; 44,548 um2 in r07, from its own synthesis).
+1.6:1 give is 44,404 um2 (r08 and r09; 44,548 um2 in r07, from its own synthesis).
 
 ## Layout of the repository
 
