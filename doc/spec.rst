@@ -667,7 +667,8 @@ the SDC is read again once the tree is built, and timing is repaired against
 that tree with a setup margin of 10 ps and a hold margin of 10 ps. Misses
 left after routing are repaired by the ECO stage on the routed database with
 extracted parasitics, and the last ones by threshold swaps on the rerouted
-layout.
+layout. With the split, run r09 has three pins over the limit at SS, all at
+the root, and none at TT or FF.
 
 Flow stages
 -----------

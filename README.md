@@ -34,15 +34,15 @@ The design is therefore **not signed off**. The RTL is frozen (see below).
 | outline | 1.6:1, 54% at floorplan | 266.54 x 166.59 um (44,404 um2), 54.4% | r09 |
 | cells | about 50,000 placed, ceiling 100,000 | 85,983 in the final layout without taps, fillers and decaps, 84,115 at synthesis | r09 |
 | SLVT share | at most 35% of cells | 25.2% | r09, `make check-final-floorplan` |
-| 32 scan chains of at most 500 | | 28 to 294 flops, every chain shifts a pattern | r08, `make scan-shift` |
-| clock-pin slew | 60 ps at typical, tree built to it at SS | register pins at most 32.8 ps at TT and 38.7 ps at SS; 13 tree pins over at TT (worst 89.4 ps), 35 at SS (worst 94.6 ps) | r08, `make checks` |
+| 32 scan chains of at most 500 | | 28 to 294 flops, every chain shifts a pattern | r09, `make scan-shift` |
+| clock-pin slew | 60 ps at typical, tree built to it at SS | met at TT (worst 59.0 ps) and FF; 3 root pins over at SS (worst 67.8 ps); register pins at most 31.9 ps | r09, `make checks` |
 | port skew | the sign-off command's limit | 38.0 ps against 44.45 ps at SS, met at every corner | r09 sign-off |
 | slew, capacitance, fanout | Liberty's limits | met | r09 sign-off |
 | power at TT | | 78.5 mW, 46.1 mW of it in the SRAM models (estimate) | r09 sign-off |
 | IR drop | at most 3% | 2.64% | r09 sign-off |
 | idle power | at most 15% of full load | 9.6% (4.48 of 46.82 mW of standard cells at TT) | r09, `make idle-power` |
-| slack spread, filter stages | within 120 ps | 276.3 ps | r08, `make checks` |
-| datapath fanout | at most 32 | 278 registers over, worst 954 | r08, `make checks` |
+| slack spread, filter stages | within 120 ps | 281.7 ps | r09, `make checks` |
+| datapath fanout | at most 32 | 278 registers over, worst 954 | r09, `make checks` |
 | DRC | none beyond a stock block's | none | r09 sign-off |
 | LVS | | passes (metal traced to cell pins) | r09 sign-off |
 
@@ -87,9 +87,10 @@ and calls it.
     make signoff
     make views
 
-`make signoff` builds the layout from a clean checkout to GDS (2 h 55 min on
-8 threads in run r08, sign-off and own checks included; most of it is the two
-detailed routes, of the routed stage and of the ECO, at about 32 GB each), runs `signoff run
+`make signoff` builds the layout from a clean checkout to GDS (about 3 h 15 min
+of stage time on 8 threads in run r09, sign-off and own checks included; most
+of it is the two detailed routes, of the routed stage and of the ECO, at
+about 33 GB each, so nothing else large may run beside them), runs `signoff run
 signoff/ifs.toml` in both modes, and then the project's own checks, each with
 its self-test: the ECO's status, the floorplan and scan chains on the final
 DEF, the four-state reset check, the scan shift through every chain, idle
@@ -114,17 +115,17 @@ freeze section (doc/spec.rst).
 
 ## Open items
 
-- The sign-off fails on the items in `signoff/pending`. The setup miss is on
-  the input path to the fill clock gate's enable, which carries a hold buffer
-  and meets a gate clocked early. An SS-only session on the final layout sees
-  it (-56.8 ps), but the ECO's session with both corners loaded read +19.7 ps
-  worst setup; how that session counts the port budget from the mean clock
-  arrival is not yet checked. The hold miss is on one input at FF, the port-skew
-  miss is 1.5 ps on 8 port registers at SS, and one slew pin is on a long
-  repair-buffer wire.
-- Clock-tree slew misses 60 ps on leaf buffer inputs that the tree builder
-  feeds over long branches; a trial split of those branches
-  (`flow/trials`, run r08 record) is not yet in the flow.
-- Stage slack spread and datapath fanout miss their targets (see
-  `signoff/pending`); the fanout needs duplicated registers in the RTL.
+- Hold misses by 3.7 ps at FF on the `src_fill_data[106]` input path, and by
+  0.9 ps on one more endpoint. The swaps found no further cell there to slow.
+  The wire stage can put a delay cell beside each endpoint (+4.2 and +5.6 ps
+  in its session), but its incremental detailed route stopped on DRT-1231, so
+  `WIRE_HOLD` is 0 until that route works.
+- The ECO times the nets it creates without wire and reroutes every net, so
+  its figures differ from the routed layout's (+13.9 ps setup in its session,
+  -53.1 ps on the rerouted layout in run r09). The swap stage mends that with
+  threshold swaps only.
+- Clock-tree slew, stage slack spread and datapath fanout miss their targets
+  (see `signoff/pending`). The fanout and the spread need RTL work:
+  duplicated registers for the selects, valids and broadcast pixels, and
+  stages of more even depth.
 - The cell count is about 1.7 times the planned 50,000.
