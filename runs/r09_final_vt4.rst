@@ -100,3 +100,25 @@ further. A delay cell beside each endpoint mends them in the wire stage's
 session, but only with a working incremental route. The help text of the
 sign-off command reports the same DRT-1231 stop and a cure (remove the wires
 of the named nets too and route again), which was not tried for lack of time.
+
+The own checks in the run:
+
+::
+
+   check-final-floorplan  54.37% at the floorplan, 1.6000, pins on their sides,
+                          SLVT 21,656 of 85,983 cells (25.2%), 32 chains of 28
+                          to 294 flops
+   scan-shift             every chain shifts its pattern
+   idle-power             idle/load standard-cell power 9.6% (4.478 of
+                          46.816 mW at TT)
+   clock_slew SS          3 pins over 60 ps (1 port, 2 buffer), worst 67.8 ps
+                          at wire8020/A; register clock pins at most 31.9 ps
+   clock_slew TT, FF      pass, worst 59.0 and 59.3 ps at clkload0/A
+   stage_slack            spread 281.7 ps from n+10 engine residual (+14.6 ps)
+                          to m+1 read address (+296.3 ps)
+   fanout                 278 of 8,866 registers over 32 loads, worst 954
+
+``make signoff`` ended in failure, because the sign-off command and the
+clock-slew, stage-slack and fanout checks failed. Against r08, the clock
+split took the clock-pin slew misses at SS from 35 pins to the three root
+pins, and from 13 to none at TT.
