@@ -133,3 +133,6 @@ and +10.0 ps at global routing with 0 overflow and 472 hold buffers. With
 placement parasitics, the clock-slew check found 2 pins over at SS on that
 global-route database, against 25 on r08's. The trial was not routed, and is
 not in the flow.
+
+From run r09 the split is in the flow: ``flow/clock_split.tcl`` is sourced
+by ``flow/cts_post.tcl``, which took the place of the trial hook.
