@@ -1,7 +1,8 @@
 kind = "block"
 kit = "asap7"
 
-# about 50,000 placed cells planned; ceiling at twice that
+# ceiling; the estimate of about 50,000 placed cells came to 84,666 at the
+# first synthesis with four vertical taps
 cells = 100000
 
 [limits]
@@ -88,3 +89,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_block16_cycles"
 max = 600
+
+# outline at 54% utilization, standard cells and macros over the core at the
+# floorplan: (10,703 um2 synthesized + 9,269.6 um2 of macros) / 0.54 =
+# 36,986 um2 of core, 1.6:1, about 248.8 x 155.5 um with a 2.16 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 38800
