@@ -68,7 +68,7 @@ synth: netlist
 	  mv $(build)/synth.pending $(build)/synth.stamp; }
 
 # floorplan: outline, macros, keep-outs and taps
-floorplan_inputs := $(build)/synth.stamp $(CURDIR)/flow/floorplan_size.tcl \
+floorplan_inputs := $(build)/synth.stamp \
 	$(CURDIR)/flow/floorplan.tcl --config $(config):design,libraries,floorplan
 
 floorplan: synth

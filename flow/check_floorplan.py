@@ -222,17 +222,20 @@ def check_floorplan(checker, floorplan, lef, settings):
                 if c["master"] not in (SRAM, REGFILE))
     macros = sum(lef.area(c["master"]) for c in floorplan.components.values()
                  if c["master"] in (SRAM, REGFILE))
-    channels = sum((b[2] - b[0]) * (b[3] - b[1]) for b in floorplan.soft_blockages)
-    utilization = 100 * (cells + macros + channels) / core_area
+    utilization = 100 * (cells + macros) / core_area
     target = float(settings["FLOORPLAN_UTILIZATION"])
-    checker.check("utilization", abs(utilization - target) <= 1.0,
-                  f"{utilization:.2f}% at the floorplan (cells {cells:.0f}, macros {macros:.0f},"
-                  f" channels {channels:.0f} um2 in a core of {core_area:.0f} um2), target {target}%")
+    # the outline is fixed from the frozen RTL, so later growth raises this
+    checker.check("utilization", utilization >= target - 1.0,
+                  f"{utilization:.2f}% at the floorplan (cells {cells:.0f}, macros {macros:.0f} um2"
+                  f" in a core of {core_area:.0f} um2), at least {target - 1.0:.0f}%")
 
 
 def check_placed(checker, design, lef, settings):
     left, bottom, right, top = design.die
     width, height = right - left, top - bottom
+    outline = [float(value) for value in settings["DIE_AREA"].split()]
+    checker.check("outline", all(abs(a - b) < 0.001 for a, b in zip(design.die, outline)),
+                  f"die {design.die}, config {outline}")
     aspect = float(settings["FLOORPLAN_ASPECT"])
     checker.check("aspect", abs(width / height / aspect - 1) <= 0.01,
                   f"die {width:.3f} x {height:.3f} um, ratio {width / height:.4f}, target {aspect}")

@@ -36,14 +36,17 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 889
 
 # floorplan
+# Outline from the frozen RTL's synthesized area (doc/spec.rst, floorplan):
+# 54% utilization of standard cells and macros, 1.6:1, 2.16 um margin. The
+# targets stay here for flow/check_floorplan.py.
 export FLOORPLAN_UTILIZATION = 54
 export FLOORPLAN_ASPECT = 1.6
-export FLOORPLAN_MARGIN = 2.16
+export DIE_AREA = 0 0 248.832 155.52
+export CORE_AREA = 2.16 2.16 246.672 153.36
 export SRAM_CHANNEL = 12
 export MACRO_HALO = 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_size.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
