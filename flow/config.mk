@@ -79,6 +79,10 @@ export IFS_SDC = $(SDC_FILE)
 # margin (run r05). A hold margin of 20 ps took 7,947 buffers against 3,124 at
 # 10 ps (run r07), so the last hold misses are left to the ECO stage.
 export HOLD_SLACK_MARGIN = 10
+# Extra hold margin at the stream and result inputs for the repairs before
+# routing, read by flow/reload_sdc.tcl: an input path missed hold by 3.7 ps
+# at FF after routing (run r09).
+export IFS_INPUT_HOLD_MARGIN = 20
 export SETUP_SLACK_MARGIN = 10
 
 # eco

@@ -27,6 +27,8 @@ proc report_slack {label} {
 }
 
 read_parasitics $spef
+# the routed stages take the inputs' hold at the sign-off budget
+set ::env(IFS_INPUT_HOLD_MARGIN) 0
 source [file join [file dirname [info script]] reload_sdc.tcl]
 report_slack before
 

@@ -14,6 +14,8 @@ source $::env(LAYER_PARASITICS_FILE)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_swap.spef
 }
+# the routed stages take the inputs' hold at the sign-off budget
+set ::env(IFS_INPUT_HOLD_MARGIN) 0
 source [file join [file dirname [info script]] reload_sdc.tcl]
 
 # margins and targets in ps, the session's time unit

@@ -68,6 +68,23 @@ proc first_stage {inst clock} {
   return 0
 }
 
+# The clock gate that drives a pin, or the port for an ungated flop. The tree
+# balances gated branches against each other only coarsely, so a chain that
+# hops between them needs hold buffers at each hop (1,708 of the 2,986 hold
+# buffers of run r09 drove SI pins).
+proc clock_group {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      return [[$candidate getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
 # flops by clock
 set clk_flops {}
 set ring_flops {}
@@ -77,9 +94,10 @@ foreach inst [$block getInsts] {
   }
   set clock [clock_source [$inst findITerm CLK]]
   lassign [$inst getLocation] x y
+  set flop [list $x $y $inst [clock_group [$inst findITerm CLK]]]
   switch $clock {
-    clk { lappend clk_flops [list $x $y $inst] }
-    ring_clk { lappend ring_flops [list $x $y $inst] }
+    clk { lappend clk_flops $flop }
+    ring_clk { lappend ring_flops $flop }
     default { utl::error FLW 921 "scan_stitch: no clock port found for [$inst getName]" }
   }
 }
@@ -96,9 +114,15 @@ proc fold_chains {flops groups} {
     set half [expr {[llength $members] / 2}]
     set down [lsort -integer -decreasing -index 1 [lrange $members 0 [expr {$half - 1}]]]
     set up [lsort -integer -increasing -index 1 [lrange $members $half end]]
-    set chain {}
+    set groups_of_chain [dict create]
     foreach flop [concat $down $up] {
-      lappend chain [lindex $flop 2]
+      dict lappend groups_of_chain [lindex $flop 3] [lindex $flop 2]
+    }
+
+    # each clock group's flops run in one stretch
+    set chain {}
+    dict for {key members_of_group} $groups_of_chain {
+      lappend chain {*}$members_of_group
     }
     lappend chains $chain
   }
