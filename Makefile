@@ -33,7 +33,7 @@ settings := --text "VERT_TAPS=$(VERT_TAPS)" --text "DONT_USE=$(dont_use)" --text
 rtl := $(sort $(wildcard $(RTL_DIR)/*.sv))
 constraints := $(sort $(wildcard $(CURDIR)/flow/constraints/*.sdc))
 
-.PHONY: all netlist synth floorplan pdn scan pins place dplace cts grt route eco swap wire final ci-place check-floorplan report \
+.PHONY: all netlist synth floorplan pdn scan pins place dplace cts grt route swap eco final ci-place check-floorplan report \
 	test-check-floorplan clean-flow
 
 all: final
@@ -206,71 +206,49 @@ route: grt
 	  cp $(results)/5_2_route.odb $(build)/route.odb && \
 	  mv $(build)/route.pending $(build)/route.stamp; }
 
-# timing ECO on the routed database
-eco_inputs := $(build)/route.stamp $(CURDIR)/flow/eco.tcl $(CURDIR)/flow/reload_sdc.tcl \
-	--config $(config):design,libraries,routing,eco
-
-eco: route
-	@$(stamp) check $(build)/eco.stamp $(eco_inputs) --output $(build)/eco.odb \
-	&& echo "eco: inputs unchanged" || { \
-	  rm -f $(build)/eco.stamp && \
-	  $(stamp) write $(build)/eco.pending $(eco_inputs) && \
-	  cp $(build)/route.odb $(results)/5_2_route.odb && \
-	  cp $(build)/grt.sdc $(results)/5_1_grt.sdc && \
-	  rm -f $(build)/eco.failed && \
-	  { $(call openroad_script,eco) && cp $(results)/5_2_eco.odb $(build)/eco.odb || { \
-	    echo "eco: the repair stopped, so the routed database goes on unrepaired" | tee $(build)/eco.failed && \
-	    cp $(build)/route.odb $(build)/eco.odb; }; } && \
-	  mv $(build)/eco.pending $(build)/eco.stamp; }
-
-# make signoff fails while the ECO cannot repair
-eco-status:
-	@if [ -f $(build)/eco.failed ]; then cat $(build)/eco.failed; exit 1; fi
-	@echo "eco: repaired or nothing to repair"
-
-# threshold swaps on the rerouted database, against its own extraction
-swap_inputs := $(build)/eco.stamp $(CURDIR)/flow/eco_extract.tcl $(CURDIR)/flow/eco_swap.tcl \
+# threshold swaps on the routed database, against its own extraction
+swap_inputs := $(build)/route.stamp $(CURDIR)/flow/eco_extract.tcl $(CURDIR)/flow/eco_swap.tcl \
 	$(CURDIR)/flow/reload_sdc.tcl \
-	$(constraints) --config $(config):design,libraries,eco
+	$(constraints) --config $(config):design,libraries,swap
 
-swap: eco
+swap: route
 	@$(stamp) check $(build)/swap.stamp $(swap_inputs) --output $(build)/swap.odb \
 	&& echo "swap: inputs unchanged" || { \
 	  rm -f $(build)/swap.stamp && \
 	  $(stamp) write $(build)/swap.pending $(swap_inputs) && \
-	  cp $(build)/eco.odb $(results)/5_2_swap_in.odb && \
+	  cp $(build)/route.odb $(results)/5_2_swap_in.odb && \
 	  cp $(build)/grt.sdc $(results)/5_1_grt.sdc && \
 	  $(call openroad_script,eco_extract) && \
 	  $(call openroad_script,eco_swap) && \
 	  cp $(results)/5_2_swap.odb $(build)/swap.odb && \
 	  mv $(build)/swap.pending $(build)/swap.stamp; }
 
-# slew misses left after the swaps: a buffer each, and their nets routed again
-wire_inputs := $(build)/swap.stamp $(CURDIR)/flow/eco_wire.tcl $(CURDIR)/flow/reload_sdc.tcl \
-	$(constraints) --config $(config):design,libraries,eco,wire
+# misses that the swaps leave: new cells, and only their nets routed again
+eco_inputs := $(build)/swap.stamp $(CURDIR)/flow/eco.tcl $(CURDIR)/flow/reload_sdc.tcl \
+	$(constraints) --config $(config):design,libraries,swap,eco
 
-wire: swap
-	@$(stamp) check $(build)/wire.stamp $(wire_inputs) --output $(build)/wire.odb \
-	&& echo "wire: inputs unchanged" || { \
-	  rm -f $(build)/wire.stamp && \
-	  $(stamp) write $(build)/wire.pending $(wire_inputs) && \
-	  cp $(build)/swap.odb $(results)/5_2_wire_in.odb && \
+eco: swap
+	@$(stamp) check $(build)/eco.stamp $(eco_inputs) --output $(build)/eco.odb \
+	&& echo "eco: inputs unchanged" || { \
+	  rm -f $(build)/eco.stamp && \
+	  $(stamp) write $(build)/eco.pending $(eco_inputs) && \
+	  cp $(build)/swap.odb $(results)/5_2_eco_in.odb && \
 	  cp $(build)/grt.sdc $(results)/5_1_grt.sdc && \
-	  $(call openroad_script,eco_wire) && \
-	  cp $(results)/5_2_wire.odb $(build)/wire.odb && \
-	  mv $(build)/wire.pending $(build)/wire.stamp; }
+	  $(call openroad_script,eco) && \
+	  cp $(results)/5_2_eco.odb $(build)/eco.odb && \
+	  mv $(build)/eco.pending $(build)/eco.stamp; }
 
 # filler cells, final report, parasitics and GDS. The final report reads the
 # SDC that the flow wrote at global routing, whose port budgets already count
 # from the tree, and then the extracted SPEF.
-final_inputs := $(build)/wire.stamp --config $(config):design,libraries
+final_inputs := $(build)/eco.stamp --config $(config):design,libraries
 
-final: wire
+final: eco
 	@$(stamp) check $(build)/final.stamp $(final_inputs) --output $(build)/final.gds \
 	&& echo "final: inputs unchanged" || { \
 	  rm -f $(build)/final.stamp && \
 	  $(stamp) write $(build)/final.pending $(final_inputs) && \
-	  cp $(build)/wire.odb $(results)/5_2_route.odb && \
+	  cp $(build)/eco.odb $(results)/5_2_route.odb && \
 	  cp $(build)/grt.sdc $(results)/5_1_grt.sdc && \
 	  $(orfs) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 	    do-6_final.sdc do-6_report do-gds && \
@@ -358,10 +336,10 @@ include flow/views/views.mk
 # The full sign-off from a clean checkout: the layout to GDS, the sign-off
 # command in both modes, then the project's own checks. Every step runs, and
 # the target fails at the end if one of them failed.
-signoff_steps := eco-status signoff-run ci-place check-final-floorplan test-reset scan-shift \
+signoff_steps := signoff-run ci-place check-final-floorplan test-reset scan-shift \
 	test-scan-shift idle-power test-idle-power checks test-checks
 
-.PHONY: signoff signoff-run check-final-floorplan eco-status
+.PHONY: signoff signoff-run check-final-floorplan
 signoff: final
 	+@status=0; for step in $(signoff_steps); do \
 	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \

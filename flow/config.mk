@@ -85,11 +85,8 @@ export HOLD_SLACK_MARGIN = 10
 export IFS_INPUT_HOLD_MARGIN = 20
 export SETUP_SLACK_MARGIN = 10
 
-# eco
-# The ECO's repair times the nets it creates without wire, and a hold
-# buffer's routed wire added 71 ps in run r08 (flow/eco.tcl).
-export ECO_HOLD_SETUP_MARGIN = 80
-# Threshold swaps on the rerouted database (flow/eco_swap.tcl), in ps. The
+# swap
+# Threshold swaps on the routed database (flow/eco_swap.tcl), in ps. The
 # port-skew target lies below the sign-off limit (44.45 ps at SS in run r08).
 # A driver is made faster where a pin's slew passes SWAP_SLEW_FRACTION of
 # SWAP_SLEW_LIMIT, the smallest of the Liberty limits at SS, TT and FF.
@@ -99,17 +96,14 @@ export SWAP_PORT_SKEW = 40
 export SWAP_SLEW_LIMIT = 320
 export SWAP_SLEW_FRACTION = 0.95
 
-# wire
-# buffer for a slew miss that the swaps leave (flow/eco_wire.tcl), and the
-# setup margin kept by a delay cell for a hold miss: the net that it cuts is
-# timed without its wire there, which took up to 4 ps of slew off the
-# driver in a trial on r09's routed layout
-export WIRE_BUFFER = BUFx12f_ASAP7_75t_SL
-export WIRE_HOLD_SETUP_MARGIN = 30
-# Hold delay cells are off: in run r09 the incremental detailed route of
-# their four nets stopped on DRT-1231 (a pin without access point) after
-# 35 minutes, with 179 violations left.
-export WIRE_HOLD = 0
+# eco
+# buffer for a slew miss that the swaps leave (flow/eco.tcl), and the setup
+# margin kept by a delay cell for a hold miss: the net that it cuts is timed
+# without its wire there, which took up to 4 ps of slew off the driver in a
+# trial on r09's routed layout
+export ECO_BUFFER = BUFx12f_ASAP7_75t_SL
+export ECO_HOLD_SETUP_MARGIN = 30
+export ECO_HOLD = 1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/reload_sdc.tcl

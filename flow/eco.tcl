@@ -1,129 +1,221 @@
-# Timing ECO on the routed database. Slack is read from extracted parasitics
-# at both corners. Where it is negative, repair_design and repair_timing edit
-# the netlist, the placer legalizes only where cells changed, and the block is routed
-# again, globally and in detail.
-# OpenSTA crashed reading a SPEF after port delays with a reference pin, so
-# the parasitics come first and the constraints after them.
+# Misses that a threshold swap cannot mend, mended by new buffers whose nets
+# alone are routed again. A pin still over its slew limit gets a buffer
+# halfway along its net: in run r08s a BUFx16f in SLVT still brought 324.9 ps
+# to wire7996/A over 103 um, against 320 ps. A hold miss gets a delay cell
+# beside its endpoint, so that the new net is only a few um long and its
+# timing without parasitics holds.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_2_route.odb
+read_db $::env(RESULTS_DIR)/5_2_eco_in.odb
 source $::env(LAYER_PARASITICS_FILE)
 
-set spef $::env(RESULTS_DIR)/5_2_eco.spef
-define_process_corner -ext_model_index 0 X
-
-proc read_parasitics {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+# the swaps kept every wire, so the swap stage's extraction still holds
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_swap.spef
 }
-
-proc report_slack {label} {
-  puts "eco: $label setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps\
-    hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps\
-    tns [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps"
-}
-
-read_parasitics $spef
 # the routed stages take the inputs' hold at the sign-off budget
 set ::env(IFS_INPUT_HOLD_MARGIN) 0
 source [file join [file dirname [info script]] reload_sdc.tcl]
-report_slack before
 
+set limit [expr {$::env(SWAP_SLEW_FRACTION) * $::env(SWAP_SLEW_LIMIT)}]
 set block [ord::get_db_block]
-# Extraction reorders the wires and drops their patch shapes, so the routed
-# database goes on as it was read (run r08s).
-if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0} {
-  puts "eco: no repair needed"
-  file copy -force $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_eco.odb
+set dbu [$block getDbUnitsPerMicron]
+
+set over {}
+foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $limit} {
+    lappend over $pin
+    puts "eco: [get_full_name $pin] at [format %.1f $slew] ps"
+  }
+}
+set hold_margin $::env(SWAP_HOLD_MARGIN)
+set setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
+set short {}
+foreach corner [expr {$::env(ECO_HOLD) ? {fast slow} : {}}] {
+  foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $end endpoint]
+    if {[get_property $pin direction] eq "input" && [get_cells -quiet -of_objects $pin] ne ""} {
+      dict set short [get_full_name $pin] $pin
+    }
+  }
+}
+puts "eco: [llength $over] pins over [format %.1f $limit] ps, [dict size $short] hold endpoints under 0 ps"
+if {![llength $over] && ![dict size $short]} {
+  file copy -force $::env(RESULTS_DIR)/5_2_eco_in.odb $::env(RESULTS_DIR)/5_2_eco.odb
   exit
 }
 
-# cells as routed
-set before {}
+# every placed cell stays where it is while the new buffers are legalized
+set locked {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
 
-# Slew, capacitance and wire length first: on the routed database of r07
-# this split the reset net that fed res_valid (375 ps of slew at SS) and took
-# that output from -34.5 to +6.1 ps. repair_timing then crashed (signal 11) in
-# rebuffering (makeBufferedNet) and in buffer removal (UnbufferMove), so it
-# sizes, swaps thresholds, swaps pins and clones for setup, and inserts
-# buffers for hold only; on r07 that gave +13.6 ps setup and +10.0 ps hold.
-# The nets that these repairs create have no parasitics in this session, so
-# a new hold buffer is timed as if it drove no wire. In run r08 one such buffer
-# on the ref_fill_valid input was timed at 108 ps and came out at 179 ps once
-# routed, which left the fill gate's enable 57.9 ps short. Hold buffers are
-# therefore placed only where setup keeps ECO_HOLD_SETUP_MARGIN.
-repair_design_helper
-report_slack "after repair_design"
-repair_timing_helper -setup -skip_buffering -skip_buffer_removal
-report_slack "after setup repair"
-repair_timing_helper -hold -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
-report_slack "after hold repair"
-detailed_placement
+global_route -start_incremental
 
+set count 0
 set touched {}
-set changed 0
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    dict set touched [$net getName] $net
+foreach pin $over {
+  set net [get_nets -of_objects $pin]
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  set load [sta::sta_to_db_pin $pin]
+  set source [sta::sta_to_db_pin $driver]
+  lassign [$load getAvgXY] found x1 y1
+  lassign [$source getAvgXY] found x0 y0
+  set name wirefix_[incr count]
+  insert_buffer -buffer_cell $::env(ECO_BUFFER) -load_pins [list $pin] \
+    -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net
+  # the load now hangs on the new buffer's net, the driver on the old one
+  foreach iterm [list $load $source] {
+    set wired [$iterm getNet]
+    dict set touched [$wired getName] $wired
   }
 }
-# The detailed router routes every net that has a guide, whatever wiring it
-# already has: on r07, with only the touched nets' wires removed, its first
-# pass ended with 2.8 million violations and it stopped in its connectivity
-# check (signal 11). An incremental global route after removing every wire
-# stopped on congestion (GRT-0232) after 20 minutes. So every signal wire is
-# removed, the block is routed globally again as in the global-route stage,
-# and then in detail.
-set removed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
+
+# hold: the smallest delay cell that brings the endpoint to the margin while
+# setup through it keeps ECO_HOLD_SETUP_MARGIN; none where even the smallest
+# breaks setup. The net that loses the endpoint also loses its parasitics in
+# this session, so its wire delay is left out of the setup figure.
+set delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set added 0
+set refused 0
+dict for {label pin} $short {
+  set load [sta::sta_to_db_pin $pin]
+  set before [get_property $pin slack_min]
+  set old_net [$load getNet]
+  lassign [$load getAvgXY] found x y
+  set name holdfix_[incr count]
+  insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list $pin] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $name -net_name ${name}_net
+  set new_net [$load getNet]
+  set buffer ""
+  foreach iterm [$new_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set chosen ""
+  foreach master $delay_cells {
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    if {[get_property $pin slack_max] < $setup_margin} {
+      break
+    }
+    set chosen $master
+    if {[get_property $pin slack_min] >= $hold_margin} {
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    # even the smallest cell breaks setup: the endpoint goes back on its net
+    $load disconnect
+    $load connect $old_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $new_net
+    incr refused
+    puts "eco: hold at $label [format %.1f $before] ps left, setup too short for a delay cell"
     continue
   }
+  replace_cell $cell [lindex [get_lib_cells */$chosen] 0]
+  puts "eco: hold at $label [format %.1f $before] -> [format %.1f [get_property $pin slack_min]] ps with $chosen"
+  incr added
+  dict set touched [$old_net getName] $old_net
+  dict set touched [$new_net getName] $new_net
+}
+puts "eco: $added delay cells, $refused hold endpoints left"
+
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# A new cell can take the access points of its neighbours' pins. In run r09
+# the detailed route stopped on DRT-1231 at an SI pin beside a new delay
+# cell, on a net that the ECO had not touched, so the nets of every cell
+# that abuts a new one are routed again too.
+set new_boxes {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(wirefix|holdfix)_} [$inst getName]]} {
+    lappend new_boxes [$inst getBBox]
+  }
+}
+set reach [expr {round(1.0 * $dbu)}]
+set neighbours 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach new $new_boxes {
+    if {[$box xMax] >= [$new xMin] - $reach && [$box xMin] <= [$new xMax] + $reach
+        && [$box yMax] > [$new yMin] && [$box yMin] < [$new yMax]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+      incr neighbours
+      break
+    }
+  }
+}
+puts "eco: [llength $new_boxes] new cells, $neighbours cells beside them"
+
+dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr removed
   }
 }
-puts "eco: $changed cells new, resized or moved, [dict size $touched] nets touched;\
-  $removed signal wires removed for routing again"
+puts "eco: [dict size $touched] nets to route again"
+if {[info exists ::env(ECO_NO_ROUTE)]} {
+  puts "eco: trial without routing"
+  exit
+}
 
-set pin_access_args {}
-append_env_var pin_access_args dbProcessNode -db_process_node 1
-append_env_var pin_access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var pin_access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-pin_access {*}$pin_access_args
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_2_eco_congestion.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1 \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+global_route -end_incremental
 
-set iterations 0
-while {[check_antennas] && $iterations < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  incr iterations
+# A pin left without an access point stops the router (DRT-1231). Its net's
+# wire goes, and the route starts again.
+set attempts 0
+while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)} message]} {
+  set log [open $::env(LOG_DIR)/eco.log]
+  set text "$message\n[read $log]"
+  close $log
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![string match *DRT-1231* $line]} {
+      continue
+    }
+    foreach word [regexp -all -inline {\S+/\S+} $line] {
+      set word [string trim $word ".,:()'"]
+      set inst [$block findInst [file dirname $word]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set iterm [$inst findITerm [file tail $word]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+  }
+  if {![dict size $nets] || [incr attempts] > 3} {
+    error "eco: detailed route failed: $message"
+  }
+  dict for {name net} $nets {
+    puts "eco: DRT-1231 on $name, its wire removed"
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
-
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
