@@ -275,7 +275,8 @@ final: wire
 	  $(orfs) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
 	    do-6_final.sdc do-6_report do-gds && \
 	  for kind in odb gds v sdc spef def; do cp $(results)/6_final.$$kind $(build)/final.$$kind; done && \
-	  mv $(build)/final.pending $(build)/final.stamp; }
+	  mv $(build)/final.pending $(build)/final.stamp && \
+	  $(call layout_picture,$(build)/final.odb,$(build)/final,$(picture_title) final); }
 
 clean-flow:
 	rm -rf $(build) $(orfs_work)/*/asap7/ifs/$(variant)
@@ -331,7 +332,26 @@ report:
 	$(call report_run,$(build)/place.odb,report_cells,$(build)/place_cells.txt)
 	$(call report_run,$(build)/place.odb,report_place,$(build)/place_timing.txt)
 	$(call write_def,$(build)/place.odb,$(build)/place.def)
-	python3 flow/layout_image.py $(build)/place.def $(build)/place.png $(lefs)
+	$(call layout_picture,$(build)/place.odb,$(build)/place,$(picture_title) global placement)
+
+# Layout pictures by unit. OpenROAD reads the shapes and KLayout's Python draws
+# them. RUN names the run in the picture, and run-picture copies the final
+# picture to runs/img.
+PYTHON_EXE ?= python3
+RUN ?=
+picture_title = $(if $(RUN),run $(RUN),$(variant))
+layout_picture = openroad -exit -no_init -no_splash -python $(CURDIR)/flow/layout_shapes.py $(1) $(2).json && \
+	$(PYTHON_EXE) $(CURDIR)/flow/layout_picture.py $(2).json $(2).png --title "$(3)"
+
+.PHONY: picture run-picture
+picture:
+	$(call layout_picture,$(build)/dplace.odb,$(build)/dplace,$(picture_title) detailed placement)
+	$(call layout_picture,$(build)/final.odb,$(build)/final,$(picture_title) final)
+
+run-picture:
+	@test -n "$(RUN)" || { echo "run-picture: name the run, as in make run-picture RUN=r10"; exit 1; }
+	$(call layout_picture,$(build)/final.odb,$(build)/final,$(picture_title) final)
+	cp $(build)/final.png runs/img/$(RUN)_final.png
 
 # the test command of the README: bench, model, reset check, flow to placement
 .PHONY: ci test-model test-reset signoff-bench signoff-early

@@ -68,7 +68,8 @@ those models have typical timing only. The die area that 54% utilization and
 The project needs the `signoff` command, which is its sign-off, together with
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang,
 Verilator, Icarus Verilog, Python 3 with pytest, the ASAP7 platform of ORFS, and
-KLayout's Python module (`$PYTHON_EXE`) for the layout picture (`flow/gds_image.py`).
+KLayout's Python module (`$PYTHON_EXE`) with NumPy for the layout pictures
+(`flow/layout_picture.py`).
 Only SIGNOFF PASS from `signoff run signoff/ifs.toml` counts as signed off.
 
 ## Test command
@@ -105,6 +106,11 @@ The stages are `make synth`, `floorplan`, `pdn`, `scan`, `pins`, `place`,
 `build/flow/vt4/` and is redone only when its inputs' content changes. `make
 report` gives cell counts, placed timing and a picture, and `VERT_TAPS=2` or
 `8` builds the other sizes.
+
+The final stage also draws the layout with its cells coloured by unit into
+`build/flow/vt4/final.png`. `make picture` draws the detailed placement and the
+final layout again, and `make run-picture RUN=r10` copies the final picture to
+`runs/img/r10_final.png`.
 
 ## RTL freeze
 
