@@ -8,7 +8,7 @@ against the source by SATD, adds the rate cost and returns the cheapest pair.
 It holds two reference windows and two source superblocks in six 256x128 SRAMs
 and its intermediate rows in three 128x64 register files.
 
-<img src="runs/img/r09_final.png" width="480" alt="final layout, run r09">
+<img src="runs/img/r09_final.png" width="800" alt="final layout of run r09, cells coloured by unit">
 
 The design has been through the whole flow three times. In run r09, `make
 signoff` built it from a clean checkout to GDS and ran the sign-off command in
