@@ -353,6 +353,16 @@ run-picture:
 	$(call layout_picture,$(build)/final.odb,$(build)/final,$(picture_title) final)
 	cp $(build)/final.png runs/img/$(RUN)_final.png
 
+# worst setup path at SS and hold path at FF of the final layout, for the run record
+worst_path = CHECK_ODB=$(build)/final.odb CHECK_SPEF=$(build)/final.spef CHECK_CORNER=$(1) \
+	openroad -exit -no_init -no_splash -threads $(check_threads) $(CURDIR)/flow/worst_paths.tcl \
+	| grep -v "^read_liberty\|STA-1[12]"
+
+.PHONY: paths
+paths:
+	$(call worst_path,SS) > $(build)/final_paths.txt
+	$(call worst_path,FF) >> $(build)/final_paths.txt
+
 # the test command of the README: bench, model, reset check, flow to placement
 .PHONY: ci test-model test-reset signoff-bench signoff-early
 ci: test-model test-reset signoff-bench ci-place signoff-early

@@ -109,8 +109,9 @@ report` gives cell counts, placed timing and a picture, and `VERT_TAPS=2` or
 
 The final stage also draws the layout with its cells coloured by unit into
 `build/flow/vt4/final.png`. `make picture` draws the detailed placement and the
-final layout again, and `make run-picture RUN=r10` copies the final picture to
-`runs/img/r10_final.png`.
+final layout again, `make run-picture RUN=r10` copies the final picture to
+`runs/img/r10_final.png`, and `make paths` writes the worst path of each path
+group in functional mode, setup at SS and hold at FF, to `final_paths.txt`.
 
 ## RTL freeze
 
