@@ -8,7 +8,7 @@ against the source by SATD, adds the rate cost and returns the cheapest pair.
 It holds two reference windows and two source superblocks in six 256x128 SRAMs
 and its intermediate rows in three 128x64 register files.
 
-<img src="runs/img/r09_final.png" width="480" alt="final layout, run r09">
+<img src="runs/img/r09_final.png" width="800" alt="final layout of run r09, cells coloured by unit">
 
 The design has been through the whole flow three times. In run r09, `make
 signoff` built it from a clean checkout to GDS and ran the sign-off command in
@@ -68,7 +68,8 @@ those models have typical timing only. The die area that 54% utilization and
 The project needs the `signoff` command, which is its sign-off, together with
 OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang,
 Verilator, Icarus Verilog, Python 3 with pytest, the ASAP7 platform of ORFS, and
-KLayout's Python module (`$PYTHON_EXE`) for the layout picture (`flow/gds_image.py`).
+KLayout's Python module (`$PYTHON_EXE`) with NumPy for the layout pictures
+(`flow/layout_picture.py`).
 Only SIGNOFF PASS from `signoff run signoff/ifs.toml` counts as signed off.
 
 ## Test command
@@ -105,6 +106,12 @@ The stages are `make synth`, `floorplan`, `pdn`, `scan`, `pins`, `place`,
 `build/flow/vt4/` and is redone only when its inputs' content changes. `make
 report` gives cell counts, placed timing and a picture, and `VERT_TAPS=2` or
 `8` builds the other sizes.
+
+The final stage also draws the layout with its cells coloured by unit into
+`build/flow/vt4/final.png`. `make picture` draws the detailed placement and the
+final layout again, `make run-picture RUN=r10` copies the final picture to
+`runs/img/r10_final.png`, and `make paths` writes the worst path of each path
+group in functional mode, setup at SS and hold at FF, to `final_paths.txt`.
 
 ## RTL freeze
 
