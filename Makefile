@@ -350,6 +350,11 @@ signoff-bench:
 signoff-early: place
 	signoff run signoff/ifs.toml --early $(build)/place.odb --out build/signoff/early
 
+# workload and random runs of the testbench at VERT_TAPS 2, 4 and 8, outside CI
+.PHONY: bench-sizes
+bench-sizes:
+	bash tests/bench_sizes/run.sh $(BENCH_SIZES)
+
 # project checks on the final layout, gate-level checks and hand-off views
 include flow/checks/checks.mk
 include tests/gate_level.mk

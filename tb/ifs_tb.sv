@@ -82,7 +82,12 @@ module ifs_tb;
   logic [31:0] scan_in;
   logic [31:0] scan_out;
 
+  // other sizes come from make bench-sizes, which defines IFS_VERT_TAPS
+`ifdef IFS_VERT_TAPS
+  ifs #(.VERT_TAPS(`IFS_VERT_TAPS)) dut (
+`else
   ifs dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .ring_clk(ring_clk),
