@@ -81,13 +81,82 @@ them:
 The four power-only survivors can show only in power. The idle-power check on
 the final netlist measures the gates as a whole, not each mutant.
 
-Sizes not under the testbench
------------------------------
+Other sizes
+-----------
 
-The testbench runs the design at ``VERT_TAPS`` 4 only, because it may not
-override parameters. ``VERT_TAPS`` 2 and 8 were simulated only in the RTL's
-unit and smoke benches during design, which are not kept in the repository, so
-their results are not covered here.
+``make bench-sizes`` runs the testbench at ``VERT_TAPS`` 2, 4 and 8 in Verilator
+with the sign-off bench's options, and with the clock gate cell modelled from
+Liberty by ``tests/scan_shift/cell_models.py``. The size reaches the bench
+through the define ``IFS_VERT_TAPS``. Without the define the bench instantiates
+``ifs`` at its default of 4, so the sign-off bench is unchanged. At each size
+the target runs ``test=workload`` and ``test=random`` with seeds 1 and 2, prints
+every verdict with ``block16_cycles``, and fails after the last run if any run
+failed. It is not part of ``make ci``. The figures below come from its run on
+the landed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 10 14 42
+
+   * - size
+     - run
+     - verdict
+     - block16_cycles
+     - first failure
+   * - 2
+     - ``test=workload``
+     - fail
+     - 1,024
+     - above the limit of 600
+   * - 2
+     - ``test=random +seed=1``, ``+seed=2``
+     - pass
+     -
+     -
+   * - 4
+     - ``test=workload``
+     - pass
+     - 512
+     -
+   * - 4
+     - ``test=random +seed=1``, ``+seed=2``
+     - pass
+     -
+     -
+   * - 8
+     - ``test=workload``
+     - fail
+     - 401
+     - 6,015 cycles for results 4 to 19, below the schedule bound of 7,650
+   * - 8
+     - ``test=random +seed=1``, ``+seed=2``
+     - pass
+     -
+     -
+
+At ``VERT_TAPS`` 2 the workload takes 1,024 cycles a 16x16 block, the back-end
+figure of the specification's schedule table, and misses the 600-cycle target.
+This run stays a failure.
+
+At ``VERT_TAPS`` 8 the workload gives 401 cycles a block and not the 256 of
+the schedule table. Every job in ``test=workload`` is the last use of its
+window, so the next job on that window waits for a 400-beat window fill, and at
+this size the fills set the rate. The reference fill port accepted a beat in
+5,645 of those 6,015 cycles, counted by a wrapper around the bench that is not
+kept (5,383 of 7,680 at ``VERT_TAPS`` 4). The run fails because the case
+carries the schedule bounds of ``VERT_TAPS`` 4. No run here shows the 256
+cycles of ``VERT_TAPS`` 8.
+
+Both failing runs stop at the cycle check. All 20 results had been compared by
+then, but the idle window and the end-of-case counts are not reached. The
+random runs compare all 50 results at every size and take 45,443 and 45,585
+clock cycles at ``VERT_TAPS`` 2, 26,675 and 26,597 at 4, and 17,651 and 17,513
+at 8. At ``VERT_TAPS`` 4 the define gives the same output as the default bench,
+line for line. A build at the unsupported size 3 fails all three runs on their
+first result, which shows that the size reaches the design.
+
+The other seven bench runs, gate-level simulation, mutants and coverage were
+not run at ``VERT_TAPS`` 2 or 8.
 
 Gate level and layout
 ---------------------

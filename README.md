@@ -58,7 +58,7 @@ those models have typical timing only. The die area that 54% utilization and
 | rtl/ | SystemVerilog, one module per file, top `ifs` |
 | tb/ | self-checking testbench and the SRAM models for simulation |
 | model/ | Python reference model |
-| tests/ | model tests, generated bench cases and their generator, the four-state reset check, the scan shift and idle-power checks |
+| tests/ | model tests, generated bench cases and their generator, the four-state reset check, the scan shift and idle-power checks, the bench runs at other sizes (`make bench-sizes`) |
 | flow/ | ORFS configuration, Tcl hooks per stage, constraints by mode, the layout checks (flow/checks), views (flow/views) and trials that are not in the flow (flow/trials) |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | runs/ | table of runs, a record of each, and the sign-off figures (signoff.csv) |
