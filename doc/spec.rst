@@ -529,7 +529,11 @@ Modes and test
      - ``scan_en`` 1, ``scan_mode`` 1, every clock gate open
 
 Every register is a scan flip-flop after synthesis. There are 32 chains of at
-most 500 flip-flops, stitched in placement order. Chains 30 and 31 hold the
+most 500 flip-flops, stitched in placement order, and within a chain the
+registers of one clock gate follow each other. The tree balances gated
+branches against each other only coarsely, so each hop between them needs
+hold buffers (1,708 of run r09's 2,986 hold buffers drove scan inputs, with
+chains in placement order alone). Chains 30 and 31 hold the
 ``ring_clk`` registers, so no chain crosses clocks, and no chain ends on the
 first stage of a synchronizer. The ASAP7 scan flip-flop has only an inverting
 output, so the chains invert at every stage. ``scan_mode`` drives the test
@@ -609,10 +613,15 @@ is the only value that meets every target.
 Floorplan
 ---------
 
-The core is sized at the floorplan so that the standard cells and the macros,
-with the channels between the SRAM pairs counted, fill 54% of it, and the die
-is 1.6 times as wide as it is tall. From the synthesized area this gives a die
-of 266.5 um by 166.6 um (44,400 um2).
+The outline is fixed from the frozen RTL's synthesized area, so that standard
+cells and macros fill 54% of the core at the floorplan, the figure that
+OpenROAD's ``report_design_area`` gives, and the die is 1.6 times as wide as it
+is tall. With the 10,703 um2 of cells of the first synthesis (run r01) and the
+9,269.6 um2 of the nine macros, the core needs 36,986 um2. A margin of 2.16 um
+on every side, whole rows of 0.27 um and whole sites of 0.054 um give a die of
+248.832 um by 155.52 um (38,698 um2) and a core of 244.512 um by 151.2 um
+(36,970 um2). The outline stays fixed, so later growth of the netlist shows as
+a higher utilization.
 
 The six 256x128 SRAMs (16.72 um by 84 um) stand in a row along the south edge
 from the west corner, flush with the core's west and south edges. They form
@@ -627,6 +636,11 @@ The three transpose buffers stand in the band above the SRAM row, one in each
 engine group's area, with their pin edges towards their engines. The stream
 ports are on the west edge above the SRAM row, on M4 and M6, the result ports
 on the east edge, and the ring, clock, reset and scan ports on the north edge.
+The ``clk`` pin stands on the north edge above the mean position of the
+``clk`` sinks after the first placement, and the root buffer of the tree
+(BUFx16f) stands beside it. At the north-east corner, as in run r09, the port
+drove 40 um of wire to the root, and three root pins missed the clock slew
+limit at SS.
 
 Power grid
 ----------
@@ -665,9 +679,8 @@ estimate takes the 29 ohm/um that extraction gave the routed clock nets of run
 r07. Port budgets count from the mean clock arrival at the registers, so
 the SDC is read again once the tree is built, and timing is repaired against
 that tree with a setup margin of 10 ps and a hold margin of 10 ps. Misses
-left after routing are repaired by the ECO stage on the routed database with
-extracted parasitics, and the last ones by threshold swaps on the rerouted
-layout. With the split, run r09 has three pins over the limit at SS, all at
+left after routing are mended by threshold swaps on the routed layout with
+extracted parasitics, and the last ones by the ECO stage. With the split, run r09 has three pins over the limit at SS, all at
 the root, and none at TT or FF.
 
 Flow stages
@@ -682,35 +695,33 @@ Flow stages
    * - synth
      - Yosys with LVT, RVT and SLVT cells, no adder map, hierarchy kept
    * - floorplan, pdn
-     - outline from the synthesized area, macros, taps, power grid
+     - the fixed outline, macros, taps, power grid
    * - scan
      - every flip-flop swapped for its scan twin
    * - pins
-     - a first placement, chains stitched by location, pins by side
+     - a first placement, chains stitched by location and clock gate, pins by
+       side, ``clk`` above its sinks
    * - place, dplace
      - global placement, repair and legalization
    * - cts
-     - gates beside their macros, the clock tree, far clock loads split,
-       repair against the tree
+     - gates beside their macros, the clock tree, a root buffer beside the
+       ``clk`` pin, far clock loads split, repair against the tree with 20 ps
+       of extra hold margin at the stream and result inputs
    * - grt
      - global routing on M2 to M7, repair, antenna diodes
    * - route
      - detailed routing
-   * - eco
-     - where slack is negative: extraction at both corners, slew and
-       capacitance repair, setup repair by sizing, threshold swaps, pin swaps
-       and cloning, hold buffers only where setup keeps 80 ps, legalization,
-       then global and detailed routing of the whole block again
    * - swap
-     - extraction of the rerouted layout, then threshold swaps only: leaf
+     - extraction of the routed layout, then threshold swaps only: leaf
        clock buffers of port registers more than 40 ps from the mean arrival,
        drivers of pins over 95% of the slew limit, cells on setup paths under
        5 ps and on hold paths under 3 ps, each kept only where the other
        check holds
-   * - wire
+   * - eco
      - a buffer halfway along the net of each pin still over 95% of the
-       slew limit, legalized with every other cell locked, and only those
-       nets routed again
+       slew limit, a delay cell beside each hold endpoint still under 3 ps,
+       legalized with every other cell locked; only the nets of the new cells
+       and of the cells beside them are routed again
    * - final
      - filler and decap cells, extraction, netlist, DEF and GDS
 
