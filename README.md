@@ -54,7 +54,7 @@ those models have typical timing only. The die area that 54% utilization and
 
 | folder | contents |
 |---|---|
-| doc/ | specification, interface manual, design review |
+| doc/ | specification, interface manual, integration notes, design review |
 | rtl/ | SystemVerilog, one module per file, top `ifs` |
 | tb/ | self-checking testbench and the SRAM models for simulation |
 | model/ | Python reference model |
@@ -97,8 +97,11 @@ DEF, the four-state reset check, the scan shift through every chain, idle
 against full-load power, clock-tree slew at every corner and mode, stage slack
 spread and register fanout. Every step runs, and the target fails if one of
 them failed. `make views` writes the GDS, LEF, Liberty at SS and FF (each in a
-session of its own, with ideal input drivers), the scan netlist, SPEF and SDC
-into `build/views/` and checks them.
+session of its own, with ideal input drivers), the scan netlist, SPEF and the
+integration SDC of each mode into `build/views/` and checks them (`make
+test-views test-sdc` are the checks' self-tests). `make handoff` checks them
+again and copies the LEF, the Liberty files and the two SDC files into
+`views/` for the chip. doc/integration.rst describes them.
 
 The stages are `make synth`, `floorplan`, `pdn`, `scan`, `pins`, `place`,
 `dplace`, `cts`, `grt`, `route`, `eco`, `swap`, `wire` and `final`. Each keeps its database under
