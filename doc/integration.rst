@@ -401,8 +401,8 @@ The SRAM and register-file models have a typical view only. The figures that
 rest on them are estimates:
 
 - The Liberty clock-to-output and setup figures of port registers, where their
-  paths touch these models. ``make check-sdc`` lists every input with a path
-  into a macro and every output with a path from one, and on r09 it found none
+  paths touch these models. ``make check-sdc`` counts the inputs with a path
+  into a macro and the outputs with a path from one, and on r09 it found none
   in either mode. No port arc of the r09 models passes through them.
 - The block's power and its supply drop, which take the macros' power from
   their Liberty models and the assumed figures above.
