@@ -610,6 +610,49 @@ flip-flop, so each held register bit costs a multiplexer as well. ``VERT_TAPS``
 135,833 cells and twelve macros, over the ceiling of 100,000, so ``VERT_TAPS`` 4
 is the only value that meets every target.
 
+The plan's estimate of about 50,000 placed cells was made before the units
+were sized. With ``VERT_TAPS`` 4 and every unit at full size the design has
+about 86,000 placed cells, and that is its planned size. The final layout of
+run r09 holds 85,983 cells without taps, fillers and decaps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - unit
+     - cells
+     - um2
+   * - nine vertical engines
+     - 31,882
+     - 4,323.5
+   * - nine SATD units
+     - 14,034
+     - 1,990.1
+   * - three horizontal lanes
+     - 12,086
+     - 1,662.7
+   * - decision
+     - 9,840
+     - 1,437.3
+   * - repair, hold and port buffers
+     - 6,488
+     - 552.1
+   * - sequencer
+     - 3,343
+     - 476.3
+   * - reference read
+     - 2,953
+     - 368.8
+   * - clock tree and gates
+     - 1,922
+     - 338.8
+   * - fill unit
+     - 1,438
+     - 274.6
+   * - result queue, ring node, source select and the rest
+     - 1,997
+     - 263.5
+
 Floorplan
 ---------
 
