@@ -333,9 +333,9 @@ report:
 	$(call write_def,$(build)/place.odb,$(build)/place.def)
 	python3 flow/layout_image.py $(build)/place.def $(build)/place.png $(lefs)
 
-# the test command of the README: bench, model, reset check, flow to placement
-.PHONY: ci test-model test-reset signoff-bench signoff-early
-ci: test-model test-reset signoff-bench ci-place signoff-early
+# the test command of the README: bench, model, reset check, internal rules, flow to placement
+.PHONY: ci test-model test-reset test-internal signoff-bench signoff-early
+ci: test-model test-reset test-internal signoff-bench ci-place signoff-early
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
@@ -343,6 +343,10 @@ test-model:
 test-reset:
 	bash tests/reset_xcheck/run.sh
 	bash tests/reset_xcheck/run.sh --self-test
+
+test-internal:
+	bash tests/internal_checks/run.sh
+	bash tests/internal_checks/run.sh --self-test
 
 signoff-bench:
 	signoff run signoff/ifs.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
@@ -358,7 +362,7 @@ include flow/views/views.mk
 # The full sign-off from a clean checkout: the layout to GDS, the sign-off
 # command in both modes, then the project's own checks. Every step runs, and
 # the target fails at the end if one of them failed.
-signoff_steps := eco-status signoff-run ci-place check-final-floorplan test-reset scan-shift \
+signoff_steps := eco-status signoff-run ci-place check-final-floorplan test-reset test-internal scan-shift \
 	test-scan-shift idle-power test-idle-power checks test-checks
 
 .PHONY: signoff signoff-run check-final-floorplan eco-status

@@ -58,7 +58,7 @@ those models have typical timing only. The die area that 54% utilization and
 | rtl/ | SystemVerilog, one module per file, top `ifs` |
 | tb/ | self-checking testbench and the SRAM models for simulation |
 | model/ | Python reference model |
-| tests/ | model tests, generated bench cases and their generator, the four-state reset check, the scan shift and idle-power checks |
+| tests/ | model tests, generated bench cases and their generator, the four-state reset check, the internal rules (clock-gate closing, totals), the scan shift and idle-power checks |
 | flow/ | ORFS configuration, Tcl hooks per stage, constraints by mode, the layout checks (flow/checks), views (flow/views) and trials that are not in the flow (flow/trials) |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | runs/ | table of runs, a record of each, and the sign-off figures (signoff.csv) |
@@ -76,7 +76,8 @@ Only SIGNOFF PASS from `signoff run signoff/ifs.toml` counts as signed off.
     make ci
 
 This runs the model tests, the four-state reset check (with its self-test on a
-broken copy), `signoff run signoff/ifs.toml --only lock,design,bench,mutants,coverage`,
+broken copy), the clock-gate closing and totals rules on every bench run (with
+their self-test on five broken copies), `signoff run signoff/ifs.toml --only lock,design,bench,mutants,coverage`,
 the flow through global placement with its constraint, macro, supply,
 floorplan and scan checks and their self-tests (`make ci-place`), and
 `signoff run --early` on the placed database. `.ci/run` installs what it uses
@@ -93,7 +94,7 @@ of it is the two detailed routes, of the routed stage and of the ECO, at
 about 33 GB each, so nothing else large may run beside them), runs `signoff run
 signoff/ifs.toml` in both modes, and then the project's own checks, each with
 its self-test: the ECO's status, the floorplan and scan chains on the final
-DEF, the four-state reset check, the scan shift through every chain, idle
+DEF, the four-state reset check, the internal rules, the scan shift through every chain, idle
 against full-load power, clock-tree slew at every corner and mode, stage slack
 spread and register fanout. Every step runs, and the target fails if one of
 them failed. `make views` writes the GDS, LEF, Liberty at SS and FF (each in a
