@@ -312,6 +312,10 @@ starts or, for an error job, when it is answered. It keeps up to two entries.
 For a job without error it waits for ``total_valid`` and the nine totals, which
 is the selection cycle, then gives ``res_push`` and ``res_word``. An error job
 at the head of its entries is answered without totals.
+A job is being costed from the cycle after its ``total_valid`` to its
+``res_push``, 42 cycles later, and ``total_valid`` never comes in that time.
+The totals of two jobs are at least one job's back-end time apart, 128 cycles
+for an 8x8 block (64 at ``VERT_TAPS`` 8), which keeps them out of the costing.
 
 Result queue: ``res_push`` and ``res_word`` in; the result port out; ``res_pop``
 to the sequencer in the cycle in which a result leaves the port.
@@ -383,6 +387,74 @@ path from a stream input. The gate was added because the idle window of the
 workload drew 17% of the full-load standard-cell power with the 512 stage
 registers on the free clock (run r05, after the clock tree), against the 15%
 target.
+
+Closing rules
+^^^^^^^^^^^^^
+
+A gate passes a rising edge of ``clk`` when its latch holds 1, which is the
+case when its registered enable (for ``clk_fill`` the enable itself), ``rst``
+or ``scan_mode`` is high. A cycle is idle for a group when the group is not in
+use, ``rst`` is low, ``scan_mode`` is 0 and the group's gating control bit is 0,
+so a set gating control bit counts as use. A gate must be closed at every edge
+that its group's idle cycles have preceded, without a break, for at least the
+gate's idle limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 54 10 12
+
+   * - gate
+     - group in use in a cycle with
+     - idle limit
+     - made of
+   * - ``clk_front``
+     - ``ref_rd_valid``
+     - 36
+     - 2 + 32 + 2
+   * - ``clk_back[0..2]``, ``clk_tb[0..2]``
+     - ``ref_rd_valid`` or ``tb_ren``
+     - 34
+     - 0 + 32 + 2
+   * - ``clk_decision``
+     - a job accepted at the job port whose result has not yet left the result
+       port
+     - 35
+     - 1 + 32 + 2
+   * - ``clk_ref[2w]``, ``clk_ref[2w+1]``
+     - a fill of window ``w`` from its first accepted beat to its last, or a job
+       on window ``w`` between its acceptance and its result leaving
+     - 7
+     - 1 + 4 + 2
+   * - ``clk_src[b]``
+     - a fill of source buffer ``b``, or a job on buffer ``b``, as for the
+       windows
+     - 7
+     - 1 + 4 + 2
+   * - ``clk_cfg``
+     - ``ring_in_valid``
+     - 6
+     - 5 + 1
+   * - ``clk_fill``
+     - ``ref_fill_valid`` or ``src_fill_valid``
+     - 2
+     - 1 + 1
+
+For the gates with a hold counter, the first term is the number of cycles by
+which the sequencer's busy term outlasts the last cycle of use. A front-end
+pass ends two cycles after its last request, the last tap ends a back-end pass,
+a result slot is freed one cycle after its result leaves, and a buffer leaves
+the filling state one cycle after the last beat of its fill. The hold counter
+then keeps the enable high for 32 cycles (4 for an SRAM gate), and the enable
+register and the latch add one cycle each.
+
+``clk_cfg`` opens for one edge a ring write. The request rises at the
+``ring_clk`` edge that takes the write's last byte, and the gate passes the
+fifth ``clk`` edge after it at the latest (two edges for the synchronizer, one
+for the state machine and two for the gate). One more cycle allows for a
+``ring_clk`` edge that falls on a ``clk`` edge. A write held through ``rst``
+opens the gate at the third edge after the one at which ``rst`` falls.
+``clk_fill`` passes the edge that takes an offered beat and the next one, which
+moves the beat through its write stage.
 
 Schedule and throughput
 -----------------------

@@ -8,7 +8,7 @@ module ifs_internal_checks;
   localparam int DECISION_IDLE = 35;
   localparam int SRAM_IDLE = 7;
   localparam int FILL_IDLE = 2;
-  localparam int CFG_IDLE = 16;
+  localparam int CFG_IDLE = 6;
 
   localparam int FRONT = 0;
   localparam int BACK = 1;
