@@ -48,38 +48,157 @@ the enable registers beside the clock gates started at 0, that fails if a
 control output or a collected register is unknown after the resets. Its
 ``--self-test`` shows it failing on a copy whose gates stay closed in reset.
 
+Internal rules
+--------------
+
+The sign-off bench sees only the ports of ``ifs``, so the clock-gate closing
+rules and the rule on totals in the specification are checked by
+``tests/internal_checks/run.sh`` (``make test-internal``). It builds the same
+testbench in Verilator with a checker bound into it, against the project's own
+model of the ICGx2 cell (a latch and an AND gate), and runs every run of the
+table above. The checker reads the clock-gate wrappers, ``ref_rd_valid``,
+``tb_ren``, the gating control register and the decision unit's ``total_valid``
+and ``res_push`` by hierarchical reference. A run fails when a gate is open at
+an edge after its idle limit, or when ``total_valid`` comes between the
+``total_valid`` of a job and that job's ``res_push``.
+
+In every run on the landed RTL, the most idle cycles seen before an open edge
+were the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - gate
+     - most idle cycles before an open edge
+     - idle limit
+   * - ``clk_front``
+     - 35
+     - 36
+   * - ``clk_back[0..2]``, ``clk_tb[0..2]``
+     - 33
+     - 34
+   * - ``clk_decision``
+     - 34
+     - 35
+   * - ``clk_ref[0..3]``, ``clk_src[0..1]``
+     - 6
+     - 7
+   * - ``clk_cfg``
+     - 3 (``test=resets_ring``, a write held through ``rst``), 0 elsewhere
+     - 6
+   * - ``clk_fill``
+     - 1
+     - 2
+
+Every job took 42 cycles from ``total_valid`` to ``res_push``, and the totals of
+two jobs were at least 128 cycles apart. In the testbench more ring bytes follow
+every write before it has crossed, so ``clk_cfg`` opened with idle cycles before
+it only once, for a write held through ``rst``.
+
+The ``--self-test`` makes five copies of the RTL and requires each to fail with
+its own message. Four carry the power-only survivors below as edits of the
+source, and one repeats every ``total_valid`` eight cycles later with ``busy``
+held at 0, because the decision unit's own assertion reads ``busy`` and would
+otherwise fire first. Each failed in ``test=workload``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - bad copy
+     - failure
+   * - ``test_enable`` of ``u_gate_decision`` tied to ``~scan_mode``
+     - ``clk_decision`` open at an edge after 35 idle cycles
+   * - bit 4 of ``back_hold`` set at every count down
+     - ``clk_back[0]`` open at an edge after 34 idle cycles
+   * - ``ref_busy[1]`` inverted in ``gate_ref[2]`` and ``gate_ref[3]``
+     - ``clk_ref[2]`` open at an edge after 7 idle cycles
+   * - ``front_hold`` never counted down
+     - ``clk_front`` open at an edge after 36 idle cycles
+   * - totals repeated, ``busy`` held at 0
+     - totals arrived 8 cycles after the totals of the job still being costed
+
+The bad copy of the back-end hold counter sets bit 4 at every count down, so
+the counter never reaches 0 once the back end has run, where the mutant holds
+the bit from reset on.
+
 Mutants
 -------
 
 In the run of ``make signoff-bench`` on the landed RTL the bench caught 28 of
-the 30 drawn mutants and 16 of the 20 in control logic, with 99.9% of lines and
-99.2% of branches covered. The survivors and why no test at the ports sees
-them:
+the 30 drawn mutants and 16 of the 20 in control logic, with 99.9% of lines
+(970 of 971) and 99.2% of branches (499 of 503) covered. The mutant count runs
+the sign-off bench alone, which may not reach inside ``ifs``, so the six
+survivors below stay survivors in it. Four of them break a clock-gate closing
+rule and fail the internal checks, one rests on the totals rule that the
+internal checks assert, and one is equivalent.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 36 64
 
    * - mutant
      - reading
    * - decision gate's test enable inverted
-     - the decision clock runs all the time in functional mode; power changes,
-       no output does
+     - ``clk_decision`` runs all the time in functional mode, and no output
+       changes. The internal checks fail it.
    * - bit 15 of a horizontal sample stuck at 0
-     - intermediate samples are at most 7,913, so bits 13 to 15 are always 0
+     - equivalent, because bit 15 of a written sample is always 0 (below)
    * - bit 4 of the back-end hold counter stuck at 1
-     - the back-end gates stay open longer; power only
+     - the back-end and transpose-buffer gates never close. The internal checks
+       fail it.
    * - decision ``busy`` held at 0
-     - it only matters if totals arrive while a job is being costed, which the
-       schedule never allows
+     - changes an output only if ``total_valid`` comes while a job is being
+       costed. The internal checks assert in every run that it never does, so
+       the stimulus cannot reach the difference.
    * - window 1 SRAM gate enable inverted against its hold counter
-     - the hold counter keeps the gate open while the window is read; power
-       only
+     - the window 1 gates are open whenever the window is idle. The internal
+       checks fail it.
    * - front-end hold count test stuck at 0
-     - the front-end clock stays on; power only
+     - ``clk_front`` never closes after the first pass. The internal checks
+       fail it.
 
-The four power-only survivors can show only in power. The idle-power check on
-the final netlist measures the gates as a whole, not each mutant.
+Bit 15 of a horizontal sample
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A lane keeps its sum modulo 2^19 and writes bits 18 to 3 of it as the sample,
+so the sample equals the intermediate ``I`` of the specification whenever the
+sum with its rounding term lies in 0 to 2^19 - 1. Every kernel row adds up to
+128. With ``P`` the sum of a row's positive taps and pixels from 0 to 255, the
+sum with the rounding term ``2^14 + 4`` lies between
+``(128 - P) * 255 + 16,388`` and ``P * 255 + 16,388``. The largest ``P`` of
+each kernel is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 10 30
+
+   * - kernel
+     - row with the largest ``P``
+     - ``P``
+     - range of ``I``
+   * - regular
+     - phase 6, (0, 2, -16, 94, 58, -12, 2, 0)
+     - 156
+     - 1,156 to 7,021
+   * - smooth
+     - phase 8, (0, -2, 14, 52, 52, 14, -2, 0)
+     - 132
+     - 1,921 to 6,256
+   * - sharp
+     - phase 8, (-4, 12, -24, 80, 80, -24, 12, -4)
+     - 184
+     - 263 to 7,913
+
+The sharp row gives the extremes, ``-56 * 255 + 16,388 = 2,108`` and
+``184 * 255 + 16,388 = 63,308``. Both lie inside 0 to 2^19 - 1, so the sum never
+wraps, and shifted right by 3 they give 263 and 7,913. Since 7,913 is below
+2^13 = 8,192, bits 13 to 15 of every sample are 0. A lane loads its taps from
+the sequencer's kernel table together with each segment, and only samples of
+loaded segments are written to the transpose buffers, so no other tap values
+reach a written word. Holding bit 15 at 0 therefore changes no word in the
+buffers and no output, and the mutant is equivalent.
 
 Sizes not under the testbench
 -----------------------------
