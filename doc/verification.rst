@@ -56,9 +56,10 @@ rules and the rule on totals in the specification are checked by
 ``tests/internal_checks/run.sh`` (``make test-internal``). It builds the same
 testbench in Verilator with a checker bound into it, against the project's own
 model of the ICGx2 cell (a latch and an AND gate), and runs every run of the
-table above. The checker reads the clock-gate wrappers, ``ref_rd_valid``,
-``tb_ren``, the gating control register and the decision unit's ``total_valid``
-and ``res_push`` by hierarchical reference. A run fails when a gate is open at
+table above. The checker reads the ``ENA`` and ``SE`` pins of the cell in each
+clock-gate wrapper, ``ref_rd_valid``, ``tb_ren``, the gating control register
+and the decision unit's ``total_valid`` and ``res_push`` by hierarchical
+reference. A run fails when a gate is open at
 an edge after its idle limit, or when ``total_valid`` comes between the
 ``total_valid`` of a job and that job's ``res_push``.
 

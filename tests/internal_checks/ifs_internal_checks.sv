@@ -19,7 +19,7 @@ module ifs_internal_checks;
   localparam int TB = 12;
   localparam int FILL = 15;
 
-  // gate state at each clk edge: the latch in the cell passes ENA | SE
+  // gate state at each clk edge, from the pins of the cell
   logic [GATES-1:0] open_now;
   logic [GATES-1:0] force_on;
   logic             rst;
@@ -29,38 +29,38 @@ module ifs_internal_checks;
   assign gating = ifs_tb.dut.gating_control;
 
   function automatic logic opened(input logic enable, input logic test_enable);
-    return enable | rst | test_enable;
+    return enable | test_enable;
   endfunction
 
-  assign open_now[FRONT] = opened(ifs_tb.dut.u_gate_front.gate_enable, ifs_tb.dut.u_gate_front.test_enable);
-  assign open_now[BACK] = opened(ifs_tb.dut.g_gate_back[0].u_gate.gate_enable,
-                                 ifs_tb.dut.g_gate_back[0].u_gate.test_enable);
-  assign open_now[BACK+1] = opened(ifs_tb.dut.g_gate_back[1].u_gate.gate_enable,
-                                   ifs_tb.dut.g_gate_back[1].u_gate.test_enable);
-  assign open_now[BACK+2] = opened(ifs_tb.dut.g_gate_back[2].u_gate.gate_enable,
-                                   ifs_tb.dut.g_gate_back[2].u_gate.test_enable);
-  assign open_now[DECISION] = opened(ifs_tb.dut.u_gate_decision.gate_enable,
-                                     ifs_tb.dut.u_gate_decision.test_enable);
-  assign open_now[CFG] = opened(ifs_tb.dut.u_gate_cfg.gate_enable, ifs_tb.dut.u_gate_cfg.test_enable);
-  assign open_now[REF] = opened(ifs_tb.dut.g_gate_ref[0].u_gate.gate_enable,
-                                ifs_tb.dut.g_gate_ref[0].u_gate.test_enable);
-  assign open_now[REF+1] = opened(ifs_tb.dut.g_gate_ref[1].u_gate.gate_enable,
-                                  ifs_tb.dut.g_gate_ref[1].u_gate.test_enable);
-  assign open_now[REF+2] = opened(ifs_tb.dut.g_gate_ref[2].u_gate.gate_enable,
-                                  ifs_tb.dut.g_gate_ref[2].u_gate.test_enable);
-  assign open_now[REF+3] = opened(ifs_tb.dut.g_gate_ref[3].u_gate.gate_enable,
-                                  ifs_tb.dut.g_gate_ref[3].u_gate.test_enable);
-  assign open_now[SRC] = opened(ifs_tb.dut.g_gate_src[0].u_gate.gate_enable,
-                                ifs_tb.dut.g_gate_src[0].u_gate.test_enable);
-  assign open_now[SRC+1] = opened(ifs_tb.dut.g_gate_src[1].u_gate.gate_enable,
-                                  ifs_tb.dut.g_gate_src[1].u_gate.test_enable);
-  assign open_now[TB] = opened(ifs_tb.dut.g_gate_tb[0].u_gate.gate_enable,
-                               ifs_tb.dut.g_gate_tb[0].u_gate.test_enable);
-  assign open_now[TB+1] = opened(ifs_tb.dut.g_gate_tb[1].u_gate.gate_enable,
-                                 ifs_tb.dut.g_gate_tb[1].u_gate.test_enable);
-  assign open_now[TB+2] = opened(ifs_tb.dut.g_gate_tb[2].u_gate.gate_enable,
-                                 ifs_tb.dut.g_gate_tb[2].u_gate.test_enable);
-  assign open_now[FILL] = opened(ifs_tb.dut.u_gate_fill.gate_enable, ifs_tb.dut.u_gate_fill.test_enable);
+  assign open_now[FRONT] = opened(ifs_tb.dut.u_gate_front.gate.ENA, ifs_tb.dut.u_gate_front.gate.SE);
+  assign open_now[BACK] = opened(ifs_tb.dut.g_gate_back[0].u_gate.gate.ENA,
+                                 ifs_tb.dut.g_gate_back[0].u_gate.gate.SE);
+  assign open_now[BACK+1] = opened(ifs_tb.dut.g_gate_back[1].u_gate.gate.ENA,
+                                   ifs_tb.dut.g_gate_back[1].u_gate.gate.SE);
+  assign open_now[BACK+2] = opened(ifs_tb.dut.g_gate_back[2].u_gate.gate.ENA,
+                                   ifs_tb.dut.g_gate_back[2].u_gate.gate.SE);
+  assign open_now[DECISION] = opened(ifs_tb.dut.u_gate_decision.gate.ENA,
+                                     ifs_tb.dut.u_gate_decision.gate.SE);
+  assign open_now[CFG] = opened(ifs_tb.dut.u_gate_cfg.gate.ENA, ifs_tb.dut.u_gate_cfg.gate.SE);
+  assign open_now[REF] = opened(ifs_tb.dut.g_gate_ref[0].u_gate.gate.ENA,
+                                ifs_tb.dut.g_gate_ref[0].u_gate.gate.SE);
+  assign open_now[REF+1] = opened(ifs_tb.dut.g_gate_ref[1].u_gate.gate.ENA,
+                                  ifs_tb.dut.g_gate_ref[1].u_gate.gate.SE);
+  assign open_now[REF+2] = opened(ifs_tb.dut.g_gate_ref[2].u_gate.gate.ENA,
+                                  ifs_tb.dut.g_gate_ref[2].u_gate.gate.SE);
+  assign open_now[REF+3] = opened(ifs_tb.dut.g_gate_ref[3].u_gate.gate.ENA,
+                                  ifs_tb.dut.g_gate_ref[3].u_gate.gate.SE);
+  assign open_now[SRC] = opened(ifs_tb.dut.g_gate_src[0].u_gate.gate.ENA,
+                                ifs_tb.dut.g_gate_src[0].u_gate.gate.SE);
+  assign open_now[SRC+1] = opened(ifs_tb.dut.g_gate_src[1].u_gate.gate.ENA,
+                                  ifs_tb.dut.g_gate_src[1].u_gate.gate.SE);
+  assign open_now[TB] = opened(ifs_tb.dut.g_gate_tb[0].u_gate.gate.ENA,
+                               ifs_tb.dut.g_gate_tb[0].u_gate.gate.SE);
+  assign open_now[TB+1] = opened(ifs_tb.dut.g_gate_tb[1].u_gate.gate.ENA,
+                                 ifs_tb.dut.g_gate_tb[1].u_gate.gate.SE);
+  assign open_now[TB+2] = opened(ifs_tb.dut.g_gate_tb[2].u_gate.gate.ENA,
+                                 ifs_tb.dut.g_gate_tb[2].u_gate.gate.SE);
+  assign open_now[FILL] = opened(ifs_tb.dut.u_gate_fill.gate.ENA, ifs_tb.dut.u_gate_fill.gate.SE);
 
   assign force_on = {1'b0, {3{gating[7]}}, {2{gating[6]}}, {4{gating[5]}}, 1'b0,
                      gating[4], gating[3:1], gating[0]};
