@@ -341,9 +341,9 @@ paths:
 	$(call worst_path,SS) > $(build)/final_paths.txt
 	$(call worst_path,FF) >> $(build)/final_paths.txt
 
-# the test command of the README: bench, model, reset check, flow to placement
-.PHONY: ci test-model test-reset signoff-bench signoff-early
-ci: test-model test-reset signoff-bench ci-place signoff-early
+# the test command of the README: bench, model, reset check, internal rules, flow to placement
+.PHONY: ci test-model test-reset test-internal signoff-bench signoff-early
+ci: test-model test-reset test-internal signoff-bench ci-place signoff-early
 
 test-model:
 	python3 -m pytest -q tests/test_model.py
@@ -351,6 +351,10 @@ test-model:
 test-reset:
 	bash tests/reset_xcheck/run.sh
 	bash tests/reset_xcheck/run.sh --self-test
+
+test-internal:
+	bash tests/internal_checks/run.sh
+	bash tests/internal_checks/run.sh --self-test
 
 signoff-bench:
 	signoff run signoff/ifs.toml --only lock,design,bench,mutants,coverage --out build/signoff/bench
@@ -371,7 +375,7 @@ include flow/views/views.mk
 # The full sign-off from a clean checkout: the layout to GDS, the sign-off
 # command in both modes, then the project's own checks. Every step runs, and
 # the target fails at the end if one of them failed.
-signoff_steps := signoff-run ci-place check-final-floorplan test-reset scan-shift \
+signoff_steps := signoff-run ci-place check-final-floorplan test-reset test-internal scan-shift \
 	test-scan-shift idle-power test-idle-power checks test-checks
 
 .PHONY: signoff signoff-run check-final-floorplan
