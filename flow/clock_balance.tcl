@@ -3,7 +3,8 @@
 # their clock 74 ps before the 941 ungated ones on average, and paths between
 # such groups took most of the 796 hold buffers on data pins. Each gate with
 # registers below it whose mean arrival lies more than the tolerance before
-# that of the ungated registers gets buffers in front of its clock pin.
+# that of the ungated registers gets buffers in front of its clock pin. One
+# BUFx4 there gave 28 to 30 ps at SS, so a smaller shortfall is left.
 proc cb_group {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {

@@ -19,7 +19,7 @@ source [file join [file dirname [info script]] clock_split.tcl]
 clock_split BUFx12_ASAP7_75t_L 50 30
 
 source [file join [file dirname [info script]] clock_balance.tcl]
-clock_balance BUFx4_ASAP7_75t_L 10 8
+clock_balance BUFx4_ASAP7_75t_L 15 8
 
 report_clock_skew -setup
 report_clock_skew -hold
