@@ -89,12 +89,11 @@ and calls it.
     make signoff
     make views
 
-`make signoff` builds the layout from a clean checkout to GDS (about 3 h 15 min
-of stage time on 8 threads in run r09, sign-off and own checks included; most
-of it is the two detailed routes, of the routed stage and of the ECO, at
-about 33 GB each, so nothing else large may run beside them), runs `signoff run
-signoff/ifs.toml` in both modes, and then the project's own checks, each with
-its self-test: the ECO's status, the floorplan and scan chains on the final
+`make signoff` builds the layout from a clean checkout to GDS (most of the time
+is the detailed route of the routed stage and the ECO's incremental detailed
+route, each at about 33 GB, so nothing else large may run beside them), runs
+`signoff run signoff/ifs.toml` in both modes, and then the project's own
+checks, each with its self-test: the floorplan and scan chains on the final
 DEF, the four-state reset check, the internal rules, the scan shift through every chain, idle
 against full-load power, clock-tree slew at every corner and mode, stage slack
 spread and register fanout. Every step runs, and the target fails if one of
@@ -106,7 +105,7 @@ again and copies the LEF, the Liberty files and the two SDC files into
 `views/` for the chip. doc/integration.rst describes them.
 
 The stages are `make synth`, `floorplan`, `pdn`, `scan`, `pins`, `place`,
-`dplace`, `cts`, `grt`, `route`, `eco`, `swap`, `wire` and `final`. Each keeps its database under
+`dplace`, `cts`, `grt`, `route`, `swap`, `eco` and `final`. Each keeps its database under
 `build/flow/vt4/` and is redone only when its inputs' content changes. `make
 report` gives cell counts, placed timing and a picture, and `VERT_TAPS=2` or
 `8` builds the other sizes.
