@@ -234,9 +234,16 @@ eco: swap
 	  $(stamp) write $(build)/eco.pending $(eco_inputs) && \
 	  cp $(build)/swap.odb $(results)/5_2_eco_in.odb && \
 	  cp $(build)/grt.sdc $(results)/5_1_grt.sdc && \
-	  $(call openroad_script,eco) && \
-	  cp $(results)/5_2_eco.odb $(build)/eco.odb && \
+	  rm -f $(build)/eco.failed && \
+	  { $(call openroad_script,eco) && cp $(results)/5_2_eco.odb $(build)/eco.odb || { \
+	    echo "eco: the ECO stopped, so the swapped database goes on unrepaired" | tee $(build)/eco.failed && \
+	    cp $(build)/swap.odb $(build)/eco.odb; }; } && \
 	  mv $(build)/eco.pending $(build)/eco.stamp; }
+
+# make signoff fails while the ECO cannot finish
+eco-status:
+	@if [ -f $(build)/eco.failed ]; then cat $(build)/eco.failed; exit 1; fi
+	@echo "eco: repaired or nothing to repair"
 
 # filler cells, final report, parasitics and GDS. The final report reads the
 # SDC that the flow wrote at global routing, whose port budgets already count
@@ -375,10 +382,10 @@ include flow/views/views.mk
 # The full sign-off from a clean checkout: the layout to GDS, the sign-off
 # command in both modes, then the project's own checks. Every step runs, and
 # the target fails at the end if one of them failed.
-signoff_steps := signoff-run ci-place check-final-floorplan test-reset test-internal scan-shift \
+signoff_steps := eco-status signoff-run ci-place check-final-floorplan test-reset test-internal scan-shift \
 	test-scan-shift idle-power test-idle-power checks test-checks
 
-.PHONY: signoff signoff-run check-final-floorplan
+.PHONY: signoff signoff-run check-final-floorplan eco-status
 signoff: final
 	+@status=0; for step in $(signoff_steps); do \
 	  $(MAKE) --no-print-directory $$step || { echo "make signoff: $$step failed"; status=1; }; \

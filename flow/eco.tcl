@@ -131,6 +131,14 @@ dict for {label pin} $short {
 }
 puts "eco: $added delay cells, $refused hold endpoints left"
 
+# In a trial on run r09's layout the router still found no access point for
+# the SI pin of a register beside a new delay cell (DRT-1231), with that
+# register's nets routed again, so each new cell keeps two sites free on
+# either side.
+set new_cells [get_cells -quiet {wirefix_* holdfix_*}]
+if {[llength $new_cells]} {
+  set_placement_padding -instances $new_cells -left 2 -right 2
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
