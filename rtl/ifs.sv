@@ -87,7 +87,7 @@ module ifs #(
   logic [1:0]   ref_empty;
   logic [1:0]   src_empty;
 
-  logic         ref_rd_valid;
+  logic [2:0]   ref_rd_valid;
   logic         ref_rd_window;
   logic [6:0]   ref_rd_row;
   logic [6:0]   ref_rd_col;
@@ -98,8 +98,8 @@ module ifs #(
 
   logic         tb_ren;
   logic [6:0]   tb_raddr;
-  logic         tap_valid;
-  logic [2:0]   tap_index;
+  logic [8:0]   tap_valid;
+  logic [8:0][2:0][2:0] tap_index;
   logic         tap_phase;
   logic         tap_job_first;
   logic         tap_job_last;
@@ -365,12 +365,15 @@ module ifs #(
     );
   end
 
-  // front end
-  logic                  seg_valid;
+  // front end, with fourteen copies of the segment valid for every lane and
+  // one for the lane control
+  localparam int SEG_COPIES = 14 * 3 * SP + 1;
+
+  logic [SEG_COPIES-1:0] seg_valid;
   logic [8*(7+4*SP)-1:0] seg_pixels;
   logic [6:0]            seg_tag;
 
-  ifs_reference_read #(.VERT_TAPS(VERT_TAPS)) u_reference_read (
+  ifs_reference_read #(.VERT_TAPS(VERT_TAPS), .SEG_COPIES(SEG_COPIES)) u_reference_read (
     .clk              (clk_front),
     .rst              (rst),
     .ref_rd_valid     (ref_rd_valid),
@@ -399,7 +402,7 @@ module ifs #(
   ifs_lane_control u_lane_control (
     .clk        (clk_front),
     .rst        (rst),
-    .seg_valid  (seg_valid),
+    .seg_valid  (seg_valid[SEG_COPIES-1]),
     .seg_tag    (seg_tag),
     .write_valid(lane_write_valid),
     .write_tag  (lane_write_tag),
@@ -418,7 +421,7 @@ module ifs #(
 
       ifs_horizontal_lane u_lane (
         .clk        (clk_front),
-        .seg_valid  (seg_valid),
+        .seg_valid  (seg_valid[14*(SP*h+j) +: 14]),
         .seg_pixels (seg_pixels[32*j +: 88]),
         .coef       (front_coef[72*h +: 72]),
         .sample     (sample)
@@ -438,10 +441,12 @@ module ifs #(
     end
   end
 
-  // back end
-  logic [32*SP-1:0] src_pixels;
+  // back end, the source pixels in a copy for every two engines
+  localparam int SRC_COPIES = 5;
 
-  ifs_source_select #(.VERT_TAPS(VERT_TAPS)) u_source_select (
+  logic [SRC_COPIES-1:0][32*SP-1:0] src_pixels;
+
+  ifs_source_select #(.VERT_TAPS(VERT_TAPS), .COPIES(SRC_COPIES)) u_source_select (
     .clk          (clk_back[0]),
     .rst          (rst),
     .src_rd_en    (src_rd_en),
@@ -464,13 +469,13 @@ module ifs #(
       .clk          (clk_back[p % 3]),
       .rst          (rst),
       .rdata        (tb_rdata[p % 3]),
-      .tap_valid    (tap_valid),
-      .tap_index    (tap_index),
+      .tap_valid    (tap_valid[p]),
+      .tap_index    (tap_index[p]),
       .tap_phase    (tap_phase),
       .tap_job_first(tap_job_first),
       .tap_job_last (tap_job_last),
       .coef         (back_coef[72*(p/3) +: 72]),
-      .src_pixels   (src_pixels),
+      .src_pixels   (src_pixels[p/2]),
       .res_valid    (res_valid_pair),
       .res_row      (res_row),
       .res_job_first(res_job_first),
@@ -494,7 +499,7 @@ module ifs #(
   assign unused_total_valid = ^pair_total_valid[8:1];
 
   // decision and results
-  logic        res_push;
+  logic [6:0]  res_push;
   logic [63:0] res_word;
 
   ifs_decision u_decision (

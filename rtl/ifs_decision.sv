@@ -10,7 +10,7 @@ module ifs_decision (
   input  logic [7:0]   cfg_addr,
   input  logic [15:0]  cfg_wdata,
   output logic [11:0]  cfg_rdata,
-  output logic         res_push,
+  output logic [6:0]   res_push,
   output logic [63:0]  res_word
 );
 
@@ -20,7 +20,8 @@ module ifs_decision (
 
   logic [1:0][34:0]   job_entry;
   logic               write_slot;
-  logic               read_slot;
+  logic [3:0]         read_slot;
+  logic               read_slot_next;
   logic [1:0]         job_count;
   logic [34:0]        head;
   logic               head_valid;
@@ -34,17 +35,21 @@ module ifs_decision (
 
   logic               busy;
   logic               start;
-  logic               prepare;
+  logic [2:0]         prepare;
   logic [215:0]       satd;
   logic [2:0][11:0]   rate_h;
   logic [2:0][11:0]   rate_v;
   logic [15:0]        lambda;
 
-  logic [1:0]         next_h;
-  logic [1:0]         next_v;
+  logic [1:0][1:0]    next_h;
+  logic [1:0][1:0]    next_v;
+  logic [1:0]         next_h_next;
+  logic [1:0]         next_v_next;
   logic               operand_load;
-  logic [15:0]        operand;
-  logic               multiply;
+  logic [15:4]        operand;
+  logic [15:0]        operand_next;
+  logic [1:0][3:0]    operand_digit;
+  logic [2:0]         multiply;
   logic [1:0]         step;
   logic [3:0]         pair;
   logic [17:0]        lambda_triple;
@@ -54,11 +59,11 @@ module ifs_decision (
   logic [16:0]        accumulator;
   logic [3:0]         nibble;
   logic [20:0]        product;
-  logic               product_ready;
+  logic [1:0]         product_ready;
   logic [19:0]        rate_cost;
-  logic               rate_cost_ready;
+  logic [1:0]         rate_cost_ready;
   logic [24:0]        cost;
-  logic               compare;
+  logic [20:0]        compare;
   logic [3:0]         compare_pair;
   logic [24:0]        best_cost;
   logic [23:0]        best_satd;
@@ -88,8 +93,11 @@ module ifs_decision (
 
   assign cfg_rdata = cfg_addr[7] ? 12'd0 : rate[cfg_addr[6:0]];
 
-  // job entries
-  assign head = job_entry[read_slot];
+  // job entries, each field read through its own copy of the slot
+  assign head[7:0] = job_entry[read_slot[3]][7:0];
+  assign head[15:8] = job_entry[read_slot[1]][15:8];
+  assign head[23:16] = job_entry[read_slot[2]][23:16];
+  assign head[34:24] = job_entry[read_slot[0]][34:24];
   assign head_valid = job_count != 2'd0;
   assign head_tag = head[7:0];
   assign head_lambda = head[23:8];
@@ -106,16 +114,25 @@ module ifs_decision (
   always_ff @(posedge clk_decision) begin
     if (rst) begin
       write_slot <= 1'b0;
-      read_slot <= 1'b0;
       job_count <= 2'd0;
     end else begin
       if (job_push) begin
         write_slot <= ~write_slot;
       end
-      if (pop) begin
-        read_slot <= ~read_slot;
-      end
       job_count <= job_count + {1'b0, job_push} - {1'b0, pop};
+    end
+  end
+
+  assign read_slot_next = pop ? ~read_slot[0] : read_slot[0];
+
+  for (genvar c = 0; c < 4; c++) begin : g_read_slot
+    (* keep *)
+    always_ff @(posedge clk_decision) begin
+      if (rst) begin
+        read_slot[c] <= 1'b0;
+      end else begin
+        read_slot[c] <= read_slot_next;
+      end
     end
   end
 
@@ -124,35 +141,68 @@ module ifs_decision (
 
   always_ff @(posedge clk_decision) begin
     if (start) begin
-      satd <= totals;
       lambda <= head_lambda;
       for (int k = 0; k < 3; k++) begin
         rate_h[k] <= rate[{1'b0, head_ctx_h, 2'(k)}];
         rate_v[k] <= rate[{1'b1, head_ctx_v, 2'(k)}];
       end
-    end else if (compare) begin
-      satd <= {24'd0, satd[215:24]};
+    end
+  end
+
+  // the totals shift in slices of twelve bits, each on its own copy of compare
+  logic [215:0] satd_next;
+
+  assign satd_next = {24'd0, satd[215:24]};
+
+  for (genvar c = 0; c < 18; c++) begin : g_satd
+    always_ff @(posedge clk_decision) begin
+      if (start) begin
+        satd[12*c +: 12] <= totals[12*c +: 12];
+      end else if (compare[c]) begin
+        satd[12*c +: 12] <= satd_next[12*c +: 12];
+      end
     end
   end
 
   // rate sum of the next pair
-  assign operand_load = prepare | (multiply & (step == 2'd3) & (pair != 4'd8));
+  assign operand_load = prepare[2] | (multiply[2] & (step == 2'd3) & (pair != 4'd8));
+  assign next_h_next = (next_h[0] == 2'd2) ? 2'd0 : next_h[0] + 2'd1;
+  assign next_v_next = (next_h[0] == 2'd2) ? next_v[0] + 2'd1 : next_v[0];
 
-  always_ff @(posedge clk_decision) begin
-    if (start) begin
-      next_h <= 2'd0;
-      next_v <= 2'd0;
-    end else if (operand_load) begin
-      next_h <= (next_h == 2'd2) ? 2'd0 : next_h + 2'd1;
-      next_v <= (next_h == 2'd2) ? next_v + 2'd1 : next_v;
+  // a copy of the pair position for each half of the rate select
+  for (genvar c = 0; c < 2; c++) begin : g_next
+    (* keep *)
+    always_ff @(posedge clk_decision) begin
+      if (start) begin
+        next_h[c] <= 2'd0;
+        next_v[c] <= 2'd0;
+      end else if (operand_load) begin
+        next_h[c] <= next_h_next;
+        next_v[c] <= next_v_next;
+      end
     end
   end
 
+  assign operand_next = {3'd0, {1'b0, rate_h[next_h[1]][11:6], rate_h[next_h[0]][5:0]}
+                             + {1'b0, rate_v[next_v[1]][11:6], rate_v[next_v[0]][5:0]}};
+
   always_ff @(posedge clk_decision) begin
     if (operand_load) begin
-      operand <= {3'd0, {1'b0, rate_h[next_h]} + {1'b0, rate_v[next_v]}};
-    end else if (multiply) begin
-      operand <= {4'd0, operand[15:4]};
+      operand <= operand_next[15:4];
+    end else if (multiply[2]) begin
+      operand <= {4'd0, operand[15:8]};
+    end
+  end
+
+  // the low digit of the operand, in a copy for each half of the multiples
+  for (genvar c = 0; c < 2; c++) begin : g_operand_digit
+    (* keep *)
+    always_ff @(posedge clk_decision) begin
+      if (operand_load) begin
+        operand_digit[c] <= operand_next[3:0];
+      end else if (multiply[2]) begin
+        operand_digit[c] <= operand[7:4];
+      end
     end
   end
 
@@ -168,91 +218,145 @@ module ifs_decision (
   endfunction
 
   always_ff @(posedge clk_decision) begin
-    if (prepare) begin
+    if (prepare[0]) begin
       lambda_triple <= {2'd0, lambda} + {1'd0, lambda, 1'b0};
     end
   end
 
-  assign multiple_low = lambda_multiple(operand[1:0], lambda, lambda_triple);
-  assign multiple_high = lambda_multiple(operand[3:2], lambda, lambda_triple);
+  // low halves of the multiples on digit copy 0, high halves on copy 1
+  assign multiple_low = {9'(lambda_multiple(operand_digit[1][1:0], lambda, lambda_triple) >> 9),
+                         9'(lambda_multiple(operand_digit[0][1:0], lambda, lambda_triple))};
+  assign multiple_high = {9'(lambda_multiple(operand_digit[1][3:2], lambda, lambda_triple) >> 9),
+                          9'(lambda_multiple(operand_digit[0][3:2], lambda, lambda_triple))};
   assign step_sum = {4'd0, accumulator} + {3'd0, multiple_low} + {1'd0, multiple_high, 2'd0};
 
   // product bits 7:0 are below the rounding point and are dropped
   always_ff @(posedge clk_decision) begin
-    if (prepare) begin
+    if (prepare[1]) begin
       accumulator <= 17'd0;
-    end else if (multiply) begin
+    end else if (multiply[0]) begin
       accumulator <= (step == 2'd3) ? 17'd0 : step_sum[20:4];
       nibble <= step_sum[3:0];
-      if (step == 2'd3) begin
-        product <= {step_sum[16:0], nibble};
-      end
+    end
+    if (!prepare[1] && multiply[1] && step == 2'd3) begin
+      product <= {step_sum[16:0], nibble};
     end
   end
 
-  // rounded rate cost and pair cost
+  // rounded rate cost and pair cost, each register in two halves on copies
+  // of its enable
+  logic [19:0] rate_cost_next;
+  logic [24:0] cost_next;
+
+  assign rate_cost_next = product[20:1] + {19'd0, product[0]};
+  assign cost_next = {1'b0, satd[23:0]} + {5'd0, rate_cost};
+
   always_ff @(posedge clk_decision) begin
-    if (product_ready) begin
-      rate_cost <= product[20:1] + {19'd0, product[0]};
+    if (product_ready[0]) begin
+      rate_cost[9:0] <= rate_cost_next[9:0];
     end
-    if (rate_cost_ready) begin
-      cost <= {1'b0, satd[23:0]} + {5'd0, rate_cost};
+    if (product_ready[1]) begin
+      rate_cost[19:10] <= rate_cost_next[19:10];
+    end
+    if (rate_cost_ready[0]) begin
+      cost[12:0] <= cost_next[12:0];
+    end
+    if (rate_cost_ready[1]) begin
+      cost[24:13] <= cost_next[24:13];
     end
   end
 
   // least cost, ties to the lower pair
   // the best registers double as the result word, cleared for an error job
+  logic better;
+
+  assign better = compare_pair == 4'd0 || cost < best_cost;
+
   always_ff @(posedge clk_decision) begin
     if (error_answer) begin
       best_cost <= 25'd0;
-      best_satd <= 24'd0;
       best_pair <= 4'd0;
-    end else if (compare && (compare_pair == 4'd0 || cost < best_cost)) begin
+    end else if (compare[18] && better) begin
       best_cost <= cost;
-      best_satd <= satd[23:0];
       best_pair <= compare_pair;
+    end
+    if (error_answer) begin
+      best_satd <= 24'd0;
+    end else if (compare[19] && better) begin
+      best_satd <= satd[23:0];
     end
   end
 
-  // sequence
+  // sequence; prepare, multiply, product_ready, rate_cost_ready and compare
+  // are copied for the registers that they enable
+  logic multiply_next;
+
+  assign multiply_next = prepare[2] | (multiply[2] & ~(step == 2'd3 && pair == 4'd8));
+
   always_ff @(posedge clk_decision) begin
     if (rst) begin
       busy <= 1'b0;
-      prepare <= 1'b0;
-      multiply <= 1'b0;
       step <= 2'd0;
       pair <= 4'd0;
-      product_ready <= 1'b0;
-      rate_cost_ready <= 1'b0;
-      compare <= 1'b0;
       compare_pair <= 4'd0;
       finish <= 1'b0;
     end else begin
-      prepare <= start;
-      product_ready <= multiply & (step == 2'd3);
-      rate_cost_ready <= product_ready;
-      compare <= rate_cost_ready;
-      finish <= compare & (compare_pair == 4'd8);
+      finish <= compare[20] & (compare_pair == 4'd8);
       if (start) begin
         busy <= 1'b1;
       end else if (finish) begin
         busy <= 1'b0;
       end
-      if (prepare) begin
-        multiply <= 1'b1;
+      if (prepare[2]) begin
         step <= 2'd0;
         pair <= 4'd0;
-      end else if (multiply) begin
+      end else if (multiply[2]) begin
         step <= step + 2'd1;
         if (step == 2'd3) begin
           pair <= pair + 4'd1;
-          multiply <= pair != 4'd8;
         end
       end
       if (start) begin
         compare_pair <= 4'd0;
-      end else if (compare) begin
+      end else if (compare[20]) begin
         compare_pair <= compare_pair + 4'd1;
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 3; c++) begin : g_sequence
+    (* keep *)
+    always_ff @(posedge clk_decision) begin
+      if (rst) begin
+        prepare[c] <= 1'b0;
+        multiply[c] <= 1'b0;
+      end else begin
+        prepare[c] <= start;
+        multiply[c] <= multiply_next;
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_ready
+    (* keep *)
+    always_ff @(posedge clk_decision) begin
+      if (rst) begin
+        product_ready[c] <= 1'b0;
+        rate_cost_ready[c] <= 1'b0;
+      end else begin
+        product_ready[c] <= multiply[2] & (step == 2'd3);
+        rate_cost_ready[c] <= product_ready[1];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 21; c++) begin : g_compare
+    (* keep *)
+    always_ff @(posedge clk_decision) begin
+      if (rst) begin
+        compare[c] <= 1'b0;
+      end else begin
+        compare[c] <= rate_cost_ready[1];
       end
     end
   end
@@ -261,11 +365,16 @@ module ifs_decision (
   assign error_answer = head_valid & (head_error != 3'd0) & ~busy;
   assign pop = finish | error_answer;
 
-  always_ff @(posedge clk_decision) begin
-    if (rst) begin
-      res_push <= 1'b0;
-    end else begin
-      res_push <= pop;
+  // a copy of the push for the queue control and for each third of its two
+  // data registers
+  for (genvar c = 0; c < 7; c++) begin : g_res_push
+    (* keep *)
+    always_ff @(posedge clk_decision) begin
+      if (rst) begin
+        res_push[c] <= 1'b0;
+      end else begin
+        res_push[c] <= pop;
+      end
     end
   end
 

@@ -1,6 +1,6 @@
 module ifs_horizontal_lane (
   input  logic        clk,
-  input  logic        seg_valid,
+  input  logic [13:0] seg_valid,
   input  logic [87:0] seg_pixels,
   input  logic [71:0] coef,
   output logic [15:0] sample
@@ -40,16 +40,29 @@ module ifs_horizontal_lane (
   localparam int SPLIT_ROWS = rows_at(SPLIT);
 
   // segment and taps; the column sequence and the write control are in
-  // ifs_lane_control, shared by every lane
+  // ifs_lane_control, shared by every lane. Each slice of eleven window bits
+  // or twelve tap bits loads on its own copy of the segment valid.
   logic [87:0] window;
+  logic [87:0] window_next;
   logic [71:0] taps;
 
-  always_ff @(posedge clk) begin
-    if (seg_valid) begin
-      window <= seg_pixels;
-      taps <= coef;
-    end else begin
-      window <= {8'd0, window[87:8]};
+  assign window_next = {8'd0, window[87:8]};
+
+  for (genvar s = 0; s < 8; s++) begin : window_slice
+    always_ff @(posedge clk) begin
+      if (seg_valid[s]) begin
+        window[11*s +: 11] <= seg_pixels[11*s +: 11];
+      end else begin
+        window[11*s +: 11] <= window_next[11*s +: 11];
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 6; s++) begin : tap_slice
+    always_ff @(posedge clk) begin
+      if (seg_valid[8+s]) begin
+        taps[12*s +: 12] <= coef[12*s +: 12];
+      end
     end
   end
 

@@ -1,11 +1,12 @@
 module ifs_reference_read #(
   parameter int VERT_TAPS = 4,
+  parameter int SEG_COPIES = 1,
   localparam int SP = (VERT_TAPS == 8) ? 2 : 1
 ) (
   input  logic                  clk,
   input  logic                  rst,
 
-  input  logic                  ref_rd_valid,
+  input  logic [2:0]            ref_rd_valid,
   input  logic                  ref_rd_window,
   input  logic [6:0]            ref_rd_row,
   input  logic [6:0]            ref_rd_col,
@@ -16,12 +17,30 @@ module ifs_reference_read #(
   output logic [7:0]            sram_rd_addr_odd,
   input  logic [511:0]          sram_rd_data,
 
-  output logic                  seg_valid,
+  output logic [SEG_COPIES-1:0] seg_valid,
   output logic [8*(7+4*SP)-1:0] seg_pixels,
   output logic [6:0]            seg_tag
 );
 
   localparam int PIXELS = 7 + 4 * SP;
+
+  // Wide selects and enables take a copy of their control register for every
+  // SLICE bits, because a mux costs two loads on its select. The copies are
+  // kept through synthesis, which would otherwise merge them back into one.
+  localparam int SLICE = 12;
+  localparam int DATA_COPIES = (256 + SLICE - 1) / SLICE;
+  localparam int SPAN = 8 * (15 + PIXELS);
+  localparam int ORDER_COPIES = (SPAN + SLICE - 1) / SLICE;
+  localparam int SEG_SLICE = 22;
+  localparam int PAIR_COPIES = (8 * PIXELS + SEG_SLICE - 1) / SEG_SLICE + 1;
+
+  function automatic int stage_width(input int k);
+    return 8 * (PIXELS + (1 << k) - 1);
+  endfunction
+
+  function automatic int stage_copies(input int k);
+    return (stage_width(k) + SLICE - 1) / SLICE;
+  endfunction
 
   // bank addresses of the two groups that hold the segment
   logic [2:0] group;
@@ -38,52 +57,95 @@ module ifs_reference_read #(
     if (rst) begin
       sram_rd_en <= 4'd0;
     end else begin
-      sram_rd_en[0] <= ref_rd_valid & ~ref_rd_window;
-      sram_rd_en[1] <= ref_rd_valid & ~ref_rd_window & odd_needed;
-      sram_rd_en[2] <= ref_rd_valid & ref_rd_window;
-      sram_rd_en[3] <= ref_rd_valid & ref_rd_window & odd_needed;
+      sram_rd_en[0] <= ref_rd_valid[2] & ~ref_rd_window;
+      sram_rd_en[1] <= ref_rd_valid[2] & ~ref_rd_window & odd_needed;
+      sram_rd_en[2] <= ref_rd_valid[2] & ref_rd_window;
+      sram_rd_en[3] <= ref_rd_valid[2] & ref_rd_window & odd_needed;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ref_rd_valid) begin
+    if (ref_rd_valid[0]) begin
       sram_rd_addr_even <= row_even + {6'd0, group[2:1]} + {7'd0, group[0]};
       sram_rd_addr_odd <= row_odd + {6'd0, group[2:1]};
     end
   end
 
   // request stage beside the SRAM read, then the read stage with the data
-  logic       request_valid;
-  logic       request_window;
-  logic       request_odd_first;
-  logic [3:0] request_offset;
-  logic [6:0] request_tag;
-  logic       read_valid;
-  logic       read_window;
-  logic       read_odd_first;
-  logic [3:0] read_offset;
-  logic [6:0] read_tag;
+  logic [3:0]              request_valid;
+  logic [1:0]              request_window;
+  logic [1:0]              request_odd_first;
+  logic [3:0]              request_offset;
+  logic [6:0]              request_tag;
+  logic [2:0]              read_valid;
+  logic [DATA_COPIES-1:0]  read_window;
+  logic [ORDER_COPIES-1:0] read_odd_first;
+  logic [3:0]              read_offset;
+  logic [6:0]              read_tag;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      request_valid <= 1'b0;
-      read_valid <= 1'b0;
-    end else begin
-      request_valid <= ref_rd_valid;
-      read_valid <= request_valid;
+  for (genvar c = 0; c < 4; c++) begin : g_request_valid
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        request_valid[c] <= 1'b0;
+      end else begin
+        request_valid[c] <= ref_rd_valid[2];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_request_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (ref_rd_valid[1]) begin
+        request_window[c] <= ref_rd_window;
+        request_odd_first[c] <= group[0];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ref_rd_valid) begin
-      request_window <= ref_rd_window;
-      request_odd_first <= group[0];
+    if (ref_rd_valid[1]) begin
       request_offset <= ref_rd_col[3:0];
       request_tag <= ref_rd_tag;
     end
-    if (request_valid) begin
-      read_window <= request_window;
-      read_odd_first <= request_odd_first;
+  end
+
+  for (genvar c = 0; c < 3; c++) begin : g_read_valid
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_valid[c] <= 1'b0;
+      end else begin
+        read_valid[c] <= request_valid[3];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < DATA_COPIES; c++) begin : g_read_window
+    localparam int HALF = (2 * c < DATA_COPIES) ? 0 : 1;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (request_valid[HALF]) begin
+        read_window[c] <= request_window[HALF];
+      end
+    end
+  end
+
+  for (genvar c = 0; c < ORDER_COPIES; c++) begin : g_read_odd_first
+    localparam int HALF = (2 * c < ORDER_COPIES) ? 0 : 1;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (request_valid[2 + HALF]) begin
+        read_odd_first[c] <= request_odd_first[HALF];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_valid[3]) begin
       read_offset <= request_offset;
       read_tag <= request_tag;
     end
@@ -91,45 +153,99 @@ module ifs_reference_read #(
 
   // order the two groups and register them beside the SRAMs, so that the
   // long wire from the SRAM row and the aligner get a cycle each
-  localparam int SPAN = 8 * (15 + PIXELS);
-
-  logic [127:0]    data_even;
-  logic [127:0]    data_odd;
+  logic [255:0]    data;
   logic [255:0]    pair;
   logic [SPAN-1:0] pair_q;
-  logic            pair_valid;
-  logic [3:0]      pair_offset;
-  logic [6:0]      pair_tag;
 
-  assign data_even = read_window ? sram_rd_data[2*128 +: 128] : sram_rd_data[0 +: 128];
-  assign data_odd = read_window ? sram_rd_data[3*128 +: 128] : sram_rd_data[1*128 +: 128];
-  assign pair = read_odd_first ? {data_even, data_odd} : {data_odd, data_even};
+  for (genvar n = 0; n < 256; n++) begin : g_data
+    assign data[n] = read_window[n / SLICE] ? sram_rd_data[256 + n] : sram_rd_data[n];
+  end
+
+  for (genvar n = 0; n < SPAN; n++) begin : g_pair
+    assign pair[n] = read_odd_first[n / SLICE] ? data[(n + 128) % 256] : data[n];
+  end
+
+  for (genvar n = SPAN; n < 256; n++) begin : g_pair_unused
+    assign pair[n] = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     pair_q <= pair[SPAN-1:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pair_valid <= 1'b0;
-      seg_valid <= 1'b0;
-    end else begin
-      pair_valid <= read_valid;
-      seg_valid <= pair_valid;
+  logic [PAIR_COPIES-1:0]   pair_valid;
+  logic [3:0][SPAN/8-1:0]   pair_offset;
+  logic [6:0]               pair_tag;
+
+  for (genvar c = 0; c < PAIR_COPIES; c++) begin : g_pair_valid
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pair_valid[c] <= 1'b0;
+      end else begin
+        pair_valid[c] <= read_valid[2];
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_offset
+    for (genvar c = 0; c < stage_copies(k); c++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (read_valid[k / 2]) begin
+          pair_offset[k][c] <= read_offset[k];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid) begin
-      pair_offset <= read_offset;
+    if (read_valid[2]) begin
       pair_tag <= read_tag;
     end
   end
 
-  // align the segment, first pixel at the LSB
+  for (genvar c = 0; c < SEG_COPIES; c++) begin : g_seg_valid
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        seg_valid[c] <= 1'b0;
+      end else begin
+        seg_valid[c] <= pair_valid[PAIR_COPIES-1];
+      end
+    end
+  end
+
+  // align the segment, first pixel at the LSB, in four shift stages from the
+  // largest, each as wide as the stages after it need
+  logic [4:0][SPAN-1:0] shifted;
+
+  assign shifted[4] = pair_q;
+
+  for (genvar k = 0; k < 4; k++) begin : g_stage
+    for (genvar n = 0; n < stage_width(k); n++) begin : g_bit
+      assign shifted[k][n] = pair_offset[k][n / SLICE] ? shifted[k+1][n + 8 * (1 << k)]
+                                                       : shifted[k+1][n];
+    end
+
+    for (genvar n = stage_width(k); n < SPAN; n++) begin : g_unused
+      assign shifted[k][n] = 1'b0;
+    end
+  end
+
+  for (genvar c = 0; c < PAIR_COPIES - 1; c++) begin : g_segment
+    localparam int LOW = SEG_SLICE * c;
+    localparam int HIGH = (LOW + SEG_SLICE < 8 * PIXELS) ? LOW + SEG_SLICE : 8 * PIXELS;
+
+    always_ff @(posedge clk) begin
+      if (pair_valid[c]) begin
+        seg_pixels[HIGH-1:LOW] <= shifted[0][HIGH-1:LOW];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (pair_valid) begin
-      seg_pixels <= pair_q[8*pair_offset +: 8*PIXELS];
+    if (pair_valid[PAIR_COPIES-1]) begin
       seg_tag <= pair_tag;
     end
   end

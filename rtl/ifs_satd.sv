@@ -19,6 +19,11 @@ module ifs_satd #(
   localparam int ELEMENTS = 4 * SP;
   localparam int INDEX_BITS = (SP == 2) ? 3 : 2;
 
+  // the valids and the clear are copied for every slice of the stores and
+  // the running sum that they steer
+  localparam int EVEN_COPIES = ELEMENTS;
+  localparam int PAIR_COPIES = 2 * ELEMENTS + 1;
+
   // row position in the block
   logic [1:0] row_count;
   logic       first_block;
@@ -96,8 +101,8 @@ module ifs_satd #(
   assign column_value = element_index[1] ? 11'(pair_low) - 11'(pair_high)
                                          : 11'(pair_low) + 11'(pair_high);
 
-  logic signed [10:0] transform;
-  logic               transform_valid;
+  logic signed [10:0]     transform;
+  logic [EVEN_COPIES-1:0] transform_valid;
   logic               transform_odd;
   logic               transform_late;
   logic               transform_clear;
@@ -111,11 +116,14 @@ module ifs_satd #(
     transform_last <= element_last && element_index == INDEX_BITS'(ELEMENTS - 1);
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      transform_valid <= 1'b0;
-    end else begin
-      transform_valid <= element_valid;
+  for (genvar c = 0; c < EVEN_COPIES; c++) begin : g_transform_valid
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        transform_valid[c] <= 1'b0;
+      end else begin
+        transform_valid[c] <= element_valid;
+      end
     end
   end
 
@@ -125,14 +133,16 @@ module ifs_satd #(
   logic signed [11:0]        vertical_difference;
   logic [10:0]               magnitude_sum;
   logic [10:0]               magnitude_difference;
-  logic                      magnitude_valid;
+  logic [PAIR_COPIES-1:0]    magnitude_valid;
   logic                      magnitude_late;
   logic                      magnitude_clear;
   logic                      magnitude_last;
 
-  always_ff @(posedge clk) begin
-    if (transform_valid) begin
-      even_store <= {transform, even_store[ELEMENTS-1:1]};
+  for (genvar e = 0; e < ELEMENTS; e++) begin : g_even_store
+    always_ff @(posedge clk) begin
+      if (transform_valid[e]) begin
+        even_store[e] <= (e == ELEMENTS - 1) ? transform : even_store[(e+1) % ELEMENTS];
+      end
     end
   end
 
@@ -148,11 +158,14 @@ module ifs_satd #(
     magnitude_last <= transform_last;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      magnitude_valid <= 1'b0;
-    end else begin
-      magnitude_valid <= transform_valid && transform_odd;
+  for (genvar c = 0; c < PAIR_COPIES; c++) begin : g_magnitude_valid
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        magnitude_valid[c] <= 1'b0;
+      end else begin
+        magnitude_valid[c] <= transform_valid[EVEN_COPIES-1] && transform_odd;
+      end
     end
   end
 
@@ -162,12 +175,19 @@ module ifs_satd #(
   logic [10:0]               larger_difference;
   logic [11:0]               pair_max;
   logic                      pair_valid;
-  logic                      pair_clear;
+  logic [1:0]                pair_clear;
   logic                      pair_last;
 
-  always_ff @(posedge clk) begin
-    if (magnitude_valid) begin
-      pair_store <= {{magnitude_difference, magnitude_sum}, pair_store[ELEMENTS-1:1]};
+  // each element of the store in two halves of eleven bits
+  for (genvar e = 0; e < ELEMENTS; e++) begin : g_pair_store
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      always_ff @(posedge clk) begin
+        if (magnitude_valid[2*e+h]) begin
+          pair_store[e][11*h +: 11] <= (e == ELEMENTS - 1)
+                                     ? (h == 1 ? magnitude_difference : magnitude_sum)
+                                     : pair_store[(e+1) % ELEMENTS][11*h +: 11];
+        end
+      end
     end
   end
 
@@ -177,28 +197,36 @@ module ifs_satd #(
 
   // pair_max is 0 between blocks, so the running sum can add every cycle
   always_ff @(posedge clk) begin
-    if (magnitude_valid && magnitude_late) begin
+    if (magnitude_valid[PAIR_COPIES-1] && magnitude_late) begin
       pair_max <= {1'b0, larger_sum} + {1'b0, larger_difference};
     end else begin
       pair_max <= '0;
     end
-    pair_clear <= magnitude_clear;
     pair_last <= magnitude_last;
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : g_pair_clear
+    (* keep *)
+    always_ff @(posedge clk) begin
+      pair_clear[c] <= magnitude_clear;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pair_valid <= 1'b0;
     end else begin
-      pair_valid <= magnitude_valid && magnitude_late;
+      pair_valid <= magnitude_valid[PAIR_COPIES-1] && magnitude_late;
     end
   end
 
-  // job total
+  // job total, the clear in two copies of twelve bits each
   logic [23:0] running;
   logic [23:0] running_next;
+  logic [23:0] running_base;
 
-  assign running_next = (pair_clear ? 24'd0 : running) + {11'd0, pair_max, 1'b0};
+  assign running_base = {pair_clear[1] ? 12'd0 : running[23:12], pair_clear[0] ? 12'd0 : running[11:0]};
+  assign running_next = running_base + {11'd0, pair_max, 1'b0};
 
   always_ff @(posedge clk) begin
     running <= running_next;

@@ -19,7 +19,7 @@ module ifs_sequencer #(
   output logic [1:0]   ref_empty,
   output logic [1:0]   src_empty,
 
-  output logic         ref_rd_valid,
+  output logic [2:0]   ref_rd_valid,
   output logic         ref_rd_window,
   output logic [6:0]   ref_rd_row,
   output logic [6:0]   ref_rd_col,
@@ -30,8 +30,8 @@ module ifs_sequencer #(
 
   output logic         tb_ren,
   output logic [6:0]   tb_raddr,
-  output logic         tap_valid,
-  output logic [2:0]   tap_index,
+  output logic [8:0]   tap_valid,
+  output logic [8:0][2:0][2:0] tap_index,
   output logic         tap_phase,
   output logic         tap_job_first,
   output logic         tap_job_last,
@@ -202,14 +202,15 @@ module ifs_sequencer #(
   logic [1:0]  fe_beat;
   logic [5:0]  fe_r;
   logic [2:0]  fe_q;
-  logic        fe_half;
+  logic [6:0]  fe_half;
+  logic        fe_half_next;
   logic        fe_window;
   logic        fe_win_last;
   logic [1:0]  fe_size;
   logic [6:0]  fe_row0;
   logic [6:0]  fe_row;
   logic [6:0]  fe_col;
-  logic [3:0]  fe_fx;
+  logic [2:0][3:0] fe_fx;
   logic [3:0]  fe_fy;
   logic        fe_src_buffer;
   logic        fe_src_last;
@@ -240,7 +241,9 @@ module ifs_sequencer #(
 
   // back end
   logic        be_half;
-  logic        be_next;
+  logic [4:0]  be_next;
+  logic        be_next_next;
+  logic [2:0]  be_tap;
   logic [4:0]  be_y;
   logic [4:0]  be_rows_left;
   logic        be_first;
@@ -354,7 +357,7 @@ module ifs_sequencer #(
 
   assign job_start = head_decoded & (head_error_q == 3'd0) & ~fe_job & slot_free
                    & (win_state[head_window] == FULL) & (src_state[head_src_buffer] == FULL)
-                   & ~rec_valid[fe_half];
+                   & ~rec_valid[fe_half[0]];
 
   // an error job goes to the decision unit only after every started job
   assign error_push = head_decoded & (head_error_q != 3'd0) & ~fe_job & slot_free
@@ -373,7 +376,7 @@ module ifs_sequencer #(
   end
 
   // front end
-  assign fe_pass_start = fe_job & ~fe_pass & ~rec_valid[fe_half];
+  assign fe_pass_start = fe_job & ~fe_pass & ~rec_valid[fe_half[0]];
   assign fe_issue = fe_pass & (fe_beat == 2'd0);
   assign fe_row_last = fe_r == block_size(fe_size) + 6'd6;
   assign fe_pass_last = fe_q == last_pass(fe_size);
@@ -384,7 +387,6 @@ module ifs_sequencer #(
     if (rst) begin
       fe_job <= 1'b0;
       fe_pass <= 1'b0;
-      fe_half <= 1'b0;
     end else begin
       if (job_start) begin
         fe_job <= 1'b1;
@@ -396,8 +398,20 @@ module ifs_sequencer #(
       end else if (fe_pass_end) begin
         fe_pass <= 1'b0;
       end
-      if (fe_pass_end) begin
-        fe_half <= ~fe_half;
+    end
+  end
+
+  // copies of the transpose half, one for the control and three for each
+  // half's pass record
+  assign fe_half_next = fe_pass_end ? ~fe_half[0] : fe_half[0];
+
+  for (genvar c = 0; c < 7; c++) begin : g_fe_half
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        fe_half[c] <= 1'b0;
+      end else begin
+        fe_half[c] <= fe_half_next;
       end
     end
   end
@@ -409,7 +423,6 @@ module ifs_sequencer #(
       fe_size <= head_size;
       fe_row0 <= head_y - 7'd3;
       fe_col <= head_x - 7'd3;
-      fe_fx <= head_fx;
       fe_fy <= head_fy;
       fe_src_buffer <= head_src_buffer;
       fe_src_last <= head_src_last;
@@ -435,20 +448,36 @@ module ifs_sequencer #(
     end
   end
 
-  // the lanes take the coefficients with the segment, and the previous job's
-  // last segment leaves the reference read before this job's first request
-  always_ff @(posedge clk) begin
-    if (fe_pass_start && fe_q == 3'd0) begin
-      front_coef <= kernel_set(fe_fx);
+  // a copy of the horizontal phase for each kernel's table
+  for (genvar k = 0; k < 3; k++) begin : g_fe_fx
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (job_start) begin
+        fe_fx[k] <= head_fx;
+      end
     end
   end
 
-  // reference read requests
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ref_rd_valid <= 1'b0;
-    end else begin
-      ref_rd_valid <= fe_issue;
+  // the lanes take the coefficients with the segment, and the previous job's
+  // last segment leaves the reference read before this job's first request
+  for (genvar k = 0; k < 3; k++) begin : g_front_coef
+    always_ff @(posedge clk) begin
+      if (fe_pass_start && fe_q == 3'd0) begin
+        front_coef[72*k +: 72] <= subpel(2'(k), fe_fx[k]);
+      end
+    end
+  end
+
+  // reference read requests, the valid in three copies for the address,
+  // request and enable registers of the reference read
+  for (genvar c = 0; c < 3; c++) begin : g_ref_rd_valid
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        ref_rd_valid[c] <= 1'b0;
+      end else begin
+        ref_rd_valid[c] <= fe_issue;
+      end
     end
   end
 
@@ -457,18 +486,24 @@ module ifs_sequencer #(
       ref_rd_window <= fe_window;
       ref_rd_row <= fe_row;
       ref_rd_col <= fe_col;
-      ref_rd_tag <= {fe_half, fe_r};
+      ref_rd_tag <= {fe_half[0], fe_r};
     end
   end
 
   // pass records, one a transpose half
   for (genvar h = 0; h < 2; h++) begin : g_half
-    logic fill_this;
-    logic read_this;
-    logic done_this;
+    logic       fill_this;
+    logic [2:0] fill_record;
+    logic       read_this;
+    logic       done_this;
 
-    assign fill_this = fe_pass_start & (fe_half == 1'(h));
-    assign read_this = be_start & (be_next == 1'(h));
+    assign fill_this = fe_pass_start & (fe_half[0] == 1'(h));
+    assign read_this = be_start & (be_next[0] == 1'(h));
+
+    for (genvar c = 0; c < 3; c++) begin : g_fill
+      assign fill_record[c] = fe_pass_start & (fe_half[1+3*h+c] == 1'(h));
+    end
+
     assign done_this = be_last_tap & (be_half == 1'(h));
     assign rec_ready[h] = rows_done[h] >= 6'd8;
 
@@ -497,7 +532,7 @@ module ifs_sequencer #(
     end
 
     always_ff @(posedge clk) begin
-      if (fill_this) begin
+      if (fill_record[0]) begin
         rec_first[h] <= fe_q == 3'd0;
         rec_last[h] <= fe_pass_last;
         rec_size[h] <= fe_size;
@@ -506,7 +541,12 @@ module ifs_sequencer #(
         rec_src_last[h] <= fe_src_last;
         rec_row0[h] <= fe_src_row0;
         rec_col[h] <= fe_src_col;
-        rec_info[h] <= fe_info;
+      end
+      if (fill_record[1]) begin
+        rec_info[h][15:0] <= fe_info[15:0];
+      end
+      if (fill_record[2]) begin
+        rec_info[h][31:16] <= fe_info[31:16];
       end
     end
 
@@ -522,36 +562,36 @@ module ifs_sequencer #(
   end
 
   // back end, one tap a cycle
-  assign be_last_tap = tb_ren & (tap_index == 3'd7) & (tap_phase == 1'(PH - 1))
+  assign be_last_tap = tb_ren & (be_tap == 3'd7) & (tap_phase == 1'(PH - 1))
                      & (be_rows_left == 5'd0);
-  assign be_start = rec_valid[be_next] & rec_ready[be_next] & (~tb_ren | be_last_tap);
-  assign be_push = be_start & rec_first[be_next];
+  assign be_start = rec_valid[be_next[0]] & rec_ready[be_next[0]] & (~tb_ren | be_last_tap);
+  assign be_push = be_start & rec_first[be_next[0]];
 
   always_comb begin
     if (be_start) begin
       active_n = 1'b1;
-      half_n = be_next;
+      half_n = be_next[0];
       t_n = 3'd0;
       k_n = 1'b0;
       y_n = 5'd0;
       row_advance = 1'b0;
-      first_n = rec_first[be_next];
-      last_n = rec_last[be_next];
-      buffer_n = rec_buffer[be_next];
-      src_last_n = rec_src_last[be_next];
-      src_row_n = rec_row0[be_next];
+      first_n = rec_first[be_next[0]];
+      last_n = rec_last[be_next[0]];
+      buffer_n = rec_buffer[be_next[0]];
+      src_last_n = rec_src_last[be_next[0]];
+      src_row_n = rec_row0[be_next[1]];
       read_row_n = 6'd0;
-      col_n = rec_col[be_next];
+      col_n = rec_col[be_next[1]];
     end else begin
       active_n = tb_ren & ~be_last_tap;
       half_n = be_half;
-      t_n = tap_index + 3'd1;
+      t_n = be_tap + 3'd1;
       k_n = tap_phase;
-      row_advance = (tap_index == 3'd7) & (tap_phase == 1'(PH - 1));
+      row_advance = (be_tap == 3'd7) & (tap_phase == 1'(PH - 1));
       y_n = row_advance ? be_y + 5'd1 : be_y;
       src_row_n = row_advance ? be_src_row + 6'd1 : be_src_row;
-      read_row_n = (tap_index == 3'd7) ? {1'b0, y_n} : tb_raddr[5:0] + 6'd1;
-      if (tap_index == 3'd7) begin
+      read_row_n = (be_tap == 3'd7) ? {1'b0, y_n} : tb_raddr[5:0] + 6'd1;
+      if (be_tap == 3'd7) begin
         k_n = (PH == 2) & ~tap_phase;
       end
       first_n = be_first;
@@ -569,20 +609,68 @@ module ifs_sequencer #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tb_ren <= 1'b0;
-      tap_valid <= 1'b0;
       tap_job_first <= 1'b0;
       tap_job_last <= 1'b0;
       src_rd_en <= 1'b0;
-      be_next <= 1'b0;
     end else begin
-      tb_ren <= active_n;
-      tap_valid <= active_n;
       tap_job_first <= row_start_n & first_n & (y_n == 5'd0);
       tap_job_last <= row_start_n & last_n & row_final_n;
       src_rd_en <= row_start_n;
-      if (be_start) begin
-        be_next <= ~be_next;
+    end
+  end
+
+  // The tap valid goes to every engine as a copy of its own, and tb_ren is
+  // kept apart from them, so that synthesis does not merge it into one.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tb_ren <= 1'b0;
+    end else begin
+      tb_ren <= active_n;
+    end
+  end
+
+  for (genvar e = 0; e < 9; e++) begin : g_tap_valid
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        tap_valid[e] <= 1'b0;
+      end else begin
+        tap_valid[e] <= active_n;
+      end
+    end
+  end
+
+  // record selects: control, source position, vertical phase with the low
+  // job bits, and the rest of the job bits
+  assign be_next_next = be_start ? ~be_next[0] : be_next[0];
+
+  for (genvar c = 0; c < 5; c++) begin : g_be_next
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        be_next[c] <= 1'b0;
+      end else begin
+        be_next[c] <= be_next_next;
+      end
+    end
+  end
+
+  // tap index, the sequencer's own and three copies for every engine, one
+  // for each third of its coefficient select
+  always_ff @(posedge clk) begin
+    if (active_n) begin
+      be_tap <= t_n;
+    end
+  end
+
+  for (genvar e = 0; e < 9; e++) begin : g_tap_index
+    for (genvar g = 0; g < 3; g++) begin : g_group
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (active_n) begin
+          tap_index[e][g] <= t_n;
+        end
       end
     end
   end
@@ -590,12 +678,11 @@ module ifs_sequencer #(
   always_ff @(posedge clk) begin
     if (active_n) begin
       be_half <= half_n;
-      tap_index <= t_n;
       tap_phase <= k_n;
       be_y <= y_n;
       be_src_row <= src_row_n;
       if (be_start) begin
-        be_rows_left <= 5'(block_size(rec_size[be_next]) - 6'd1);
+        be_rows_left <= 5'(block_size(rec_size[be_next[0]]) - 6'd1);
       end else if (row_advance) begin
         be_rows_left <= be_rows_left - 5'd1;
       end
@@ -618,7 +705,7 @@ module ifs_sequencer #(
   // vertical kernels change with the first tap of a job
   always_ff @(posedge clk) begin
     if (be_push) begin
-      back_coef <= kernel_set(rec_fy[be_next]);
+      back_coef <= kernel_set(rec_fy[be_next[2]]);
     end
   end
 
@@ -635,7 +722,8 @@ module ifs_sequencer #(
     if (error_push) begin
       job_info <= {head_error_q, head_info};
     end else if (be_push) begin
-      job_info <= {3'd0, rec_info[be_next]};
+      job_info <= {3'd0, rec_info[be_next[4]][31:20], rec_info[be_next[3]][19:8],
+                   rec_info[be_next[2]][7:0]};
     end
   end
 
@@ -697,7 +785,7 @@ module ifs_sequencer #(
   logic [1:0]      ref_busy;
   logic [1:0]      src_busy;
 
-  assign front_busy = fe_pass | ref_rd_valid;
+  assign front_busy = fe_pass | ref_rd_valid[0];
   assign back_busy = (rec_valid != 2'b00) | tb_ren;
   assign decision_busy = (slots_used != 2'd0) | (head_decoded & (head_error_q != 3'd0));
 

@@ -6,7 +6,7 @@ module ifs_vertical_engine #(
   input  logic             rst,
   input  logic [64*SP-1:0] rdata,
   input  logic             tap_valid,
-  input  logic [2:0]       tap_index,
+  input  logic [2:0][2:0]  tap_index,
   input  logic             tap_phase,
   input  logic             tap_job_first,
   input  logic             tap_job_last,
@@ -24,6 +24,7 @@ module ifs_vertical_engine #(
   localparam int DIGITS = 5;
   localparam int WIDTH = 22;
   localparam int LATENCY = 9;
+  localparam int PAIRS = (LANES + 1) / 2;
 
   // every digit row but the top one carries an inverted sign bit at 14 + 2i,
   // which adds 2^14 + 2^16 + 2^18 + 2^20 a tap; the load value takes eight
@@ -40,7 +41,19 @@ module ifs_vertical_engine #(
   logic [DIGITS-1:0] digit_negative;
   logic [3:0]        top_negative_count;
 
-  assign tap_coef = coef[9*tap_index +: 9];
+  // each third of the coefficient select has its own copy of the tap index
+  for (genvar g = 0; g < 3; g++) begin : coef_group
+    for (genvar b = 0; b < 3; b++) begin : coef_bit
+      logic [7:0] column;
+
+      for (genvar t = 0; t < 8; t++) begin : tap
+        assign column[t] = coef[9*t + 3*g + b];
+      end
+
+      assign tap_coef[3*g+b] = column[tap_index[g]];
+    end
+  end
+
   assign tap_bits = {tap_coef[8], tap_coef, 1'b0};
 
   for (genvar i = 0; i < DIGITS; i++) begin : encode
@@ -61,17 +74,19 @@ module ifs_vertical_engine #(
     end
   end
 
-  // read stage, registered with the read address
-  logic [PH-1:0][DIGITS-1:0] next_one;
-  logic [PH-1:0][DIGITS-1:0] next_two;
-  logic [PH-1:0][DIGITS-1:0] booth_one;
-  logic [PH-1:0][DIGITS-1:0] booth_two;
-  logic [DIGITS-1:0]         booth_negative;
-  logic [DIGITS-2:0]         booth_sign;
-  logic [3:0]                read_top_count;
-  logic                      read_valid;
-  logic                      read_first;
-  logic                      read_last;
+  // read stage, registered with the read address. The digit registers are
+  // copied for each lane (negative) or pair of lanes (one and two), and the
+  // first-tap flag for each lane's sum and carry selects.
+  logic [PH-1:0][DIGITS-1:0]              next_one;
+  logic [PH-1:0][DIGITS-1:0]              next_two;
+  logic [PAIRS-1:0][PH-1:0][DIGITS-1:0]   booth_one;
+  logic [PAIRS-1:0][PH-1:0][DIGITS-1:0]   booth_two;
+  logic [LANES-1:0][DIGITS-1:0]           booth_negative;
+  logic [DIGITS-2:0]                      booth_sign;
+  logic [3:0]                             read_top_count;
+  logic                                   read_valid;
+  logic [2*LANES-1:0]                     read_first;
+  logic                                   read_last;
   logic                      read_phase;
   logic                      row_job_first;
   logic                      row_job_last;
@@ -84,14 +99,26 @@ module ifs_vertical_engine #(
     assign next_two[k] = {DIGITS{enable}} & digit_two;
   end
 
+  for (genvar c = 0; c < PAIRS; c++) begin : g_booth_pair
+    (* keep *)
+    always_ff @(posedge clk) begin
+      booth_one[c] <= next_one;
+      booth_two[c] <= next_two;
+    end
+  end
+
+  for (genvar c = 0; c < LANES; c++) begin : g_booth_lane
+    (* keep *)
+    always_ff @(posedge clk) begin
+      booth_negative[c] <= {DIGITS{tap_valid}} & digit_negative;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    booth_one <= next_one;
-    booth_two <= next_two;
-    booth_negative <= {DIGITS{tap_valid}} & digit_negative;
     booth_sign <= {(DIGITS-1){tap_valid}} & ~digit_negative[DIGITS-2:0];
     read_top_count <= top_negative_count;
     read_phase <= tap_phase;
-    if (tap_valid && tap_index == 3'd0 && (PH == 1 || !tap_phase)) begin
+    if (tap_valid && tap_index[0] == 3'd0 && (PH == 1 || !tap_phase)) begin
       row_job_first <= tap_job_first;
       row_job_last <= tap_job_last;
     end
@@ -100,12 +127,21 @@ module ifs_vertical_engine #(
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid <= 1'b0;
-      read_first <= 1'b0;
       read_last <= 1'b0;
     end else begin
       read_valid <= tap_valid;
-      read_first <= tap_valid && tap_index == 3'd0;
-      read_last <= tap_valid && tap_index == 3'd7;
+      read_last <= tap_valid && tap_index[0] == 3'd7;
+    end
+  end
+
+  for (genvar c = 0; c < 2 * LANES; c++) begin : g_read_first
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_first[c] <= 1'b0;
+      end else begin
+        read_first[c] <= tap_valid && tap_index[0] == 3'd0;
+      end
     end
   end
 
@@ -113,8 +149,9 @@ module ifs_vertical_engine #(
 
   assign load_value = LOAD_BASE + {10'd0, read_top_count, 8'd0};
 
-  // accumulate stage control
-  logic                    accum_done;
+  // accumulate stage control, with a copy of the done flag for each lane's
+  // residual enables
+  logic [LANES-1:0]        accum_done;
   logic                    accum_final;
   logic                    accum_phase;
   logic                    accum_job_first;
@@ -126,11 +163,20 @@ module ifs_vertical_engine #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      accum_done <= 1'b0;
       accum_final <= 1'b0;
     end else begin
-      accum_done <= read_valid && read_last;
       accum_final <= row_complete;
+    end
+  end
+
+  for (genvar c = 0; c < LANES; c++) begin : g_accum_done
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        accum_done[c] <= 1'b0;
+      end else begin
+        accum_done[c] <= read_valid && read_last;
+      end
     end
   end
 
@@ -189,30 +235,30 @@ module ifs_vertical_engine #(
       logic [14:0] product;
 
       if (PH == 2) begin : paired
-        assign select = ({14{booth_one[0][i]}} & sample[0][14:1])
-                      | ({14{booth_two[0][i]}} & sample[0][13:0])
-                      | ({14{booth_one[1][i]}} & sample[1][14:1])
-                      | ({14{booth_two[1][i]}} & sample[1][13:0]);
+        assign select = ({14{booth_one[lane/2][0][i]}} & sample[0][14:1])
+                      | ({14{booth_two[lane/2][0][i]}} & sample[0][13:0])
+                      | ({14{booth_one[lane/2][1][i]}} & sample[1][14:1])
+                      | ({14{booth_two[lane/2][1][i]}} & sample[1][13:0]);
       end else begin : single
-        assign select = ({14{booth_one[0][i]}} & sample[0][14:1])
-                      | ({14{booth_two[0][i]}} & sample[0][13:0]);
+        assign select = ({14{booth_one[lane/2][0][i]}} & sample[0][14:1])
+                      | ({14{booth_two[lane/2][0][i]}} & sample[0][13:0]);
       end
 
       if (i < DIGITS - 1) begin : signed_row
-        assign product = {booth_sign[i], select ^ {14{booth_negative[i]}}};
+        assign product = {booth_sign[i], select ^ {14{booth_negative[lane][i]}}};
       end else begin : top_row
-        assign product = {1'b0, select ^ {14{booth_negative[i]}}};
+        assign product = {1'b0, select ^ {14{booth_negative[lane][i]}}};
       end
 
       if (i == 0) begin : first_row
         assign row[i] = WIDTH'(product);
       end else begin : next_row
-        assign row[i] = WIDTH'({product, 1'b0, booth_negative[i-1]} << (2 * i - 2));
+        assign row[i] = WIDTH'({product, 1'b0, booth_negative[lane][i-1]} << (2 * i - 2));
       end
     end
 
-    assign sum_in = read_first ? load_value : accum_sum;
-    assign carry_in = read_first ? '0 : accum_carry;
+    assign sum_in = read_first[2*lane] ? load_value : accum_sum;
+    assign carry_in = read_first[2*lane+1] ? '0 : accum_carry;
 
     // 7:2 carry-save compression in four full-adder levels
     assign {level1_carry_a, level1_sum_a} = compress(row[0], row[1], row[2]);
@@ -240,7 +286,7 @@ module ifs_vertical_engine #(
 
     for (genvar k = 0; k < PH; k++) begin : column
       always_ff @(posedge clk) begin
-        if (accum_done && (PH == 1 || accum_phase == 1'(k))) begin
+        if (accum_done[lane] && (PH == 1 || accum_phase == 1'(k))) begin
           residual[lane*PH+k] <= difference;
         end
       end
@@ -257,7 +303,7 @@ module ifs_vertical_engine #(
       res_job_first <= 1'b0;
       res_job_last <= 1'b0;
     end else begin
-      result_strobe <= accum_done;
+      result_strobe <= accum_done[0];
       res_valid <= accum_final;
       res_job_first <= accum_final && accum_job_first;
       res_job_last <= accum_final && accum_job_last;
@@ -273,7 +319,7 @@ module ifs_vertical_engine #(
     if (rst) begin
       first_history <= '0;
     end else begin
-      first_history <= {first_history[LATENCY-2:0], read_first};
+      first_history <= {first_history[LATENCY-2:0], read_first[0]};
     end
   end
 
