@@ -87,7 +87,7 @@ module ifs #(
   logic [1:0]   ref_empty;
   logic [1:0]   src_empty;
 
-  logic [2:0]   ref_rd_valid;
+  logic [3:0]   ref_rd_valid;
   logic         ref_rd_window;
   logic [6:0]   ref_rd_row;
   logic [6:0]   ref_rd_col;
@@ -173,13 +173,13 @@ module ifs #(
   );
 
   // ring node and configuration
-  logic        cfg_wr_en;
-  logic [7:0]  cfg_addr;
-  logic [15:0] cfg_wdata;
-  logic        cfg_gate_en;
-  logic [7:0]  gating_control;
-  logic [11:0] cfg_rdata;
-  logic        clk_cfg;
+  logic             cfg_wr_en;
+  logic [1:0][7:0]  cfg_addr;
+  logic [3:0][11:0] cfg_wdata;
+  logic             cfg_gate_en;
+  logic [7:0]       gating_control;
+  logic [11:0]      cfg_rdata;
+  logic             clk_cfg;
 
   ifs_ring_node u_ring_node (
     .ring_clk      (ring_clk),
@@ -392,14 +392,13 @@ module ifs #(
 
   // lane control, shared by every lane, and the horizontal lanes and
   // transpose buffers, kernel h strip j
-  logic        lane_write_valid;
-  logic [6:0]  lane_write_tag;
-  logic [3:0]  lane_write_field;
-  logic        lane_write_last;
-  logic [63:0] tb_wmask;
+  logic                 lane_write_valid;
+  logic [6:0]           lane_write_tag;
+  logic [3*SP-1:0][3:0] lane_write_field;
+  logic                 lane_write_last;
   logic [2:0][64*SP-1:0] tb_rdata;
 
-  ifs_lane_control u_lane_control (
+  ifs_lane_control #(.COPIES(3 * SP)) u_lane_control (
     .clk        (clk_front),
     .rst        (rst),
     .seg_valid  (seg_valid[SEG_COPIES-1]),
@@ -410,14 +409,17 @@ module ifs #(
     .write_last (lane_write_last)
   );
 
-  assign tb_wmask = {{16{lane_write_field[3]}}, {16{lane_write_field[2]}},
-                     {16{lane_write_field[1]}}, {16{lane_write_field[0]}}};
   assign row_done = lane_write_last;
   assign row_done_tag = lane_write_tag;
 
   for (genvar h = 0; h < 3; h++) begin : g_kernel
     for (genvar j = 0; j < SP; j++) begin : g_strip
       logic [15:0] sample;
+      logic [3:0]  field;
+      logic [63:0] wmask;
+
+      assign field = lane_write_field[SP*h+j];
+      assign wmask = {{16{field[3]}}, {16{field[2]}}, {16{field[1]}}, {16{field[0]}}};
 
       ifs_horizontal_lane u_lane (
         .clk        (clk_front),
@@ -432,7 +434,7 @@ module ifs #(
         .rst  (rst),
         .wen  (lane_write_valid),
         .waddr(lane_write_tag),
-        .wmask(tb_wmask),
+        .wmask(wmask),
         .wdata({4{sample}}),
         .ren  (tb_ren),
         .raddr(tb_raddr),

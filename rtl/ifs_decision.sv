@@ -7,8 +7,8 @@ module ifs_decision (
   input  logic         total_valid,
   input  logic [215:0] totals,
   input  logic         cfg_wr_en,
-  input  logic [7:0]   cfg_addr,
-  input  logic [15:0]  cfg_wdata,
+  input  logic [1:0][7:0] cfg_addr,
+  input  logic [3:0][11:0] cfg_wdata,
   output logic [11:0]  cfg_rdata,
   output logic [6:0]   res_push,
   output logic [63:0]  res_word
@@ -16,11 +16,15 @@ module ifs_decision (
 
   logic [127:0][11:0] rate;
   logic               rate_write;
-  logic [11:0]        rate_data;
+  logic [3:0][11:0]   rate_data;
+  logic [1:0][7:0]    entry_low;
+  logic [1:0][7:0]    entry_high;
+  logic [127:0]       entry_hit;
+  logic [127:0][11:0] entry_read;
 
   logic [1:0][34:0]   job_entry;
   logic               write_slot;
-  logic [3:0]         read_slot;
+  logic [4:0]         read_slot;
   logic               read_slot_next;
   logic [1:0]         job_count;
   logic [34:0]        head;
@@ -35,7 +39,7 @@ module ifs_decision (
 
   logic               busy;
   logic               start;
-  logic [2:0]         prepare;
+  logic [3:0]         prepare;
   logic [215:0]       satd;
   logic [2:0][11:0]   rate_h;
   logic [2:0][11:0]   rate_v;
@@ -48,7 +52,7 @@ module ifs_decision (
   logic               operand_load;
   logic [15:4]        operand;
   logic [15:0]        operand_next;
-  logic [1:0][3:0]    operand_digit;
+  logic [7:0][1:0]    operand_digit;
   logic [2:0]         multiply;
   logic [1:0]         step;
   logic [3:0]         pair;
@@ -74,30 +78,59 @@ module ifs_decision (
 
   // rate tables, kernel 3 entries read as 0
   // reset writes zero into every entry, so the flops need no reset term of their own
-  assign rate_write = cfg_wr_en & ~cfg_addr[7];
-  assign rate_data = rst ? 12'd0 : cfg_wdata[11:0];
+  // The address is decoded in two one-hot halves that the entries share, so
+  // that its bits drive a few decode gates rather than the whole read mux,
+  // and each quarter of the tables takes its own copy of the write data.
+  assign rate_write = cfg_wr_en & ~cfg_addr[0][7];
+
+  for (genvar h = 0; h < 2; h++) begin : g_decode
+    assign entry_low[h] = 8'd1 << cfg_addr[h][2:0];
+    assign entry_high[h] = (cfg_addr[h][6] == 1'(h)) ? 8'd1 << cfg_addr[h][5:3] : 8'd0;
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_rate_data
+    assign rate_data[q] = rst ? 12'd0 : cfg_wdata[q];
+  end
 
   for (genvar entry = 0; entry < 128; entry++) begin : g_rate
+    assign entry_hit[entry] = entry_high[entry / 64][(entry / 8) % 8] & entry_low[entry / 64][entry % 8];
+    assign entry_read[entry] = {12{entry_hit[entry]}} & rate[entry];
+
     if (entry % 4 == 3) begin : g_none
       assign rate[entry] = 12'd0;
     end else begin : g_entry
       logic [11:0] value;
       always_ff @(posedge clk_cfg) begin
-        if (rst || (rate_write && cfg_addr[6:0] == 7'(entry))) begin
-          value <= rate_data;
+        if (rst || (rate_write && entry_hit[entry])) begin
+          value <= rate_data[entry / 32];
         end
       end
       assign rate[entry] = value;
     end
   end
 
-  assign cfg_rdata = cfg_addr[7] ? 12'd0 : rate[cfg_addr[6:0]];
+  always_comb begin
+    cfg_rdata = 12'd0;
+    for (int entry = 0; entry < 128; entry++) begin
+      cfg_rdata = cfg_rdata | entry_read[entry];
+    end
+    if (cfg_addr[1][7]) begin
+      cfg_rdata = 12'd0;
+    end
+  end
 
   // job entries, each field read through its own copy of the slot
-  assign head[7:0] = job_entry[read_slot[3]][7:0];
-  assign head[15:8] = job_entry[read_slot[1]][15:8];
-  assign head[23:16] = job_entry[read_slot[2]][23:16];
-  assign head[34:24] = job_entry[read_slot[0]][34:24];
+  logic [4:0][34:0] slot_entry;
+
+  for (genvar c = 0; c < 5; c++) begin : g_slot_entry
+    assign slot_entry[c] = job_entry[read_slot[c]];
+  end
+
+  assign head[7:0] = slot_entry[3][7:0];
+  assign head[15:8] = slot_entry[1][15:8];
+  assign head[23:16] = slot_entry[2][23:16];
+  assign head[31:24] = slot_entry[4][31:24];
+  assign head[34:32] = slot_entry[0][34:32];
   assign head_valid = job_count != 2'd0;
   assign head_tag = head[7:0];
   assign head_lambda = head[23:8];
@@ -125,7 +158,7 @@ module ifs_decision (
 
   assign read_slot_next = pop ? ~read_slot[0] : read_slot[0];
 
-  for (genvar c = 0; c < 4; c++) begin : g_read_slot
+  for (genvar c = 0; c < 5; c++) begin : g_read_slot
     (* keep *)
     always_ff @(posedge clk_decision) begin
       if (rst) begin
@@ -183,8 +216,16 @@ module ifs_decision (
     end
   end
 
-  assign operand_next = {3'd0, {1'b0, rate_h[next_h[1]][11:6], rate_h[next_h[0]][5:0]}
-                             + {1'b0, rate_v[next_v[1]][11:6], rate_v[next_v[0]][5:0]}};
+  logic [1:0][11:0] rate_h_next;
+  logic [1:0][11:0] rate_v_next;
+
+  for (genvar c = 0; c < 2; c++) begin : g_rate_next
+    assign rate_h_next[c] = rate_h[next_h[c]];
+    assign rate_v_next[c] = rate_v[next_v[c]];
+  end
+
+  assign operand_next = {3'd0, {1'b0, rate_h_next[1][11:6], rate_h_next[0][5:0]}
+                             + {1'b0, rate_v_next[1][11:6], rate_v_next[0][5:0]}};
 
   always_ff @(posedge clk_decision) begin
     if (operand_load) begin
@@ -194,14 +235,18 @@ module ifs_decision (
     end
   end
 
-  // the low digit of the operand, in a copy for each half of the multiples
-  for (genvar c = 0; c < 2; c++) begin : g_operand_digit
+  // the low digit of the operand, as bits 1:0 for the low multiple (copies 0
+  // to 3) and bits 3:2 for the high one (copies 4 to 7), a copy for each
+  // quarter of a multiple
+  for (genvar c = 0; c < 8; c++) begin : g_operand_digit
+    localparam int LOW = 2 * (c / 4);
+
     (* keep *)
     always_ff @(posedge clk_decision) begin
       if (operand_load) begin
-        operand_digit[c] <= operand_next[3:0];
+        operand_digit[c] <= operand_next[LOW +: 2];
       end else if (multiply[2]) begin
-        operand_digit[c] <= operand[7:4];
+        operand_digit[c] <= operand[4 + LOW +: 2];
       end
     end
   end
@@ -217,17 +262,35 @@ module ifs_decision (
     endcase
   endfunction
 
+  logic [17:0] lambda_triple_next;
+
+  assign lambda_triple_next = {2'd0, lambda} + {1'd0, lambda, 1'b0};
+
   always_ff @(posedge clk_decision) begin
     if (prepare[0]) begin
-      lambda_triple <= {2'd0, lambda} + {1'd0, lambda, 1'b0};
+      lambda_triple[8:0] <= lambda_triple_next[8:0];
+    end
+    if (prepare[3]) begin
+      lambda_triple[17:9] <= lambda_triple_next[17:9];
     end
   end
 
-  // low halves of the multiples on digit copy 0, high halves on copy 1
-  assign multiple_low = {9'(lambda_multiple(operand_digit[1][1:0], lambda, lambda_triple) >> 9),
-                         9'(lambda_multiple(operand_digit[0][1:0], lambda, lambda_triple))};
-  assign multiple_high = {9'(lambda_multiple(operand_digit[1][3:2], lambda, lambda_triple) >> 9),
-                          9'(lambda_multiple(operand_digit[0][3:2], lambda, lambda_triple))};
+  logic [1:0][17:0] multiple;
+
+  for (genvar m = 0; m < 2; m++) begin : g_multiple
+    for (genvar q = 0; q < 4; q++) begin : g_quarter
+      localparam int LOW = 18 * q / 4;
+      localparam int HIGH = 18 * (q + 1) / 4;
+
+      logic [17:0] value;
+
+      assign value = lambda_multiple(operand_digit[4*m+q], lambda, lambda_triple);
+      assign multiple[m][HIGH-1:LOW] = value[HIGH-1:LOW];
+    end
+  end
+
+  assign multiple_low = multiple[0];
+  assign multiple_high = multiple[1];
   assign step_sum = {4'd0, accumulator} + {3'd0, multiple_low} + {1'd0, multiple_high, 2'd0};
 
   // product bits 7:0 are below the rounding point and are dropped
@@ -324,14 +387,23 @@ module ifs_decision (
     end
   end
 
-  for (genvar c = 0; c < 3; c++) begin : g_sequence
+  for (genvar c = 0; c < 4; c++) begin : g_prepare
     (* keep *)
     always_ff @(posedge clk_decision) begin
       if (rst) begin
         prepare[c] <= 1'b0;
-        multiply[c] <= 1'b0;
       end else begin
         prepare[c] <= start;
+      end
+    end
+  end
+
+  for (genvar c = 0; c < 3; c++) begin : g_multiply
+    (* keep *)
+    always_ff @(posedge clk_decision) begin
+      if (rst) begin
+        multiply[c] <= 1'b0;
+      end else begin
         multiply[c] <= multiply_next;
       end
     end

@@ -44,6 +44,8 @@ module ifs_fill (
   logic         ref_target;
   logic [8:0]   ref_count;
   logic [2:0]   ref_group;
+  logic [2:0]   ref_group_next;
+  logic [1:0]   ref_odd;
   logic [7:0]   ref_addr_even;
   logic [7:0]   ref_addr_odd;
   logic         ref_accept;
@@ -94,8 +96,8 @@ module ifs_fill (
         ref_addr_odd <= 8'd0;
       end else if (ref_accept && ref_keep) begin
         ref_count <= ref_count + 9'd1;
-        ref_group <= (ref_group == 3'd4) ? 3'd0 : ref_group + 3'd1;
-        if (ref_group[0]) begin
+        ref_group <= ref_group_next;
+        if (ref_odd[0]) begin
           ref_addr_odd <= ref_addr_odd + 8'd1;
         end else begin
           ref_addr_even <= ref_addr_even + 8'd1;
@@ -107,6 +109,22 @@ module ifs_fill (
   always_ff @(posedge clk) begin
     if (ref_accept) begin
       ref_target <= ref_window;
+    end
+  end
+
+  // copies of ref_group[0] for the address counters and the write stage
+  assign ref_group_next = ref_end ? 3'd0
+                        : (ref_accept && ref_keep) ? ((ref_group == 3'd4) ? 3'd0 : ref_group + 3'd1)
+                        : ref_group;
+
+  for (genvar c = 0; c < 2; c++) begin : g_ref_odd
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        ref_odd[c] <= 1'b0;
+      end else begin
+        ref_odd[c] <= ref_group_next[0];
+      end
     end
   end
 
@@ -128,8 +146,8 @@ module ifs_fill (
 
   // clk_stage runs while a beat is offered or staged
   always_ff @(posedge clk_stage) begin
-    ref_stage_sram <= {ref_window, ref_group[0]};
-    ref_stage_addr <= ref_group[0] ? ref_addr_odd : ref_addr_even;
+    ref_stage_sram <= {ref_window, ref_odd[1]};
+    ref_stage_addr <= ref_odd[1] ? ref_addr_odd : ref_addr_even;
     ref_stage_data <= ref_fill_data;
     ref_wr_addr <= ref_stage_addr;
     ref_wr_data <= ref_stage_data;

@@ -58,6 +58,25 @@ module ifs_horizontal_lane (
     end
   end
 
+  // a second copy of pixel bits 5 and 7 of every tap, for digit 3 and the
+  // top digit
+  logic [TAPS-1:0][1:0] window_copy;
+
+  for (genvar t = 0; t < TAPS; t++) begin : window_copy_tap
+    for (genvar b = 0; b < 2; b++) begin : window_copy_bit
+      localparam int N = 8 * t + 5 + 2 * b;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (seg_valid[N / 11]) begin
+          window_copy[t][b] <= seg_pixels[N];
+        end else begin
+          window_copy[t][b] <= window_next[N];
+        end
+      end
+    end
+  end
+
   for (genvar s = 0; s < 6; s++) begin : tap_slice
     always_ff @(posedge clk) begin
       if (seg_valid[8+s]) begin
@@ -90,7 +109,11 @@ module ifs_horizontal_lane (
       logic [10:0] magnitude;
       logic [10:0] product;
 
-      assign triple = pixel_bits[2*i +: 3];
+      if (i == 3) begin : high_digit
+        assign triple = {pixel_bits[8:7], window_copy[t][0]};
+      end else begin : low_digit
+        assign triple = pixel_bits[2*i +: 3];
+      end
       assign one = triple[1] ^ triple[0];
       assign two = (triple == 3'b100) || (triple == 3'b011);
       assign negative[i] = triple[2] & ~(triple[1] & triple[0]);
@@ -106,7 +129,7 @@ module ifs_horizontal_lane (
     end
 
     // the top digit is pixel bit 7 alone and never negative
-    assign top_product = {9{pixel[7]}} & taps[9*t +: 9];
+    assign top_product = {9{window_copy[t][1]}} & taps[9*t +: 9];
     assign product_rows[(5*t+4)*WIDTH +: WIDTH] =
         WIDTH'({~top_product[8], top_product[7:0], 1'b0, negative[3]} << 6);
   end

@@ -2,15 +2,17 @@
 // the same segment valid and tag, so one copy serves all of them: the lanes
 // keep only their datapath. (Per-lane copies were equal registers, which
 // synthesis merged into one.)
-module ifs_lane_control (
-  input  logic       clk,
-  input  logic       rst,
-  input  logic       seg_valid,
-  input  logic [6:0] seg_tag,
-  output logic       write_valid,
-  output logic [6:0] write_tag,
-  output logic [3:0] write_field,
-  output logic       write_last
+module ifs_lane_control #(
+  parameter int COPIES = 1
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   seg_valid,
+  input  logic [6:0]             seg_tag,
+  output logic                   write_valid,
+  output logic [6:0]             write_tag,
+  output logic [COPIES-1:0][3:0] write_field,
+  output logic                   write_last
 );
 
   // segment tag and column sequence, beside the lanes' segment load
@@ -55,9 +57,16 @@ module ifs_lane_control (
     end
   end
 
-  // beside the lanes' samples
+  // beside the lanes' samples, the field mask in a copy for each transpose
+  // buffer
+  for (genvar c = 0; c < COPIES; c++) begin : g_write_field
+    (* keep *)
+    always_ff @(posedge clk) begin
+      write_field[c] <= 4'b0001 << tree_column;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    write_field <= 4'b0001 << tree_column;
     write_tag <= tree_tag;
   end
 

@@ -6,7 +6,7 @@ module ifs_reference_read #(
   input  logic                  clk,
   input  logic                  rst,
 
-  input  logic [2:0]            ref_rd_valid,
+  input  logic [3:0]            ref_rd_valid,
   input  logic                  ref_rd_window,
   input  logic [6:0]            ref_rd_row,
   input  logic [6:0]            ref_rd_col,
@@ -38,8 +38,13 @@ module ifs_reference_read #(
     return 8 * (PIXELS + (1 << k) - 1);
   endfunction
 
+  // the largest shift stage counts three loads a bit, so its slices are narrower
+  function automatic int stage_slice(input int k);
+    return (k == 3) ? 8 : SLICE;
+  endfunction
+
   function automatic int stage_copies(input int k);
-    return (stage_width(k) + SLICE - 1) / SLICE;
+    return (stage_width(k) + stage_slice(k) - 1) / stage_slice(k);
   endfunction
 
   // bank addresses of the two groups that hold the segment
@@ -67,12 +72,14 @@ module ifs_reference_read #(
   always_ff @(posedge clk) begin
     if (ref_rd_valid[0]) begin
       sram_rd_addr_even <= row_even + {6'd0, group[2:1]} + {7'd0, group[0]};
+    end
+    if (ref_rd_valid[3]) begin
       sram_rd_addr_odd <= row_odd + {6'd0, group[2:1]};
     end
   end
 
   // request stage beside the SRAM read, then the read stage with the data
-  logic [3:0]              request_valid;
+  logic [4:0]              request_valid;
   logic [1:0]              request_window;
   logic [1:0]              request_odd_first;
   logic [3:0]              request_offset;
@@ -83,7 +90,7 @@ module ifs_reference_read #(
   logic [3:0]              read_offset;
   logic [6:0]              read_tag;
 
-  for (genvar c = 0; c < 4; c++) begin : g_request_valid
+  for (genvar c = 0; c < 5; c++) begin : g_request_valid
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -117,7 +124,7 @@ module ifs_reference_read #(
       if (rst) begin
         read_valid[c] <= 1'b0;
       end else begin
-        read_valid[c] <= request_valid[3];
+        read_valid[c] <= request_valid[4];
       end
     end
   end
@@ -145,7 +152,7 @@ module ifs_reference_read #(
   end
 
   always_ff @(posedge clk) begin
-    if (request_valid[3]) begin
+    if (request_valid[4]) begin
       read_offset <= request_offset;
       read_tag <= request_tag;
     end
@@ -218,18 +225,22 @@ module ifs_reference_read #(
 
   // align the segment, first pixel at the LSB, in four shift stages from the
   // largest, each as wide as the stages after it need
-  logic [4:0][SPAN-1:0] shifted;
-
-  assign shifted[4] = pair_q;
-
   for (genvar k = 0; k < 4; k++) begin : g_stage
+    logic [SPAN-1:0] source;
+    logic [SPAN-1:0] shifted;
+
+    if (k == 3) begin : g_first
+      assign source = pair_q;
+    end else begin : g_next
+      assign source = g_stage[k+1].shifted;
+    end
+
     for (genvar n = 0; n < stage_width(k); n++) begin : g_bit
-      assign shifted[k][n] = pair_offset[k][n / SLICE] ? shifted[k+1][n + 8 * (1 << k)]
-                                                       : shifted[k+1][n];
+      assign shifted[n] = pair_offset[k][n / stage_slice(k)] ? source[n + 8 * (1 << k)] : source[n];
     end
 
     for (genvar n = stage_width(k); n < SPAN; n++) begin : g_unused
-      assign shifted[k][n] = 1'b0;
+      assign shifted[n] = 1'b0;
     end
   end
 
@@ -239,7 +250,7 @@ module ifs_reference_read #(
 
     always_ff @(posedge clk) begin
       if (pair_valid[c]) begin
-        seg_pixels[HIGH-1:LOW] <= shifted[0][HIGH-1:LOW];
+        seg_pixels[HIGH-1:LOW] <= g_stage[0].shifted[HIGH-1:LOW];
       end
     end
   end

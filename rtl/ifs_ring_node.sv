@@ -10,8 +10,8 @@ module ifs_ring_node (
   input  logic        ring_rst_clk,
   input  logic        clk_cfg,
   output logic        cfg_wr_en,
-  output logic [7:0]  cfg_addr,
-  output logic [15:0] cfg_wdata,
+  output logic [1:0][7:0] cfg_addr,
+  output logic [3:0][11:0] cfg_wdata,
   output logic        cfg_gate_en,
   output logic [7:0]  gating_control,
   input  logic [11:0] cfg_rdata,
@@ -65,8 +65,9 @@ module ifs_ring_node (
   logic [7:0]  out_data_q;
 
   logic        request_clk;
-  logic [2:0]  state;
+  logic [7:0][2:0] state;
   logic [2:0]  next_state;
+  logic [5:1]  capture;
   logic        ack;
   logic [15:0] read_data;
   logic [11:0] rate_value;
@@ -199,8 +200,8 @@ module ifs_ring_node (
 
   // a transfer cut by rst starts again when rst ends, because rst clears the tables
   always_comb begin
-    next_state = state;
-    case (state)
+    next_state = state[0];
+    case (state[0])
       STATE_IDLE: begin
         if (request_clk && !rst) begin
           next_state = hold_read ? STATE_FETCH : STATE_GATE;
@@ -221,40 +222,72 @@ module ifs_ring_node (
 
   always_ff @(posedge clk) begin
     if (ring_rst_clk) begin
-      state <= STATE_IDLE;
       ack <= 1'b0;
       cfg_gate_en <= 1'b0;
       cfg_wr_en <= 1'b0;
     end else begin
-      state <= next_state;
       ack <= next_state == STATE_DONE;
       cfg_gate_en <= next_state == STATE_GATE;
       cfg_wr_en <= next_state == STATE_WRITE;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == STATE_IDLE && next_state != STATE_IDLE) begin
-      cfg_addr <= hold_addr;
-      cfg_wdata <= hold_data;
+  // The state is copied for the registers that it enables: 0 runs the
+  // sequence, 1 to 4 load the write data copies, 5 the address, 6 the rate
+  // value and 7 the read data. A transfer leaves idle exactly when
+  // request_clk is high outside rst, so the loads test that directly.
+  for (genvar c = 0; c < 8; c++) begin : g_state
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (ring_rst_clk) begin
+        state[c] <= STATE_IDLE;
+      end else begin
+        state[c] <= next_state;
+      end
+    end
+
+    if (c > 0 && c < 6) begin : g_capture
+      assign capture[c] = state[c] == STATE_IDLE && request_clk && !rst;
+    end
+  end
+
+  // the address in a copy for each half of the rate tables, copy 0 also
+  // for the register read and the gating write
+  for (genvar c = 0; c < 2; c++) begin : g_cfg_addr
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (capture[5]) begin
+        cfg_addr[c] <= hold_addr;
+      end
+    end
+  end
+
+  // the write data in a copy for each quarter of the rate tables; bits 15:12
+  // reach no register
+  for (genvar c = 0; c < 4; c++) begin : g_cfg_wdata
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (capture[1+c]) begin
+        cfg_wdata[c] <= hold_data[11:0];
+      end
     end
   end
 
   // register read, the rate table mux gets a cycle of its own
   always_ff @(posedge clk) begin
-    if (state == STATE_FETCH) begin
+    if (state[6] == STATE_FETCH) begin
       rate_value <= cfg_rdata;
     end
   end
 
-  assign register_value = !cfg_addr[7]                ? {4'd0, rate_value}
-                        : (cfg_addr == ADDRESS_GATING)  ? {8'd0, gating_control}
-                        : (cfg_addr == ADDRESS_STATUS)  ? status
-                        : (cfg_addr == ADDRESS_RESULTS) ? result_count
+  assign register_value = !cfg_addr[0][7]                ? {4'd0, rate_value}
+                        : (cfg_addr[0] == ADDRESS_GATING)  ? {8'd0, gating_control}
+                        : (cfg_addr[0] == ADDRESS_STATUS)  ? status
+                        : (cfg_addr[0] == ADDRESS_RESULTS) ? result_count
                         : 16'd0;
 
   always_ff @(posedge clk) begin
-    if (state == STATE_READ) begin
+    if (state[7] == STATE_READ) begin
       read_data <= register_value;
     end
   end
@@ -263,8 +296,8 @@ module ifs_ring_node (
   always_ff @(posedge clk_cfg) begin
     if (rst) begin
       gating_control <= 8'd0;
-    end else if (cfg_wr_en && cfg_addr == ADDRESS_GATING) begin
-      gating_control <= cfg_wdata[7:0];
+    end else if (cfg_wr_en && cfg_addr[0] == ADDRESS_GATING) begin
+      gating_control <= cfg_wdata[0][7:0];
     end
   end
 

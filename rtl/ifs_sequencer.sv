@@ -19,7 +19,7 @@ module ifs_sequencer #(
   output logic [1:0]   ref_empty,
   output logic [1:0]   src_empty,
 
-  output logic [2:0]   ref_rd_valid,
+  output logic [3:0]   ref_rd_valid,
   output logic         ref_rd_window,
   output logic [6:0]   ref_rd_row,
   output logic [6:0]   ref_rd_col,
@@ -210,7 +210,7 @@ module ifs_sequencer #(
   logic [6:0]  fe_row0;
   logic [6:0]  fe_row;
   logic [6:0]  fe_col;
-  logic [2:0][3:0] fe_fx;
+  logic [5:0][3:0] fe_fx;
   logic [3:0]  fe_fy;
   logic        fe_src_buffer;
   logic        fe_src_last;
@@ -244,6 +244,7 @@ module ifs_sequencer #(
   logic [4:0]  be_next;
   logic        be_next_next;
   logic [2:0]  be_tap;
+  logic [2:0]  be_tap_next;
   logic [4:0]  be_y;
   logic [4:0]  be_rows_left;
   logic        be_first;
@@ -448,8 +449,8 @@ module ifs_sequencer #(
     end
   end
 
-  // a copy of the horizontal phase for each kernel's table
-  for (genvar k = 0; k < 3; k++) begin : g_fe_fx
+  // a copy of the horizontal phase for each half of each kernel's table
+  for (genvar k = 0; k < 6; k++) begin : g_fe_fx
     (* keep *)
     always_ff @(posedge clk) begin
       if (job_start) begin
@@ -461,16 +462,22 @@ module ifs_sequencer #(
   // the lanes take the coefficients with the segment, and the previous job's
   // last segment leaves the reference read before this job's first request
   for (genvar k = 0; k < 3; k++) begin : g_front_coef
+    logic [35:0] low_taps;
+    logic [35:0] high_taps;
+
+    assign low_taps = 36'(subpel(2'(k), fe_fx[2*k]));
+    assign high_taps = 36'(subpel(2'(k), fe_fx[2*k+1]) >> 36);
+
     always_ff @(posedge clk) begin
       if (fe_pass_start && fe_q == 3'd0) begin
-        front_coef[72*k +: 72] <= subpel(2'(k), fe_fx[k]);
+        front_coef[72*k +: 72] <= {high_taps, low_taps};
       end
     end
   end
 
-  // reference read requests, the valid in three copies for the address,
-  // request and enable registers of the reference read
-  for (genvar c = 0; c < 3; c++) begin : g_ref_rd_valid
+  // reference read requests, the valid in four copies for the even address,
+  // the request, the enables and the odd address of the reference read
+  for (genvar c = 0; c < 4; c++) begin : g_ref_rd_valid
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -657,20 +664,20 @@ module ifs_sequencer #(
   end
 
   // tap index, the sequencer's own and three copies for every engine, one
-  // for each third of its coefficient select
+  // for each third of its coefficient select. The copies take the next value
+  // of the sequencer's own, so that the enable is formed once rather than in
+  // each copy's hold mux.
+  assign be_tap_next = active_n ? t_n : be_tap;
+
   always_ff @(posedge clk) begin
-    if (active_n) begin
-      be_tap <= t_n;
-    end
+    be_tap <= be_tap_next;
   end
 
   for (genvar e = 0; e < 9; e++) begin : g_tap_index
     for (genvar g = 0; g < 3; g++) begin : g_group
       (* keep *)
       always_ff @(posedge clk) begin
-        if (active_n) begin
-          tap_index[e][g] <= t_n;
-        end
+        tap_index[e][g] <= be_tap_next;
       end
     end
   end
@@ -710,6 +717,12 @@ module ifs_sequencer #(
   end
 
   // decision entries in job order
+  logic [4:2][31:0] info_next;
+
+  for (genvar c = 2; c < 5; c++) begin : g_info_next
+    assign info_next[c] = rec_info[be_next[c]];
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       job_push <= 1'b0;
@@ -722,8 +735,7 @@ module ifs_sequencer #(
     if (error_push) begin
       job_info <= {head_error_q, head_info};
     end else if (be_push) begin
-      job_info <= {3'd0, rec_info[be_next[4]][31:20], rec_info[be_next[3]][19:8],
-                   rec_info[be_next[2]][7:0]};
+      job_info <= {3'd0, info_next[4][31:20], info_next[3][19:8], info_next[2][7:0]};
     end
   end
 
@@ -785,7 +797,7 @@ module ifs_sequencer #(
   logic [1:0]      ref_busy;
   logic [1:0]      src_busy;
 
-  assign front_busy = fe_pass | ref_rd_valid[0];
+  assign front_busy = fe_pass | ref_rd_valid[2];
   assign back_busy = (rec_valid != 2'b00) | tb_ren;
   assign decision_busy = (slots_used != 2'd0) | (head_decoded & (head_error_q != 3'd0));
 

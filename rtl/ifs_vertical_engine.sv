@@ -75,17 +75,18 @@ module ifs_vertical_engine #(
   end
 
   // read stage, registered with the read address. The digit registers are
-  // copied for each lane (negative) or pair of lanes (one and two), and the
-  // first-tap flag for each lane's sum and carry selects.
+  // copied for each lane (one and negative) or pair of lanes (two), and the
+  // first-tap flag for each half of a lane's sum select and for its carry
+  // select.
   logic [PH-1:0][DIGITS-1:0]              next_one;
   logic [PH-1:0][DIGITS-1:0]              next_two;
-  logic [PAIRS-1:0][PH-1:0][DIGITS-1:0]   booth_one;
+  logic [LANES-1:0][PH-1:0][DIGITS-1:0]   booth_one;
   logic [PAIRS-1:0][PH-1:0][DIGITS-1:0]   booth_two;
   logic [LANES-1:0][DIGITS-1:0]           booth_negative;
   logic [DIGITS-2:0]                      booth_sign;
   logic [3:0]                             read_top_count;
   logic                                   read_valid;
-  logic [2*LANES-1:0]                     read_first;
+  logic [3*LANES-1:0]                     read_first;
   logic                                   read_last;
   logic                      read_phase;
   logic                      row_job_first;
@@ -102,7 +103,6 @@ module ifs_vertical_engine #(
   for (genvar c = 0; c < PAIRS; c++) begin : g_booth_pair
     (* keep *)
     always_ff @(posedge clk) begin
-      booth_one[c] <= next_one;
       booth_two[c] <= next_two;
     end
   end
@@ -110,6 +110,7 @@ module ifs_vertical_engine #(
   for (genvar c = 0; c < LANES; c++) begin : g_booth_lane
     (* keep *)
     always_ff @(posedge clk) begin
+      booth_one[c] <= next_one;
       booth_negative[c] <= {DIGITS{tap_valid}} & digit_negative;
     end
   end
@@ -134,7 +135,7 @@ module ifs_vertical_engine #(
     end
   end
 
-  for (genvar c = 0; c < 2 * LANES; c++) begin : g_read_first
+  for (genvar c = 0; c < 3 * LANES; c++) begin : g_read_first
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -235,12 +236,12 @@ module ifs_vertical_engine #(
       logic [14:0] product;
 
       if (PH == 2) begin : paired
-        assign select = ({14{booth_one[lane/2][0][i]}} & sample[0][14:1])
+        assign select = ({14{booth_one[lane][0][i]}} & sample[0][14:1])
                       | ({14{booth_two[lane/2][0][i]}} & sample[0][13:0])
-                      | ({14{booth_one[lane/2][1][i]}} & sample[1][14:1])
+                      | ({14{booth_one[lane][1][i]}} & sample[1][14:1])
                       | ({14{booth_two[lane/2][1][i]}} & sample[1][13:0]);
       end else begin : single
-        assign select = ({14{booth_one[lane/2][0][i]}} & sample[0][14:1])
+        assign select = ({14{booth_one[lane][0][i]}} & sample[0][14:1])
                       | ({14{booth_two[lane/2][0][i]}} & sample[0][13:0]);
       end
 
@@ -257,8 +258,9 @@ module ifs_vertical_engine #(
       end
     end
 
-    assign sum_in = read_first[2*lane] ? load_value : accum_sum;
-    assign carry_in = read_first[2*lane+1] ? '0 : accum_carry;
+    assign sum_in = {read_first[3*lane+1] ? load_value[WIDTH-1:11] : accum_sum[WIDTH-1:11],
+                     read_first[3*lane] ? load_value[10:0] : accum_sum[10:0]};
+    assign carry_in = read_first[3*lane+2] ? '0 : accum_carry;
 
     // 7:2 carry-save compression in four full-adder levels
     assign {level1_carry_a, level1_sum_a} = compress(row[0], row[1], row[2]);
