@@ -334,6 +334,85 @@ cycle ``n`` is registered beside the gate at edge ``n+1`` and opens edge ``n+2``
 edge that its group needs and stays high until the group's last output strobe
 has fallen.
 
+Duplicated registers: no datapath register may drive more than 32 loads in the
+layout, counted through buffers and inverters. A register that steers or feeds
+more is therefore built as several equal copies, each placed by its own group
+of loads. The copies share the original's next-state logic, enable, reset and
+clock gate, and carry ``(* keep *)`` so that synthesis does not merge them
+back into one. The interface tables above give one copy; the copies are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - register
+     - copies
+     - loads of each copy
+   * - ``seg_valid``
+     - 43
+     - eleven window bits or twelve tap bits of one lane (fourteen a lane),
+       and the lane control
+   * - reference read ``read_window``, ``read_odd_first``
+     - 22, 18
+     - twelve bits of the window select or the group order
+   * - reference read ``pair_offset``
+     - 44
+     - one slice of one aligner stage, which shifts by 8, 4, 2 and 1 pixels in
+       that order
+   * - reference read ``request_valid``, ``request_window``,
+       ``request_odd_first``, ``read_valid``, ``pair_valid``
+     - 5, 2, 2, 3, 5
+     - the copies above, and the segment in slices of 22 bits
+   * - ``ref_rd_valid``
+     - 4
+     - the even address, the request, the read enables, the odd address
+   * - ``tap_valid``, ``tap_index``
+     - 9, 27
+     - one engine; a third of one engine's coefficient select
+   * - engine ``read_first``, ``accum_done``
+     - 12, 4
+     - half a lane's sum select or its carry select; a lane's residuals
+   * - engine ``booth_one``, ``booth_negative``, ``booth_two``
+     - 4, 4, 2
+     - one lane, or two lanes for ``booth_two``
+   * - ``src_pixels``
+     - 5
+     - two engines (the last copy one); the buffer select and the pixel enable
+       in 11 and 14 copies of twelve bits each
+   * - SATD ``transform_valid``, ``magnitude_valid``, ``pair_clear``
+     - 4, 9, 2
+     - one element of the even store, half an element of the pair store, half
+       the running sum
+   * - sequencer ``fe_half``, ``be_next``, ``fe_fx``
+     - 7, 5, 6
+     - parts of the pass records; half a kernel's horizontal taps
+   * - decision ``compare``, ``prepare``, ``multiply``, ``product_ready``,
+       ``rate_cost_ready``, ``read_slot``, ``next_h``, ``next_v``
+     - 21, 4, 3, 2, 2, 4, 2, 2
+     - twelve bits of the total shift, the best registers, and halves of the
+       other registers of the selection
+   * - decision ``operand`` bits 3:0 (``operand_digit``)
+     - 4
+     - bits 1:0 or 3:2, for half of one of the two rate multiples
+   * - ``res_push``, result queue ``spare_valid``
+     - 7, 7
+     - the queue control, and a third of the head or spare word
+   * - ``cfg_wdata`` bits 11:0, ring node ``state``
+     - 4, 8
+     - a quarter of the rate tables; the sequence and each register that the
+       state enables
+   * - lane control ``write_field``
+     - 3
+     - one transpose buffer's write mask
+   * - lane ``window`` bits 5 and 7 of each tap, fill ``ref_group[0]``
+     - 2, 3
+     - digit 3 and the top digit apart from the lower digits; the counter,
+       the address counters and the write stage (``ref_odd``)
+
+The rate tables decode ``cfg_addr`` into two one-hot halves (bits 2:0 and
+6:3) that all entries share, for the write and for the read, so the address
+bits drive the decoders rather than a 96-entry read mux.
+
 Clocks and gates
 ----------------
 
@@ -563,7 +642,7 @@ the cycle that issues tap 0 of an output row.
      - SRAM read data, window select and group order
    * - m+4
      - ``seg_pixels``, ``seg_tag``, ``seg_valid``
-     - 16-way byte aligner
+     - 16-way byte aligner in four shift stages
    * - m+5
      - lane ``window``, ``taps``; lane control ``tag``, ``column``
      - segment and coefficient load
@@ -605,6 +684,15 @@ flip-flop, so each held register bit costs a multiplexer as well. ``VERT_TAPS``
 2 gives 72,240 cells and misses the throughput target, and ``VERT_TAPS`` 8 gives
 135,833 cells and twelve macros, over the ceiling of 100,000, so ``VERT_TAPS`` 4
 is the only value that meets every target.
+
+The duplicated registers raise this to 84,750 cells, 9,952 flip-flops and
+10,903 um2 of cell area at synthesis (``make synth`` on the RTL after the
+fanout change, no layout yet), against 84,115 cells, 8,882 flip-flops and
+10,671 um2 for the RTL of run r09 by the same count. Counted the way the
+fanout check counts, 18 registers of that netlist still drive more than 32
+loads: the merged sign bits ``back_coef[52]``, ``back_coef[197]`` (43 each)
+and ``back_coef[89]`` (34), and the copies of lane ``window`` bits 5 and 7 of
+some taps (34 to 37). The layout adds one scan load to every register.
 
 Floorplan
 ---------
@@ -738,3 +826,8 @@ Changes after the freeze, each with its reason:
        cycle 0 of its random runs, on lane 2's transpose write address:
        synthesis had merged the lanes' equal control registers into one, so
        from a random start the RTL's six copies and the netlist's one differ
+   * - registers that drive more than 32 loads built as kept copies (see
+       Units), the aligner in four shift stages from the largest, and the rate
+       tables' address decoded in two shared one-hot halves
+     - the project's fanout check on the layout of run r09 found 278 of 8,866
+       registers over 32 loads, worst ``u_reference_read/seg_valid`` with 954

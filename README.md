@@ -111,7 +111,14 @@ report` gives cell counts, placed timing and a picture, and `VERT_TAPS=2` or
 The RTL is frozen as of the first full pass (run r07). A later RTL change needs
 a reason from a report, a review or a failing test, written in its commit. The
 changes since, with their reasons, are listed in the specification's RTL
-freeze section (doc/spec.rst).
+freeze section (doc/spec.rst):
+
+- the lanes' column sequence and write control in one shared
+  `ifs_lane_control`, because synthesis merged the lanes' equal copies (run
+  r07, sign-off rtl check)
+- kept copies of every register that drives more than 32 loads, because the
+  fanout check of run r09 found 278 such registers (worst
+  `u_reference_read/seg_valid`, 954 loads)
 
 ## Open items
 
@@ -125,7 +132,10 @@ freeze section (doc/spec.rst).
   -53.1 ps on the rerouted layout in run r09). The swap stage mends that with
   threshold swaps only.
 - Clock-tree slew, stage slack spread and datapath fanout miss their targets
-  (see `signoff/pending`). The fanout and the spread need RTL work:
-  duplicated registers for the selects, valids and broadcast pixels, and
-  stages of more even depth.
+  (see `signoff/pending`). The RTL now has duplicated registers for the
+  selects, valids and broadcast pixels. At synthesis they leave 18 registers
+  over 32 loads (three merged `back_coef` sign bits and some lane window bit
+  copies, worst 43), against 275 before; no layout has been built from this
+  RTL yet, so the r09 figures above still stand. The spread also needs stages
+  of more even depth.
 - The cell count is about 1.7 times the planned 50,000.
