@@ -99,7 +99,7 @@ module ifs #(
   logic         tb_ren;
   logic [6:0]   tb_raddr;
   logic [8:0]   tap_valid;
-  logic [8:0][2:0][2:0] tap_index;
+  logic [8:0][3:0][2:0] tap_index;
   logic         tap_phase;
   logic         tap_job_first;
   logic         tap_job_last;
@@ -174,7 +174,7 @@ module ifs #(
 
   // ring node and configuration
   logic             cfg_wr_en;
-  logic [1:0][7:0]  cfg_addr;
+  logic [3:0][7:0]  cfg_addr;
   logic [3:0][11:0] cfg_wdata;
   logic             cfg_gate_en;
   logic [7:0]       gating_control;
@@ -365,9 +365,9 @@ module ifs #(
     );
   end
 
-  // front end, with fourteen copies of the segment valid for every lane and
+  // front end, with eighteen copies of the segment valid for every lane and
   // one for the lane control
-  localparam int SEG_COPIES = 14 * 3 * SP + 1;
+  localparam int SEG_COPIES = 18 * 3 * SP + 1;
 
   logic [SEG_COPIES-1:0] seg_valid;
   logic [8*(7+4*SP)-1:0] seg_pixels;
@@ -423,7 +423,7 @@ module ifs #(
 
       ifs_horizontal_lane u_lane (
         .clk        (clk_front),
-        .seg_valid  (seg_valid[14*(SP*h+j) +: 14]),
+        .seg_valid  (seg_valid[18*(SP*h+j) +: 18]),
         .seg_pixels (seg_pixels[32*j +: 88]),
         .coef       (front_coef[72*h +: 72]),
         .sample     (sample)
@@ -513,7 +513,7 @@ module ifs #(
     .total_valid (pair_total_valid[0]),
     .totals      (totals),
     .cfg_wr_en   (cfg_wr_en),
-    .cfg_addr    (cfg_addr),
+    .cfg_addr    (cfg_addr[2:1]),
     .cfg_wdata   (cfg_wdata),
     .cfg_rdata   (cfg_rdata),
     .res_push    (res_push),

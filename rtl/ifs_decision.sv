@@ -7,7 +7,7 @@ module ifs_decision (
   input  logic         total_valid,
   input  logic [215:0] totals,
   input  logic         cfg_wr_en,
-  input  logic [1:0][7:0] cfg_addr,
+  input  logic [2:1][7:0] cfg_addr,
   input  logic [3:0][11:0] cfg_wdata,
   output logic [11:0]  cfg_rdata,
   output logic [6:0]   res_push,
@@ -81,11 +81,11 @@ module ifs_decision (
   // The address is decoded in two one-hot halves that the entries share, so
   // that its bits drive a few decode gates rather than the whole read mux,
   // and each quarter of the tables takes its own copy of the write data.
-  assign rate_write = cfg_wr_en & ~cfg_addr[0][7];
+  assign rate_write = cfg_wr_en & ~cfg_addr[1][7];
 
   for (genvar h = 0; h < 2; h++) begin : g_decode
-    assign entry_low[h] = 8'd1 << cfg_addr[h][2:0];
-    assign entry_high[h] = (cfg_addr[h][6] == 1'(h)) ? 8'd1 << cfg_addr[h][5:3] : 8'd0;
+    assign entry_low[h] = 8'd1 << cfg_addr[1+h][2:0];
+    assign entry_high[h] = (cfg_addr[1+h][6] == 1'(h)) ? 8'd1 << cfg_addr[1+h][5:3] : 8'd0;
   end
 
   for (genvar q = 0; q < 4; q++) begin : g_rate_data
@@ -114,7 +114,7 @@ module ifs_decision (
     for (int entry = 0; entry < 128; entry++) begin
       cfg_rdata = cfg_rdata | entry_read[entry];
     end
-    if (cfg_addr[1][7]) begin
+    if (cfg_addr[2][7]) begin
       cfg_rdata = 12'd0;
     end
   end

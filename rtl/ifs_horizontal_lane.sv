@@ -1,6 +1,6 @@
 module ifs_horizontal_lane (
   input  logic        clk,
-  input  logic [13:0] seg_valid,
+  input  logic [17:0] seg_valid,
   input  logic [87:0] seg_pixels,
   input  logic [71:0] coef,
   output logic [15:0] sample
@@ -48,39 +48,41 @@ module ifs_horizontal_lane (
 
   assign window_next = {8'd0, window[87:8]};
 
-  for (genvar s = 0; s < 8; s++) begin : window_slice
-    always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
       if (seg_valid[s]) begin
         window[11*s +: 11] <= seg_pixels[11*s +: 11];
       end else begin
         window[11*s +: 11] <= window_next[11*s +: 11];
       end
     end
-  end
-
-  // a second copy of pixel bits 5 and 7 of every tap, for digit 3 and the
-  // top digit
-  logic [TAPS-1:0][1:0] window_copy;
-
-  for (genvar t = 0; t < TAPS; t++) begin : window_copy_tap
-    for (genvar b = 0; b < 2; b++) begin : window_copy_bit
-      localparam int N = 8 * t + 5 + 2 * b;
-
-      (* keep *)
-      always_ff @(posedge clk) begin
-        if (seg_valid[N / 11]) begin
-          window_copy[t][b] <= seg_pixels[N];
-        end else begin
-          window_copy[t][b] <= window_next[N];
-        end
+    for (int s = 0; s < 6; s++) begin
+      if (seg_valid[8+s]) begin
+        taps[12*s +: 12] <= coef[12*s +: 12];
       end
     end
   end
 
-  for (genvar s = 0; s < 6; s++) begin : tap_slice
-    always_ff @(posedge clk) begin
-      if (seg_valid[8+s]) begin
-        taps[12*s +: 12] <= coef[12*s +: 12];
+  // The odd pixel bits each feed two digits, so every tap has copies of
+  // them: bit 3 for digit 2, bit 5 for each half of digit 3 and bit 7 for
+  // each half of the top digit. They load on segment valid copies 14 to 17.
+  function automatic int copy_bit(input int c);
+    return (c == 0) ? 3 : (c < 3) ? 5 : 7;
+  endfunction
+
+  logic [TAPS-1:0][4:0] window_copy;
+
+  for (genvar t = 0; t < TAPS; t++) begin : window_copy_tap
+    for (genvar c = 0; c < 5; c++) begin : window_copy_bit
+      localparam int N = 8 * t + copy_bit(c);
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (seg_valid[14 + (5 * t + c) / 10]) begin
+          window_copy[t][c] <= seg_pixels[N];
+        end else begin
+          window_copy[t][c] <= window_next[N];
+        end
       end
     end
   end
@@ -104,21 +106,36 @@ module ifs_horizontal_lane (
 
     for (genvar i = 0; i < 4; i++) begin : digit
       logic [2:0]  triple;
+      logic [2:0]  triple_upper;
       logic        one;
       logic        two;
+      logic        one_upper;
+      logic        two_upper;
+      logic        negative_upper;
       logic [10:0] magnitude;
       logic [10:0] product;
 
+      // bits 10:6 of digit 3 come from the second copy of pixel bit 5
       if (i == 3) begin : high_digit
-        assign triple = {pixel_bits[8:7], window_copy[t][0]};
+        assign triple = {pixel_bits[8:7], window_copy[t][1]};
+        assign triple_upper = {pixel_bits[8:7], window_copy[t][2]};
+      end else if (i == 2) begin : middle_digit
+        assign triple = {pixel_bits[6:5], window_copy[t][0]};
+        assign triple_upper = triple;
       end else begin : low_digit
         assign triple = pixel_bits[2*i +: 3];
+        assign triple_upper = triple;
       end
+
       assign one = triple[1] ^ triple[0];
       assign two = (triple == 3'b100) || (triple == 3'b011);
       assign negative[i] = triple[2] & ~(triple[1] & triple[0]);
-      assign magnitude = ({11{one}} & multiple) | ({11{two}} & {multiple[9:0], 1'b0});
-      assign product = magnitude ^ {11{negative[i]}};
+      assign one_upper = triple_upper[1] ^ triple_upper[0];
+      assign two_upper = (triple_upper == 3'b100) || (triple_upper == 3'b011);
+      assign negative_upper = triple_upper[2] & ~(triple_upper[1] & triple_upper[0]);
+      assign magnitude[5:0] = ({6{one}} & multiple[5:0]) | ({6{two}} & {multiple[4:0], 1'b0});
+      assign magnitude[10:6] = ({5{one_upper}} & multiple[10:6]) | ({5{two_upper}} & multiple[9:5]);
+      assign product = magnitude ^ {{5{negative_upper}}, {6{negative[i]}}};
 
       if (i == 0) begin : first_row
         assign product_rows[(5*t)*WIDTH +: WIDTH] = WIDTH'({~product[10], product[9:0]});
@@ -129,7 +146,7 @@ module ifs_horizontal_lane (
     end
 
     // the top digit is pixel bit 7 alone and never negative
-    assign top_product = {9{window_copy[t][1]}} & taps[9*t +: 9];
+    assign top_product = {{4{window_copy[t][4]}}, {5{window_copy[t][3]}}} & taps[9*t +: 9];
     assign product_rows[(5*t+4)*WIDTH +: WIDTH] =
         WIDTH'({~top_product[8], top_product[7:0], 1'b0, negative[3]} << 6);
   end

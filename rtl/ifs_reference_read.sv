@@ -84,7 +84,7 @@ module ifs_reference_read #(
   logic [1:0]              request_odd_first;
   logic [3:0]              request_offset;
   logic [6:0]              request_tag;
-  logic [2:0]              read_valid;
+  logic [3:0]              read_valid;
   logic [DATA_COPIES-1:0]  read_window;
   logic [ORDER_COPIES-1:0] read_odd_first;
   logic [3:0]              read_offset;
@@ -118,7 +118,7 @@ module ifs_reference_read #(
     end
   end
 
-  for (genvar c = 0; c < 3; c++) begin : g_read_valid
+  for (genvar c = 0; c < 4; c++) begin : g_read_valid
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -190,7 +190,7 @@ module ifs_reference_read #(
       if (rst) begin
         pair_valid[c] <= 1'b0;
       end else begin
-        pair_valid[c] <= read_valid[2];
+        pair_valid[c] <= read_valid[3];
       end
     end
   end
@@ -199,7 +199,7 @@ module ifs_reference_read #(
     for (genvar c = 0; c < stage_copies(k); c++) begin : g_copy
       (* keep *)
       always_ff @(posedge clk) begin
-        if (read_valid[k / 2]) begin
+        if (read_valid[(k < 2) ? 0 : k - 1]) begin
           pair_offset[k][c] <= read_offset[k];
         end
       end
@@ -207,7 +207,7 @@ module ifs_reference_read #(
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid[2]) begin
+    if (read_valid[3]) begin
       pair_tag <= read_tag;
     end
   end
@@ -226,17 +226,15 @@ module ifs_reference_read #(
   // align the segment, first pixel at the LSB, in four shift stages from the
   // largest, each as wide as the stages after it need
   for (genvar k = 0; k < 4; k++) begin : g_stage
-    logic [SPAN-1:0] source;
     logic [SPAN-1:0] shifted;
 
-    if (k == 3) begin : g_first
-      assign source = pair_q;
-    end else begin : g_next
-      assign source = g_stage[k+1].shifted;
-    end
-
     for (genvar n = 0; n < stage_width(k); n++) begin : g_bit
-      assign shifted[n] = pair_offset[k][n / stage_slice(k)] ? source[n + 8 * (1 << k)] : source[n];
+      if (k == 3) begin : g_first
+        assign shifted[n] = pair_offset[k][n / stage_slice(k)] ? pair_q[n + 64] : pair_q[n];
+      end else begin : g_next
+        assign shifted[n] = pair_offset[k][n / stage_slice(k)] ? g_stage[k+1].shifted[n + 8 * (1 << k)]
+                                                                : g_stage[k+1].shifted[n];
+      end
     end
 
     for (genvar n = stage_width(k); n < SPAN; n++) begin : g_unused

@@ -10,7 +10,7 @@ module ifs_ring_node (
   input  logic        ring_rst_clk,
   input  logic        clk_cfg,
   output logic        cfg_wr_en,
-  output logic [1:0][7:0] cfg_addr,
+  output logic [3:0][7:0] cfg_addr,
   output logic [3:0][11:0] cfg_wdata,
   output logic        cfg_gate_en,
   output logic [7:0]  gating_control,
@@ -251,9 +251,9 @@ module ifs_ring_node (
     end
   end
 
-  // the address in a copy for each half of the rate tables, copy 0 also
-  // for the register read and the gating write
-  for (genvar c = 0; c < 2; c++) begin : g_cfg_addr
+  // the address in a copy for each half of the register read (0 and 3) and
+  // for each half of the rate tables (1 and 2)
+  for (genvar c = 0; c < 4; c++) begin : g_cfg_addr
     (* keep *)
     always_ff @(posedge clk) begin
       if (capture[5]) begin
@@ -280,11 +280,18 @@ module ifs_ring_node (
     end
   end
 
-  assign register_value = !cfg_addr[0][7]                ? {4'd0, rate_value}
-                        : (cfg_addr[0] == ADDRESS_GATING)  ? {8'd0, gating_control}
-                        : (cfg_addr[0] == ADDRESS_STATUS)  ? status
-                        : (cfg_addr[0] == ADDRESS_RESULTS) ? result_count
-                        : 16'd0;
+  for (genvar h = 0; h < 2; h++) begin : g_register_value
+    localparam int C = 3 * h;
+
+    logic [15:0] value;
+
+    assign value = !cfg_addr[C][7]                ? {4'd0, rate_value}
+                 : (cfg_addr[C] == ADDRESS_GATING)  ? {8'd0, gating_control}
+                 : (cfg_addr[C] == ADDRESS_STATUS)  ? status
+                 : (cfg_addr[C] == ADDRESS_RESULTS) ? result_count
+                 : 16'd0;
+    assign register_value[8*h +: 8] = value[8*h +: 8];
+  end
 
   always_ff @(posedge clk) begin
     if (state[7] == STATE_READ) begin

@@ -31,7 +31,7 @@ module ifs_sequencer #(
   output logic         tb_ren,
   output logic [6:0]   tb_raddr,
   output logic [8:0]   tap_valid,
-  output logic [8:0][2:0][2:0] tap_index,
+  output logic [8:0][3:0][2:0] tap_index,
   output logic         tap_phase,
   output logic         tap_job_first,
   output logic         tap_job_last,
@@ -663,18 +663,20 @@ module ifs_sequencer #(
     end
   end
 
-  // tap index, the sequencer's own and three copies for every engine, one
-  // for each third of its coefficient select. The copies take the next value
-  // of the sequencer's own, so that the enable is formed once rather than in
-  // each copy's hold mux.
+  // Tap index, the sequencer's own and four copies for every engine, one for
+  // each group of bits of its coefficient select. The copies take the next
+  // value of the sequencer's own, so that the enable is formed once rather
+  // than in each copy's hold mux. The sequencer's own is kept as well, or
+  // synthesis would merge it into a copy.
   assign be_tap_next = active_n ? t_n : be_tap;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     be_tap <= be_tap_next;
   end
 
   for (genvar e = 0; e < 9; e++) begin : g_tap_index
-    for (genvar g = 0; g < 3; g++) begin : g_group
+    for (genvar g = 0; g < 4; g++) begin : g_group
       (* keep *)
       always_ff @(posedge clk) begin
         tap_index[e][g] <= be_tap_next;
@@ -709,10 +711,28 @@ module ifs_sequencer #(
     end
   end
 
-  // vertical kernels change with the first tap of a job
-  always_ff @(posedge clk) begin
-    if (be_push) begin
-      back_coef <= kernel_set(rec_fy[be_next[2]]);
+  // Vertical kernels change with the first tap of a job. Bits 8 to 4 of the
+  // small taps are equal at every phase, and synthesis would merge them into
+  // one register that feeds three engines five times over, so they are
+  // kept apart.
+  logic [215:0] back_coef_next;
+
+  assign back_coef_next = kernel_set(rec_fy[be_next[2]]);
+
+  for (genvar n = 0; n < 216; n++) begin : g_back_coef
+    if (n % 9 >= 4) begin : g_upper
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (be_push) begin
+          back_coef[n] <= back_coef_next[n];
+        end
+      end
+    end else begin : g_lower
+      always_ff @(posedge clk) begin
+        if (be_push) begin
+          back_coef[n] <= back_coef_next[n];
+        end
+      end
     end
   end
 

@@ -6,7 +6,7 @@ module ifs_vertical_engine #(
   input  logic             rst,
   input  logic [64*SP-1:0] rdata,
   input  logic             tap_valid,
-  input  logic [2:0][2:0]  tap_index,
+  input  logic [3:0][2:0]  tap_index,
   input  logic             tap_phase,
   input  logic             tap_job_first,
   input  logic             tap_job_last,
@@ -41,17 +41,18 @@ module ifs_vertical_engine #(
   logic [DIGITS-1:0] digit_negative;
   logic [3:0]        top_negative_count;
 
-  // each third of the coefficient select has its own copy of the tap index
-  for (genvar g = 0; g < 3; g++) begin : coef_group
-    for (genvar b = 0; b < 3; b++) begin : coef_bit
-      logic [7:0] column;
+  // the coefficient select in four groups of bits (1:0, 3:2, 6:4, 8:7), each
+  // on its own copy of the tap index
+  for (genvar b = 0; b < 9; b++) begin : coef_bit
+    localparam int GROUP = (b < 4) ? b / 2 : (b < 7) ? 2 : 3;
 
-      for (genvar t = 0; t < 8; t++) begin : tap
-        assign column[t] = coef[9*t + 3*g + b];
-      end
+    logic [7:0] column;
 
-      assign tap_coef[3*g+b] = column[tap_index[g]];
+    for (genvar t = 0; t < 8; t++) begin : tap
+      assign column[t] = coef[9*t + b];
     end
+
+    assign tap_coef[b] = column[tap_index[GROUP]];
   end
 
   assign tap_bits = {tap_coef[8], tap_coef, 1'b0};
