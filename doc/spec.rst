@@ -349,9 +349,9 @@ back into one. The interface tables above give one copy; the copies are:
      - copies
      - loads of each copy
    * - ``seg_valid``
-     - 43
-     - eleven window bits or twelve tap bits of one lane (fourteen a lane),
-       and the lane control
+     - 55
+     - eleven window bits, twelve tap bits or ten window bit copies of one
+       lane (eighteen a lane), and the lane control
    * - reference read ``read_window``, ``read_odd_first``
      - 22, 18
      - twelve bits of the window select or the group order
@@ -361,14 +361,16 @@ back into one. The interface tables above give one copy; the copies are:
        that order
    * - reference read ``request_valid``, ``request_window``,
        ``request_odd_first``, ``read_valid``, ``pair_valid``
-     - 5, 2, 2, 3, 5
+     - 5, 2, 2, 4, 5
      - the copies above, and the segment in slices of 22 bits
    * - ``ref_rd_valid``
      - 4
      - the even address, the request, the read enables, the odd address
    * - ``tap_valid``, ``tap_index``
-     - 9, 27
-     - one engine; a third of one engine's coefficient select
+     - 9, 36
+     - one engine; coefficient bits 1:0, 3:2, 6:4 or 8:7 of one engine's
+       select. The sequencer's own ``be_tap`` and ``tb_ren`` are kept beside
+       them, so that synthesis does not merge them into a copy
    * - engine ``read_first``, ``accum_done``
      - 12, 4
      - half a lane's sum select or its carry select; a lane's residuals
@@ -397,17 +399,25 @@ back into one. The interface tables above give one copy; the copies are:
    * - ``res_push``, result queue ``spare_valid``
      - 7, 7
      - the queue control, and a third of the head or spare word
-   * - ``cfg_wdata`` bits 11:0, ring node ``state``
-     - 4, 8
-     - a quarter of the rate tables; the sequence and each register that the
-       state enables
+   * - ``cfg_wdata`` bits 11:0, ``cfg_addr``, ring node ``state``
+     - 4, 4, 8
+     - a quarter of the rate tables; half the rate tables or half the
+       register read; the sequence and each register that the state enables
    * - lane control ``write_field``
      - 3
      - one transpose buffer's write mask
-   * - lane ``window`` bits 5 and 7 of each tap, fill ``ref_group[0]``
-     - 2, 3
-     - digit 3 and the top digit apart from the lower digits; the counter,
-       the address counters and the write stage (``ref_odd``)
+   * - lane ``window`` bits 3, 5 and 7 of each tap (``window_copy``)
+     - 2, 3, 3
+     - digit 2 apart from digit 1; each half of digit 3; each half of the
+       top digit
+   * - fill ``ref_group[0]``
+     - 3
+     - the counter, the address counters and the write stage (``ref_odd``)
+   * - sequencer ``back_coef`` bits 8:4 of each tap
+     - 1
+     - kept apart from each other, because they are equal at every phase for
+       the small taps and synthesis would merge them into one register that
+       feeds three engines five times over
 
 The rate tables decode ``cfg_addr`` into two one-hot halves (bits 2:0 and
 6:3) that all entries share, for the write and for the read, so the address
@@ -685,14 +695,18 @@ flip-flop, so each held register bit costs a multiplexer as well. ``VERT_TAPS``
 135,833 cells and twelve macros, over the ceiling of 100,000, so ``VERT_TAPS`` 4
 is the only value that meets every target.
 
-The duplicated registers raise this to 84,750 cells, 9,952 flip-flops and
-10,903 um2 of cell area at synthesis (``make synth`` on the RTL after the
+The duplicated registers raise this to 85,020 cells, 10,159 flip-flops and
+10,956 um2 of cell area at synthesis (``make synth`` on the RTL after the
 fanout change, no layout yet), against 84,115 cells, 8,882 flip-flops and
-10,671 um2 for the RTL of run r09 by the same count. Counted the way the
-fanout check counts, 18 registers of that netlist still drive more than 32
-loads: the merged sign bits ``back_coef[52]``, ``back_coef[197]`` (43 each)
-and ``back_coef[89]`` (34), and the copies of lane ``window`` bits 5 and 7 of
-some taps (34 to 37). The layout adds one scan load to every register.
+10,671 um2 for the RTL of run r09 by the same count, so the cell area is 2.7%
+larger and utilization at the fixed outline rises by about the same share.
+Counted the way the fanout check counts, one register of that netlist still
+drives more than 32 loads, ``back_coef[52]`` with 43, and every other at most
+28. That register holds bits 8 to 4 of tap 5 of the regular kernel, which are
+equal at every phase. Synthesis takes the kernel table as a ROM and moves the
+output registers into its read port, which ignores the keep attribute, so
+those bits are merged into one register that feeds the three engines of that
+kernel. The layout adds one scan load to every register.
 
 Floorplan
 ---------

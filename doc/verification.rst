@@ -54,7 +54,7 @@ Mutants
 In the run of ``make signoff-bench`` on the landed RTL the bench caught 28 of
 the 30 drawn mutants and 16 of the 20 in control logic, with 99.9% of lines and
 99.2% of branches covered. On the RTL with the duplicated registers it catches
-27 of 30 and 16 of 20, with 99.9% of lines and 99.3% of branches. The draw
+28 of 30 and 15 of 20, with 99.9% of lines and 99.3% of branches. The draw
 follows the text of each expression, so the new code draws two mutants that
 the table marks as such, and the front-end hold count is no longer drawn. The
 survivors and why no test at the ports sees them:
@@ -80,9 +80,12 @@ survivors and why no test at the ports sees them:
        only
    * - front-end hold count test stuck at 0
      - the front-end clock stays on; power only
-   * - bit 1 of kernel 1's lane window stuck at 0 (duplicated registers)
-     - that bit is pixel 0 of the window in every cycle, and tap 0 of the
-       smooth kernel is 0 at every phase
+   * - bit 3 of tap 7 of the smooth vertical kernel inverted (duplicated
+       registers)
+     - the tap becomes 8 instead of 0 for the three pairs with the smooth
+       vertical kernel, but the result word carries only the winner's
+       figures, and in no bench job does the change reach them; a test in
+       which such a pair wins is still missing
    * - the ring node's address load condition inverted (duplicated registers)
      - ``cfg_addr`` then loads ``hold_addr`` in every cycle but the capture, and
        ``hold_addr`` does not change while a transfer is open, so the address

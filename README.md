@@ -133,9 +133,10 @@ freeze section (doc/spec.rst):
   threshold swaps only.
 - Clock-tree slew, stage slack spread and datapath fanout miss their targets
   (see `signoff/pending`). The RTL now has duplicated registers for the
-  selects, valids and broadcast pixels. At synthesis they leave 18 registers
-  over 32 loads (three merged `back_coef` sign bits and some lane window bit
-  copies, worst 43), against 275 before; no layout has been built from this
-  RTL yet, so the r09 figures above still stand. The spread also needs stages
-  of more even depth.
+  selects, valids and broadcast pixels. At synthesis one register is still
+  over 32 loads (`u_sequencer/back_coef[52]`, 43, merged sign bits of the
+  vertical kernel table), against 275 before, and the cell area is 2.7%
+  larger (10,956 um2). No layout has been built from this RTL yet, so the r09
+  figures above still stand. The spread also needs stages of more even
+  depth.
 - The cell count is about 1.7 times the planned 50,000.
