@@ -338,6 +338,95 @@ cycle ``n`` is registered beside the gate at edge ``n+1`` and opens edge ``n+2``
 edge that its group needs and stays high until the group's last output strobe
 has fallen.
 
+Duplicated registers: no datapath register may drive more than 32 loads in the
+layout, counted through buffers and inverters. A register that steers or feeds
+more is therefore built as several equal copies, each placed by its own group
+of loads. The copies share the original's next-state logic, enable, reset and
+clock gate, and carry ``(* keep *)`` so that synthesis does not merge them
+back into one. The interface tables above give one copy; the copies are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - register
+     - copies
+     - loads of each copy
+   * - ``seg_valid``
+     - 55
+     - eleven window bits, twelve tap bits or ten window bit copies of one
+       lane (eighteen a lane), and the lane control
+   * - reference read ``read_window``, ``read_odd_first``
+     - 22, 18
+     - twelve bits of the window select or the group order
+   * - reference read ``pair_offset``
+     - 44
+     - one slice of one aligner stage, which shifts by 8, 4, 2 and 1 pixels in
+       that order
+   * - reference read ``request_valid``, ``request_window``,
+       ``request_odd_first``, ``read_valid``, ``pair_valid``
+     - 5, 2, 2, 4, 5
+     - the copies above, and the segment in slices of 22 bits
+   * - ``ref_rd_valid``
+     - 4
+     - the even address, the request, the read enables, the odd address
+   * - ``tap_valid``, ``tap_index``
+     - 9, 36
+     - one engine; coefficient bits 1:0, 3:2, 6:4 or 8:7 of one engine's
+       select. The sequencer's own ``be_tap`` and ``tb_ren`` are kept beside
+       them, so that synthesis does not merge them into a copy
+   * - engine ``read_first``, ``accum_done``
+     - 12, 4
+     - half a lane's sum select or its carry select; a lane's residuals
+   * - engine ``booth_one``, ``booth_negative``, ``booth_two``
+     - 4, 4, 2
+     - one lane, or two lanes for ``booth_two``
+   * - ``src_pixels``
+     - 5
+     - two engines (the last copy one); the buffer select and the pixel enable
+       in 11 and 14 copies of twelve bits each
+   * - SATD ``transform_valid``, ``magnitude_valid``, ``pair_clear``
+     - 4, 9, 2
+     - one element of the even store, half an element of the pair store, half
+       the running sum
+   * - sequencer ``fe_half``, ``be_next``, ``fe_fx``
+     - 7, 5, 6
+     - parts of the pass records; half a kernel's horizontal taps
+   * - decision ``compare``, ``prepare``, ``multiply``, ``product_ready``,
+       ``rate_cost_ready``, ``read_slot``, ``next_h``, ``next_v``
+     - 21, 4, 3, 2, 2, 4, 2, 2
+     - twelve bits of the total shift, the best registers, and halves of the
+       other registers of the selection
+   * - decision ``operand`` bits 3:0 (``operand_digit``)
+     - 4
+     - bits 1:0 or 3:2, for half of one of the two rate multiples
+   * - ``res_push``, result queue ``spare_valid``
+     - 7, 7
+     - the queue control, and a third of the head or spare word
+   * - ``cfg_wdata`` bits 11:0, ``cfg_addr``, ring node ``state``
+     - 4, 4, 8
+     - a quarter of the rate tables; half the rate tables or half the
+       register read; the sequence and each register that the state enables
+   * - lane control ``write_field``
+     - 3
+     - one transpose buffer's write mask
+   * - lane ``window`` bits 3, 5 and 7 of each tap (``window_copy``)
+     - 2, 3, 3
+     - digit 2 apart from digit 1; each half of digit 3; each half of the
+       top digit
+   * - fill ``ref_group[0]``
+     - 3
+     - the counter, the address counters and the write stage (``ref_odd``)
+   * - sequencer ``back_coef`` bits 8:4 of each tap
+     - 1
+     - kept apart from each other, because they are equal at every phase for
+       the small taps and synthesis would merge them into one register that
+       feeds three engines five times over
+
+The rate tables decode ``cfg_addr`` into two one-hot halves (bits 2:0 and
+6:3) that all entries share, for the write and for the read, so the address
+bits drive the decoders rather than a 96-entry read mux.
+
 Clocks and gates
 ----------------
 
@@ -639,7 +728,7 @@ the cycle that issues tap 0 of an output row.
      - SRAM read data, window select and group order
    * - m+4
      - ``seg_pixels``, ``seg_tag``, ``seg_valid``
-     - 16-way byte aligner
+     - 16-way byte aligner in four shift stages
    * - m+5
      - lane ``window``, ``taps``; lane control ``tag``, ``column``
      - segment and coefficient load
@@ -681,6 +770,19 @@ flip-flop, so each held register bit costs a multiplexer as well. ``VERT_TAPS``
 2 gives 72,240 cells and misses the throughput target, and ``VERT_TAPS`` 8 gives
 135,833 cells and twelve macros, over the ceiling of 100,000, so ``VERT_TAPS`` 4
 is the only value that meets every target.
+
+The duplicated registers raise this to 85,020 cells, 10,159 flip-flops and
+10,956 um2 of cell area at synthesis (``make synth`` on the RTL after the
+fanout change, no layout yet), against 84,115 cells, 8,882 flip-flops and
+10,671 um2 for the RTL of run r09 by the same count, so the cell area is 2.7%
+larger and utilization at the fixed outline rises by about the same share.
+Counted the way the fanout check counts, one register of that netlist still
+drives more than 32 loads, ``back_coef[52]`` with 43, and every other at most
+28. That register holds bits 8 to 4 of tap 5 of the regular kernel, which are
+equal at every phase. Synthesis takes the kernel table as a ROM and moves the
+output registers into its read port, which ignores the keep attribute, so
+those bits are merged into one register that feeds the three engines of that
+kernel. The layout adds one scan load to every register.
 
 The plan's estimate of about 50,000 placed cells was made before the units
 were sized. With ``VERT_TAPS`` 4 and every unit at full size the design has
@@ -864,3 +966,8 @@ Changes after the freeze, each with its reason:
        cycle 0 of its random runs, on lane 2's transpose write address:
        synthesis had merged the lanes' equal control registers into one, so
        from a random start the RTL's six copies and the netlist's one differ
+   * - registers that drive more than 32 loads built as kept copies (see
+       Units), the aligner in four shift stages from the largest, and the rate
+       tables' address decoded in two shared one-hot halves
+     - the project's fanout check on the layout of run r09 found 278 of 8,866
+       registers over 32 loads, worst ``u_reference_read/seg_valid`` with 954

@@ -129,11 +129,15 @@ Mutants
 
 In the run of ``make signoff-bench`` on the landed RTL the bench caught 28 of
 the 30 drawn mutants and 16 of the 20 in control logic, with 99.9% of lines
-(970 of 971) and 99.2% of branches (499 of 503) covered. The mutant count runs
-the sign-off bench alone, which may not reach inside ``ifs``, so the six
-survivors below stay survivors in it. Four of them break a clock-gate closing
-rule and fail the internal checks, one rests on the totals rule that the
-internal checks assert, and one is equivalent.
+(970 of 971) and 99.2% of branches (499 of 503) covered. On the RTL with the
+duplicated registers it catches 28 of 30 and 15 of 20, with 99.9% of lines and
+99.3% of branches. The draw follows the text of each expression, so the new
+code draws the two mutants marked below, and the front-end hold count is no
+longer drawn. The mutant count runs the sign-off bench alone, which may not
+reach inside ``ifs``, so the survivors below stay survivors in it. Four of the
+earlier ones break a clock-gate closing rule and fail the internal checks, one
+rests on the totals rule that the internal checks assert, and one is
+equivalent.
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +163,16 @@ internal checks assert, and one is equivalent.
    * - front-end hold count test stuck at 0
      - ``clk_front`` never closes after the first pass. The internal checks
        fail it.
+   * - bit 3 of tap 7 of the smooth vertical kernel inverted (duplicated
+       registers)
+     - the tap becomes 8 instead of 0 for the three pairs with the smooth
+       vertical kernel, but the result word carries only the winner's
+       figures, and in no bench job does the change reach them; a test in
+       which such a pair wins is still missing
+   * - the ring node's address load condition inverted (duplicated registers)
+     - ``cfg_addr`` then loads ``hold_addr`` in every cycle but the capture, and
+       ``hold_addr`` does not change while a transfer is open, so the address
+       is the same whenever a write or read uses it
 
 Bit 15 of a horizontal sample
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

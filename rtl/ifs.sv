@@ -87,7 +87,7 @@ module ifs #(
   logic [1:0]   ref_empty;
   logic [1:0]   src_empty;
 
-  logic         ref_rd_valid;
+  logic [3:0]   ref_rd_valid;
   logic         ref_rd_window;
   logic [6:0]   ref_rd_row;
   logic [6:0]   ref_rd_col;
@@ -98,8 +98,8 @@ module ifs #(
 
   logic         tb_ren;
   logic [6:0]   tb_raddr;
-  logic         tap_valid;
-  logic [2:0]   tap_index;
+  logic [8:0]   tap_valid;
+  logic [8:0][3:0][2:0] tap_index;
   logic         tap_phase;
   logic         tap_job_first;
   logic         tap_job_last;
@@ -173,13 +173,13 @@ module ifs #(
   );
 
   // ring node and configuration
-  logic        cfg_wr_en;
-  logic [7:0]  cfg_addr;
-  logic [15:0] cfg_wdata;
-  logic        cfg_gate_en;
-  logic [7:0]  gating_control;
-  logic [11:0] cfg_rdata;
-  logic        clk_cfg;
+  logic             cfg_wr_en;
+  logic [3:0][7:0]  cfg_addr;
+  logic [3:0][11:0] cfg_wdata;
+  logic             cfg_gate_en;
+  logic [7:0]       gating_control;
+  logic [11:0]      cfg_rdata;
+  logic             clk_cfg;
 
   ifs_ring_node u_ring_node (
     .ring_clk      (ring_clk),
@@ -365,12 +365,15 @@ module ifs #(
     );
   end
 
-  // front end
-  logic                  seg_valid;
+  // front end, with eighteen copies of the segment valid for every lane and
+  // one for the lane control
+  localparam int SEG_COPIES = 18 * 3 * SP + 1;
+
+  logic [SEG_COPIES-1:0] seg_valid;
   logic [8*(7+4*SP)-1:0] seg_pixels;
   logic [6:0]            seg_tag;
 
-  ifs_reference_read #(.VERT_TAPS(VERT_TAPS)) u_reference_read (
+  ifs_reference_read #(.VERT_TAPS(VERT_TAPS), .SEG_COPIES(SEG_COPIES)) u_reference_read (
     .clk              (clk_front),
     .rst              (rst),
     .ref_rd_valid     (ref_rd_valid),
@@ -389,17 +392,16 @@ module ifs #(
 
   // lane control, shared by every lane, and the horizontal lanes and
   // transpose buffers, kernel h strip j
-  logic        lane_write_valid;
-  logic [6:0]  lane_write_tag;
-  logic [3:0]  lane_write_field;
-  logic        lane_write_last;
-  logic [63:0] tb_wmask;
+  logic                 lane_write_valid;
+  logic [6:0]           lane_write_tag;
+  logic [3*SP-1:0][3:0] lane_write_field;
+  logic                 lane_write_last;
   logic [2:0][64*SP-1:0] tb_rdata;
 
-  ifs_lane_control u_lane_control (
+  ifs_lane_control #(.COPIES(3 * SP)) u_lane_control (
     .clk        (clk_front),
     .rst        (rst),
-    .seg_valid  (seg_valid),
+    .seg_valid  (seg_valid[SEG_COPIES-1]),
     .seg_tag    (seg_tag),
     .write_valid(lane_write_valid),
     .write_tag  (lane_write_tag),
@@ -407,18 +409,21 @@ module ifs #(
     .write_last (lane_write_last)
   );
 
-  assign tb_wmask = {{16{lane_write_field[3]}}, {16{lane_write_field[2]}},
-                     {16{lane_write_field[1]}}, {16{lane_write_field[0]}}};
   assign row_done = lane_write_last;
   assign row_done_tag = lane_write_tag;
 
   for (genvar h = 0; h < 3; h++) begin : g_kernel
     for (genvar j = 0; j < SP; j++) begin : g_strip
       logic [15:0] sample;
+      logic [3:0]  field;
+      logic [63:0] wmask;
+
+      assign field = lane_write_field[SP*h+j];
+      assign wmask = {{16{field[3]}}, {16{field[2]}}, {16{field[1]}}, {16{field[0]}}};
 
       ifs_horizontal_lane u_lane (
         .clk        (clk_front),
-        .seg_valid  (seg_valid),
+        .seg_valid  (seg_valid[18*(SP*h+j) +: 18]),
         .seg_pixels (seg_pixels[32*j +: 88]),
         .coef       (front_coef[72*h +: 72]),
         .sample     (sample)
@@ -429,7 +434,7 @@ module ifs #(
         .rst  (rst),
         .wen  (lane_write_valid),
         .waddr(lane_write_tag),
-        .wmask(tb_wmask),
+        .wmask(wmask),
         .wdata({4{sample}}),
         .ren  (tb_ren),
         .raddr(tb_raddr),
@@ -438,10 +443,12 @@ module ifs #(
     end
   end
 
-  // back end
-  logic [32*SP-1:0] src_pixels;
+  // back end, the source pixels in a copy for every two engines
+  localparam int SRC_COPIES = 5;
 
-  ifs_source_select #(.VERT_TAPS(VERT_TAPS)) u_source_select (
+  logic [SRC_COPIES-1:0][32*SP-1:0] src_pixels;
+
+  ifs_source_select #(.VERT_TAPS(VERT_TAPS), .COPIES(SRC_COPIES)) u_source_select (
     .clk          (clk_back[0]),
     .rst          (rst),
     .src_rd_en    (src_rd_en),
@@ -464,13 +471,13 @@ module ifs #(
       .clk          (clk_back[p % 3]),
       .rst          (rst),
       .rdata        (tb_rdata[p % 3]),
-      .tap_valid    (tap_valid),
-      .tap_index    (tap_index),
+      .tap_valid    (tap_valid[p]),
+      .tap_index    (tap_index[p]),
       .tap_phase    (tap_phase),
       .tap_job_first(tap_job_first),
       .tap_job_last (tap_job_last),
       .coef         (back_coef[72*(p/3) +: 72]),
-      .src_pixels   (src_pixels),
+      .src_pixels   (src_pixels[p/2]),
       .res_valid    (res_valid_pair),
       .res_row      (res_row),
       .res_job_first(res_job_first),
@@ -494,7 +501,7 @@ module ifs #(
   assign unused_total_valid = ^pair_total_valid[8:1];
 
   // decision and results
-  logic        res_push;
+  logic [6:0]  res_push;
   logic [63:0] res_word;
 
   ifs_decision u_decision (
@@ -506,7 +513,7 @@ module ifs #(
     .total_valid (pair_total_valid[0]),
     .totals      (totals),
     .cfg_wr_en   (cfg_wr_en),
-    .cfg_addr    (cfg_addr),
+    .cfg_addr    (cfg_addr[2:1]),
     .cfg_wdata   (cfg_wdata),
     .cfg_rdata   (cfg_rdata),
     .res_push    (res_push),
