@@ -22,9 +22,9 @@ nearly empty.
 
 After the tree, before repair, hold was -98.5 ps on 1,092 endpoints and the
 repair put in 2,954 hold buffers (r09: -71.1 ps, 1,468 endpoints, 2,514
-buffers). The chains now run one clock gate at a time, and the hold buffers
-that drive SI pins fell from 1,708 of 2,986 in r09 to a few dozen. The rest
-came from two causes that a probe of the clock arrivals showed:
+buffers). The chains now run one clock gate at a time, so fewer scan hops
+cross between gated branches, but the count of hold buffers did not fall:
+the misses moved to causes that a probe of the clock arrivals showed:
 
 ::
 
@@ -55,7 +55,7 @@ routing was -146.4 ps before repair and -69.5 ps after it, on
 the 514-load select, which the duplicated registers of r10 remove.
 
 A probe of t2's tree before repair listed 748 hold endpoints under 0 ps at
-either corner: 426 from the stream inputs (``job_data`` to the sequencer
+either corner, 187 of them SI pins and 423 D pins: 426 from the stream inputs (``job_data`` to the sequencer
 132, ``ref_fill_data`` and ``src_fill_data`` to the fill unit 244), 121 from
 the fill unit into the SRAM inputs, and the rest within units. The input
 paths come from the port budgets, which count from the mean arrival of the
