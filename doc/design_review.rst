@@ -148,3 +148,117 @@ Findings of the second review
      - ``test=ring`` and ``test=resets_ring`` (every register reads 0 after both
        resets); the four-state reset simulation; gate-level runs from random and
        all-ones starts
+
+Findings of the third review
+----------------------------
+
+The third review worked cases through the fixed outline and through the
+duplicated registers of the fanout branch, both at its head
+(``make netlist``, 84,750 cells, 9,952 flip-flops, 10,902.5 um2 of cells) and in a
+later, uncommitted state of the branch (10,159 flip-flops, 10,955.9 um2).
+Where no fix or run exists yet, the entry says open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - high
+     - ``(* keep *)`` on the copies does not keep every copy through Yosys.
+       At the branch head the lanes have 284 flip-flops each, as on main,
+       although the RTL adds 16 ``window`` copies a lane, and the sequencer
+       register ``be_tap`` has no flip-flop of its own name. In the later state,
+       with ``back_coef`` bits 8 to 4 kept as well, ``back_coef[52]`` still
+       drives 43 loads and 100 of the 216 ``back_coef`` bits remain.
+     - Open. Copies that load on their own enable copies survive, as the lane
+       copies of the later state do (324 flip-flops a lane). Equal copies
+       need another way to stay apart.
+     - flip-flop counts by unit of both syntheses; the fanout check on the
+       later synthesis (one register over 32)
+   * - T2
+     - medium
+     - After the merge, the internal checks read the 4-bit ``ref_rd_valid``
+       into 1-bit and 3-bit fields. ``{3{ref_rd_valid | tb_ren}}`` keeps
+       ``tb_ren`` only in the field of ``clk_back[0]`` and ``clk_tb[0]``, so
+       the other back-end gates count a running back end as idle. The checker
+       is built with ``-Wno-lint``, so no warning shows.
+     - Read ``ref_rd_valid[2]``, the copy that the front-end busy term uses,
+       and bit 0 of ``res_push``. Open until the merge.
+     - ``test=workload`` with the checker of main on the branch RTL fails
+       (``clk_back[1] open at an edge after 34 idle cycles``); with the two
+       reads changed, ``test=workload`` and ``test=ring`` pass
+   * - T3
+     - medium
+     - The latency assertion follows ``read_first[0]`` and ``accum_done[0]``
+       alone. A copy registered one cycle late, for example ``read_first[4]``
+       on the low sum bits of lane 1, leaves the assertion true and shows only
+       where those bits change a result.
+     - Open. An assertion in each unit that every copy equals copy 0 at each
+       edge after reset, or after its first load for copies without reset.
+     - open
+   * - T4
+     - medium
+     - The copies have no counterpart in the frozen RTL, so no equivalence
+       run compares the two, and the bench and the mutants are the only
+       cover. Each copy group reproduces its original's next state by hand,
+       for example ``ref_group_next`` in the fill unit, and a later edit to
+       the original that misses the shared term leaves the copies apart.
+     - Open. Prove the copy assertions of T3 per unit with sby, which gives
+       the equivalence as an induction invariant.
+     - open
+   * - T5
+     - medium
+     - The copies share one next-state net, which the fanout check does not
+       count. ``be_tap_next`` drives ``be_tap`` and 27 copies a bit at the
+       branch head (36 in the later state) in nine engines, so the wire
+       across the die moves from after the ``tap_index`` register into the
+       cycle of ``be_start``. ``fe_half_next``, ``be_next_next`` and the decision's
+       ``multiply_next`` are alike.
+     - Open. Time the placed layout of the fanout RTL, and register the copies
+       from their neighbours where the path misses.
+     - open
+   * - T6
+     - medium
+     - The utilization check in ``flow/check_floorplan.py`` sets only a
+       lower limit (53%). With the outline fixed, growth only raises the
+       figure, so a netlist that no longer fits the core still passes the
+       floorplan checks and fails only at placement.
+     - Open. An upper limit derived in the specification.
+     - open
+   * - T7
+     - low
+     - The survivor "ring node's address load condition inverted" makes
+       ``cfg_addr`` follow ``hold_addr``, a ``ring_clk`` register, in every
+       idle cycle. The crossing has no synchronizer, and no test at the ports
+       can see it.
+     - Open. An assertion in the ring node that ``cfg_addr`` changes only in
+       a capture cycle, which kills the mutant.
+     - open; listed as a survivor
+
+Cases that held:
+
+- Pins. The 394 stream pins have 65.36 um of the west edge (88.16 um to
+  153.52 um), which holds 1,361 M4 tracks and 1,021 M6 tracks. The 66
+  result pins are on the east edge and the other 88 on the north edge. The
+  placed trial passed the pin-side check with all 548 signal pins.
+- Utilization at the floorplan. The 5,407 taps take 157.7 um2. The RTL on main
+  gives 54.36%, the branch head 54.99% and the later state 55.13%. The placed
+  trial DEF, after the scan swap, gives 55.47%. Each scan flip-flop is
+  0.0729 um2 larger than a plain one, so the 285 um2 of cells and 1,277
+  flip-flops that the later state adds give about 56.5% placed, which is an
+  estimate.
+- Stages, resets and gates. Every copy group was read against its original.
+  Each copy loads at the same edge as its original (the reference read at
+  m+1 to m+4, the engine at n+1), with the same reset, in the same unit and
+  behind the same clock gate.
+- Scan. The copies are ordinary flip-flops of their gate's group. None takes
+  a port or a register of the other clock through buffers alone, so none is
+  a synchronizer first stage. The trial's chains held 28 to 294 flip-flops,
+  and the later state adds about 43 a chain against the limit of 500.
+- Sizes. Both states elaborate without errors or width warnings at
+  ``VERT_TAPS`` 2, 4 and 8 (Verilator lint).
