@@ -21,8 +21,8 @@ check_views = python3 $(views_scripts)/check_views.py --netlist $(views_dir)/ifs
 	--def $(views_def) --macro-lef $(lef_dir)/fakeram_256x128.lef \
 	--macro-lef $(lef_dir)/fakeregfile_128x64.lef --lef $(1) --slow $(2) --fast $(3)
 
-# $(call check_sdc,mode,sdc,log): fails on a warning while the SDC is read
-check_sdc = $(call views_orfs,check_sdc,$(3),CHECK_MODE=$(1) CHECK_SDC=$(2) CHECK_NETLIST=$(views_netlist)) && \
+# $(call views_sdc_check,mode,sdc,log): fails on a warning while the SDC is read
+views_sdc_check = $(call views_orfs,check_sdc,$(3),CHECK_MODE=$(1) CHECK_SDC=$(2) CHECK_NETLIST=$(views_netlist)) && \
 	awk '/^sdc: constraints begin/ {on = 1} /^sdc: constraints end/ {on = 0} on && /WARNING|ERROR/' \
 	  $(views_log)/$(3).log > $(views_dir)/$(3).warnings && \
 	{ test ! -s $(views_dir)/$(3).warnings || { cat $(views_dir)/$(3).warnings; false; }; } && \
@@ -72,8 +72,8 @@ test-views:
 
 # both integration SDCs on the final netlist
 check-sdc:
-	$(call check_sdc,func,$(views_dir)/ifs_func.sdc,check_sdc_func)
-	$(call check_sdc,shift,$(views_dir)/ifs_shift.sdc,check_sdc_shift)
+	$(call views_sdc_check,func,$(views_dir)/ifs_func.sdc,check_sdc_func)
+	$(call views_sdc_check,shift,$(views_dir)/ifs_shift.sdc,check_sdc_shift)
 
 # the check must reject an SDC that lost the budget of res_ready, and one
 # that drives res_ready through a cell
@@ -81,14 +81,14 @@ test-sdc:
 	grep -v -F '[get_ports {res_ready}]' $(views_dir)/ifs_func.sdc > $(views_dir)/no_port.sdc
 	@grep -q -F '[get_ports {res_ready}]' $(views_dir)/ifs_func.sdc || { echo "res_ready not in the SDC"; exit 1; }
 	@! grep -q -F 'res_ready' $(views_dir)/no_port.sdc || { echo "bad input not made"; exit 1; }
-	@if $(call check_sdc,func,$(views_dir)/no_port.sdc,test_sdc_port) > /dev/null; then \
+	@if $(call views_sdc_check,func,$(views_dir)/no_port.sdc,test_sdc_port) > /dev/null; then \
 	  echo "check_sdc.tcl passed an SDC without a budget on res_ready"; exit 1; fi
 	@grep -A1 "input port missing set_input_delay" $(views_log)/test_sdc_port.log | grep "res_ready"
 	@grep "^sdc: FAIL check_setup" $(views_log)/test_sdc_port.log
 	{ cat $(views_dir)/ifs_func.sdc; \
 	  echo 'set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {res_ready}]'; } \
 	  > $(views_dir)/driven_port.sdc
-	@if $(call check_sdc,func,$(views_dir)/driven_port.sdc,test_sdc_drive) > /dev/null; then \
+	@if $(call views_sdc_check,func,$(views_dir)/driven_port.sdc,test_sdc_drive) > /dev/null; then \
 	  echo "check_sdc.tcl passed an SDC with a driving cell on res_ready"; exit 1; fi
 	@grep "^sdc: FAIL 1 inputs have a transition" $(views_log)/test_sdc_drive.log
 
