@@ -151,9 +151,11 @@ module ifs_internal_checks;
       accept = ifs_tb.job_valid && ifs_tb.job_ready;
       taken = ifs_tb.res_valid && ifs_tb.res_ready;
 
+      // ref_rd_valid and res_push are kept copies, and a cycle counts only when every copy
+      // is high, so that one stuck copy cannot hide an open gate or end a costing early
       used = '0;
-      used[FRONT] = ifs_tb.dut.ref_rd_valid;
-      used[BACK +: 3] = {3{ifs_tb.dut.ref_rd_valid | ifs_tb.dut.tb_ren}};
+      used[FRONT] = &ifs_tb.dut.ref_rd_valid;
+      used[BACK +: 3] = {3{(&ifs_tb.dut.ref_rd_valid) | ifs_tb.dut.tb_ren}};
       used[TB +: 3] = used[BACK +: 3];
       used[DECISION] = accept || jobs.size() != 0;
       used[CFG] = ifs_tb.ring_in_valid;
@@ -196,7 +198,7 @@ module ifs_internal_checks;
         costing = 1'b0;
         last_total = -1;
       end else begin
-        if (ifs_tb.dut.u_decision.res_push && costing) begin
+        if ((&ifs_tb.dut.u_decision.res_push) && costing) begin
           costing = 1'b0;
           if (cost_cycles_min < 0 || edges - total_cycle < cost_cycles_min) cost_cycles_min = edges - total_cycle;
           if (edges - total_cycle > cost_cycles_max) cost_cycles_max = edges - total_cycle;

@@ -145,6 +145,16 @@ edit_copy window1_gate ifs_sequencer.sv \
   $'assign gate_ref[2*w] = (ref_busy[w] ^ (w == 1)) | (ref_hold[w] != 3\'d0);\n    assign gate_ref[2*w+1] = (ref_busy[w] ^ (w == 1)) | (ref_hold[w] != 3\'d0);'
 expect_fail window1_gate "clk_ref\[2\] open"
 
+# clk_back[2] held open one edge longer than its group, the least that breaks its limit
+bad_copy back2_late
+edit_copy back2_late ifs.sv \
+  $'  for (genvar h = 0; h < 3; h++) begin : g_gate_back' \
+  $'  logic back_late = 1\'b0;\n\n  always_ff @(posedge clk) back_late <= gate_back;\n\n  for (genvar h = 0; h < 3; h++) begin : g_gate_back'
+edit_copy back2_late ifs.sv \
+  $'.enable     (gate_back | gating_control[1+h]),' \
+  $'.enable     (gate_back | (back_late & (h == 2)) | gating_control[1+h]),'
+expect_fail back2_late "clk_back\[2\] open"
+
 bad_copy front_hold_test
 edit_copy front_hold_test ifs_sequencer.sv \
   $'end else if (front_hold != 6\'d0) begin' \
