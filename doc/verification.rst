@@ -59,12 +59,26 @@ model of the ICGx2 cell (a latch and an AND gate), and runs every run of the
 table above. The checker reads the ``ENA`` and ``SE`` pins of the cell in each
 clock-gate wrapper, ``ref_rd_valid``, ``tb_ren``, the gating control register
 and the decision unit's ``total_valid`` and ``res_push`` by hierarchical
-reference. A run fails when a gate is open at
-an edge after its idle limit, or when ``total_valid`` comes between the
-``total_valid`` of a job and that job's ``res_push``.
+reference. ``ref_rd_valid`` and ``res_push`` are kept copies (four and seven),
+and a cycle counts for them only when every copy is high, so that one stuck
+copy cannot hide an open gate or end a costing early. A run fails when a gate
+is open at an edge after its idle limit, or when ``total_valid`` comes between
+the ``total_valid`` of a job and that job's ``res_push``.
 
-In every run on the landed RTL, the most idle cycles seen before an open edge
-were the following.
+On the RTL with the duplicated registers, every run first failed with
+``clk_back[1]`` open after 34 idle cycles. The gates had not changed. In all
+ten runs, the state of all 16 gates, the group use and the result port were
+equal at every edge on the RTL before the copies and on the RTL with them. The
+checker was at fault. It replicated ``ref_rd_valid | tb_ren`` into the three
+back-end bits of its use vector, and with ``ref_rd_valid`` four bits wide that
+expression is four bits wide too, so the replication kept its bits 2 to 0.
+``tb_ren`` reached only ``clk_back[0]`` and ``clk_tb[0]``, and the other four
+gates counted the back-end passes as idle. With the reduction above, every run
+passes on both RTLs with the idle limits of the specification unchanged, and
+the specification's rule needed no change.
+
+In every run on the RTL with the duplicated registers, the most idle cycles
+seen before an open edge were the following, the same as on the landed RTL.
 
 .. list-table::
    :header-rows: 1
@@ -97,11 +111,13 @@ two jobs were at least 128 cycles apart. In the testbench more ring bytes follow
 every write before it has crossed, so ``clk_cfg`` opened with idle cycles before
 it only once, for a write held through ``rst``.
 
-The ``--self-test`` makes five copies of the RTL and requires each to fail with
+The ``--self-test`` makes six copies of the RTL and requires each to fail with
 its own message. Four carry the power-only survivors below as edits of the
-source, and one repeats every ``total_valid`` eight cycles later with ``busy``
-held at 0, because the decision unit's own assertion reads ``busy`` and would
-otherwise fire first. Each failed in ``test=workload``:
+source. One holds ``clk_back[2]`` open one edge longer than the rest of its
+group, the least change that breaks its limit on a gate other than
+``clk_back[0]``. One repeats every ``total_valid`` eight cycles later with
+``busy`` held at 0, because the decision unit's own assertion reads ``busy``
+and would otherwise fire first. Each failed in ``test=workload``:
 
 .. list-table::
    :header-rows: 1
@@ -115,6 +131,9 @@ otherwise fire first. Each failed in ``test=workload``:
      - ``clk_back[0]`` open at an edge after 34 idle cycles
    * - ``ref_busy[1]`` inverted in ``gate_ref[2]`` and ``gate_ref[3]``
      - ``clk_ref[2]`` open at an edge after 7 idle cycles
+   * - ``gate_back`` registered once more for ``clk_back[2]`` and added to
+       its enable
+     - ``clk_back[2]`` open at an edge after 34 idle cycles
    * - ``front_hold`` never counted down
      - ``clk_front`` open at an edge after 36 idle cycles
    * - totals repeated, ``busy`` held at 0
@@ -129,12 +148,13 @@ Mutants
 
 In the run of ``make signoff-bench`` on the landed RTL the bench caught 28 of
 the 30 drawn mutants and 16 of the 20 in control logic, with 99.9% of lines
-(970 of 971) and 99.2% of branches (499 of 503) covered. On the RTL with the
-duplicated registers it catches 28 of 30 and 15 of 20, with 99.9% of lines and
-99.3% of branches. The draw follows the text of each expression, so the new
-code draws the two mutants marked below, and the front-end hold count is no
-longer drawn. The mutant count runs the sign-off bench alone, which may not
-reach inside ``ifs``, so the survivors below stay survivors in it. Four of the
+(970 of 971) and 99.2% of branches (499 of 503) covered. In its run on the RTL
+with the duplicated registers it caught 28 of 30 and 15 of 20, with 99.9% of
+lines (1,140 of 1,141) and 99.3% of branches (585 of 589). The draw follows
+the text of each expression, so the new code draws the two mutants marked
+below, and the front-end hold count is no longer drawn. The mutant count runs
+the sign-off bench alone, which may not reach inside ``ifs``, so the survivors
+below stay survivors in it. Four of the
 earlier ones break a clock-gate closing rule and fail the internal checks, one
 rests on the totals rule that the internal checks assert, and one is
 equivalent.
@@ -165,10 +185,8 @@ equivalent.
        fail it.
    * - bit 3 of tap 7 of the smooth vertical kernel inverted (duplicated
        registers)
-     - the tap becomes 8 instead of 0 for the three pairs with the smooth
-       vertical kernel, but the result word carries only the winner's
-       figures, and in no bench job does the change reach them; a test in
-       which such a pair wins is still missing
+     - passes every run, although a tap 7 of 8 for the smooth vertical kernel
+       changes every result of ``test=workload`` (below). It stays a survivor
    * - the ring node's address load condition inverted (duplicated registers)
      - ``cfg_addr`` then loads ``hold_addr`` in every cycle but the capture, and
        ``hold_addr`` does not change while a transfer is open, so the address
@@ -214,6 +232,24 @@ the sequencer's kernel table together with each segment, and only samples of
 loaded segments are written to the transpose buffers, so no other tap values
 reach a written word. Holding bit 15 at 0 therefore changes no word in the
 buffers and no output, and the mutant is equivalent.
+
+Tap 7 of the smooth vertical kernel
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A pair with the smooth vertical kernel (pairs 3 to 5) is the winner in 159 of
+the 336 results of the cases, and in all 20 of ``test=workload``. With tap 7 of
+that kernel at 8 instead of 0, the model gives a different result word for 186
+of the 336, all 20 of the workload among them. Two copies of the RTL were
+simulated in the bench, one with the bit inverted at the input of
+``back_coef[138]`` and one with bit 66 inverted at the ``coef`` port of the
+engines of pairs 3 to 5. Both fail ``test=workload`` at result 0, on a pair 4
+winner.
+
+The sign-off mutant, repeated from its command file with ``+test=workload``,
+passes. The mutation therefore does not reach the engines' taps in the design
+that the mutant count simulates, and no added case can catch it. The
+register's input is 0 at every phase, which may let the mutant count's reading
+of the RTL fold it into its loads, but this was not traced further.
 
 Other sizes
 -----------
