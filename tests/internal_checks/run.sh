@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# clock-gate closing rules and the decision unit's totals rule, checked inside ifs on every bench run
+# clock-gate closing rules, the decision unit's totals rule, equal register copies and the
+# configuration address, checked inside ifs on every bench run
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -56,7 +57,7 @@ check() {
       -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module ifs_tb -j "$threads" \
       -O1 --Mdir "$work/obj" -o bench \
       "$here/ICGx2_ASAP7_75t_L.sv" "$repo"/tb/models/*.sv "${sources[@]}" \
-      "$repo/tb/ifs_tb.sv" "$here/ifs_internal_checks.sv" > "$work/build.log" 2>&1; then
+      "$repo/tb/ifs_tb.sv" "$here/ifs_internal_checks.sv" "$here/ifs_copy_checks.sv" > "$work/build.log" 2>&1; then
     tail -20 "$work/build.log"
     echo "$name: build failed"
     failure="build failed"
@@ -77,7 +78,7 @@ check() {
       fi
     else
       echo "$name $label: pass, $(sed -n 's/^internal: most idle cycles before an open edge, and the limit: //p' "$log")"
-      echo "$name $label: $(sed -n 's/^internal: //p' "$log" | grep '^totals')"
+      sed -n 's/^internal: \(totals\|[0-9]* copy groups\|cfg_addr\)/\1/p' "$log" | sed "s/^/$name $label: /"
     fi
   done
   return $failed
@@ -174,6 +175,34 @@ edit_copy totals_echo ifs.sv \
   $'.total_valid (pair_total_valid[0]),' \
   $'.total_valid (pair_total_valid[0] | total_echo[7]),'
 expect_fail totals_echo "totals arrived"
+
+# read_first[4], the low sum bits of lane 1, registered once more, which the latency
+# assertion on copy 0 does not see
+bad_copy read_first_late
+edit_copy read_first_late ifs_vertical_engine.sv \
+  $'  for (genvar c = 0; c < 3 * LANES; c++) begin : g_read_first' \
+  $'  logic read_first_late;\n\n  always_ff @(posedge clk) read_first_late <= tap_valid && tap_index[0] == 3\'d0;\n\n  for (genvar c = 0; c < 3 * LANES; c++) begin : g_read_first'
+edit_copy read_first_late ifs_vertical_engine.sv \
+  $'read_first[c] <= tap_valid && tap_index[0] == 3\'d0;' \
+  $'read_first[c] <= (c == 4) ? read_first_late : (tap_valid && tap_index[0] == 3\'d0);'
+expect_fail read_first_late "copy 4 of g_pair\[0\].u_engine read_first differs"
+
+# the surviving mutant with the address load condition inverted
+bad_copy address_load
+edit_copy address_load ifs_ring_node.sv \
+  $'if (capture[5]) begin' \
+  $'if (!capture[5]) begin'
+expect_fail address_load "cfg_addr changed from .* outside a capture cycle"
+
+# spare_valid in eight copies, one more than the checker expects
+bad_copy spare_width
+edit_copy spare_width ifs_result_queue.sv \
+  $'logic [6:0]  spare_valid;' \
+  $'logic [7:0]  spare_valid;'
+edit_copy spare_width ifs_result_queue.sv \
+  $'for (genvar c = 0; c < 7; c++) begin : g_spare_valid' \
+  $'for (genvar c = 0; c < 8; c++) begin : g_spare_valid'
+expect_fail spare_width "u_result_queue spare_valid reads 8 bits"
 
 if [ $status = 0 ]; then
   echo "PASS, self-test"
