@@ -394,7 +394,7 @@ back into one. The interface tables above give one copy; the copies are:
      - parts of the pass records; half a kernel's horizontal taps
    * - decision ``compare``, ``prepare``, ``multiply``, ``product_ready``,
        ``rate_cost_ready``, ``read_slot``, ``next_h``, ``next_v``
-     - 21, 4, 3, 2, 2, 4, 2, 2
+     - 21, 4, 3, 2, 2, 5, 2, 2
      - twelve bits of the total shift, the best registers, and halves of the
        other registers of the selection
    * - decision ``operand`` bits 3:0 (``operand_digit``)
