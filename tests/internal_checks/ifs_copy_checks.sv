@@ -15,8 +15,8 @@ module ifs_copy_checks;
   longint edges;
   int     changes [string];
 
-  // Copies without reset are compared from the first edge as well, because the
-  // Verilator build starts every register at 0. A random start would fail them there.
+  // Copies without reset are compared from the first edge as well, because this
+  // build of the bench starts every register at 0. A random start would fail them there.
   assign checking = ifs_tb.started && !ifs_tb.finished;
 
   initial edges = 0;
