@@ -198,9 +198,13 @@ Where no fix or run exists yet, the entry says open.
        alone. A copy registered one cycle late, for example ``read_first[4]``
        on the low sum bits of lane 1, leaves the assertion true and shows only
        where those bits change a result.
-     - Open. An assertion in each unit that every copy equals copy 0 at each
-       edge after reset, or after its first load for copies without reset.
-     - open
+     - A checker bound into the testbench compares every copy with copy 0,
+       or with the original register where one is kept, at every ``clk`` edge
+       from the first. Copies without reset are compared from the first edge
+       too, since the Verilator build starts every register at 0.
+     - the copy comparison of ``make test-internal`` in every bench run, 182
+       groups at ``VERT_TAPS`` 4; its self-test copy with ``read_first[4]`` one
+       cycle late fails ``test=workload``
    * - T4
      - medium
      - The copies have no counterpart in the frozen RTL, so no equivalence
@@ -208,9 +212,11 @@ Where no fix or run exists yet, the entry says open.
        cover. Each copy group reproduces its original's next state by hand,
        for example ``ref_group_next`` in the fill unit, and a later edit to
        the original that misses the shared term leaves the copies apart.
-     - Open. Prove the copy assertions of T3 per unit with sby, which gives
-       the equivalence as an induction invariant.
-     - open
+     - In part. The comparison of T3 shows the copies equal at every edge of
+       every bench run. The proof per unit with sby, which would give the
+       equivalence as an induction invariant, is open.
+     - the copy comparison of T3 in the ten runs of ``make test-internal``,
+       which is not a proof; no formal run was made
    * - T5
      - medium
      - The copies share one next-state net, which the fanout check does not
@@ -236,9 +242,13 @@ Where no fix or run exists yet, the entry says open.
        ``cfg_addr`` follow ``hold_addr``, a ``ring_clk`` register, in every
        idle cycle. The crossing has no synchronizer, and no test at the ports
        can see it.
-     - Open. An assertion in the ring node that ``cfg_addr`` changes only in
-       a capture cycle, which kills the mutant.
-     - open; listed as a survivor
+     - The internal checks fail a run when any copy of ``cfg_addr`` changes at
+       an edge that does not end a capture cycle (ring node idle, synchronized
+       request high, ``rst`` low).
+     - ``make test-internal``, whose self-test copy with the mutant fails
+       ``test=workload`` (``cfg_addr`` changed from ``00000000`` to
+       ``08080808`` outside a capture cycle); still a survivor of the sign-off
+       mutant count, which runs the bench at the ports alone
 
 Cases that held:
 

@@ -52,11 +52,12 @@ Internal rules
 --------------
 
 The sign-off bench sees only the ports of ``ifs``, so the clock-gate closing
-rules and the rule on totals in the specification are checked by
-``tests/internal_checks/run.sh`` (``make test-internal``). It builds the same
-testbench in Verilator with a checker bound into it, against the project's own
-model of the ICGx2 cell (a latch and an AND gate), and runs every run of the
-table above. The checker reads the ``ENA`` and ``SE`` pins of the cell in each
+rules, the rule on totals, the duplicated registers and the configuration
+address are checked by ``tests/internal_checks/run.sh`` (``make
+test-internal``). It builds the same testbench in Verilator with two checkers
+bound into it, against the project's own model of the ICGx2 cell (a latch and an
+AND gate), and runs every run of the table above. The first checker,
+``ifs_internal_checks``, reads the ``ENA`` and ``SE`` pins of the cell in each
 clock-gate wrapper, ``ref_rd_valid``, ``tb_ren``, the gating control register
 and the decision unit's ``total_valid`` and ``res_push`` by hierarchical
 reference. ``ref_rd_valid`` and ``res_push`` are kept copies (four and seven),
@@ -111,13 +112,118 @@ two jobs were at least 128 cycles apart. In the testbench more ring bytes follow
 every write before it has crossed, so ``clk_cfg`` opened with idle cycles before
 it only once, for a write held through ``rst``.
 
-The ``--self-test`` makes six copies of the RTL and requires each to fail with
+Duplicated registers
+^^^^^^^^^^^^^^^^^^^^
+
+The second checker, ``ifs_copy_checks``, compares the copies of every group in
+the specification's copy table at every ``clk`` edge of every run. Each copy
+must equal copy 0 of its group, or the original register where one is kept:
+``tb_ren`` for ``tap_valid``, ``be_tap`` for ``tap_index``, ``ref_group[0]`` for
+``ref_odd`` and the lane's ``window`` bit for ``window_copy``. Groups are
+counted per instance, so the nine engines and SATD units and the three lanes
+(24 window groups each) give 182 groups at ``VERT_TAPS`` 4. The aligner's
+``pair_offset`` is one group per shift stage and the decision unit's
+``operand_digit`` one group per bit pair. The sequencer's ``back_coef`` bits 8:4
+have a single copy each and form no group.
+
+The comparison is four-state and starts at the first edge, without waiting for
+reset. This holds for copies without reset only because the Verilator build
+starts every register at 0, and a run with random initial values
+(``+verilator+rand+reset+2``) would fail those groups at once. A copy that
+loads one cycle late, stays stuck or takes another enable differs from copy 0
+at the edge after copy 0 changes, so the latency assertion on ``read_first[0]``
+and ``accum_done[0]`` is now backed by the same comparison for every copy.
+
+Every signal that the checker reads is first compared by ``$bits`` against the
+count and width of the copy table at ``VERT_TAPS`` 4, and a mismatch fails the
+run. A vector that grows would otherwise be cut or padded to the comparison's
+width and leave copies unchecked. The first run failed every case with
+``u_decision read_slot reads 5 bits, expected 4 copies of 1``. The RTL has one
+copy of ``read_slot`` for each of the five fields of the job entry, and the
+table had 4, so the table now gives 5.
+
+``cfg_addr`` loads ``hold_addr``, a ``ring_clk`` register, without a
+synchronizer. It is safe because ``hold_addr`` does not change while the
+crossing is open, and ``cfg_addr`` loads only in the capture cycle, in which the
+ring node's ``state`` is idle, the synchronized request is high and ``rst`` is
+low. The checker computes that cycle from ``state`` copy 0, ``request_clk`` and
+``rst``, and fails the run when any copy of ``cfg_addr`` changes at an edge that
+does not end a capture cycle.
+
+In the run of ``make test-internal`` on the RTL with the duplicated registers,
+every group was equal at every edge and every change of ``cfg_addr`` followed a
+capture cycle. The checker also counts the edges at which copy 0 of each group
+changed, and every group changed in at least one run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 46
+
+   * - run
+     - edges
+     - ``cfg_addr`` changes
+     - groups whose copy 0 never changed
+   * - ``test=workload``
+     - 15,914
+     - 12
+     - ``spare_valid``
+   * - ``test=random +seed=1``
+     - 26,676
+     - 24
+     - none
+   * - ``test=random +seed=2``
+     - 26,599
+     - 24
+     - none
+   * - ``test=reuse``
+     - 14,728
+     - 0
+     - ``operand_digit`` (both), ``spare_valid``, ``cfg_addr``, ``cfg_wdata``,
+       ring node ``state``
+   * - ``test=backpressure``
+     - 20,454
+     - 2
+     - ``operand_digit`` (both), ``cfg_wdata``
+   * - ``test=ring``
+     - 126,922
+     - 586
+     - ``spare_valid``
+   * - ``test=fills``
+     - 17,901
+     - 1
+     - ``operand_digit`` (both), ``spare_valid``, ``cfg_wdata``
+   * - ``test=resets +seed=1``
+     - 35,224
+     - 39
+     - none
+   * - ``test=resets +seed=2``
+     - 35,448
+     - 39
+     - none
+   * - ``test=resets_ring``
+     - 23,896
+     - 57
+     - ``read_window``, ``request_window``, source ``read_buffer``,
+       ``spare_valid``
+
+The comparison covers the runs of the bench and nothing more. It is not an
+equivalence proof of the copies against the RTL before them, and no formal run
+was made. The checker adds about half a minute to ``make test-internal`` (57 s
+against 24 s for the ten runs).
+
+Self-test
+^^^^^^^^^
+
+The ``--self-test`` makes nine copies of the RTL and requires each to fail with
 its own message. Four carry the power-only survivors below as edits of the
 source. One holds ``clk_back[2]`` open one edge longer than the rest of its
 group, the least change that breaks its limit on a gate other than
 ``clk_back[0]``. One repeats every ``total_valid`` eight cycles later with
 ``busy`` held at 0, because the decision unit's own assertion reads ``busy``
-and would otherwise fire first. Each failed in ``test=workload``:
+and would otherwise fire first. One registers ``read_first[4]`` one cycle late,
+the example of a late copy in the design review, one carries the address
+survivor below, and one adds a copy to a group beyond the checker's table.
+Each failed in ``test=workload``:
 
 .. list-table::
    :header-rows: 1
@@ -138,10 +244,23 @@ and would otherwise fire first. Each failed in ``test=workload``:
      - ``clk_front`` open at an edge after 36 idle cycles
    * - totals repeated, ``busy`` held at 0
      - totals arrived 8 cycles after the totals of the job still being costed
+   * - ``read_first[4]`` of every engine registered once more
+     - copy 4 of ``g_pair[0].u_engine read_first`` differs from copy 0
+   * - the ring node's address load condition inverted
+     - ``cfg_addr`` changed from ``00000000`` to ``08080808`` outside a
+       capture cycle
+   * - ``spare_valid`` in eight copies
+     - ``u_result_queue spare_valid`` reads 8 bits, expected 7 copies of 1
 
 The bad copy of the back-end hold counter sets bit 4 at every count down, so
 the counter never reaches 0 once the back end has run, where the mutant holds
 the bit from reset on.
+
+The late ``read_first[4]`` fails the copy check at ``clk`` cycle 2,222 of
+``test=workload``. The testbench without the copy checker fails the same copy at
+cycle 2,785, on result 0, because these bits change every result there. That
+bad copy therefore shows the check working, and the check adds cover for late
+copies whose bits reach no compared result.
 
 Mutants
 -------
@@ -157,7 +276,8 @@ the sign-off bench alone, which may not reach inside ``ifs``, so the survivors
 below stay survivors in it. Four of the
 earlier ones break a clock-gate closing rule and fail the internal checks, one
 rests on the totals rule that the internal checks assert, and one is
-equivalent.
+equivalent. Of the two drawn from the new code, the address survivor fails the
+internal checks and the tap 7 survivor stays.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +310,8 @@ equivalent.
    * - the ring node's address load condition inverted (duplicated registers)
      - ``cfg_addr`` then loads ``hold_addr`` in every cycle but the capture, and
        ``hold_addr`` does not change while a transfer is open, so the address
-       is the same whenever a write or read uses it
+       is the same whenever a write or read uses it. The internal checks fail
+       it, because ``cfg_addr`` changes outside a capture cycle.
 
 Bit 15 of a horizontal sample
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
