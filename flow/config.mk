@@ -87,12 +87,14 @@ export SETUP_SLACK_MARGIN = 10
 
 # swap
 # Threshold swaps on the routed database (flow/eco_swap.tcl), in ps. The
-# port-skew target lies below the sign-off limit (44.45 ps at SS in run r08).
+# port-skew target lies below the sign-off limit (44.45 ps at SS), by the
+# 6 ps that sign-off read above the swap session in run r10 (46.1 against
+# 40.1 ps on u_fill/ref_wr_data[17]).
 # A driver is made faster where a pin's slew passes SWAP_SLEW_FRACTION of
 # SWAP_SLEW_LIMIT, the smallest of the Liberty limits at SS, TT and FF.
 export SWAP_SETUP_MARGIN = 5
 export SWAP_HOLD_MARGIN = 3
-export SWAP_PORT_SKEW = 40
+export SWAP_PORT_SKEW = 34
 export SWAP_SLEW_LIMIT = 320
 export SWAP_SLEW_FRACTION = 0.95
 
