@@ -287,7 +287,9 @@ proc clock_input {cell} {
 
 # port registers far from the mean clock arrival at slow: the nearest cell up
 # their clock path that still has a flavour to step to, faster for a late
-# register and slower for an early one. Returns the worst offset.
+# register and slower for an early one. Returns the worst offset. Each pass
+# took about 5 ps off the worst in run r10, and three passes stopped at
+# 40.1 ps, so the passes go on up the tree.
 proc mend_port_skew {target {apply 1}} {
   set latencies [dict get [::clock_arrival::latencies] clk]
   set sum 0.0
@@ -314,7 +316,7 @@ proc mend_port_skew {target {apply 1}} {
     puts "swap: port register $inst clocked [ps $off] ps from the mean"
     set step [expr {$off > 0 ? 1 : -1}]
     set cell [driver_of $pin]
-    for {set depth 0} {$cell ne "" && $depth < 4} {incr depth} {
+    for {set depth 0} {$cell ne "" && $depth < 12} {incr depth} {
       if {[neighbour [master_of $cell] $step] ne ""} {
         dict set steps [get_full_name $cell] [list $cell $step]
         break
@@ -362,7 +364,7 @@ proc mend_slew {target} {
 }
 
 report_state before
-for {set pass 0} {$pass < 3} {incr pass} {
+for {set pass 0} {$pass < 8} {incr pass} {
   if {[mend_port_skew $port_skew_target] <= $port_skew_target} {
     break
   }
