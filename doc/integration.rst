@@ -9,9 +9,10 @@ in its own clock domain (``ring_clk``), two asynchronous resets and 32 scan
 chains. Port functions and frame formats are in the interface manual, and the
 internals in the specification.
 
-Every layout figure below comes from run r09, which is not signed off (hold
-misses by 3.7 ps at FF on the ``src_fill_data[106]`` input path). The figures
-will be replaced by those of the release run.
+Every layout figure below comes from run r09. Run r10 fixed the outline at
+248.832 x 155.52 um and moved the ``clk`` pin above the clock sinks, so the
+outline, pin and strap figures below no longer describe the present layout.
+They will be replaced by those of the release run, from its views.
 
 Views
 -----

@@ -897,8 +897,19 @@ r07. Port budgets count from the mean clock arrival at the registers, so
 the SDC is read again once the tree is built, and timing is repaired against
 that tree with a setup margin of 10 ps and a hold margin of 10 ps. Misses
 left after routing are mended by threshold swaps on the routed layout with
-extracted parasitics, and the last ones by the ECO stage. With the split, run r09 has three pins over the limit at SS, all at
-the root, and none at TT or FF.
+extracted parasitics, and the last ones by the ECO stage. With the split, run
+r09 had three pins over the limit at SS, all at the root, where the port drove
+40 um of wire. With the ``clk`` pin above the sinks and the root buffer beside
+it, run r10 has two leaf-buffer inputs at 60.3 ps at SS, and none over at TT
+or FF.
+
+The tree balances the subtree of each clock gate against the ungated
+registers only coarsely: in run r09 the front-end gate's registers had their
+clock 74 ps before the ungated ones on average. Once the tree is built and
+split, each gate whose registers arrive on average more than 15 ps before
+the ungated registers gets BUFx4 cells ahead of its clock pin, each worth 28
+to 30 ps at SS. In run r10 the repair after the tree then met hold with 1,529
+buffers for 1,212 endpoints, and setup before that repair was +23.9 ps.
 
 Flow stages
 -----------

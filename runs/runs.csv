@@ -13,3 +13,4 @@ r08t,global routing,4,,,13.6,,10.0,0,,trial: clock split after the tree from r08
 r08s,final,4,86107,,3.8,0.0,3.2,0,0,threshold swaps on r08's ECO database; SIGNOFF FAIL on record only; electrical open (1 slew pin)
 r09,final,4,85983,11688,7.2,0.0,-3.7,0,0,make signoff from a clean checkout; SIGNOFF OPEN on slack (hold)
 r10t,global routing,4,,,-69.5,,10.0,0,,trials on r09's RTL: fixed outline (t1) and clock balance (t2) to global routing; ECO trial on r09's layout stopped on DRT-1231
+r10,final,4,87949,12125,12.2,0.0,3.3,0,0,make signoff from a clean clone; restarted twice from the swap stage for port skew; SIGNOFF PASS on --record; own checks miss clock slew (2 pins at SS) stage spread and fanout (1 register)
