@@ -9,10 +9,11 @@ in its own clock domain (``ring_clk``), two asynchronous resets and 32 scan
 chains. Port functions and frame formats are in the interface manual, and the
 internals in the specification.
 
-Every layout figure below comes from run r09. Run r10 fixed the outline at
-248.832 x 155.52 um and moved the ``clk`` pin above the clock sinks, so the
-outline, pin and strap figures below no longer describe the present layout.
-They will be replaced by those of the release run, from its views.
+Every layout figure below comes from run r10, whose final layout the
+sign-off command passes at level ifs, and from the views that ``make views``
+wrote from it. The project's own checks still miss three targets (see the
+README), so r10 is not the released layout, and the figures will be replaced
+by those of the release run.
 
 Views
 -----
@@ -44,9 +45,9 @@ Views
 together with the GDS, the netlist without physical-only cells
 (``ifs.v``) and the extracted SPEF, and checks them. ``make handoff`` checks
 them again and copies the five files above into ``views/``. Each file names
-its generator in its first line. For run r09 the views were written and
-checked from a copy of the run's build but not copied into ``views/``, which
-is kept for the released layout.
+its generator in its first line. For run r10 the views were written and
+checked in the run's build but not copied into ``views/``, which is kept for
+the released layout.
 
 The timing models are written with the functional constraints and an ideal
 drive at every input, as if nothing stood between the chip's driver and the
@@ -60,7 +61,7 @@ the block's registers, which they name (``-reference_pin``). They need none of
 the project's own constraint files. ``make check-sdc`` reads each on the final
 netlist with OpenSTA and fails on any warning while the file is read, on a
 port without a budget, on an input with a driving cell and on anything else
-that ``check_setup`` reports. On r09 both modes passed, with 439 inputs and
+that ``check_setup`` reports. On r10 both modes passed, with 439 inputs and
 109 outputs constrained. ``make test-sdc`` shows the check failing on a copy
 without the budget of ``res_ready`` and on a copy that drives ``res_ready``
 through a cell.
@@ -75,36 +76,35 @@ Outline and pins
 ----------------
 
 The figures of the outline, the pin spans and the supply straps are
-gathered here, from the LEF that ``make views`` wrote on run r09's layout.
+gathered here, from the LEF that ``make views`` wrote on run r10's layout.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - figure
-     - run r09
+     - run r10
    * - outline
-     - 266.544 x 166.590 um
+     - 248.832 x 155.520 um
    * - die area
-     - 44,404 um2
+     - 38,698 um2 (the specification's goal is at most 38,800 um2)
    * - core
-     - 262.224 x 162.270 um, inset 2.16 um on every side
+     - 244.512 x 151.200 um, inset 2.16 um on every side
    * - west pins
-     - 394, y 88.21 to 164.56 um (267 on M4, 127 on M6)
+     - 394, y 88.21 to 153.52 um (277 on M4, 117 on M6)
    * - east pins
-     - 66, y 91.02 to 101.68 um (28 on M4, 38 on M6)
+     - 66, y 74.70 to 87.37 um, all on M4
    * - north pins
-     - 88, x 33.42 to 263.63 um, all on M5
+     - 88, x 10.09 to 246.64 um, all on M5; ``clk`` at x 159.18 um
    * - VSS straps on M9
-     - 25, centred at x = 4.16 + 10.8 k um (k = 0 to 24)
+     - 23, centred at x = 4.16 + 10.8 k um (k = 0 to 22)
    * - VDD straps on M9
-     - 24, centred at x = 7.36 + 10.8 k um (k = 0 to 23)
+     - 23, centred at x = 7.36 + 10.8 k um (k = 0 to 22)
    * - strap extent
-     - y 2.151 to 164.439 um, 1.6 um wide
+     - y 2.151 to 153.369 um, 1.6 um wide
 
-The specification's goal for the die area is at most 38,800 um2 (about 248.8
-by 155.5 um at 1.6:1). Run r09 misses it. The outline, the pin spans and the
-strap count will therefore change.
+The outline is fixed in the specification, so only the pin positions along
+each edge can move in a later run.
 
 .. list-table::
    :header-rows: 1
@@ -169,16 +169,16 @@ chip leaves after the block's 3%.
 
    * - figure
      - limit
-     - run r09
+     - run r10
    * - static drop on VSS
      - 3%
-     - 2.64% (18.5 mV at 0.7 V)
+     - 1.63% (11.4 mV at 0.7 V)
    * - static drop on VDD
      - 3%
-     - 2.57%
+     - 1.55% (10.8 mV)
    * - average supply current at TT
      -
-     - about 112 mA (78.5 mW at 0.7 V)
+     - about 116 mA (80.9 mW at 0.7 V)
 
 The drop was computed at the workload power below, which is an estimate.
 
@@ -197,26 +197,25 @@ Clocks and latency
    * - ``clk``
      - 889 ps
      - 5 ns
-     - 343.2 to 457.4 ps
-     - 212.8 to 282.4 ps
+     - 348.3 to 474.2 ps
+     - 211.4 to 286.0 ps
    * - ``ring_clk``
      - 10 ns, asynchronous
      - 5 ns
-     - 56.4 to 63.3 ps
-     - 35.7 to 40.2 ps
+     - 50.9 to 55.4 ps
+     - 31.2 to 34.2 ps
 
 The timing models carry the block's clock tree as minimum and maximum
 clock-tree paths on each clock pin (rising edge, figures above from ``make
-views`` on run r09's layout), and their setup, hold and clock-to-output
+views`` on run r10's layout), and their setup, hold and clock-to-output
 figures count from the clock pin and include it. The chip's tree should treat
 the block's clock pin as a sink with that insertion delay. The mean register
-clock arrival, from which every port budget counts, is 389.5 ps at SS and
-241.1 ps at FF for ``clk``, and 58.8 and 37.8 ps for ``ring_clk``, with the
-ideal clock transition of the models (``make views`` on r09). With a BUFx2
-driving the clock port, as in the r09 sign-off, it is 417.8, 312.1 and 252.6
-ps for ``clk`` at SS, TT and FF. In that sign-off every register at a ``clk``
-port lies within 38.0 ps of the mean at SS, against the specification's 44.45
-ps (5% of the period).
+clock arrival, from which every port budget counts, is 399.7 ps at SS and
+242.4 ps at FF for ``clk``, and 53.1 and 32.7 ps for ``ring_clk``, with the
+ideal clock transition of the models (``make views`` on r10). With a BUFx2
+driving the clock port, as in the r10 sign-off, it is 411.8 ps for ``clk``
+at SS. In that sign-off every register at a ``clk`` port lies within 41.1 ps
+of the mean at SS, against the specification's 44.45 ps (5% of the period).
 
 Port budgets
 ------------
@@ -356,7 +355,7 @@ Every register is a scan flip-flop, in 32 chains from ``scan_in[i]`` to
    * - 30, 31
      - ``ring_clk``
 
-In run r09 the chains hold 28 to 294 flip-flops each, against a limit of 500.
+In run r10 the chains hold 28 to 337 flip-flops each, against a limit of 500.
 
 In shift mode ``scan_mode`` and ``scan_en`` are both 1 and both clocks run at
 5 ns (200 MHz). ``scan_mode`` holds every clock gate open and ``scan_en``
@@ -386,14 +385,14 @@ Power
      - 2 mW
      - assumed, added to its Liberty power
    * - the nine macros on ``test=workload``
-     - 46.1 mW
-     - 22.1 mW from their Liberty models and 24 mW assumed, r09 sign-off
+     - 45.9 mW
+     - from their Liberty models and the assumed figures, r10 sign-off
    * - whole block at TT on ``test=workload``
-     - 78.5 mW
-     - r09 sign-off, leakage 1.44 mW of it
+     - 80.9 mW
+     - r10 sign-off, leakage 1.40 mW of it
    * - idle against full-load standard-cell power
-     - 9.6%
-     - 4.48 of 46.82 mW at TT, r09 ``make idle-power``
+     - 11.5%
+     - 5.77 of 50.03 mW at TT, r10 ``make idle-power``
 
 Estimates
 ---------
@@ -403,8 +402,8 @@ rest on them are estimates:
 
 - The Liberty clock-to-output and setup figures of port registers, where their
   paths touch these models. ``make check-sdc`` counts the inputs with a path
-  into a macro and the outputs with a path from one, and on r09 it found none
-  in either mode. No port arc of the r09 models passes through them.
+  into a macro and the outputs with a path from one, and on r10 it found none
+  in either mode. No port arc of the r10 models passes through them.
 - The block's power and its supply drop, which take the macros' power from
   their Liberty models and the assumed figures above.
 - Internal timing through the macros, which carries a 10% derate for that
