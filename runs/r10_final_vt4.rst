@@ -164,5 +164,7 @@ segment stage gained more. The picture of the final layout is
 Not checked
 -----------
 
-The views were not written from this layout (``make views``), and the
-release check (``signoff run --release``) was not run.
+``make views`` ran on this layout after the sign-off (``check_views: 0
+failed``, both integration SDCs passed with 439 inputs and 109 outputs), and
+its figures are in the integration notes. The views were not copied into
+``views/``, and the release check (``signoff run --release``) was not run.

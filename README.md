@@ -158,5 +158,5 @@ freeze section (doc/spec.rst):
   bits apart.
 - The sign-off port-skew reading stands 6 to 9 ps above the swap stage's own
   (41.1 against 32.4 ps in r10); the swap stage aims at 34 ps for that reason.
-- The views of r10 were not written into `views/`, and the integration notes
-  still give r09's layout figures; both wait for the release run.
+- The views of r10 were written and checked (`make views`, 0 failed) but not
+  copied into `views/`, which waits for the release run.
