@@ -421,7 +421,9 @@ back into one. The interface tables above give one copy; the copies are:
      - 1
      - kept apart from each other, because they are equal at every phase for
        the small taps and synthesis would merge them into one register that
-       feeds three engines five times over
+       feeds three engines five times over. The kernels are selected as
+       one-hot terms, because a case table becomes a ROM that takes these
+       registers into its read port
 
 The rate tables decode ``cfg_addr`` into two one-hot halves (bits 2:0 and
 6:3) that all entries share, for the write and for the read, so the address
@@ -776,13 +778,20 @@ The duplicated registers raise this to 85,020 cells, 10,159 flip-flops and
 fanout change, no layout yet), against 84,115 cells, 8,882 flip-flops and
 10,671 um2 for the RTL of run r09 by the same count, so the cell area is 2.7%
 larger and utilization at the fixed outline rises by about the same share.
-Counted the way the fanout check counts, one register of that netlist still
-drives more than 32 loads, ``back_coef[52]`` with 43, and every other at most
-28. That register holds bits 8 to 4 of tap 5 of the regular kernel, which are
-equal at every phase. Synthesis takes the kernel table as a ROM and moves the
-output registers into its read port, which ignores the keep attribute, so
-those bits are merged into one register that feeds the three engines of that
-kernel. The layout adds one scan load to every register.
+Counted the way the fanout check counts, ``back_coef[52]`` of that netlist
+still drove 43 loads. Synthesis took the case table of the vertical kernels as
+a ROM and moved the output registers into its read port, which ignores the
+keep attribute, so bits 8 to 4 of taps 2 and 5 of the regular kernel, which are
+equal at every phase, became one register that fed the three engines of that
+kernel. The sequencer now selects the vertical kernels as an OR of one-hot
+terms, which synthesis keeps as logic. That netlist has 84,836 cells, 10,168
+flip-flops and 10,933 um2 of cell area (``make synth``, no layout yet). The
+sequencer grows by 165 cells. The other units move by up to 83 cells each
+although their RTL is unchanged, because synthesis maps every unit in an order
+that depends on the names it generates for the others. Every ``back_coef``
+register then drives at most 10 loads, and the worst register is
+``u_decision/compare[18]`` with 30 (20 before). The layout adds one scan load
+to every register.
 
 The plan's estimate of about 50,000 placed cells was made before the units
 were sized. With ``VERT_TAPS`` 4 and every unit at full size the design has
@@ -971,3 +980,10 @@ Changes after the freeze, each with its reason:
        tables' address decoded in two shared one-hot halves
      - the project's fanout check on the layout of run r09 found 278 of 8,866
        registers over 32 loads, worst ``u_reference_read/seg_valid`` with 954
+   * - the sequencer's vertical kernels selected as an OR of one-hot terms
+       of a kept phase wire, not through the case table
+     - the project's fanout check on the layout of run r10 found
+       ``u_sequencer/back_coef[52]`` with 44 loads against 32. Synthesis had
+       taken the case table as a ROM, moved the kept ``back_coef`` registers
+       into its read port and merged bits 8 to 4 of taps 2 and 5 of the
+       regular kernel into that one register

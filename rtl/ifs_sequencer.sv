@@ -717,7 +717,22 @@ module ifs_sequencer #(
   // kept apart.
   logic [215:0] back_coef_next;
 
-  assign back_coef_next = kernel_set(rec_fy[be_next[2]]);
+  // The kernels are selected as an OR of one-hot terms, not read through the
+  // case table. Synthesis turns that case into a ROM and moves the registers
+  // below into its read port, which drops their keep attribute. The phase is
+  // kept as a wire, or the record select is folded into every term.
+  (* keep *) logic [3:0] back_phase;
+
+  assign back_phase = rec_fy[be_next[2]];
+
+  always_comb begin
+    back_coef_next = '0;
+    for (int phase = 0; phase < 16; phase++) begin
+      if (back_phase == 4'(phase)) begin
+        back_coef_next |= kernel_set(4'(phase));
+      end
+    end
+  end
 
   for (genvar n = 0; n < 216; n++) begin : g_back_coef
     if (n % 9 >= 4) begin : g_upper

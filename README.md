@@ -129,6 +129,10 @@ freeze section (doc/spec.rst):
 - kept copies of every register that drives more than 32 loads, because the
   fanout check of run r09 found 278 such registers (worst
   `u_reference_read/seg_valid`, 954 loads)
+- the vertical kernels of the sequencer selected as one-hot terms rather
+  than through a case table, because the fanout check of run r10 found
+  `u_sequencer/back_coef[52]` with 44 loads (the table had become a ROM that
+  merged ten kept registers into one)
 
 ## Open items
 
@@ -143,10 +147,9 @@ freeze section (doc/spec.rst):
   threshold swaps only.
 - Clock-tree slew, stage slack spread and datapath fanout miss their targets
   (see `signoff/pending`). The RTL now has duplicated registers for the
-  selects, valids and broadcast pixels. At synthesis one register is still
-  over 32 loads (`u_sequencer/back_coef[52]`, 43, merged sign bits of the
-  vertical kernel table), against 275 before, and the cell area is 2.7%
-  larger (10,956 um2). No layout has been built from this RTL yet, so the r09
-  figures above still stand. The spread also needs stages of more even
-  depth.
+  selects, valids and broadcast pixels. At synthesis no register is over 32
+  loads (worst `u_decision/compare[18]`, 30), against 275 before, and the
+  cell area is 2.5% larger (10,933 um2). No layout has been built from this
+  RTL yet, so the r09 figures above still stand. The spread also needs stages
+  of more even depth.
 - The cell count is about 1.7 times the planned 50,000.
