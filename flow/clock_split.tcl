@@ -67,7 +67,7 @@ proc cs_bisect {net loads cell extent_limit depth} {
   }
   return $added
 }
-proc clock_split {cell limit extent_limit} {
+proc clock_split {cell strong_cell limit extent_limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set_wire_rc -clock -resistance 0.029 -capacitance 0.175
@@ -106,14 +106,29 @@ proc clock_split {cell limit extent_limit} {
   }
   estimate_parasitics -placement
   report_worst_slack -max
+  # A net whose loads lie too close together to split keeps its long wire:
+  # in run r10 a BUFx12 drove 12 leaf buffers over 27 um and their inputs saw
+  # 60.3 ps at SS. Its driver is made stronger instead, since another level
+  # would move those registers' clock against the port registers.
   set after 0
+  set stronger 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     lassign [cs_pins $net] driver loads
     set w [cs_worst $loads]
+    if {$w <= $limit} continue
+    set master [[$driver getInst] getMaster]
+    if {[string match BUFx12* [$master getName]]} {
+      replace_cell [get_cells [[$driver getInst] getName]] [lindex [get_lib_cells */$strong_cell] 0]
+      incr stronger
+      estimate_parasitics -placement
+      set upsized [cs_worst $loads]
+      puts "clock_split: [[$driver getInst] getName] to $strong_cell, [format %.1f $w] to [format %.1f $upsized] ps on [$net getName]"
+      set w $upsized
+    }
     if {$w > $limit} { incr after; puts "clock_split: still [format %.1f $w] ps on [$net getName], [llength $loads] loads" }
   }
-  puts "clock_split: $before nets over [format %.1f $limit] ps before, $added buffers, $after nets over after"
+  puts "clock_split: $before nets over [format %.1f $limit] ps before, $added buffers, $stronger stronger drivers, $after nets over after"
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }

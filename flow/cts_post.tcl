@@ -16,7 +16,7 @@ estimate_parasitics -placement
 # broke the 60 ps clock-path limit (35 pins at SS in run r08). Split them
 # before the repair, so that hold is repaired against the final tree.
 source [file join [file dirname [info script]] clock_split.tcl]
-clock_split BUFx12_ASAP7_75t_L 50 30
+clock_split BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L 50 30
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 clock_balance BUFx4_ASAP7_75t_L 15 8
