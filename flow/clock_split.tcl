@@ -67,6 +67,49 @@ proc cs_bisect {net loads cell extent_limit depth} {
   }
   return $added
 }
+# the loads of a net in two halves along the longer axis, the second half on
+# a copy of the driver beside it, each driver at its half's centre. The copy
+# takes its input from the driver's input net, so no register gets another
+# level of the tree.
+proc cs_copy {net loads} {
+  set block [ord::get_db_block]
+  lassign [cs_pins $net] driver
+  set driver_inst [$driver getInst]
+  set input [$driver_inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL" || [llength $loads] < 2} {
+    return 0
+  }
+  lassign [cs_extent $loads] dx dy
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set keyed {}
+  foreach l $loads { lappend keyed [list [lindex [cs_xy $l] $axis] $l] }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set first {}
+  set second {}
+  foreach k [lrange $keyed 0 [expr {$half - 1}]] { lappend first [lindex $k 1] }
+  foreach k [lrange $keyed $half end] { lappend second [lindex $k 1] }
+
+  set name "clkcopy_[incr ::cs_count]"
+  set copy [odb::dbInst_create $block [$driver_inst getMaster] $name]
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [$input getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach l $second {
+    $l disconnect
+    $l connect $copy_net
+  }
+  foreach part [list $first $second] inst [list $driver_inst $copy] {
+    set cx 0.0
+    set cy 0.0
+    foreach l $part { lassign [cs_xy $l] x y; set cx [expr {$cx + $x}]; set cy [expr {$cy + $y}] }
+    $inst setLocation [expr {round($cx / [llength $part])}] [expr {round($cy / [llength $part])}]
+    $inst setPlacementStatus PLACED
+  }
+  return 1
+}
+
 proc clock_split {cell strong_cell limit extent_limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -108,13 +151,15 @@ proc clock_split {cell strong_cell limit extent_limit} {
   report_worst_slack -max
   # A net whose loads lie too close together to split keeps its long wire:
   # in run r10 a BUFx12 drove 12 leaf buffers over 27 um and their inputs saw
-  # 60.3 ps at SS. Its driver is made stronger instead, since another level
-  # would move those registers' clock against the port registers.
+  # 60.3 ps at SS. Its driver is made stronger instead, and then copied,
+  # since another level would move those registers' clock against the port
+  # registers.
   set after 0
   set stronger 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     lassign [cs_pins $net] driver loads
+    if {$driver eq ""} continue
     set w [cs_worst $loads]
     if {$w <= $limit} continue
     set master [[$driver getInst] getMaster]
@@ -125,6 +170,14 @@ proc clock_split {cell strong_cell limit extent_limit} {
       set upsized [cs_worst $loads]
       puts "clock_split: [[$driver getInst] getName] to $strong_cell, [format %.1f $w] to [format %.1f $upsized] ps on [$net getName]"
       set w $upsized
+    }
+    # In run r11 a BUFx16f still gave 71.2 ps to 16 leaf buffers within
+    # 30 um, so their load is shared with a copy of the driver.
+    if {$w > $limit && [cs_copy $net $loads]} {
+      estimate_parasitics -placement
+      set copied [cs_worst $loads]
+      puts "clock_split: [[$driver getInst] getName] copied, [format %.1f $w] to [format %.1f $copied] ps on [$net getName]"
+      set w $copied
     }
     if {$w > $limit} { incr after; puts "clock_split: still [format %.1f $w] ps on [$net getName], [llength $loads] loads" }
   }
