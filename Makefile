@@ -208,7 +208,7 @@ route: grt
 
 # threshold swaps on the routed database, against its own extraction
 swap_inputs := $(build)/route.stamp $(CURDIR)/flow/eco_extract.tcl $(CURDIR)/flow/eco_swap.tcl \
-	$(CURDIR)/flow/reload_sdc.tcl \
+	$(CURDIR)/flow/reload_sdc.tcl $(CURDIR)/flow/checks/stages.tcl \
 	$(constraints) --config $(config):design,libraries,swap
 
 swap: route
@@ -382,7 +382,8 @@ include flow/views/views.mk
 # The full sign-off from a clean checkout: the layout to GDS, the sign-off
 # command in both modes, then the project's own checks. Every step runs, and
 # the target fails at the end if one of them failed.
-signoff_steps := eco-status signoff-run ci-place check-final-floorplan test-reset test-internal scan-shift \
+# the views are written first, for the sign-off command to compare with views/
+signoff_steps := eco-status write-views signoff-run ci-place check-final-floorplan test-reset test-internal scan-shift \
 	test-scan-shift idle-power test-idle-power checks test-checks
 
 .PHONY: signoff signoff-run check-final-floorplan eco-status

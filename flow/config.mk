@@ -97,6 +97,10 @@ export SWAP_HOLD_MARGIN = 3
 export SWAP_PORT_SKEW = 34
 export SWAP_SLEW_LIMIT = 320
 export SWAP_SLEW_FRACTION = 0.95
+# Filter-stage paths under SWAP_STAGE_FLOOR get faster cells, and data cells
+# whose every path keeps SWAP_RECOVERY_FLOOR go slower for leakage.
+export SWAP_STAGE_FLOOR = 200
+export SWAP_RECOVERY_FLOOR = 250
 
 # eco
 # buffer for a slew miss that the swaps leave (flow/eco.tcl), and the setup

@@ -28,10 +28,22 @@ proc ps {value} {
   return [format %.1f $value]
 }
 
+# worst slack from a path search: worst_slack read -1165.9 ps after the
+# swaps of one round in a trial on r10's layout, where the worst path had
+# +17.8 ps
+proc path_slack {delay corner} {
+  set worst 1e6
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 \
+      -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
 proc report_state {label} {
-  puts "swap: $label setup slow [ps [worst_slack -corner slow -max]] ps,\
-    hold fast [ps [worst_slack -corner fast -min]] ps,\
-    hold slow [ps [worst_slack -corner slow -min]] ps"
+  puts "swap: $label setup slow [ps [path_slack max slow]] ps,\
+    hold fast [ps [path_slack min fast]] ps,\
+    hold slow [ps [path_slack min slow]] ps"
 }
 
 # threshold flavours, slowest first
@@ -103,14 +115,20 @@ proc cell_slacks {cell} {
 
 # failing endpoints and the cell names on their worst paths, read before any
 # swap, since a swap frees the paths that the search returned
-proc failing_paths {delay corner margin} {
+proc failing_paths {delay corner margin {ends {}}} {
   set found {}
-  foreach end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 300 \
+  set scope {}
+  set count 300
+  if {[llength $ends]} {
+    set scope [list -from $::filter_starts -to $ends]
+    set count [llength $ends]
+  }
+  foreach end [find_timing_paths {*}$scope -path_delay $delay -corner $corner -group_path_count $count \
       -endpoint_path_count 1 -slack_max $margin] {
     set cells {}
     foreach pin [[$end path] pins] {
       set cell [cell_of_pin $pin]
-      if {$cell ne "" && ![is_sequential [master_of $cell]] && $cell ni $cells} {
+      if {$cell ne "" && [data_cell $cell] && $cell ni $cells} {
         lappend cells $cell
       }
     }
@@ -125,10 +143,10 @@ proc endpoint_slack {pin side} {
 
 # setup at slow: the cells of each failing path one flavour faster, each kept
 # only where it leaves hold no worse than the margin or than before
-proc mend_setup {margin hold_margin} {
+proc mend_setup {margin hold_margin {ends {}} {label setup}} {
   for {set round 0} {$round < 6} {incr round} {
     set ::seen_setup {}
-    set paths [failing_paths max slow $margin]
+    set paths [failing_paths max slow $margin $ends]
     if {![llength $paths]} {
       return
     }
@@ -159,7 +177,7 @@ proc mend_setup {margin hold_margin} {
         }
       }
     }
-    report_state "setup round $round, $kept cells faster"
+    report_state "$label round $round, $kept cells faster"
     if {!$kept} {
       return
     }
@@ -363,7 +381,166 @@ proc mend_slew {target} {
   }
 }
 
+# data pins of the filter-stage registers, from the stage table that the
+# spread check reads
+source [file join [file dirname [info script]] checks stages.tcl]
+
+proc stage_ends {} {
+  set registers {}
+  foreach instance [all_registers -cells] {
+    lappend registers [list [plain_name [get_full_name $instance]] $instance]
+  }
+  set ends {}
+  foreach {stage prefix names} $::stages {
+    set pins {}
+    foreach name $names {
+      foreach item [stage_matches $registers $prefix $name] {
+        lappend pins {*}[get_pins -quiet -of_objects [lindex $item 1] -filter "lib_pin_name == D"]
+      }
+    }
+    dict set ends $stage $pins
+  }
+  return $ends
+}
+
+proc report_stages {label ends} {
+  set low 1e6
+  set high -1e6
+  dict for {stage pins} $ends {
+    set worst 1e6
+    foreach path [find_timing_paths -from $::filter_starts -to $pins -path_delay max -corner slow -group_path_count 1 \
+        -endpoint_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    puts "swap: $label stage $stage [ps $worst] ps"
+    set low [expr {min($low, $worst)}]
+    set high [expr {max($high, $worst)}]
+  }
+  puts "swap: $label stage spread [ps [expr {$high - $low}]] ps, from [ps $low] to [ps $high] ps"
+}
+
+# cells of the clock trees, found from the clock ports through every cell up
+# to the registers' and macros' clock pins. Some nets of the tree are not
+# marked as clock nets, so their type is not used.
+proc clock_cells {} {
+  set block [ord::get_db_block]
+  set found {}
+  set todo {}
+  foreach name {clk ring_clk} {
+    lappend todo [[$block findBTerm $name] getNet]
+  }
+  set seen {}
+  while {[llength $todo]} {
+    set net [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isBlock] || ([is_sequential $master] && ![string match ICG* $master])} {
+        continue
+      }
+      dict set found [plain_name [$inst getName]] 1
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend todo [$other getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# data cells that a threshold step may change: no register, gate, macro or
+# clock-tree cell
+proc data_cell {cell} {
+  if {[is_sequential [master_of $cell]]} {
+    return 0
+  }
+  return [expr {![dict exists $::clock_tree [plain_name [get_full_name $cell]]]}]
+}
+
+# Power recovery: data cells whose every path keeps more than floor ps of
+# setup at slow go one flavour slower, all at once. Cells on a path that then
+# falls under the floor, or that drive a pin over the slew target, are put
+# back, until no path is left under it. Hold only gains from a slower cell.
+proc recover_power {floor slew_target} {
+  set slowed {}
+  foreach cell [get_cells -hierarchical *] {
+    set slower [neighbour [master_of $cell] -1]
+    if {$slower eq "" || ![data_cell $cell]} {
+      continue
+    }
+    lassign [cell_slacks $cell] setup hold
+    if {$setup > $floor} {
+      dict set slowed [get_full_name $cell] [list $cell [master_of $cell] $slower]
+    }
+  }
+  dict for {name item} $slowed {
+    lassign $item cell old slower
+    swap $cell $slower
+  }
+  puts "swap: recovery [dict size $slowed] cells one flavour slower"
+  for {set round 0} {$round < 8} {incr round} {
+    set restore {}
+    dict for {name item} $slowed {
+      lassign [cell_slacks [lindex $item 0]] setup hold
+      if {$setup < $floor} {
+        dict set restore $name 1
+      }
+    }
+    foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $slew_target} {
+        set driver [driver_of $pin]
+        if {$driver ne "" && [dict exists $slowed [get_full_name $driver]]} {
+          dict set restore [get_full_name $driver] 1
+        }
+      }
+    }
+    if {![dict size $restore]} {
+      break
+    }
+    dict for {name flag} $restore {
+      lassign [dict get $slowed $name] cell old slower
+      swap $cell $old
+      dict unset slowed $name
+    }
+    puts "swap: recovery round $round, [dict size $restore] cells put back"
+  }
+  puts "swap: recovery kept [dict size $slowed] cells slower"
+}
+
+set stage_floor $::env(SWAP_STAGE_FLOOR)
+set recovery_floor $::env(SWAP_RECOVERY_FLOOR)
+# The synchronized resets reach every stage as one buffered tree and belong
+# to none, as in the spread check.
+set filter_starts {}
+foreach pin [all_registers -clock_pins] {
+  if {![reset_output [plain_name [get_full_name [$pin instance]]]]} {
+    lappend filter_starts $pin
+  }
+}
+set filter_ends [stage_ends]
+set all_filter_ends {}
+dict for {stage pins} $filter_ends {
+  lappend all_filter_ends {*}$pins
+}
+
+# A path's pins start at the clock port, so the launching branch of the tree
+# is kept out of the setup and hold swaps: in a trial on r10's layout the
+# stage pass moved the port registers' mean clock arrival by 11.7 ps.
+set clock_tree [clock_cells]
+puts "swap: [dict size $clock_tree] clock-tree cells"
+
 report_state before
+report_stages before $filter_ends
 for {set pass 0} {$pass < 8} {incr pass} {
   if {[mend_port_skew $port_skew_target] <= $port_skew_target} {
     break
@@ -373,6 +550,13 @@ mend_slew $slew_target
 report_state "after port skew and slew"
 mend_setup $setup_margin $hold_margin
 mend_hold $hold_margin $setup_margin
+report_stages "after setup and hold" $filter_ends
+mend_setup $stage_floor $hold_margin $all_filter_ends stage
+report_stages "after raise" $filter_ends
+recover_power $recovery_floor $slew_target
+report_stages "after recovery" $filter_ends
+recover_power $recovery_floor $slew_target
+report_stages after $filter_ends
 report_state after
 mend_port_skew $port_skew_target 0
 puts "swap: [sta::max_slew_violation_count] pins over their slew limit"

@@ -24,17 +24,7 @@ proc check_file {tag path} {
   return [file normalize $path]
 }
 
-# output stages of the reset synchronizers, named after their output q
-set reset_outputs {{^u_sync_rst/q\$} {^u_sync_ring_rst/q\$} {^u_sync_ring_rst_clk/q\$}}
-
-proc reset_output {name} {
-  foreach pattern $::reset_outputs {
-    if {[regexp $pattern $name]} {
-      return 1
-    }
-  }
-  return 0
-}
+source [file join [file dirname [info script]] stages.tcl]
 
 proc open_session {tag {parasitics 1}} {
   set odb [check_file $tag [check_input CHECK_ODB $::project/build/flow/ifs/final.odb]]

@@ -7,25 +7,6 @@ source [file join [file dirname [info script]] session.tcl]
 lassign [open_session stage_slack] corner mode
 set spread_limit [check_input CHECK_SPREAD 120]
 
-# Stage registers by netlist name. Synthesis names a register that drives a
-# module output after the port, so tree_rows is level[5].operand and residual
-# res_row. The lanes' column sequence and write control are one shared copy,
-# u_lane_control.
-set reference {^u_reference_read/}
-set lane {^(g_kernel\[\d+\]\.g_strip\[\d+\]\.u_lane|u_lane_control)/}
-set engine {^g_pair\[\d+\]\.u_engine/}
-set stages [list \
-  "m+1 read address" $reference {sram_rd_en sram_rd_addr_even sram_rd_addr_odd {request_\w+}} \
-  "m+3 read data" $reference {pair_q pair_offset pair_tag} \
-  "m+4 segment" $reference {seg_pixels seg_tag seg_valid} \
-  "m+5 lane load" $lane {window taps tag column} \
-  "m+6 lane tree" $lane {{level\[5\]\.operand} tree_column tree_tag} \
-  "m+7 lane write" $lane {sample write_field write_tag write_valid} \
-  "n+1 engine read" $engine {booth_one booth_two booth_negative booth_sign read_valid read_first read_last} \
-  "n+2 engine accumulate" $engine {{lane_tree\[\d+\]\.accum_sum} {lane_tree\[\d+\]\.accum_carry}} \
-  "n+10 engine residual" $engine {res_row res_valid} \
-]
-
 set registers {}
 foreach instance [all_registers -cells] {
   lappend registers [list [get_full_name $instance] $instance]
@@ -62,18 +43,15 @@ foreach {stage prefix names} $stages {
   set ends {}
   set missing {}
   foreach name $names {
-    set pattern "$prefix$name\(\\\[\\d+\\\])*\\$"
     set count 0
-    foreach item $registers {
+    foreach item [stage_matches $registers $prefix $name] {
       lassign $item label instance
-      if {[regexp $pattern $label]} {
-        set pin [data_pin $instance]
-        if {$pin eq ""} {
-          check_fail stage_slack "$label has no D pin"
-        }
-        lappend ends $pin
-        incr count
+      set pin [data_pin $instance]
+      if {$pin eq ""} {
+        check_fail stage_slack "$label has no D pin"
       }
+      lappend ends $pin
+      incr count
     }
     if {!$count} {
       lappend missing $name
