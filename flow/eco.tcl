@@ -21,10 +21,18 @@ set limit [expr {$::env(SWAP_SLEW_FRACTION) * $::env(SWAP_SLEW_LIMIT)}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Only a pin alone on its net gets a buffer. In run r11 one buffer for each
+# of 38 loads of a reset net left that net as loaded as before and longer,
+# and 115 pins broke the 320 ps limit.
 set over {}
 foreach pin [get_pins -hierarchical * -filter "direction == input"] {
   set slew [get_property $pin slew_max]
   if {$slew ne "" && $slew > $limit} {
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    if {[llength $loads] > 1} {
+      puts "eco: [get_full_name $pin] at [format %.1f $slew] ps left, one of [llength $loads] loads"
+      continue
+    }
     lappend over $pin
     puts "eco: [get_full_name $pin] at [format %.1f $slew] ps"
   }
@@ -58,8 +66,11 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# insert_buffer names a new cell inside its load's module, so the new cells
+# are kept as they are made, not found by name
 set count 0
 set touched {}
+set new_cells {}
 foreach pin $over {
   set net [get_nets -of_objects $pin]
   set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
@@ -71,6 +82,7 @@ foreach pin $over {
   insert_buffer -buffer_cell $::env(ECO_BUFFER) -load_pins [list $pin] \
     -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
     -buffer_name $name -net_name ${name}_net
+  lappend new_cells [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
   # the load now hangs on the new buffer's net, the driver on the old one
   foreach iterm [list $load $source] {
     set wired [$iterm getNet]
@@ -124,6 +136,7 @@ dict for {label pin} $short {
     continue
   }
   replace_cell $cell [lindex [get_lib_cells */$chosen] 0]
+  lappend new_cells $cell
   puts "eco: hold at $label [format %.1f $before] -> [format %.1f [get_property $pin slack_min]] ps with $chosen"
   incr added
   dict set touched [$old_net getName] $old_net
@@ -135,7 +148,6 @@ puts "eco: $added delay cells, $refused hold endpoints left"
 # the SI pin of a register beside a new delay cell (DRT-1231), with that
 # register's nets routed again, so each new cell keeps two sites free on
 # either side.
-set new_cells [get_cells -quiet {wirefix_* holdfix_*}]
 if {[llength $new_cells]} {
   set_placement_padding -instances $new_cells -left 2 -right 2
 }
@@ -150,10 +162,8 @@ check_placement -verbose
 # cell, on a net that the ECO had not touched, so the nets of every cell
 # that abuts a new one are routed again too.
 set new_boxes {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(wirefix|holdfix)_} [$inst getName]]} {
-    lappend new_boxes [$inst getBBox]
-  }
+foreach cell $new_cells {
+  lappend new_boxes [[sta::sta_to_db_inst $cell] getBBox]
 }
 set reach [expr {round(1.0 * $dbu)}]
 set neighbours 0

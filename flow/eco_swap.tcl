@@ -495,12 +495,27 @@ proc recover_power {floor slew_target} {
         dict set restore $name 1
       }
     }
+    # a slower cell also slows the edges of the cells that it drives, so the
+    # two drivers up from a pin over the target go back
     foreach pin [get_pins -hierarchical * -filter "direction == input"] {
       set slew [get_property $pin slew_max]
-      if {$slew ne "" && $slew > $slew_target} {
-        set driver [driver_of $pin]
-        if {$driver ne "" && [dict exists $slowed [get_full_name $driver]]} {
-          dict set restore [get_full_name $driver] 1
+      if {$slew eq "" || $slew <= $slew_target} {
+        continue
+      }
+      set driver [driver_of $pin]
+      if {$driver eq ""} {
+        continue
+      }
+      set drivers [list $driver]
+      foreach input [get_pins -quiet -of_objects $driver -filter "direction == input"] {
+        set upstream [driver_of $input]
+        if {$upstream ne ""} {
+          lappend drivers $upstream
+        }
+      }
+      foreach cell $drivers {
+        if {[dict exists $slowed [get_full_name $cell]]} {
+          dict set restore [get_full_name $cell] 1
         }
       }
     }
@@ -557,6 +572,9 @@ recover_power $recovery_floor $slew_target
 report_stages "after recovery" $filter_ends
 recover_power $recovery_floor $slew_target
 report_stages after $filter_ends
+# In run r11 the recovery left 38 pins of the reset tree at 304 to 311 ps,
+# and the ECO's buffers on them broke the slew limit at 115 pins.
+mend_slew $slew_target
 report_state after
 mend_port_skew $port_skew_target 0
 puts "swap: [sta::max_slew_violation_count] pins over their slew limit"
