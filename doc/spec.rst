@@ -949,11 +949,12 @@ Flow stages
    * - route
      - detailed routing
    * - swap
-     - extraction of the routed layout, then threshold swaps only: leaf
-       clock buffers of port registers more than 40 ps from the mean arrival,
-       drivers of pins over 95% of the slew limit, cells on setup paths under
-       5 ps and on hold paths under 3 ps, each kept only where the other
-       check holds
+     - extraction of the routed layout, then threshold swaps only: clock
+       cells up the path of port registers more than 34 ps from the mean
+       arrival, drivers of pins over 95% of the slew limit, data cells on
+       setup paths under 5 ps and on hold paths under 3 ps, data cells on
+       filter-stage paths under 200 ps, each kept only where the other check
+       holds, and last the leakage recovery (below)
    * - eco
      - a buffer halfway along the net of each pin still over 95% of the
        slew limit, a delay cell beside each hold endpoint still under 3 ps,
@@ -964,6 +965,18 @@ Flow stages
 
 Each stage keeps its database under ``build/flow/`` with a hash of its inputs'
 content, and ``make`` redoes a stage only when that hash changes.
+
+The repairs before routing stop at a setup margin of 10 ps, so the stages of
+the filter paths leave routing with very different slack (run r10: +54.0 ps
+at the engine accumulators, +393.1 ps at the segment registers). The swap
+stage raises every filter-stage path under 200 ps at SS by faster thresholds
+on its data cells, and then recovers leakage. Every data cell whose worst
+path keeps more than 250 ps is set one threshold slower, and each one whose
+worst path then falls under 250 ps, or whose output slew passes 95% of the
+limit, is set back. The recovery runs twice, so a cell can go from SLVT to
+RVT. Clock-tree cells, registers, gates and macros are left out. The read
+address stage (m+1) has only six gates between its registers and stays near
++320 ps with every cell at RVT, which sets the upper end of the spread.
 
 RTL freeze
 ----------

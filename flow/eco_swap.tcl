@@ -229,7 +229,9 @@ proc mend_hold {margin setup_margin} {
   }
 }
 
-# registers that take an input or drive an output through logic alone
+# registers that take an input or drive an output through logic alone. The
+# chains' last registers drive scan_out in every mode, and sign-off counts
+# them: in run r11 one of them was 62.8 ps from the mean, unseen here.
 proc port_registers {} {
   set block [ord::get_db_block]
   set regs {}
@@ -238,7 +240,7 @@ proc port_registers {} {
     set todo {}
     foreach bterm [$block getBTerms] {
       if {[$bterm getIoType] eq $direction && [$bterm getNet] ne "NULL" &&
-          ![string match scan_* [$bterm getName]] &&
+          !($direction eq "INPUT" && [string match scan_* [$bterm getName]]) &&
           [[$bterm getNet] getSigType] ni {CLOCK POWER GROUND}} {
         lappend todo [$bterm getNet]
       }
