@@ -23,18 +23,21 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Only a pin alone on its net gets a buffer. In run r11 one buffer for each
 # of 38 loads of a reset net left that net as loaded as before and longer,
-# and 115 pins broke the 320 ps limit.
+# and 115 pins broke the 320 ps limit. A net of several loads is split
+# instead (below).
 set over {}
+set crowded {}
 foreach pin [get_pins -hierarchical * -filter "direction == input"] {
   set slew [get_property $pin slew_max]
   if {$slew ne "" && $slew > $limit} {
-    set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    set net [get_nets -of_objects $pin]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    puts "eco: [get_full_name $pin] at [format %.1f $slew] ps, one of [llength $loads] loads"
     if {[llength $loads] > 1} {
-      puts "eco: [get_full_name $pin] at [format %.1f $slew] ps left, one of [llength $loads] loads"
-      continue
+      dict set crowded [get_full_name $net] [sta::sta_to_db_net $net]
+    } else {
+      lappend over $pin
     }
-    lappend over $pin
-    puts "eco: [get_full_name $pin] at [format %.1f $slew] ps"
   }
 }
 set hold_margin $::env(SWAP_HOLD_MARGIN)
@@ -49,8 +52,8 @@ foreach corner [expr {$::env(ECO_HOLD) ? {fast slow} : {}}] {
     }
   }
 }
-puts "eco: [llength $over] pins over [format %.1f $limit] ps, [dict size $short] hold endpoints under 0 ps"
-if {![llength $over] && ![dict size $short]} {
+puts "eco: [llength $over] pins over [format %.1f $limit] ps, [dict size $crowded] nets of several loads over it, [dict size $short] hold endpoints under 0 ps"
+if {![llength $over] && ![dict size $crowded] && ![dict size $short]} {
   file copy -force $::env(RESULTS_DIR)/5_2_eco_in.odb $::env(RESULTS_DIR)/5_2_eco.odb
   exit
 }
@@ -143,6 +146,66 @@ dict for {label pin} $short {
   dict set touched [$new_net getName] $new_net
 }
 puts "eco: $added delay cells, $refused hold endpoints left"
+
+# A crowded net whose driver is a buffer gets a copy of that buffer for the
+# half of its loads along the longer side of their box, driven from the same
+# input and made after the timed repairs above. In run r11 a BUFx10 drove 154
+# loads over 16 by 18 um, and even a BUFx24 in its place left 310 ps at FF in
+# the sign-off's parasitics.
+set split 0
+dict for {label net} $crowded {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    puts "eco: net $label left, its driver is not a buffer"
+    continue
+  }
+  set input [[$driver getInst] findITerm A]
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set keyed {}
+  foreach iterm $loads x $xs y $ys {
+    lappend keyed [list [expr {$wide ? $x : $y}] $iterm $x $y]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set half [expr {[llength $keyed] / 2}]
+  set name splitfix_[incr count]
+  set copy [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  [$copy findITerm A] connect [$input getNet]
+  [$copy findITerm Y] connect $copy_net
+  set cx 0.0
+  set cy 0.0
+  foreach item [lrange $keyed $half end] {
+    lassign $item key iterm x y
+    $iterm disconnect
+    $iterm connect $copy_net
+    set cx [expr {$cx + $x}]
+    set cy [expr {$cy + $y}]
+  }
+  set moved [expr {[llength $keyed] - $half}]
+  $copy setLocation [expr {round($cx / $moved)}] [expr {round($cy / $moved)}]
+  $copy setPlacementStatus PLACED
+  lappend new_cells [get_cells $name]
+  foreach wired [list $net $copy_net [$input getNet]] {
+    dict set touched [$wired getName] $wired
+  }
+  incr split
+  puts "eco: net $label split, $moved of [llength $loads] loads on $name"
+}
 
 # In a trial on run r09's layout the router still found no access point for
 # the SI pin of a register beside a new delay cell (DRT-1231), with that
