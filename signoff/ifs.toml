@@ -161,3 +161,24 @@ name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 load_ff = 4.0
+
+# hand-off views, committed by make handoff from a checked make views
+[[rebuilt]]
+committed = "views/ifs.lef"
+built = "build/views/ifs.lef"
+
+[[rebuilt]]
+committed = "views/ifs_ss.lib"
+built = "build/views/ifs_ss.lib"
+
+[[rebuilt]]
+committed = "views/ifs_ff.lib"
+built = "build/views/ifs_ff.lib"
+
+[[rebuilt]]
+committed = "views/ifs_func.sdc"
+built = "build/views/ifs_func.sdc"
+
+[[rebuilt]]
+committed = "views/ifs_shift.sdc"
+built = "build/views/ifs_shift.sdc"
