@@ -910,7 +910,17 @@ extracted parasitics, and the last ones by the ECO stage. With the split, run
 r09 had three pins over the limit at SS, all at the root, where the port drove
 40 um of wire. With the ``clk`` pin above the sinks and the root buffer beside
 it, run r10 has two leaf-buffer inputs at 60.3 ps at SS, and none over at TT
-or FF.
+or FF. Both hang on one BUFx12 that drives twelve leaf buffers of the fill
+gate's tree within 27 um, too close together to split. A net still over
+50 ps after the split therefore gets a BUFx16f as its driver, and if that is
+not enough, a copy of the driver beside it takes half of the loads. The copy
+takes its input from the driver's input net, so no register gets another
+level of the tree. In run r11 six drivers were made stronger and two nets
+were shared with a copy, and the estimate left no clock net over 50 ps. One
+of the copies was of the fill tree's root buffer, so the fill gate, an ICGx2,
+drove two BUFx16f inputs. The split had estimated the gate's net before that
+change and not again, and on the routed layout the gate's output read
+93.1 ps at SS and 68.8 ps at TT.
 
 The tree balances the subtree of each clock gate against the ungated
 registers only coarsely: in run r09 the front-end gate's registers had their
@@ -956,8 +966,10 @@ Flow stages
        filter-stage paths under 200 ps, each kept only where the other check
        holds, and last the leakage recovery (below)
    * - eco
-     - a buffer halfway along the net of each pin still over 95% of the
-       slew limit, a delay cell beside each hold endpoint still under 3 ps,
+     - a buffer halfway along a single-load net whose pin is still over 95%
+       of the slew limit, a copy of the driving buffer for half the loads of
+       a crowded net over it, a delay cell beside each hold endpoint still
+       under 3 ps,
        legalized with every other cell locked; only the nets of the new cells
        and of the cells beside them are routed again
    * - final
@@ -976,7 +988,8 @@ worst path then falls under 250 ps, or whose output slew passes 95% of the
 limit, is set back. The recovery runs twice, so a cell can go from SLVT to
 RVT. Clock-tree cells, registers, gates and macros are left out. The read
 address stage (m+1) has only six gates between its registers and stays near
-+320 ps with every cell at RVT, which sets the upper end of the spread.
++360 ps with every cell at RVT, which sets the upper end of the spread (run
+r11: 218.8 ps, from +141.3 ps at the engine accumulators).
 
 RTL freeze
 ----------

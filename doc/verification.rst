@@ -271,7 +271,11 @@ the 30 drawn mutants and 16 of the 20 in control logic, with 99.9% of lines
 with the duplicated registers it caught 28 of 30 and 15 of 20, with 99.9% of
 lines (1,140 of 1,141) and 99.3% of branches (585 of 589). The draw follows
 the text of each expression, so the new code draws the two mutants marked
-below, and the front-end hold count is no longer drawn. The mutant count runs
+below, and the front-end hold count is no longer drawn. The sign-off of run
+r11, on the RTL with the one-hot kernel select, caught 28 of 30 and 15 of 20
+again, with 99.8% of lines and 99.2% of branches covered. Its draw takes bit 7
+of tap 5 of the smooth vertical kernel (``back_coef[124]``) in place of the tap
+7 mutant, and that one survives as well. The mutant count runs
 the sign-off bench alone, which may not reach inside ``ifs``, so the survivors
 below stay survivors in it. Four of the
 earlier ones break a clock-gate closing rule and fail the internal checks, one
@@ -307,6 +311,11 @@ internal checks and the tap 7 survivor stays.
        registers)
      - passes every run, although a tap 7 of 8 for the smooth vertical kernel
        changes every result of ``test=workload`` (below). It stays a survivor
+   * - bit 7 of tap 5 of the smooth vertical kernel inverted (one-hot kernel
+       select, run r11)
+     - passes every run. The register's input is 0 at every phase, as for the
+       tap 7 mutant, and its reading is taken to be the same. It was not
+       simulated on its own.
    * - the ring node's address load condition inverted (duplicated registers)
      - ``cfg_addr`` then loads ``hold_addr`` in every cycle but the capture, and
        ``hold_addr`` does not change while a transfer is open, so the address

@@ -14,3 +14,5 @@ r08s,final,4,86107,,3.8,0.0,3.2,0,0,threshold swaps on r08's ECO database; SIGNO
 r09,final,4,85983,11688,7.2,0.0,-3.7,0,0,make signoff from a clean checkout; SIGNOFF OPEN on slack (hold)
 r10t,global routing,4,,,-69.5,,10.0,0,,trials on r09's RTL: fixed outline (t1) and clock balance (t2) to global routing; ECO trial on r09's layout stopped on DRT-1231
 r10,final,4,87949,12125,12.2,0.0,3.3,0,0,make signoff from a clean clone; restarted twice from the swap stage for port skew; SIGNOFF PASS on --record; own checks miss clock slew (2 pins at SS) stage spread and fanout (1 register)
+r11t,swap on r10's routed layout,4,,,12.4,,4.9,,,trials of the stage floor and recovery in the swap stage on r10's routed database: spread 339.0 to 149.9 ps in the swap session; a CTS trial of useful skew on r11's placement moved the arrivals the wrong way and was dropped
+r11,final,4,87551,12094,20.8,0.0,0.05,0,0,make signoff in a clean clone of the r11 branch; tree rebuilt once; routed layout finished three times after swap and ECO fixes; SIGNOFF PASS and --release PASS; own checks miss clock slew (fill gate output 93.1 ps at SS) and stage spread (218.8 ps); fanout passes

@@ -8,47 +8,48 @@ against the source by SATD, adds the rate cost and returns the cheapest pair.
 It holds two reference windows and two source superblocks in six 256x128 SRAMs
 and its intermediate rows in three 128x64 register files.
 
-<img src="runs/img/r10_final.png" width="800" alt="final layout of run r10, cells coloured by unit">
+<img src="runs/img/r11_final.png" width="800" alt="final layout of run r11, cells coloured by unit">
 
-In run r10, `make signoff` built the design from a clean checkout to GDS, ran
-the sign-off command in both modes and then the project's own checks. The
+In run r11, `make signoff` built the design in a clean clone to GDS, ran the
+sign-off command in both modes and then the project's own checks. The
 sign-off command gives **SIGNOFF PASS** at level ifs on the final layout,
-with the die-area goal met (38,698 um2 against 38,800). The project's own
-checks still miss clock-tree slew at SS (two leaf-buffer pins at 60.3 ps
-against 60 ps), the slack spread of the filter stages (339.0 ps against 120
-ps) and datapath fanout (one register with 44 loads against 32), listed in
-`signoff/pending` with their causes. The design is therefore **not signed
-off**. The RTL is frozen (see below).
+with the die-area goal met (38,698 um2 against 38,800), and `signoff run
+--release` gives SIGNOFF PASS as well. The project's own checks pass datapath fanout now (worst
+register 31 loads), and still miss clock-tree slew (the fill gate's output
+at 93.1 ps at SS and 68.8 ps at TT against 60 ps) and the slack spread of the
+filter stages (218.8 ps against 120 ps), listed in `signoff/pending` with
+their causes. The design is therefore **not signed off**, and release 1.0 is
+not made yet (below). The RTL is frozen (see below).
 
 ## Targets and results
 
-Every figure comes from run r10 on commit 8ca1755 (with the swap stage of
-1581c57), unless the row names another.
+Every figure comes from run r11, whose flow is commit 8ec3bd8, unless the row
+names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, setup | 889 ps, every mode and corner | met at every corner and mode, +12.2 ps worst | r10 sign-off |
-| hold, every corner | 0 ps | met at every corner and mode, +3.3 ps worst (FF, `u_fill/ref_wr_data[42]` into window 1's SRAM) | r10 sign-off |
+| clock at SS, setup | 889 ps, every mode and corner | met at every corner and mode, +20.8 ps worst (`u_ring_node/cfg_addr[11]` to `rate_value[9]`) | r11 sign-off |
+| hold, every corner | 0 ps | met at every corner and mode, +0.05 ps worst (FF, `u_fill/ref_wr_data[30]` into window 1's SRAM) | r11 sign-off |
 | 16x16 block, sustained | at most 600 cycles | 512 | bench `test=workload` |
-| bit-exact with the AV1 convolution | every result | all bench runs pass on RTL, synthesized and final netlists | r10 sign-off |
-| netlist equal to the RTL | | passes; 183 of 32,909 compare points rest on 20,000 random cycles, not a proof | r10 sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 (survivors in doc/verification.rst) | r10 sign-off |
-| coverage, lines and branches | 90% | 99.9% and 99.3% | r10 sign-off |
+| bit-exact with the AV1 convolution | every result | all bench runs pass on RTL, synthesized and final netlists | r11 sign-off |
+| netlist equal to the RTL | | passes; 177 of 32,843 compare points rest on 20,000 random cycles, not a proof | r11 sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 (survivors in doc/verification.rst) | r11 sign-off |
+| coverage, lines and branches | 90% | 99.8% and 99.2% | r11 sign-off |
 | vertical latency | at most 9 cycles | 9 (RTL assertion) | bench |
-| outline | 1.6:1, 54% at floorplan, die at most 38,800 um2 | 248.832 x 155.52 um (38,698 um2), 55.15% at the floorplan | r10 |
-| cells | about 86,000 placed (corrected plan), ceiling 100,000 | 87,949 in the final layout without taps, fillers and decaps, 85,020 at synthesis | r10 |
-| SLVT share | at most 35% of cells | 19.9% | r10, `make check-final-floorplan` |
-| 32 scan chains of at most 500 | | 28 to 337 flops, every chain shifts a pattern | r10, `make scan-shift` |
-| clock-pin slew | 60 ps at typical, tree built to it at SS | met at TT (worst 53.7 ps) and FF (52.5 ps); 2 leaf-buffer pins over at SS (60.3 ps); register pins at most 40.3 ps | r10, `make checks` |
-| port skew | the sign-off command's limit | 41.1 ps against 44.45 ps at SS | r10 sign-off |
-| slew, capacitance, fanout | Liberty's limits | met | r10 sign-off |
-| power at TT | | 80.9 mW, 45.9 mW of it in the SRAM models (estimate) | r10 sign-off |
-| IR drop | at most 3% | 1.63% | r10 sign-off |
-| idle power | at most 15% of full load | 11.5% (5.77 of 50.03 mW of standard cells at TT) | r10, `make idle-power` |
-| slack spread, filter stages | within 120 ps | 339.0 ps | r10, `make checks` |
-| datapath fanout | at most 32 | 1 register over (44 loads); 278 in r09 | r10, `make checks` |
-| DRC | none beyond a stock block's | none | r10 sign-off |
-| LVS | | passes (metal traced to cell pins) | r10 sign-off |
+| outline | 1.6:1, 54% at floorplan, die at most 38,800 um2 | 248.832 x 155.52 um (38,698 um2), 55.09% at the floorplan | r11 |
+| cells | about 86,000 placed (corrected plan), ceiling 100,000 | 87,551 in the final layout without taps, fillers and decaps, 84,836 at synthesis | r11 |
+| SLVT share | at most 35% of cells | 19.8% | r11, `make check-final-floorplan` |
+| 32 scan chains of at most 500 | | 28 to 337 flops, every chain shifts a pattern | r11, `make scan-shift` |
+| clock-pin slew | 60 ps at typical, tree built to it at SS | missed at SS (3 pins, worst 93.1 ps at the fill gate's output) and TT (1 pin, 68.8 ps); met at FF (57.6 ps); register pins at most 44.0 ps | r11, `make checks` |
+| port skew | the sign-off command's limit | 36.4 ps against 44.45 ps at SS | r11 sign-off |
+| slew, capacitance, fanout | Liberty's limits | met | r11 sign-off |
+| power at TT | | 80.8 mW, 45.9 mW of it in the SRAM models (estimate), 1.41 mW leakage | r11 sign-off |
+| IR drop | at most 3% | 1.63% | r11 sign-off |
+| idle power | at most 15% of full load | 11.1% (5.53 of 49.97 mW of standard cells at TT) | r11, `make idle-power` |
+| slack spread, filter stages | within 120 ps | 218.8 ps (n+2 engine accumulate +141.3 to m+1 read address +360.1 ps); 339.0 in r10 | r11, `make checks` |
+| datapath fanout | at most 32 | met, worst register 31 loads; 1 over (44) in r10 | r11, `make checks` |
+| DRC | none beyond a stock block's | none | r11 sign-off |
+| LVS | | passes (metal traced to cell pins) | r11 sign-off |
 
 Figures that rest on the SRAM and register-file models are estimates, because
 those models have typical timing only. The outline is fixed from the frozen
@@ -57,10 +58,18 @@ show as utilization above 54%. The plan's estimate of about 50,000 placed
 cells was made before the units were sized; about 86,000 is the corrected
 planned size, with the cells of each unit in doc/spec.rst (Sizes).
 
-Inside `make signoff` the command's verdict was SIGNOFF FAIL on the record
-alone, since `runs/signoff.csv` still held r09's figures; `signoff run
-signoff/ifs.toml --record` on the same layout gave SIGNOFF PASS and wrote
-them.
+## Hand-off and release
+
+The views of run r11 are committed in `views/` (LEF, Liberty at SS and FF,
+the SDC of each mode, described in doc/integration.rst), and the sign-off
+command compares every rebuild with them (`[[rebuilt]]` in
+signoff/ifs.toml). On r11's layout `signoff run --release` gives SIGNOFF PASS
+(29 checks). The models' clock-to-output and setup figures at the SRAM and
+register-file paths rest on typical-only models and are estimates.
+
+Release 1.0 waits for the end of closure. Run r11 fixed the fanout miss and
+narrowed the stage spread, but its clock tree broke the 60 ps limit at TT on
+the fill gate's output, which run r10 met, so r11 is not released.
 
 ## Layout of the repository
 
@@ -73,6 +82,7 @@ them.
 | tests/ | model tests, generated bench cases and their generator, the four-state reset check, the internal rules (clock-gate closing, totals), the scan shift and idle-power checks, the bench runs at other sizes (`make bench-sizes`) |
 | flow/ | ORFS configuration, Tcl hooks per stage, constraints by mode, the layout checks (flow/checks), views (flow/views) and trials that are not in the flow (flow/trials) |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
+| views/ | hand-off views of run r11, written by `make views` and copied by `make handoff` |
 | runs/ | table of runs, a record of each, and the sign-off figures (signoff.csv) |
 
 ## Tools
@@ -102,10 +112,11 @@ and calls it.
     make views
 
 `make signoff` builds the layout from a clean checkout to GDS (about 1 h 35 min
-on 8 threads in run r10, 56 minutes of it in detailed routing at 31 GB, so
+on 8 threads, 46 minutes of it in detailed routing at 31 GB in run r11, so
 nothing else large may run beside it; an ECO with new cells adds an
-incremental detailed route of similar size), runs
-`signoff run signoff/ifs.toml` in both modes, and then the project's own
+incremental detailed route of about 25 minutes at the same size), writes and
+checks the views, runs `signoff run signoff/ifs.toml` in both modes, which
+also compares the views with the committed ones, and then the project's own
 checks, each with its self-test: the floorplan and scan chains on the final
 DEF, the four-state reset check, the internal rules, the scan shift through every chain, idle
 against full-load power, clock-tree slew at every corner and mode, stage slack
@@ -142,21 +153,24 @@ freeze section (doc/spec.rst):
 - kept copies of every register that drives more than 32 loads, because the
   fanout check of run r09 found 278 such registers (worst
   `u_reference_read/seg_valid`, 954 loads)
+- the sequencer's vertical kernels selected as one-hot terms, because
+  synthesis took the kernel table as a ROM and merged kept `back_coef`
+  registers into its read port (run r10, `back_coef[52]` with 44 loads)
 
 ## Open items
 
-- Clock-tree slew at SS: two leaf-buffer inputs of the fill gate's tree at
-  60.3 ps against 60 ps; TT and FF pass.
-- Slack spread of the filter stages: 339.0 ps against 120 ps. The
-  duplicated registers raised the engine residual stage from +14.6 to +149.7
-  ps, and the engine read and accumulate stages (+74.1 and +54.0 ps) are now
-  the tight ones, against +393.1 ps in the segment stage. Evening them needs
-  logic moved between stages in the RTL.
-- Datapath fanout: `u_sequencer/back_coef[52]` drives 44 loads, bits that
-  synthesis merges into the kernel table's read port whatever the keep
-  attribute says. The table has to be written so that synthesis keeps those
-  bits apart.
-- The sign-off port-skew reading stands 6 to 9 ps above the swap stage's own
-  (41.1 against 32.4 ps in r10); the swap stage aims at 34 ps for that reason.
-- The views of r10 were written and checked (`make views`, 0 failed) but not
-  copied into `views/`, which waits for the release run.
+- Clock-tree slew: the fill gate (ICGx2) drives the root buffer of its tree
+  and a copy of it, both BUFx16f after the clock split, and its output reads
+  86.1 to 93.1 ps at SS and 68.8 ps at TT against 60 ps. The split must
+  estimate the net above a driver that it changes, and the gate must be
+  sized for that load. Second attempt of three.
+- Slack spread of the filter stages: 218.8 ps against 120 ps. The swap
+  stage's floor raised the engine and lane stages to at most 200 ps where
+  faster cells exist, and its leakage recovery slowed the fast stages; the
+  engine accumulate stage starts at the register file's 240 ps clock-to-output
+  with its cells already SLVT, and the read address stage has six gates, all
+  RVT. A third attempt has to move clock arrival between the stages (a trial
+  at the tree stage with one buffer per group of registers moved them the
+  wrong way) or logic between them. Second attempt of three.
+- The sign-off hold margin at FF is +0.05 ps (`u_fill/ref_wr_data[30]` into
+  window 1's SRAM): met, with no margin left for a later change.
