@@ -21,6 +21,11 @@ clock_split BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L 50 30
 source [file join [file dirname [info script]] clock_balance.tcl]
 clock_balance BUFx4_ASAP7_75t_L 15 8
 
+# a trial of the tree stage (flow/trials) joins here
+if {[info exists ::env(CTS_TRIAL_TCL)]} {
+  source $::env(CTS_TRIAL_TCL)
+}
+
 report_clock_skew -setup
 report_clock_skew -hold
 report_worst_slack -max

@@ -12,6 +12,6 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
-clock_split BUFx12_ASAP7_75t_L 50 30
+clock_split BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L 50 30
 report_worst_slack -max
 report_worst_slack -min
