@@ -154,32 +154,54 @@ proc clock_split {cell strong_cell limit extent_limit} {
   # 60.3 ps at SS. Its driver is made stronger instead, and then copied,
   # since another level would move those registers' clock against the port
   # registers.
-  set after 0
+  # A stronger or copied driver loads the net above it, so the nets are
+  # estimated again until none changes: in run r11 the copy of the fill
+  # tree's root buffer left the fill gate (an ICGx2) at 93.1 ps at SS on the
+  # routed layout. A gate over the limit becomes an ICGx8DC, as the SRAM
+  # gates are.
   set stronger 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    lassign [cs_pins $net] driver loads
-    if {$driver eq ""} continue
-    set w [cs_worst $loads]
-    if {$w <= $limit} continue
-    set master [[$driver getInst] getMaster]
-    if {[string match BUFx12* [$master getName]]} {
-      replace_cell [get_cells [[$driver getInst] getName]] [lindex [get_lib_cells */$strong_cell] 0]
-      incr stronger
-      estimate_parasitics -placement
-      set upsized [cs_worst $loads]
-      puts "clock_split: [[$driver getInst] getName] to $strong_cell, [format %.1f $w] to [format %.1f $upsized] ps on [$net getName]"
-      set w $upsized
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set after 0
+    set changed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      lassign [cs_pins $net] driver loads
+      if {$driver eq ""} continue
+      set w [cs_worst $loads]
+      if {$w <= $limit} continue
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master] && $master ne "ICGx8DC_ASAP7_75t_L"} {
+        $inst swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+        incr changed
+        estimate_parasitics -placement
+        set resized [cs_worst $loads]
+        puts "clock_split: [$inst getName] to ICGx8DC_ASAP7_75t_L, [format %.1f $w] to [format %.1f $resized] ps on [$net getName]"
+        set w $resized
+      }
+      if {$w > $limit && [string match BUFx12* $master]} {
+        replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$strong_cell] 0]
+        incr stronger
+        incr changed
+        estimate_parasitics -placement
+        set upsized [cs_worst $loads]
+        puts "clock_split: [$inst getName] to $strong_cell, [format %.1f $w] to [format %.1f $upsized] ps on [$net getName]"
+        set w $upsized
+      }
+      # In run r11 a BUFx16f still gave 71.2 ps to 16 leaf buffers within
+      # 30 um, so their load is shared with a copy of the driver.
+      if {$w > $limit && ![string match ICG* $master] && [cs_copy $net $loads]} {
+        incr changed
+        estimate_parasitics -placement
+        set copied [cs_worst $loads]
+        puts "clock_split: [$inst getName] copied, [format %.1f $w] to [format %.1f $copied] ps on [$net getName]"
+        set w $copied
+      }
+      if {$w > $limit} { incr after; puts "clock_split: still [format %.1f $w] ps on [$net getName], [llength $loads] loads" }
     }
-    # In run r11 a BUFx16f still gave 71.2 ps to 16 leaf buffers within
-    # 30 um, so their load is shared with a copy of the driver.
-    if {$w > $limit && [cs_copy $net $loads]} {
-      estimate_parasitics -placement
-      set copied [cs_worst $loads]
-      puts "clock_split: [[$driver getInst] getName] copied, [format %.1f $w] to [format %.1f $copied] ps on [$net getName]"
-      set w $copied
+    if {!$changed} {
+      break
     }
-    if {$w > $limit} { incr after; puts "clock_split: still [format %.1f $w] ps on [$net getName], [llength $loads] loads" }
   }
   puts "clock_split: $before nets over [format %.1f $limit] ps before, $added buffers, $stronger stronger drivers, $after nets over after"
   set_wire_rc -clock -layer M5
