@@ -12,6 +12,11 @@ insert_buffer -net clk -buffer_cell BUFx16f_ASAP7_75t_L -location [list $root_x 
   -buffer_name clk_root -net_name clk_trunk
 estimate_parasitics -placement
 
+# The macros' read data starts the tightest filter stages: their clocks come
+# earlier, before the split estimates the nets they now load.
+source [file join [file dirname [info script]] clock_macros.tcl]
+clock_macros 250 100
+
 # The tree builder leaves far leaf buffers on one long branch, whose inputs
 # broke the 60 ps clock-path limit (35 pins at SS in run r08). Split them
 # before the repair, so that hold is repaired against the final tree.

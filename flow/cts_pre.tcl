@@ -7,9 +7,10 @@ set_wire_rc -clock -layer M5
 # its output slew reached 250 ps at SS against the 60 ps limit. Each one is
 # moved beside the pin it drives, out of the halo, before the tree is built.
 # There the RTL's ICGx2 still gave 161 ps at SS into an SRAM's 25 fF clock pin
-# (run r07), so a gate that drives an SRAM becomes an ICGx8DC, the strongest
-# gate of the library with the same pins and function (30 ps at TT on the r07
-# layout, against 105).
+# (run r07), so a gate that drives an SRAM, or a register file's two 25 fF
+# clock pins, becomes an ICGx8DC, the strongest gate of the library with the
+# same pins and function (30 ps at TT on the r07 layout, against 105). Until
+# run r12 the register files' gates stayed where placement left them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set offset [expr {round(($::env(MACRO_HALO) + 1.0) * $dbu)}]
@@ -20,19 +21,30 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [[$inst findITerm GCLK] getNet]
-  if {$net eq "NULL" || [$net getITermCount] != 2} {
+  if {$net eq "NULL"} {
     continue
   }
+  # every load of the gate a clock pin of one macro: an SRAM's clk, or a
+  # register file's rclk and wclk (two 25 fF pins side by side, which the
+  # tree builder reached through three buffers in run r11)
   set clock_pin ""
+  set macro ""
+  set other 0
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    if {$iterm eq [$inst findITerm GCLK]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock] && ($macro eq "" || [$iterm getInst] eq $macro)} {
       set clock_pin $iterm
+      set macro [$iterm getInst]
+    } else {
+      incr other
     }
   }
-  if {$clock_pin eq ""} {
+  if {$clock_pin eq "" || $other} {
     continue
   }
-  if {[[[$clock_pin getInst] getMaster] getName] eq "fakeram_256x128"} {
+  if {[[$macro getMaster] getName] in {fakeram_256x128 fakeregfile_128x64}} {
     $inst swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
     incr resized
   }
