@@ -885,11 +885,12 @@ Clock tree
 
 The tree of ``clk`` is built of BUFx12 cells from the clock port to the gates
 and the free registers, and below each gate to its registers. Each SRAM and
-register-file gate drives only its macro's clock pin, so it is moved beside
-that pin before the tree is built, and the tree reaches it like any other
-sink. A gate that drives an SRAM's 25 fF clock pin is an ICGx8DC in the
-layout, the library's strongest gate with the same pins and function; the RTL
-names ICGx2. The tree builder estimates clock wires on M5, because the tree is routed
+register-file gate drives only its macro's clock pins, so it is moved beside
+them before the tree is built, and the tree reaches it like any other sink.
+A gate that drives an SRAM's 25 fF clock pin or a register file's two is an
+ICGx8DC in the layout, the library's strongest gate with the same pins and
+function; the RTL names ICGx2. Until run r12 the register files' gates were
+left where placement put them. The tree builder estimates clock wires on M5, because the tree is routed
 on the upper layers. ``ring_clk`` has a tree of its own.
 
 The SDC limits the slew on clock paths to 60 ps, and the tree is to meet it at
@@ -920,7 +921,31 @@ were shared with a copy, and the estimate left no clock net over 50 ps. One
 of the copies was of the fill tree's root buffer, so the fill gate, an ICGx2,
 drove two BUFx16f inputs. The split had estimated the gate's net before that
 change and not again, and on the routed layout the gate's output read
-93.1 ps at SS and 68.8 ps at TT.
+93.1 ps at SS and 68.8 ps at TT. From run r12 the split estimates every
+clock net again after each stronger or copied driver, for up to four
+passes, and a gate whose output is still over the limit becomes an ICGx8DC
+(a tree-stage trial on r11's placement: 112.7 to 52.5 ps on the fill gate's
+output in the estimate).
+
+The read data of a macro starts a filter stage: the SRAMs' start the read
+data stage (m+3), and the register files' start the engine accumulate stage
+(n+2). The tree builder gives each macro's clock the registers' latency,
+through delay buffers above the macro's gate and, for a register file whose
+gate stood away from it, buffers below. In run r11 the register files were
+clocked at 394 to 429 ps at SS, and the paths from them kept +141.3 ps where
+every other path into the accumulators kept +240.4 ps. From run r12 the
+register files' gates, like the SRAMs', stand beside their macros as
+ICGx8DC cells, and after the tree is built each macro whose read paths keep
+less than 250 ps in the estimate is clocked earlier (``flow/clock_macros.tcl``):
+its read clock pin (an SRAM's ``clk``, a register file's ``rclk``) hangs on
+the gate's output, and the gate's clock input moves up past the tree
+builder's delay buffers, never past a buffer of the tree itself. A register
+file's ``wclk`` stays on the buffers below the gate, because the gate gave
+64 ps at SS into both 25 fF pins in the estimate. An earlier clock comes off
+the paths into the macro and, where the gate moves, off the gate's enable
+path, so each of those keeps at least 100 ps in the estimate, which bounds
+the gain. This is useful skew at the start of the two stages, not a change
+of the stage table.
 
 The tree balances the subtree of each clock gate against the ungated
 registers only coarsely: in run r09 the front-end gate's registers had their
@@ -952,8 +977,9 @@ Flow stages
      - global placement, repair and legalization
    * - cts
      - gates beside their macros, the clock tree, a root buffer beside the
-       ``clk`` pin, far clock loads split, repair against the tree with 20 ps
-       of extra hold margin at the stream and result inputs
+       ``clk`` pin, the macros' read clocks earlier, far clock loads split,
+       repair against the tree with 20 ps of extra hold margin at the stream
+       and result inputs
    * - grt
      - global routing on M2 to M7, repair, antenna diodes
    * - route
