@@ -988,14 +988,14 @@ Flow stages
      - extraction of the routed layout, then threshold swaps only: clock
        cells up the path of port registers more than 34 ps from the mean
        arrival, drivers of pins over 95% of the slew limit, data cells on
-       setup paths under 5 ps and on hold paths under 3 ps, data cells on
+       setup paths under 5 ps and on hold paths under 8 ps, data cells on
        filter-stage paths under 200 ps, each kept only where the other check
        holds, and last the leakage recovery (below)
    * - eco
      - a buffer halfway along a single-load net whose pin is still over 95%
        of the slew limit, a copy of the driving buffer for half the loads of
        a crowded net over it, a delay cell beside each hold endpoint still
-       under 3 ps,
+       under 8 ps,
        legalized with every other cell locked; only the nets of the new cells
        and of the cells beside them are routed again
    * - final

@@ -90,10 +90,15 @@ export SETUP_SLACK_MARGIN = 10
 # port-skew target lies below the sign-off limit (44.45 ps at SS), by the
 # 6 ps that sign-off read above the swap session in run r10 (46.1 against
 # 40.1 ps on u_fill/ref_wr_data[17]).
+# SWAP_HOLD_MARGIN is the hold that the swaps and the ECO's delay cells leave
+# at every endpoint. The block is timed flat at the top, where the sign-off
+# command's guide to closing (ASAP7 at 20,000 cells and more) found hold
+# inside a block 4 to 6 ps worse than alone; run r11 signed off with +0.05 ps
+# at FF after swaps and delay cells aimed at 3 ps, and 35 endpoints under 8 ps.
 # A driver is made faster where a pin's slew passes SWAP_SLEW_FRACTION of
 # SWAP_SLEW_LIMIT, the smallest of the Liberty limits at SS, TT and FF.
 export SWAP_SETUP_MARGIN = 5
-export SWAP_HOLD_MARGIN = 3
+export SWAP_HOLD_MARGIN = 8
 export SWAP_PORT_SKEW = 34
 export SWAP_SLEW_LIMIT = 320
 export SWAP_SLEW_FRACTION = 0.95

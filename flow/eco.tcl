@@ -45,14 +45,14 @@ set setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
 set short {}
 foreach corner [expr {$::env(ECO_HOLD) ? {fast slow} : {}}] {
   foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
-      -endpoint_path_count 1 -slack_max 0] {
+      -endpoint_path_count 1 -slack_max $hold_margin] {
     set pin [get_property $end endpoint]
     if {[get_property $pin direction] eq "input" && [get_cells -quiet -of_objects $pin] ne ""} {
       dict set short [get_full_name $pin] $pin
     }
   }
 }
-puts "eco: [llength $over] pins over [format %.1f $limit] ps, [dict size $crowded] nets of several loads over it, [dict size $short] hold endpoints under 0 ps"
+puts "eco: [llength $over] pins over [format %.1f $limit] ps, [dict size $crowded] nets of several loads over it, [dict size $short] hold endpoints under [format %.1f $hold_margin] ps"
 if {![llength $over] && ![dict size $crowded] && ![dict size $short]} {
   file copy -force $::env(RESULTS_DIR)/5_2_eco_in.odb $::env(RESULTS_DIR)/5_2_eco.odb
   exit
