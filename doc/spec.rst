@@ -925,7 +925,10 @@ change and not again, and on the routed layout the gate's output read
 clock net again after each stronger or copied driver, for up to four
 passes, and a gate whose output is still over the limit becomes an ICGx8DC
 (a tree-stage trial on r11's placement: 112.7 to 52.5 ps on the fill gate's
-output in the estimate).
+output in the estimate). In run r12 the fill gate became an ICGx8DC (112.8 to
+52.8 ps in the estimate), and every clock pin of the routed layout is under
+60 ps at every corner and mode: 56.9 ps at SS, 53.2 ps at TT and 52.7 ps at
+FF, register clock pins at most 44.0 ps.
 
 The read data of a macro starts a filter stage: the SRAMs' start the read
 data stage (m+3), and the register files' start the engine accumulate stage
@@ -945,7 +948,12 @@ file's ``wclk`` stays on the buffers below the gate, because the gate gave
 the paths into the macro and, where the gate moves, off the gate's enable
 path, so each of those keeps at least 100 ps in the estimate, which bounds
 the gain. This is useful skew at the start of the two stages, not a change
-of the stage table.
+of the stage table. In run r12 the first two register files' read clocks came
+128 and 119 ps earlier in the estimate (395.4 to 267.1 ps and 399.4 to
+280.2 ps), and the third's 43 ps, since its gate's enable path kept only
+129.4 ps; the SRAMs kept their clocks. The engine accumulate stage then rose
+from +141.3 to +199.8 ps at sign-off, and its worst path starts at the third
+register file.
 
 The tree balances the subtree of each clock gate against the ungated
 registers only coarsely: in run r09 the front-end gate's registers had their
@@ -1015,7 +1023,12 @@ limit, is set back. The recovery runs twice, so a cell can go from SLVT to
 RVT. Clock-tree cells, registers, gates and macros are left out. The read
 address stage (m+1) has only six gates between its registers and stays near
 +360 ps with every cell at RVT, which sets the upper end of the spread (run
-r11: 218.8 ps, from +141.3 ps at the engine accumulators).
+r11: 218.8 ps, from +141.3 ps at the engine accumulators; run r12: 209.2 ps,
+from +155.5 ps at the lane write stage to +364.7 ps at the read address
+stage). The lane write stage (m+7) is all SLVT, its start registers end the
+lane tree stage at +200.2 ps, and its end registers include a scan chain's
+last register, held to the port-skew limit, so neither thresholds nor useful
+skew lift it; the spread target stays open (README, Open items).
 
 RTL freeze
 ----------

@@ -275,7 +275,9 @@ below, and the front-end hold count is no longer drawn. The sign-off of run
 r11, on the RTL with the one-hot kernel select, caught 28 of 30 and 15 of 20
 again, with 99.8% of lines and 99.2% of branches covered. Its draw takes bit 7
 of tap 5 of the smooth vertical kernel (``back_coef[124]``) in place of the tap
-7 mutant, and that one survives as well. The mutant count runs
+7 mutant, and that one survives as well. The sign-off of run r12 drew the
+same mutants with the same verdicts; only the bench test named as catching
+each one differs from r11's list. The mutant count runs
 the sign-off bench alone, which may not reach inside ``ifs``, so the survivors
 below stay survivors in it. Four of the
 earlier ones break a clock-gate closing rule and fail the internal checks, one

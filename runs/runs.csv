@@ -16,3 +16,4 @@ r10t,global routing,4,,,-69.5,,10.0,0,,trials on r09's RTL: fixed outline (t1) a
 r10,final,4,87949,12125,12.2,0.0,3.3,0,0,make signoff from a clean clone; restarted twice from the swap stage for port skew; SIGNOFF PASS on --record; own checks miss clock slew (2 pins at SS) stage spread and fanout (1 register)
 r11t,swap on r10's routed layout,4,,,12.4,,4.9,,,trials of the stage floor and recovery in the swap stage on r10's routed database: spread 339.0 to 149.9 ps in the swap session; a CTS trial of useful skew on r11's placement moved the arrivals the wrong way and was dropped
 r11,final,4,87551,12094,20.8,0.0,0.05,0,0,make signoff in a clean clone of the r11 branch; tree rebuilt once; routed layout finished three times after swap and ECO fixes; SIGNOFF PASS and --release PASS; own checks miss clock slew (fill gate output 93.1 ps at SS) and stage spread (218.8 ps); fanout passes
+r12,final,4,87742,12106,21.2,0.0,4.6,0,0,make signoff from a clean clone of the r12 branch in one pass; register-file read clocks earlier and clock split re-estimated; 8 ps hold margin in swap and ECO; SIGNOFF PASS on --record and --release; own checks pass but stage spread (209.2 ps); release 1.0

@@ -8,48 +8,48 @@ against the source by SATD, adds the rate cost and returns the cheapest pair.
 It holds two reference windows and two source superblocks in six 256x128 SRAMs
 and its intermediate rows in three 128x64 register files.
 
-<img src="runs/img/r11_final.png" width="800" alt="final layout of run r11, cells coloured by unit">
+<img src="runs/img/r12_final.png" width="800" alt="final layout of run r12, cells coloured by unit">
 
-In run r11, `make signoff` built the design in a clean clone to GDS, ran the
+In run r12, `make signoff` built the design in a clean clone to GDS, ran the
 sign-off command in both modes and then the project's own checks. The
 sign-off command gives **SIGNOFF PASS** at level ifs on the final layout,
 with the die-area goal met (38,698 um2 against 38,800), and `signoff run
---release` gives SIGNOFF PASS as well. The project's own checks pass datapath fanout now (worst
-register 31 loads), and still miss clock-tree slew (the fill gate's output
-at 93.1 ps at SS and 68.8 ps at TT against 60 ps) and the slack spread of the
-filter stages (218.8 ps against 120 ps), listed in `signoff/pending` with
-their causes. The design is therefore **not signed off**, and release 1.0 is
-not made yet (below). The RTL is frozen (see below).
+--release` gives SIGNOFF PASS as well. Every own check passes but one: the
+slack spread of the filter stages is 209.2 ps against 120 ps, left open
+after three attempts and listed in `signoff/pending` with its cause. The
+design is therefore **not signed off** against the specification's
+stage-spread target. Release 1.0 is this layout, with that item open
+(below). The RTL is frozen (see below).
 
 ## Targets and results
 
-Every figure comes from run r11, whose flow is commit 8ec3bd8, unless the row
+Every figure comes from run r12, whose flow is commit a211caa, unless the row
 names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, setup | 889 ps, every mode and corner | met at every corner and mode, +20.8 ps worst (`u_ring_node/cfg_addr[11]` to `rate_value[9]`) | r11 sign-off |
-| hold, every corner | 0 ps | met at every corner and mode, +0.05 ps worst (FF, `u_fill/ref_wr_data[30]` into window 1's SRAM) | r11 sign-off |
+| clock at SS, setup | 889 ps, every mode and corner | met at every corner and mode, +21.2 ps worst (`u_ring_node/cfg_addr[18]` to `rate_value[5]`) | r12 sign-off |
+| hold, every corner | 0 ps | met at every corner and mode, +4.6 ps worst (FF, `u_fill/ref_wr_data[113]` into window 1's SRAM) | r12 sign-off |
 | 16x16 block, sustained | at most 600 cycles | 512 | bench `test=workload` |
-| bit-exact with the AV1 convolution | every result | all bench runs pass on RTL, synthesized and final netlists | r11 sign-off |
-| netlist equal to the RTL | | passes; 177 of 32,843 compare points rest on 20,000 random cycles, not a proof | r11 sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 (survivors in doc/verification.rst) | r11 sign-off |
-| coverage, lines and branches | 90% | 99.8% and 99.2% | r11 sign-off |
+| bit-exact with the AV1 convolution | every result | all bench runs pass on RTL, synthesized and final netlists | r12 sign-off |
+| netlist equal to the RTL | | passes; 177 of 32,843 compare points rest on 20,000 random cycles, not a proof | r12 sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 15 of 20 (survivors in doc/verification.rst) | r12 sign-off |
+| coverage, lines and branches | 90% | 99.8% and 99.2% | r12 sign-off |
 | vertical latency | at most 9 cycles | 9 (RTL assertion) | bench |
-| outline | 1.6:1, 54% at floorplan, die at most 38,800 um2 | 248.832 x 155.52 um (38,698 um2), 55.09% at the floorplan | r11 |
-| cells | about 86,000 placed (corrected plan), ceiling 100,000 | 87,551 in the final layout without taps, fillers and decaps, 84,836 at synthesis | r11 |
-| SLVT share | at most 35% of cells | 19.8% | r11, `make check-final-floorplan` |
-| 32 scan chains of at most 500 | | 28 to 337 flops, every chain shifts a pattern | r11, `make scan-shift` |
-| clock-pin slew | 60 ps at typical, tree built to it at SS | missed at SS (3 pins, worst 93.1 ps at the fill gate's output) and TT (1 pin, 68.8 ps); met at FF (57.6 ps); register pins at most 44.0 ps | r11, `make checks` |
-| port skew | the sign-off command's limit | 36.4 ps against 44.45 ps at SS | r11 sign-off |
-| slew, capacitance, fanout | Liberty's limits | met | r11 sign-off |
-| power at TT | | 80.8 mW, 45.9 mW of it in the SRAM models (estimate), 1.41 mW leakage | r11 sign-off |
-| IR drop | at most 3% | 1.63% | r11 sign-off |
-| idle power | at most 15% of full load | 11.1% (5.53 of 49.97 mW of standard cells at TT) | r11, `make idle-power` |
-| slack spread, filter stages | within 120 ps | 218.8 ps (n+2 engine accumulate +141.3 to m+1 read address +360.1 ps); 339.0 in r10 | r11, `make checks` |
-| datapath fanout | at most 32 | met, worst register 31 loads; 1 over (44) in r10 | r11, `make checks` |
-| DRC | none beyond a stock block's | none | r11 sign-off |
-| LVS | | passes (metal traced to cell pins) | r11 sign-off |
+| outline | 1.6:1, 54% at floorplan, die at most 38,800 um2 | 248.832 x 155.52 um (38,698 um2), 55.09% at the floorplan | r12 |
+| cells | about 86,000 placed (corrected plan), ceiling 100,000 | 87,742 in the final layout without taps, fillers and decaps, 84,836 at synthesis | r12 |
+| SLVT share | at most 35% of cells | 17.4% | r12, `make check-final-floorplan` |
+| 32 scan chains of at most 500 | | 28 to 337 flops, every chain shifts a pattern | r12, `make scan-shift` |
+| clock-pin slew | 60 ps at typical, tree built to it at SS | met at every corner and mode: 56.9 ps at SS, 53.2 ps at TT, 52.7 ps at FF; register pins at most 44.0 ps | r12, `make checks` |
+| port skew | the sign-off command's limit | 35.4 ps against 44.45 ps at SS | r12 sign-off |
+| slew, capacitance, fanout | Liberty's limits | met | r12 sign-off |
+| power at TT | | 80.7 mW, 45.9 mW of it in the SRAM models (estimate), 1.38 mW leakage | r12 sign-off |
+| IR drop | at most 3% | 1.63% | r12 sign-off |
+| idle power | at most 15% of full load | 11.3% | r12, `make idle-power` |
+| slack spread, filter stages | within 120 ps | **missed**: 209.2 ps (m+7 lane write +155.5 to m+1 read address +364.7 ps); 218.8 in r11, 339.0 in r10 | r12, `make checks` |
+| datapath fanout | at most 32 | met, worst register 31 loads | r12, `make checks` |
+| DRC | none beyond a stock block's | none | r12 sign-off |
+| LVS | | passes (metal traced to cell pins) | r12 sign-off |
 
 Figures that rest on the SRAM and register-file models are estimates, because
 those models have typical timing only. The outline is fixed from the frozen
@@ -60,16 +60,41 @@ planned size, with the cells of each unit in doc/spec.rst (Sizes).
 
 ## Hand-off and release
 
-The views of run r11 are committed in `views/` (LEF, Liberty at SS and FF,
+The views of run r12 are committed in `views/` (LEF, Liberty at SS and FF,
 the SDC of each mode, described in doc/integration.rst), and the sign-off
 command compares every rebuild with them (`[[rebuilt]]` in
-signoff/ifs.toml). On r11's layout `signoff run --release` gives SIGNOFF PASS
-(29 checks). The models' clock-to-output and setup figures at the SRAM and
-register-file paths rest on typical-only models and are estimates.
+signoff/ifs.toml). The models' clock-to-output and setup figures at the SRAM
+and register-file paths rest on typical-only models and are estimates.
 
-Release 1.0 waits for the end of closure. Run r11 fixed the fanout miss and
-narrowed the stage spread, but its clock tree broke the 60 ps limit at TT on
-the fill gate's output, which run r10 met, so r11 is not released.
+**Release 1.0** is run r12: the layout that `make signoff` builds from the
+flow of commit a211caa, with the views of commit ca247cc. On that layout
+`signoff run signoff/ifs.toml --record` and then `signoff run
+signoff/ifs.toml --release` both give SIGNOFF PASS (29 and 30 checks), and
+every figure in the table above comes from it unless its row names another
+source. Run r12 was `make signoff` in a clean clone, whose flow, constraint
+and RTL files are those of this commit (only documents, records and views
+changed after a211caa); a second rebuild from the landed commit has not been
+run.
+
+Signed off by the sign-off command: function against the model, equivalence,
+timing at every corner and mode, electrical limits, clocks and port skew,
+power and IR drop, DRC, LVS, routing and the views. The project's own checks
+pass for floorplan, SLVT share, scan chains and shift, four-state reset,
+internal rules, idle power, clock-tree slew and fanout.
+
+Open in release 1.0 (from `signoff/pending`):
+
+- Slack spread of the filter stages, 209.2 ps against 120 ps at SS, from the
+  lane write stage (m+7, +155.5 ps) to the read address stage (m+1,
+  +364.7 ps). Three attempts were made: register copies by load cluster (run
+  r10), a slack floor with leakage recovery in the swap stage (run r11), and
+  the macros' read clocks earlier (run r12, which lifted the engine
+  accumulate stage from +141.3 to +199.8 ps). The lane write stage's cells
+  are all SLVT, and useful skew cannot lift it (its start registers end the
+  lane tree stage at +200.2 ps, and its end registers include a scan chain's
+  last register, held to the port-skew limit). Closing it needs logic moved
+  out of that stage in the RTL. Every stage meets the clock; the target is
+  the specification's balance between stages.
 
 ## Layout of the repository
 
@@ -82,7 +107,7 @@ the fill gate's output, which run r10 met, so r11 is not released.
 | tests/ | model tests, generated bench cases and their generator, the four-state reset check, the internal rules (clock-gate closing, totals), the scan shift and idle-power checks, the bench runs at other sizes (`make bench-sizes`) |
 | flow/ | ORFS configuration, Tcl hooks per stage, constraints by mode, the layout checks (flow/checks), views (flow/views) and trials that are not in the flow (flow/trials) |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
-| views/ | hand-off views of run r11, written by `make views` and copied by `make handoff` |
+| views/ | hand-off views of run r12 (release 1.0), written by `make views` and copied by `make handoff` |
 | runs/ | table of runs, a record of each, and the sign-off figures (signoff.csv) |
 
 ## Tools
@@ -111,10 +136,10 @@ and calls it.
     make signoff
     make views
 
-`make signoff` builds the layout from a clean checkout to GDS (about 1 h 35 min
-on 8 threads, 46 minutes of it in detailed routing at 31 GB in run r11, so
-nothing else large may run beside it; an ECO with new cells adds an
-incremental detailed route of about 25 minutes at the same size), writes and
+`make signoff` builds the layout from a clean checkout to GDS (1 h 53 min on
+8 threads in run r12, 47 minutes of it in detailed routing at 31 GB, so
+nothing else large may run beside it, and 29 minutes in the ECO stage, mostly
+its incremental detailed route), writes and
 checks the views, runs `signoff run signoff/ifs.toml` in both modes, which
 also compares the views with the committed ones, and then the project's own
 checks, each with its self-test: the floorplan and scan chains on the final
@@ -159,18 +184,10 @@ freeze section (doc/spec.rst):
 
 ## Open items
 
-- Clock-tree slew: the fill gate (ICGx2) drives the root buffer of its tree
-  and a copy of it, both BUFx16f after the clock split, and its output reads
-  86.1 to 93.1 ps at SS and 68.8 ps at TT against 60 ps. The split must
-  estimate the net above a driver that it changes, and the gate must be
-  sized for that load. Second attempt of three.
-- Slack spread of the filter stages: 218.8 ps against 120 ps. The swap
-  stage's floor raised the engine and lane stages to at most 200 ps where
-  faster cells exist, and its leakage recovery slowed the fast stages; the
-  engine accumulate stage starts at the register file's 240 ps clock-to-output
-  with its cells already SLVT, and the read address stage has six gates, all
-  RVT. A third attempt has to move clock arrival between the stages (a trial
-  at the tree stage with one buffer per group of registers moved them the
-  wrong way) or logic between them. Second attempt of three.
-- The sign-off hold margin at FF is +0.05 ps (`u_fill/ref_wr_data[30]` into
-  window 1's SRAM): met, with no margin left for a later change.
+- Slack spread of the filter stages, 209.2 ps against 120 ps (release 1.0,
+  above): left open after three attempts; the design is not signed off
+  against this target.
+- Hold at FF is +4.6 ps on an SRAM write-data pin. The swap and ECO stages
+  leave 8 ps in their own session, and the sign-off reads about 3.5 ps less
+  at the SRAM pins. Flat timing at the top can read a block's hold 4 to 6 ps
+  worse than the block alone, so the chip should time these pins flat.
