@@ -73,8 +73,13 @@ signoff/ifs.toml --release` both give SIGNOFF PASS (29 and 30 checks), and
 every figure in the table above comes from it unless its row names another
 source. Run r12 was `make signoff` in a clean clone, whose flow, constraint
 and RTL files are those of this commit (only documents, records and views
-changed after a211caa); a second rebuild from the landed commit has not been
-run.
+changed after a211caa). A second `make signoff NUM_CORES=8` from a clean
+clone of commit cc5921b rebuilt the same layout: its stage logs (repairs,
+routing violations, swaps, ECO cells) and its final DEF, netlist and SDC are
+identical to run r12's, and its SPEF differs only in the date line. Its GDS
+differs in 1,416 bytes, which were not examined (GDS records carry the
+write date). That rebuild's own sign-off run had not finished when this
+release was recorded, so its verdict is not part of it.
 
 Signed off by the sign-off command: function against the model, equivalence,
 timing at every corner and mode, electrical limits, clocks and port skew,
