@@ -89,7 +89,7 @@ module ifs #(
 
   logic [3:0]   ref_rd_valid;
   logic         ref_rd_window;
-  logic [6:0]   ref_rd_row;
+  logic [6:0]   ref_rd_row0;
   logic [6:0]   ref_rd_col;
   logic [6:0]   ref_rd_tag;
   logic [215:0] front_coef;
@@ -140,7 +140,7 @@ module ifs #(
     .src_empty     (src_empty),
     .ref_rd_valid  (ref_rd_valid),
     .ref_rd_window (ref_rd_window),
-    .ref_rd_row    (ref_rd_row),
+    .ref_rd_row0    (ref_rd_row0),
     .ref_rd_col    (ref_rd_col),
     .ref_rd_tag    (ref_rd_tag),
     .front_coef    (front_coef),
@@ -378,7 +378,7 @@ module ifs #(
     .rst              (rst),
     .ref_rd_valid     (ref_rd_valid),
     .ref_rd_window    (ref_rd_window),
-    .ref_rd_row       (ref_rd_row),
+    .ref_rd_row0       (ref_rd_row0),
     .ref_rd_col       (ref_rd_col),
     .ref_rd_tag       (ref_rd_tag),
     .sram_rd_en       (ref_sram_rd_en),

@@ -195,11 +195,37 @@ module ifs_horizontal_lane (
     tree_rows <= split_next;
   end
 
-  // final add
+  // final add as a Kogge-Stone parallel prefix: log2(19) = 5 levels of
+  // generate and propagate terms, written out so that synthesis keeps the
+  // depth that the lane write stage budgets for (doc/spec.rst, Stage budget)
+  function automatic logic [WIDTH-1:0] prefix_add(input logic [WIDTH-1:0] a,
+                                                  input logic [WIDTH-1:0] b);
+    logic [WIDTH-1:0] generate_bits;
+    logic [WIDTH-1:0] propagate_bits;
+    logic [WIDTH-1:0] generate_next;
+    logic [WIDTH-1:0] propagate_next;
+    logic [WIDTH-1:0] half_sum;
+
+    half_sum = a ^ b;
+    generate_bits = a & b;
+    propagate_bits = half_sum;
+    for (int distance = 1; distance < WIDTH; distance = 2 * distance) begin
+      generate_next = generate_bits;
+      propagate_next = propagate_bits;
+      for (int i = distance; i < WIDTH; i++) begin
+        generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
+        propagate_next[i] = propagate_bits[i] & propagate_bits[i-distance];
+      end
+      generate_bits = generate_next;
+      propagate_bits = propagate_next;
+    end
+    return half_sum ^ {generate_bits[WIDTH-2:0], 1'b0};
+  endfunction
+
   logic [15:0] rounded;
   logic [2:0]  unused_fraction;
 
-  assign {rounded, unused_fraction} = final_rows[WIDTH-1:0] + final_rows[2*WIDTH-1:WIDTH];
+  assign {rounded, unused_fraction} = prefix_add(final_rows[WIDTH-1:0], final_rows[2*WIDTH-1:WIDTH]);
 
   always_ff @(posedge clk) begin
     sample <= rounded;

@@ -8,7 +8,7 @@ module ifs_reference_read #(
 
   input  logic [3:0]            ref_rd_valid,
   input  logic                  ref_rd_window,
-  input  logic [6:0]            ref_rd_row,
+  input  logic [6:0]            ref_rd_row0,
   input  logic [6:0]            ref_rd_col,
   input  logic [6:0]            ref_rd_tag,
 
@@ -47,15 +47,20 @@ module ifs_reference_read #(
     return (stage_width(k) + stage_slice(k) - 1) / stage_slice(k);
   endfunction
 
-  // bank addresses of the two groups that hold the segment
+  // bank addresses of the two groups that hold the segment. The window row
+  // is the block's first window row plus the strip row r of the tag, added
+  // here in the read address stage rather than counted in the sequencer
+  // (doc/spec.rst, Stage budget).
   logic [2:0] group;
+  logic [6:0] row;
   logic [7:0] row_even;
   logic [7:0] row_odd;
   logic       odd_needed;
 
   assign group = ref_rd_col[6:4];
-  assign row_odd = {ref_rd_row, 1'b0};
-  assign row_even = {ref_rd_row, 1'b0} + {1'b0, ref_rd_row};
+  assign row = ref_rd_row0 + {1'b0, ref_rd_tag[5:0]};
+  assign row_odd = {row, 1'b0};
+  assign row_even = {row, 1'b0} + {1'b0, row};
   assign odd_needed = group != 3'd4;
 
   always_ff @(posedge clk) begin

@@ -21,7 +21,7 @@ module ifs_sequencer #(
 
   output logic [3:0]   ref_rd_valid,
   output logic         ref_rd_window,
-  output logic [6:0]   ref_rd_row,
+  output logic [6:0]   ref_rd_row0,
   output logic [6:0]   ref_rd_col,
   output logic [6:0]   ref_rd_tag,
   output logic [215:0] front_coef,
@@ -208,7 +208,6 @@ module ifs_sequencer #(
   logic        fe_win_last;
   logic [1:0]  fe_size;
   logic [6:0]  fe_row0;
-  logic [6:0]  fe_row;
   logic [6:0]  fe_col;
   logic [5:0][3:0] fe_fx;
   logic [3:0]  fe_fy;
@@ -439,12 +438,10 @@ module ifs_sequencer #(
     if (fe_pass_start) begin
       fe_beat <= 2'd0;
       fe_r <= 6'd0;
-      fe_row <= fe_row0;
     end else if (fe_pass) begin
       fe_beat <= fe_beat + 2'd1;
       if (fe_beat == 2'd3) begin
         fe_r <= fe_r + 6'd1;
-        fe_row <= fe_row + 7'd1;
       end
     end
   end
@@ -491,7 +488,7 @@ module ifs_sequencer #(
   always_ff @(posedge clk) begin
     if (fe_issue) begin
       ref_rd_window <= fe_window;
-      ref_rd_row <= fe_row;
+      ref_rd_row0 <= fe_row0;
       ref_rd_col <= fe_col;
       ref_rd_tag <= {fe_half[0], fe_r};
     end

@@ -201,6 +201,34 @@ module ifs_vertical_engine #(
     return {carry, 1'b0, sum};
   endfunction
 
+  // Kogge-Stone parallel prefix add of two rows and a carry in, written out
+  // so that synthesis keeps its depth of log2(22) = 5 levels; the carry in
+  // enters as a generate term below bit 0
+  function automatic logic [WIDTH-1:0] prefix_add(input logic [WIDTH-1:0] a,
+                                                  input logic [WIDTH-1:0] b,
+                                                  input logic             carry_in);
+    logic [WIDTH:0] half_sum;
+    logic [WIDTH:0] generate_bits;
+    logic [WIDTH:0] propagate_bits;
+    logic [WIDTH:0] generate_next;
+    logic [WIDTH:0] propagate_next;
+
+    half_sum = {a ^ b, 1'b0};
+    generate_bits = {a & b, carry_in};
+    propagate_bits = half_sum;
+    for (int distance = 1; distance <= WIDTH; distance = 2 * distance) begin
+      generate_next = generate_bits;
+      propagate_next = propagate_bits;
+      for (int i = distance; i <= WIDTH; i++) begin
+        generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
+        propagate_next[i] = propagate_bits[i] & propagate_bits[i-distance];
+      end
+      generate_bits = generate_next;
+      propagate_bits = propagate_next;
+    end
+    return half_sum[WIDTH:1] ^ generate_bits[WIDTH-1:0];
+  endfunction
+
   // column lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_tree
     logic [PH-1:0][14:0]          sample;
@@ -219,9 +247,14 @@ module ifs_vertical_engine #(
     logic [WIDTH-1:0]             level4_carry;
     logic [WIDTH-1:0]             accum_sum;
     logic [WIDTH-1:0]             accum_carry;
-    logic [10:0]                  rounded;
-    logic [10:0]                  unused_fraction;
-    logic [7:0]                   prediction;
+    logic [WIDTH-1:0]             total;
+    logic [WIDTH-1:0]             inverse_sum;
+    logic [WIDTH-1:0]             inverse_carry;
+    logic [WIDTH-1:0]             fold_sum;
+    logic [WIDTH-1:0]             fold_major;
+    logic [WIDTH-1:0]             fold_carry;
+    logic [WIDTH-1:0]             folded;
+    logic [8:0]                   source_high;
     logic [7:0]                   source;
     logic [8:0]                   difference;
 
@@ -275,17 +308,35 @@ module ifs_vertical_engine #(
       accum_carry <= level4_carry;
     end
 
-    // round, clip and subtract from the source
-    assign {rounded, unused_fraction} = accum_sum + accum_carry;
-    assign prediction = rounded[10] ? 8'd0 : (|rounded[9:8]) ? 8'd255 : rounded[7:0];
-
+    // Round, clip and subtract from the source, side by side. The rounded
+    // prediction is total[21:11] with total = accum_sum + accum_carry, read
+    // as an 11-bit signed value and clipped to 0..255. Unclipped, total[21:19]
+    // is zero and source - total[18:11] is bits 19:11 of
+    //   source * 2^11 + (2^11 - 1) - total
+    //     = {source, 11'h7ff} + ~accum_sum + ~accum_carry + 2   (mod 2^20),
+    // one carry-save level and one add (the +2 is the free low bit of the
+    // carry row and the carry in). The clip flags come from total's top bits
+    // in parallel and choose between that, source - 0 and source - 255.
     if (PH == 2) begin : paired_source
       assign source = accum_phase ? src_pixels[8*(2*lane+1) +: 8] : src_pixels[8*(2*lane) +: 8];
     end else begin : single_source
       assign source = src_pixels[8*lane +: 8];
     end
 
-    assign difference = {1'b0, source} - {1'b0, prediction};
+    assign total = prefix_add(accum_sum, accum_carry, 1'b0);
+    assign inverse_sum = ~accum_sum;
+    assign inverse_carry = ~accum_carry;
+    assign fold_sum = WIDTH'({source, 11'h7ff}) ^ inverse_sum ^ inverse_carry;
+    assign fold_major = (WIDTH'({source, 11'h7ff}) & inverse_sum)
+                      | (WIDTH'({source, 11'h7ff}) & inverse_carry)
+                      | (inverse_sum & inverse_carry);
+    assign fold_carry = {fold_major[WIDTH-2:0], 1'b1};
+    assign folded = prefix_add(fold_sum, fold_carry, 1'b1);
+    // source - 255 = source + 257 (mod 2^9)
+    assign source_high = {1'b0, source} + 9'd257;
+    assign difference = total[21] ? {1'b0, source}
+                      : (|total[20:19]) ? source_high
+                      : folded[19:11];
 
     for (genvar k = 0; k < PH; k++) begin : column
       always_ff @(posedge clk) begin
