@@ -719,7 +719,8 @@ the cycle that issues tap 0 of an output row.
    * - m+1
      - ``sram_rd_en``, ``sram_rd_addr_even``, ``sram_rd_addr_odd``,
        ``request_*``
-     - bank addresses from the window row and column
+     - window row from the block's first window row and the strip row,
+       then the bank addresses from the window row and column
    * - m+2
      - ``read_valid``, ``read_window``, ``read_odd_first``, ``read_offset``,
        ``read_tag``
@@ -732,15 +733,17 @@ the cycle that issues tap 0 of an output row.
      - ``seg_pixels``, ``seg_tag``, ``seg_valid``
      - 16-way byte aligner in four shift stages
    * - m+5
-     - lane ``window``, ``taps``; lane control ``tag``, ``column``
-     - segment and coefficient load
+     - lane ``digits``, ``taps``; lane control ``tag``, ``column``
+     - segment load with the Booth recoding of each pixel, coefficient load
    * - m+6 to m+9
      - lane ``tree_rows``; lane control ``tree_column``, ``tree_tag``
-     - column select, eight products and the first adder levels
+     - column select, eight products from the Booth digits and the first
+       adder levels
    * - m+7 to m+10
      - lane ``sample``; lane control ``write_field``, ``write_tag``,
        ``write_valid``
-     - last adder levels and the rounding shift, then the buffer write
+     - last three carry-save levels and a 19-bit Kogge-Stone add, then the
+       buffer write
    * - n+1
      - engine ``booth_one``, ``booth_two``, ``booth_negative``, ``booth_sign``,
        ``read_valid``, ``read_first``, ``read_last``
@@ -751,11 +754,121 @@ the cycle that issues tap 0 of an output row.
        compression into the accumulator
    * - n+10
      - engine ``residual``, ``res_valid``
-     - carry-propagate add, clip and the subtraction of ``src_pixels``
+     - two 22-bit Kogge-Stone adds side by side, one for the clip flags and
+       one with ``src_pixels`` folded in by a carry-save level, then a
+       three-way select
 
 Synthesis names some of these registers after the net they drive, so
 ``tree_rows`` appears as ``level[5].operand`` and ``residual`` as ``res_row``
 in the netlist.
+
+Stage budget
+------------
+
+Run r12 left the stages between +155.5 ps (m+7) and +364.7 ps (m+1) at SS
+with sign-off parasitics, against a spread of at most 120 ps. Its stage table
+put three adders in series where one or two were needed (the lane's
+19-bit add, the residual's add and subtraction) and left the read address
+stage with six gates after a copy register in the sequencer. Logic now moves
+so that both ends of the range close in, with the stage count, the nine
+cycles of vertical latency and the port behaviour unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 13 13 14 14
+
+   * - stage
+     - change
+     - r12 placed
+     - r12 routed
+     - expected placed
+     - expected routed
+   * - m+1
+     - takes the 7-bit add of the window row (first row plus strip row) from
+       the sequencer, which drops its row counter
+     - +355.0
+     - +364.7
+     - +240
+     - +250
+   * - m+3
+     - none
+     - +165.8
+     - +200.8
+     - +165
+     - +215
+   * - m+4
+     - none
+     - +435.5
+     - +285.6
+     - +435
+     - +285
+   * - m+5
+     - takes the Booth recoding of the window pixels from m+6
+     - +375.1
+     - +306.8
+     - +320
+     - +260
+   * - m+6
+     - starts from the Booth digits
+     - +148.3
+     - +200.2
+     - +200
+     - +225
+   * - m+7
+     - final add as a Kogge-Stone prefix of five levels, its level wires
+       kept through synthesis
+     - +148.0
+     - +155.5
+     - +240
+     - +250
+   * - n+1
+     - none
+     - +156.5
+     - +198.7
+     - +155
+     - +215
+   * - n+2
+     - none
+     - +152.1
+     - +199.8
+     - +150
+     - +215
+   * - n+10
+     - add and subtraction side by side, clip as a select
+     - +158.3
+     - +178.5
+     - +220
+     - +240
+
+The placed figures are from global routing with estimated parasitics, the
+routed ones from sign-off extraction. The lane write path of run r12 spends
+426 ps after its first carry-save level (twelve cells, all SLVT, with
+about 18 ps of wire), against about 200 ps for five prefix levels
+and the sum; the residual path spends about 520 ps in eleven cells for add,
+clip and subtraction in series. The read address path has 406 ps of data
+delay, most of it in the buffered wire from the sequencer, and a 7-bit add
+of about 110 ps comes into it.
+
+The lane load path of run r12 is all RVT and mostly wire from the aligner to
+the lanes, so the leakage recovery could not bring it under +306.8 ps. The
+Booth recoding of the window pixels (about 90 ps in front of the first
+carry-save level in the lane tree stage) moves in front of it, so the lane
+holds each pixel as four digits and the top bit (13 bits a pixel, 143 for
+the eleven pixels, against 88 window bits and 40 copies before).
+
+The swap stage then sets the window (Flow stages). Its floor rises from 200
+to 215 ps, so the stages that routing leaves under it end near +215 ps, and
+the leakage recovery above 250 ps brings m+4 and m+5 down as far as their
+thresholds allow (m+4 +285.6 ps in run r12). The expected window is +215 to
+about +286 ps, a spread of about 71 ps, with 49 ps left for the difference
+between placement and routing.
+
+A first build of the change (synthesis to the clock tree, without the
+recoding move and with the prefix written as a function) showed that
+synthesis had rebuilt the lane's add into twelve cells again, as in run r12,
+once its own delay estimate met the period, and the lane write stage kept
++75.8 ps at the clock tree against +148.0 ps in run r12 on another
+placement. The prefix levels are now kept wires.
 
 The buffer read to accumulator stage has no register after the SRAM, and
 carries the 218 ps clock-to-output of the register file with its 10% derate.

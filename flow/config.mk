@@ -103,8 +103,10 @@ export SWAP_PORT_SKEW = 34
 export SWAP_SLEW_LIMIT = 320
 export SWAP_SLEW_FRACTION = 0.95
 # Filter-stage paths under SWAP_STAGE_FLOOR get faster cells, and data cells
-# whose every path keeps SWAP_RECOVERY_FLOOR go slower for leakage.
-export SWAP_STAGE_FLOOR = 200
+# whose every path keeps SWAP_RECOVERY_FLOOR go slower for leakage. The floor
+# is the lower end of the stage budget's window (doc/spec.rst, Stage budget),
+# whose upper end is the lane load stage at about +307 ps.
+export SWAP_STAGE_FLOOR = 215
 export SWAP_RECOVERY_FLOOR = 250
 
 # eco

@@ -534,6 +534,17 @@ proc recover_power {floor slew_target} {
   puts "swap: recovery kept [dict size $slowed] cells slower"
 }
 
+# leakage of the whole block, macros included, at the session's corners
+proc report_leakage {label} {
+  set parts {}
+  foreach corner {slow fast} {
+    array set keys [list -corner $corner]
+    set power [sta::design_power [sta::parse_scene keys]]
+    lappend parts "$corner [format %.3f [expr {[lindex $power 2] * 1e3}]] mW"
+  }
+  puts "swap: $label leakage [join $parts {, }]"
+}
+
 set stage_floor $::env(SWAP_STAGE_FLOOR)
 set recovery_floor $::env(SWAP_RECOVERY_FLOOR)
 # The synchronized resets reach every stage as one buffered tree and belong
@@ -558,6 +569,7 @@ puts "swap: [dict size $clock_tree] clock-tree cells"
 
 report_state before
 report_stages before $filter_ends
+report_leakage before
 for {set pass 0} {$pass < 8} {incr pass} {
   if {[mend_port_skew $port_skew_target] <= $port_skew_target} {
     break
@@ -570,10 +582,12 @@ mend_hold $hold_margin $setup_margin
 report_stages "after setup and hold" $filter_ends
 mend_setup $stage_floor $hold_margin $all_filter_ends stage
 report_stages "after raise" $filter_ends
+report_leakage "after raise"
 recover_power $recovery_floor $slew_target
 report_stages "after recovery" $filter_ends
 recover_power $recovery_floor $slew_target
 report_stages after $filter_ends
+report_leakage "after recovery"
 # In run r11 the recovery left 38 pins of the reset tree at 304 to 311 ps,
 # and the ECO's buffers on them broke the slew limit at 115 pins.
 mend_slew $slew_target

@@ -40,20 +40,45 @@ module ifs_horizontal_lane (
   localparam int SPLIT_ROWS = rows_at(SPLIT);
 
   // segment and taps; the column sequence and the write control are in
-  // ifs_lane_control, shared by every lane. Each slice of eleven window bits
-  // or twelve tap bits loads on its own copy of the segment valid.
-  logic [87:0] window;
-  logic [87:0] window_next;
-  logic [71:0] taps;
+  // ifs_lane_control, shared by every lane. The window is held as the radix-4
+  // Booth digits of its eleven pixels, recoded as the segment loads, so that
+  // the tree stage starts from the digits. Each pixel's digits and each slice
+  // of twelve tap bits load on their own copy of the segment valid.
+  localparam int PIXELS = 11;
 
-  assign window_next = {8'd0, window[87:8]};
+  // digit i of a pixel is {one, two, negative} at bits i, 4 + i and 8 + i,
+  // and bit 12 is the top digit, which is pixel bit 7 alone
+  function automatic logic [12:0] recode(input logic [7:0] pixel);
+    logic [8:0]  pixel_bits;
+    logic [2:0]  triple;
+    logic [12:0] code;
+
+    pixel_bits = {pixel, 1'b0};
+    for (int i = 0; i < 4; i++) begin
+      triple = pixel_bits[2*i +: 3];
+      code[i] = triple[1] ^ triple[0];
+      code[4+i] = (triple == 3'b100) || (triple == 3'b011);
+      code[8+i] = triple[2] & ~(triple[1] & triple[0]);
+    end
+    code[12] = pixel[7];
+    return code;
+  endfunction
+
+  function automatic int digit_copy(input int pixel);
+    return (pixel < 8) ? pixel : 6 + pixel;
+  endfunction
+
+  logic [PIXELS-1:0][12:0] digits;
+  logic [71:0]             taps;
 
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 8; s++) begin
-      if (seg_valid[s]) begin
-        window[11*s +: 11] <= seg_pixels[11*s +: 11];
+    for (int p = 0; p < PIXELS; p++) begin
+      if (seg_valid[digit_copy(p)]) begin
+        digits[p] <= recode(seg_pixels[8*p +: 8]);
+      end else if (p < PIXELS - 1) begin
+        digits[p] <= digits[p+1];
       end else begin
-        window[11*s +: 11] <= window_next[11*s +: 11];
+        digits[p] <= '0;
       end
     end
     for (int s = 0; s < 6; s++) begin
@@ -63,79 +88,30 @@ module ifs_horizontal_lane (
     end
   end
 
-  // The odd pixel bits each feed two digits, so every tap has copies of
-  // them: bit 3 for digit 2, bit 5 for each half of digit 3 and bit 7 for
-  // each half of the top digit. They load on segment valid copies 14 to 17.
-  function automatic int copy_bit(input int c);
-    return (c == 0) ? 3 : (c < 3) ? 5 : 7;
-  endfunction
-
-  logic [TAPS-1:0][4:0] window_copy;
-
-  for (genvar t = 0; t < TAPS; t++) begin : window_copy_tap
-    for (genvar c = 0; c < 5; c++) begin : window_copy_bit
-      localparam int N = 8 * t + copy_bit(c);
-
-      (* keep *)
-      always_ff @(posedge clk) begin
-        if (seg_valid[14 + (5 * t + c) / 10]) begin
-          window_copy[t][c] <= seg_pixels[N];
-        end else begin
-          window_copy[t][c] <= window_next[N];
-        end
-      end
-    end
-  end
-
-  // booth rows, digits taken from the pixels and multiples from the taps
+  // booth rows, digits from the window and multiples from the taps
   logic [ROWS*WIDTH-1:0]       product_rows;
   logic [SPLIT_ROWS*WIDTH-1:0] split_next;
   logic [SPLIT_ROWS*WIDTH-1:0] tree_rows;
   logic [2*WIDTH-1:0]          final_rows;
 
   for (genvar t = 0; t < TAPS; t++) begin : tap
-    logic [7:0]  pixel;
-    logic [8:0]  pixel_bits;
     logic [10:0] multiple;
+    logic [3:0]  one;
+    logic [3:0]  two;
     logic [3:0]  negative;
     logic [8:0]  top_product;
 
-    assign pixel = window[8*t +: 8];
-    assign pixel_bits = {pixel, 1'b0};
     assign multiple = {{2{taps[9*t+8]}}, taps[9*t +: 9]};
+    assign one = digits[t][3:0];
+    assign two = digits[t][7:4];
+    assign negative = digits[t][11:8];
 
     for (genvar i = 0; i < 4; i++) begin : digit
-      logic [2:0]  triple;
-      logic [2:0]  triple_upper;
-      logic        one;
-      logic        two;
-      logic        one_upper;
-      logic        two_upper;
-      logic        negative_upper;
       logic [10:0] magnitude;
       logic [10:0] product;
 
-      // bits 10:6 of digit 3 come from the second copy of pixel bit 5
-      if (i == 3) begin : high_digit
-        assign triple = {pixel_bits[8:7], window_copy[t][1]};
-        assign triple_upper = {pixel_bits[8:7], window_copy[t][2]};
-      end else if (i == 2) begin : middle_digit
-        assign triple = {pixel_bits[6:5], window_copy[t][0]};
-        assign triple_upper = triple;
-      end else begin : low_digit
-        assign triple = pixel_bits[2*i +: 3];
-        assign triple_upper = triple;
-      end
-
-      assign one = triple[1] ^ triple[0];
-      assign two = (triple == 3'b100) || (triple == 3'b011);
-      assign negative[i] = triple[2] & ~(triple[1] & triple[0]);
-      assign one_upper = triple_upper[1] ^ triple_upper[0];
-      assign two_upper = (triple_upper == 3'b100) || (triple_upper == 3'b011);
-      assign negative_upper = triple_upper[2] & ~(triple_upper[1] & triple_upper[0]);
-      assign magnitude[5:0] = ({6{one}} & multiple[5:0]) | ({6{two}} & {multiple[4:0], 1'b0});
-      assign magnitude[10:6] = ({5{one_upper}} & multiple[10:6]) | ({5{two_upper}} & multiple[9:5]);
-      assign product = magnitude ^ {{5{negative_upper}}, {6{negative[i]}}};
+      assign magnitude = ({11{one[i]}} & multiple) | ({11{two[i]}} & {multiple[9:0], 1'b0});
+      assign product = magnitude ^ {11{negative[i]}};
 
       if (i == 0) begin : first_row
         assign product_rows[(5*t)*WIDTH +: WIDTH] = WIDTH'({~product[10], product[9:0]});
@@ -146,7 +122,7 @@ module ifs_horizontal_lane (
     end
 
     // the top digit is pixel bit 7 alone and never negative
-    assign top_product = {{4{window_copy[t][4]}}, {5{window_copy[t][3]}}} & taps[9*t +: 9];
+    assign top_product = {9{digits[t][12]}} & taps[9*t +: 9];
     assign product_rows[(5*t+4)*WIDTH +: WIDTH] =
         WIDTH'({~top_product[8], top_product[7:0], 1'b0, negative[3]} << 6);
   end
@@ -195,37 +171,38 @@ module ifs_horizontal_lane (
     tree_rows <= split_next;
   end
 
-  // final add as a Kogge-Stone parallel prefix: log2(19) = 5 levels of
-  // generate and propagate terms, written out so that synthesis keeps the
-  // depth that the lane write stage budgets for (doc/spec.rst, Stage budget)
-  function automatic logic [WIDTH-1:0] prefix_add(input logic [WIDTH-1:0] a,
-                                                  input logic [WIDTH-1:0] b);
-    logic [WIDTH-1:0] generate_bits;
-    logic [WIDTH-1:0] propagate_bits;
-    logic [WIDTH-1:0] generate_next;
-    logic [WIDTH-1:0] propagate_next;
-    logic [WIDTH-1:0] half_sum;
+  // Final add as a Kogge-Stone prefix of five levels. The level wires are
+  // kept, because synthesis otherwise trades the depth back for area once
+  // its own delay estimate meets the period, and the lane write stage then
+  // had twelve cells after its first carry-save level.
+  localparam int PREFIX_LEVELS = $clog2(WIDTH);
 
-    half_sum = a ^ b;
-    generate_bits = a & b;
-    propagate_bits = half_sum;
-    for (int distance = 1; distance < WIDTH; distance = 2 * distance) begin
-      generate_next = generate_bits;
-      propagate_next = propagate_bits;
-      for (int i = distance; i < WIDTH; i++) begin
-        generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
-        propagate_next[i] = propagate_bits[i] & propagate_bits[i-distance];
+  logic [WIDTH-1:0] half_sum;
+  (* keep *) logic [PREFIX_LEVELS:0][WIDTH-1:0] prefix_generate;
+  (* keep *) logic [PREFIX_LEVELS:0][WIDTH-1:0] prefix_propagate;
+  logic [15:0]      rounded;
+  logic [2:0]       unused_fraction;
+
+  assign half_sum = final_rows[WIDTH-1:0] ^ final_rows[2*WIDTH-1:WIDTH];
+  assign prefix_generate[0] = final_rows[WIDTH-1:0] & final_rows[2*WIDTH-1:WIDTH];
+  assign prefix_propagate[0] = half_sum;
+
+  for (genvar l = 1; l <= PREFIX_LEVELS; l++) begin : prefix
+    localparam int DISTANCE = 1 << (l - 1);
+
+    for (genvar i = 0; i < WIDTH; i++) begin : node
+      if (i < DISTANCE) begin : pass
+        assign prefix_generate[l][i] = prefix_generate[l-1][i];
+        assign prefix_propagate[l][i] = prefix_propagate[l-1][i];
+      end else begin : combine
+        assign prefix_generate[l][i] = prefix_generate[l-1][i]
+                                     | (prefix_propagate[l-1][i] & prefix_generate[l-1][i-DISTANCE]);
+        assign prefix_propagate[l][i] = prefix_propagate[l-1][i] & prefix_propagate[l-1][i-DISTANCE];
       end
-      generate_bits = generate_next;
-      propagate_bits = propagate_next;
     end
-    return half_sum ^ {generate_bits[WIDTH-2:0], 1'b0};
-  endfunction
+  end
 
-  logic [15:0] rounded;
-  logic [2:0]  unused_fraction;
-
-  assign {rounded, unused_fraction} = prefix_add(final_rows[WIDTH-1:0], final_rows[2*WIDTH-1:WIDTH]);
+  assign {rounded, unused_fraction} = half_sum ^ {prefix_generate[PREFIX_LEVELS][WIDTH-2:0], 1'b0};
 
   always_ff @(posedge clk) begin
     sample <= rounded;

@@ -201,34 +201,6 @@ module ifs_vertical_engine #(
     return {carry, 1'b0, sum};
   endfunction
 
-  // Kogge-Stone parallel prefix add of two rows and a carry in, written out
-  // so that synthesis keeps its depth of log2(22) = 5 levels; the carry in
-  // enters as a generate term below bit 0
-  function automatic logic [WIDTH-1:0] prefix_add(input logic [WIDTH-1:0] a,
-                                                  input logic [WIDTH-1:0] b,
-                                                  input logic             carry_in);
-    logic [WIDTH:0] half_sum;
-    logic [WIDTH:0] generate_bits;
-    logic [WIDTH:0] propagate_bits;
-    logic [WIDTH:0] generate_next;
-    logic [WIDTH:0] propagate_next;
-
-    half_sum = {a ^ b, 1'b0};
-    generate_bits = {a & b, carry_in};
-    propagate_bits = half_sum;
-    for (int distance = 1; distance <= WIDTH; distance = 2 * distance) begin
-      generate_next = generate_bits;
-      propagate_next = propagate_bits;
-      for (int i = distance; i <= WIDTH; i++) begin
-        generate_next[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
-        propagate_next[i] = propagate_bits[i] & propagate_bits[i-distance];
-      end
-      generate_bits = generate_next;
-      propagate_bits = propagate_next;
-    end
-    return half_sum[WIDTH:1] ^ generate_bits[WIDTH-1:0];
-  endfunction
-
   // column lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : lane_tree
     logic [PH-1:0][14:0]          sample;
@@ -253,7 +225,7 @@ module ifs_vertical_engine #(
     logic [WIDTH-1:0]             fold_sum;
     logic [WIDTH-1:0]             fold_major;
     logic [WIDTH-1:0]             fold_carry;
-    logic [WIDTH-1:0]             folded;
+    logic [WIDTH:0]               folded;
     logic [8:0]                   source_high;
     logic [7:0]                   source;
     logic [8:0]                   difference;
@@ -309,21 +281,20 @@ module ifs_vertical_engine #(
     end
 
     // Round, clip and subtract from the source, side by side. The rounded
-    // prediction is total[21:11] with total = accum_sum + accum_carry, read
-    // as an 11-bit signed value and clipped to 0..255. Unclipped, total[21:19]
-    // is zero and source - total[18:11] is bits 19:11 of
-    //   source * 2^11 + (2^11 - 1) - total
-    //     = {source, 11'h7ff} + ~accum_sum + ~accum_carry + 2   (mod 2^20),
-    // one carry-save level and one add (the +2 is the free low bit of the
-    // carry row and the carry in). The clip flags come from total's top bits
-    // in parallel and choose between that, source - 0 and source - 255.
+    // prediction is total[21:11], read as a signed 11-bit value and clipped
+    // to 0..255. Unclipped, total[21:19] is zero and source - total[18:11] is
+    // bits 19:11 of source * 2^11 + (2^11 - 1) - total, that is of
+    // {source, 11'h7ff} + ~accum_sum + ~accum_carry + 2, one carry-save level
+    // and one add whose +2 enters as the carry row's free low bit and as a
+    // carry in. The clip flags from total's top bits then choose between
+    // that, source - 0 and source - 255.
     if (PH == 2) begin : paired_source
       assign source = accum_phase ? src_pixels[8*(2*lane+1) +: 8] : src_pixels[8*(2*lane) +: 8];
     end else begin : single_source
       assign source = src_pixels[8*lane +: 8];
     end
 
-    assign total = prefix_add(accum_sum, accum_carry, 1'b0);
+    assign total = accum_sum + accum_carry;
     assign inverse_sum = ~accum_sum;
     assign inverse_carry = ~accum_carry;
     assign fold_sum = WIDTH'({source, 11'h7ff}) ^ inverse_sum ^ inverse_carry;
@@ -331,12 +302,12 @@ module ifs_vertical_engine #(
                       | (WIDTH'({source, 11'h7ff}) & inverse_carry)
                       | (inverse_sum & inverse_carry);
     assign fold_carry = {fold_major[WIDTH-2:0], 1'b1};
-    assign folded = prefix_add(fold_sum, fold_carry, 1'b1);
+    assign folded = {fold_sum, 1'b1} + {fold_carry, 1'b1};
     // source - 255 = source + 257 (mod 2^9)
     assign source_high = {1'b0, source} + 9'd257;
     assign difference = total[21] ? {1'b0, source}
                       : (|total[20:19]) ? source_high
-                      : folded[19:11];
+                      : folded[20:12];
 
     for (genvar k = 0; k < PH; k++) begin : column
       always_ff @(posedge clk) begin

@@ -9,7 +9,7 @@ set stages [list \
   "m+1 read address" $reference {sram_rd_en sram_rd_addr_even sram_rd_addr_odd {request_\w+}} \
   "m+3 read data" $reference {pair_q pair_offset pair_tag} \
   "m+4 segment" $reference {seg_pixels seg_tag seg_valid} \
-  "m+5 lane load" $lane {window taps tag column} \
+  "m+5 lane load" $lane {digits taps tag column} \
   "m+6 lane tree" $lane {{level\[5\]\.operand} tree_column tree_tag} \
   "m+7 lane write" $lane {sample write_field write_tag write_valid} \
   "n+1 engine read" $engine {booth_one booth_two booth_negative booth_sign read_valid read_first read_last} \

@@ -151,32 +151,6 @@ module ifs_copy_checks;
     end
   end
 
-  // lane window bits 3, 5 and 7 of each tap, the window register as copy 0
-  for (genvar h = 0; h < LANES; h++) begin : g_lane
-    for (genvar t = 0; t < TAPS; t++) begin : g_tap
-      string name [3];
-
-      initial begin
-        name[0] = $sformatf("g_kernel[%0d].g_strip[0].u_lane window[%0d]", h, 8 * t + 3);
-        name[1] = $sformatf("g_kernel[%0d].g_strip[0].u_lane window[%0d]", h, 8 * t + 5);
-        name[2] = $sformatf("g_kernel[%0d].g_strip[0].u_lane window[%0d]", h, 8 * t + 7);
-      end
-
-      always @(posedge ifs_tb.clk) begin
-        if (checking) begin
-          expect_bits(name[0], $bits(ifs_tb.dut.g_kernel[h].g_strip[0].u_lane.window), 88);
-          expect_bits(name[0], $bits(ifs_tb.dut.g_kernel[h].g_strip[0].u_lane.window_copy), 5 * TAPS);
-          same(name[0], 2, 1, 2, MOST_BITS'({ifs_tb.dut.g_kernel[h].g_strip[0].u_lane.window_copy[t][0],
-                                             ifs_tb.dut.g_kernel[h].g_strip[0].u_lane.window[8 * t + 3]}));
-          same(name[1], 3, 1, 3, MOST_BITS'({ifs_tb.dut.g_kernel[h].g_strip[0].u_lane.window_copy[t][2:1],
-                                             ifs_tb.dut.g_kernel[h].g_strip[0].u_lane.window[8 * t + 5]}));
-          same(name[2], 3, 1, 3, MOST_BITS'({ifs_tb.dut.g_kernel[h].g_strip[0].u_lane.window_copy[t][4:3],
-                                             ifs_tb.dut.g_kernel[h].g_strip[0].u_lane.window[8 * t + 7]}));
-        end
-      end
-    end
-  end
-
   // cfg_addr loads hold_addr, a ring_clk register, and may change only at the
   // edge that ends a capture cycle, the node idle with the synchronized request
   // high outside rst
