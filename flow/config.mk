@@ -80,9 +80,13 @@ export IFS_SDC = $(SDC_FILE)
 # 10 ps (run r07), so the last hold misses are left to the ECO stage.
 export HOLD_SLACK_MARGIN = 10
 # Extra hold margin at the stream and result inputs for the repairs before
-# routing, read by flow/reload_sdc.tcl: an input path missed hold by 3.7 ps
-# at FF after routing (run r09).
-export IFS_INPUT_HOLD_MARGIN = 20
+# routing, read by flow/reload_sdc.tcl. It was 20 ps after an input path
+# missed hold by 3.7 ps at FF after routing (run r09), when nothing mended
+# hold after routing. The swap and ECO stages now leave 8 ps at every
+# endpoint, and the 20 ps cost 617 of run r12's 2,921 hold buffers before
+# routing, most of them on the stream inputs of the fill stage registers
+# (runs/r13_final_vt4.rst, hold buffers).
+export IFS_INPUT_HOLD_MARGIN = 0
 export SETUP_SLACK_MARGIN = 10
 
 # swap
