@@ -188,6 +188,36 @@ proc clock_split {cell strong_cell limit extent_limit} {
         puts "clock_split: [$inst getName] to $strong_cell, [format %.1f $w] to [format %.1f $upsized] ps on [$net getName]"
         set w $upsized
       }
+      # The root buffer stays beside the clk pin. Copying it moved it to its
+      # loads (run r13's first tree stage, 198.7 ps on the trunk), and the
+      # port then drove 34 fF at 223 ps and the whole tree came 106 ps later.
+      # The trunk gets a repeater halfway to its loads instead.
+      if {$w > $limit && [string match clk_root* [$inst getName]]} {
+        lassign [cs_xy $driver] dx dy
+        set cx 0.0
+        set cy 0.0
+        set pins {}
+        foreach l $loads {
+          lassign [cs_xy $l] x y
+          set cx [expr {$cx + $x}]
+          set cy [expr {$cy + $y}]
+          lappend pins [get_pins [[$l getInst] getName]/[[$l getMTerm] getName]]
+        }
+        set mx [expr {($dx + $cx / [llength $loads]) / 2 / $dbu}]
+        set my [expr {($dy + $cy / [llength $loads]) / 2 / $dbu}]
+        set name "clkrepeat_[incr ::cs_count]"
+        insert_buffer -buffer_cell $strong_cell -load_pins $pins -location [list $mx $my] \
+          -buffer_name $name -net_name ${name}_net
+        [[lindex $loads 0] getNet] setSigType CLOCK
+        incr added
+        incr changed
+        estimate_parasitics -placement
+        set repeated [cs_worst [lindex [cs_pins $net] 1]]
+        puts "clock_split: $name on the trunk of [$inst getName], [format %.1f $w] to [format %.1f $repeated] ps on [$net getName]"
+        set w $repeated
+        if {$w > $limit} { incr after; puts "clock_split: still [format %.1f $w] ps on [$net getName], [llength $loads] loads" }
+        continue
+      }
       # In run r11 a BUFx16f still gave 71.2 ps to 16 leaf buffers within
       # 30 um, so their load is shared with a copy of the driver.
       if {$w > $limit && ![string match ICG* $master] && [cs_copy $net $loads]} {
