@@ -400,3 +400,9 @@ signoff-run:
 check-final-floorplan:
 	python3 flow/check_floorplan.py --floorplan $(build)/floorplan.def \
 	  --placed $(build)/final.def --config flow/config.mk $(lefs)
+
+# release 1.0 against the revised lane, engine, sequencer and reference read
+.PHONY: test-equivalence
+test-equivalence:
+	VERT_TAPS=$(VERT_TAPS) bash tests/equivalence/run.sh
+	VERT_TAPS=$(VERT_TAPS) bash tests/equivalence/run.sh --self-test
