@@ -43,7 +43,8 @@
       "+test=fills",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=resets_ring"
+      "+test=resets_ring",
+      "+test=extremes"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# clock-gate closing rules, the decision unit's totals rule, equal register copies and the
-# configuration address, checked inside ifs on every bench run
+# clock-gate closing rules, the decision unit's totals rule, equal register copies, the
+# configuration address, and the residual, lane sum and window row against release 1.0's
+# arithmetic, checked inside ifs on every bench run
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -57,7 +58,8 @@ check() {
       -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module ifs_tb -j "$threads" \
       -O1 --Mdir "$work/obj" -o bench \
       "$here/ICGx2_ASAP7_75t_L.sv" "$repo"/tb/models/*.sv "${sources[@]}" \
-      "$repo/tb/ifs_tb.sv" "$here/ifs_internal_checks.sv" "$here/ifs_copy_checks.sv" > "$work/build.log" 2>&1; then
+      "$repo/tb/ifs_tb.sv" "$here/ifs_internal_checks.sv" "$here/ifs_copy_checks.sv" \
+      "$here/ifs_datapath_checks.sv" > "$work/build.log" 2>&1; then
     tail -20 "$work/build.log"
     echo "$name: build failed"
     failure="build failed"
@@ -78,7 +80,8 @@ check() {
       fi
     else
       echo "$name $label: pass, $(sed -n 's/^internal: most idle cycles before an open edge, and the limit: //p' "$log")"
-      sed -n 's/^internal: \(totals\|[0-9]* copy groups\|cfg_addr\)/\1/p' "$log" | sed "s/^/$name $label: /"
+      sed -n 's/^internal: \(totals\|[0-9]* copy groups\|cfg_addr\|residual\|lane sum\|window row\)/\1/p' "$log" \
+        | sed "s/^/$name $label: /"
     fi
   done
   return $failed
@@ -203,6 +206,35 @@ edit_copy spare_width ifs_result_queue.sv \
   $'for (genvar c = 0; c < 7; c++) begin : g_spare_valid' \
   $'for (genvar c = 0; c < 8; c++) begin : g_spare_valid'
 expect_fail spare_width "u_result_queue spare_valid reads 8 bits"
+
+# source - 256 for a clipped-high prediction, which the bench's own results miss in five of its
+# runs
+bad_copy residual_clip
+edit_copy residual_clip ifs_vertical_engine.sv \
+  $'assign source_high = {1\'b0, source} + 9\'d257;' \
+  $'assign source_high = {1\'b0, source} + 9\'d256;'
+expect_fail residual_clip "u_engine lane [0-3] residual"
+
+# the lane's fourth prefix level at distance 16 instead of 8, so carries over 9 to 16 bits are lost
+bad_copy lane_prefix
+edit_copy lane_prefix ifs_horizontal_lane.sv \
+  $'localparam int DISTANCE = 1 << (l - 1);' \
+  $'localparam int DISTANCE = (l == 4) ? 16 : 1 << (l - 1);'
+expect_fail lane_prefix "g_kernel\[[0-2]\] lane sum"
+
+# a pixel pair 011 recoded without its digit of two
+bad_copy lane_recode
+edit_copy lane_recode ifs_horizontal_lane.sv \
+  $'code[4+i] = (triple == 3\'b100) || (triple == 3\'b011);' \
+  $'code[4+i] = (triple == 3\'b100);'
+expect_fail lane_recode "g_kernel\[[0-2]\] sample .* from its segment"
+
+# the strip row taken with the transpose half, 64 rows off in every second pass
+bad_copy row_half
+edit_copy row_half ifs_reference_read.sv \
+  $'assign row = ref_rd_row0 + {1\'b0, ref_rd_tag[5:0]};' \
+  $'assign row = ref_rd_row0 + ref_rd_tag;'
+expect_fail row_half "reference read of window row"
 
 if [ $status = 0 ]; then
   echo "PASS, self-test"
