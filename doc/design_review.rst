@@ -272,3 +272,207 @@ Cases that held:
   and the later state adds about 43 a chain against the limit of 500.
 - Sizes. Both states elaborate without errors or width warnings at
   ``VERT_TAPS`` 2, 4 and 8 (Verilator lint).
+
+Findings of the fourth review
+-----------------------------
+
+The fourth review worked cases through the stage rebalancing of the filter
+paths (specification, Filter path stages and Stage budget) as committed in
+ff7b2b8, against release 1.0 (13d8114): the lane's final add as a kept
+Kogge-Stone prefix with the Booth recoding of the window moved into the lane
+load stage, the residual's subtraction folded into a carry-save level beside
+the clip add, and the window row added in the read address stage instead of
+counted in the sequencer. The trial state before it (fb02e73, the engine's adds
+written as prefix functions) went through the same runs. The figures of run r12
+were read again with the release 1.0 stage check and a timing session on r12's
+layout at SS in func mode, placed with estimated parasitics and routed with the
+sign-off SPEF.
+
+The runs below use ``make test-internal`` with a third checker,
+``tests/internal_checks/ifs_datapath_checks.sv``. It compares every residual
+with release 1.0's add, clip and subtraction from the same accumulator rows,
+every lane sample with the filter sum of the segment and taps that the lane
+loaded under the same tag, the lane's final add with a plain add, and every
+reference read's window row with release 1.0's row counter, kept in the
+checker. Its self-test copies (the clip edge at source - 256, a lane prefix
+level at the wrong distance, a pixel pair 011 recoded without its digit of two,
+the strip row taken with the transpose half) each fail with their own message.
+The new case ``test=extremes`` (``tests/gen_extremes.py``, 226 jobs) places
+jobs on the largest and smallest sums of every horizontal and vertical phase
+that the case images reach, on uniform windows at every phase, on the sums next
+to the clip edges with source pixels 0 and 255, and on window rows 0 and 78. It
+is one of the bench runs in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 32 16 8
+
+   * - id
+     - severity
+     - case
+     - result
+     - covered by
+     - status
+   * - U1
+     - medium
+     - The m+1 figures of the stage budget, against r12's endpoints in that
+       stage.
+     - The 406 ps path that the budget quotes is r12's worst m+1 path,
+       ``ref_rd_valid[1]`` to ``request_odd_first[0]`` (+364.7 ps routed),
+       which the 7-bit add does not enter. The add enters
+       ``ref_rd_row[2]`` to ``sram_rd_addr_even[3]``, 440.5 ps in six RVT
+       gates, at +392.6 ps routed and +461.4 ps placed, while the request
+       paths stay at +364.7 ps routed and +355.0 ps placed
+       (``request_valid[2]``). With an add of 110 ps, m+1 ends near +283 ps
+       routed and +351 ps placed, not +250 and +240. The window of +215 to
+       +285.6 ps holds only if the add costs at least 107 ps on the routed
+       layout, and the spread stays within 120 ps only if it costs at least
+       58 ps (73 ps with the lower end at 200 ps).
+     - timing session on r12's ``final.odb`` and ``grt.odb``, every m+1
+       endpoint group
+     - open
+   * - U2
+     - medium
+     - The lower end of the window at the new swap floor of 215 ps.
+     - m+3 and n+2 start at macros (SRAM clock to output 239.8 ps in r12's
+       worst m+3 path, the register file at n+2). With the floor at 200 ps
+       the swap stage left m+3 at +196.6 ps and n+2 at +141.3 ps in run r11,
+       and n+2 reached +199.8 ps in r12 only after its macro clocks moved.
+       If both stay near +200 ps, the window is 200 to 285.6 ps, which still
+       meets 120 ps but with 34 ps left instead of 49.
+     - records of runs r11 and r12
+     - open
+   * - U3
+     - medium
+     - The n+10 stage as built.
+     - The specification names two 22-bit Kogge-Stone adds, but ff7b2b8 writes
+       both adds as plain ``+`` with no kept wires, so synthesis may again
+       build add, clip and subtraction in series. The clock-tree timing of the
+       first build, which the budget quotes for m+7 and whose engine had the
+       adds written as prefix functions, had n+10's worst path at +121.5 ps
+       through fourteen cells (521 ps after the clock to output), against
+       +158.3 ps placed in r12, at another stage of the flow. The +220 ps and
+       +240 ps expected for n+10 have no run behind them.
+     - clock-tree timing of the first build; none yet for ff7b2b8
+     - open
+   * - U4
+     - low
+     - The remaining figures and text of the stage budget.
+     - The r12 columns equal the release 1.0 stage check on r12's layout,
+       routed (+155.5 to +364.7 ps) and placed (+148.0 to +435.5 ps), and the
+       window arithmetic holds (285.6 - 215 = 70.6 ps, 49.4 ps left). The
+       lane write path is 426.2 ps after its first carry-save level in twelve
+       SLVT cells with 17.3 ps of wire, but the 426 ps include the last two
+       carry-save levels, which stay, so the 200 ps of the prefix replaces
+       less than the text implies. The residual path has twelve cells, not
+       eleven (523.6 ps). m+5 loses the recoding of about 90 ps (measured in
+       SLVT in m+6) yet is expected only 47 ps lower routed. The placed
+       column is in no run record. The internal interfaces table still
+       lists ``ref_rd_row`` as the window row ``Y-3+r``, where the sequencer
+       now sends ``ref_rd_row0``, the block's first window row.
+     - the same timing sessions; reading of the specification
+     - open
+   * - U5
+     - medium
+     - Bit exactness of the residual and the lane at the extremes: uniform 0
+       and 255 windows at every phase, the largest and smallest sums of every
+       phase, rounded predictions -1, 0, 255 and 256 with source pixels 0 and
+       255, the sums -2, 0, 524,286 and 524,288 next to the clip edges, and
+       carries into bit 3 of the lane sum and bit 11 of the engine sum.
+     - Every residual and every lane sample of the eleven runs equals release
+       1.0's arithmetic. ``test=extremes`` reaches rounded predictions -185 to
+       462 and lane sums 2,288 to 62,832 (the largest the case images give;
+       the kernels allow -321 to 576 and 2,108 to 63,308), every clip bin with
+       source 0 and 255, and each edge sum 4 to 6 times. Every tap is even, so
+       the vertical sum is even and -1 and 524,287 cannot occur.
+     - ``test=extremes`` and every other run of ``make test-internal``
+     - closed
+   * - U6
+     - medium
+     - Changes that no simulation through the bench can tell from the design:
+       ``total[19]`` alone as the clip-high flag, the folded add's carry in
+       removed or ``11'h7fe`` as its constant, and the lane's fifth prefix
+       level at distance 8.
+     - Each copy passes all eleven runs with the internal checks. A rounded
+       prediction of 512 to 576 (``total[20]`` set, ``total[19]`` clear) needs
+       a window that alternates 0 and 255 under the signs of the sharp phase 8
+       taps in both directions, and the case images, even combined beat by
+       beat, reach 501 at most. An odd vertical sum cannot occur. A lane carry
+       over more than 16 bits needs a lane sum under 4. The equivalence check
+       must leave the accumulator rows, the source pixel and the lane's final
+       rows free, and cover the sharp phase 8 pattern (sum 1,180,144, rounded
+       576, residual ``source - 255``) and its inverse (sum -655,856, rounded
+       -321, residual ``source``).
+     - the equivalence check against release 1.0
+     - open
+   * - U7
+     - medium
+     - Which errors the bench sees at its ports.
+     - The bench checks only the winning pair's result, so an error in the
+       other eight pairs shows only where it changes the decision. The trial
+       state's engine prefix without its last level failed 2 of the ten
+       runs at the ports and 7 of them with the internal checks; the clip
+       edge at source - 256 fails 5 of ten at the ports and 8 with the
+       internal checks, and both fail ``test=extremes`` at the ports.
+     - the residual and sample comparisons of ``make test-internal``
+     - closed
+   * - U8
+     - low
+     - The removed row counter ``fe_row`` at a pass start, a job start right
+       after the previous job's last pass, front-end stalls, a reset in mid
+       pass and windows at the top and bottom of the reference.
+     - ``fe_row`` and ``fe_r`` loaded and stepped under the same conditions,
+       and ``fe_row0`` loads only at a job start, which needs ``fe_job`` low,
+       while ``fe_pass`` implies ``fe_job``, so the first row plus the strip
+       row equals the old counter at every issue, and ``ref_rd_tag[5:0]`` is
+       the old ``fe_r``. A reset clears ``fe_pass`` and ``ref_rd_valid``
+       before a stale row can be read. The window row is at most
+       ``Y+N+3`` = 78 and no 7-bit sum wraps. The checker's counter agreed at
+       every read: rows 0 to 78, strip rows up to 38, 3 resets in a pass and
+       12 starts right after a last pass in ``test=resets``.
+     - the window row comparison of ``make test-internal``
+     - closed
+   * - U9
+     - low
+     - Nine cycles of vertical latency and 512 cycles a 16x16 block at the
+       ports.
+     - The cycle of every result equals release 1.0's in all eleven runs at
+       ``VERT_TAPS`` 4 and in five runs each at 2 and 8 (``+trace``), and
+       ``test=workload`` gives 512 cycles a block. The engine's latency
+       assertion follows the control registers only, which the change does
+       not touch.
+     - the bench runs of ``design.json``; ``signoff run --only
+       lock,design,bench`` passes with ``test=extremes``
+     - closed
+   * - U10
+     - low
+     - Kept nets without loads.
+     - The lanes keep ``prefix_propagate`` of the last level and
+       ``prefix_generate[5][18]``, which nothing reads, and copy 17 of each
+       lane's ``seg_valid``, a kept register in the reference read, now
+       drives nothing, since the digits load on copies 0 to 7 and 14 to 16.
+     - none; to be read in the next synthesis
+     - open
+   * - U11
+     - medium
+     - A job with ``X+N+3`` = 79 (for example ``X`` = 68 at ``N`` = 8),
+       which reads window column 79. Not part of this change.
+     - The sequencer flags it as a window error (``X+N+4 > 79``), while the
+       interface manual and the model accept it, so the job returns error 3
+       where a result is due, in release 1.0 as now. Rows alike. No bench run
+       draws it, since random jobs stop at ``75-N``.
+     - a case outside the bench, failing on both releases
+     - open
+
+Cases that held:
+
+- Arithmetic of the residual. With ``total`` from 0 to 2^19 - 1, bits 19:11 of
+  ``{source, 11'h7ff} + ~accum_sum + ~accum_carry + 2`` are ``source -
+  total[18:11]`` for every fraction, and the clip flags choose
+  ``source`` or ``source + 257`` (modulo 512) outside that range, as release
+  1.0's clip did.
+- Prefix adds. Both lane forms (the trial's function and the kept level
+  wires) give the plain sum in every cycle of every run, and the trial's
+  engine functions gave release 1.0's residuals. Lane carries span 13 bits at
+  most in the runs.
+- Reset. The four-state reset check passes on ff7b2b8.
