@@ -62,7 +62,12 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
-export PLACE_DENSITY = 0.62
+# Run r13's first placement spread the engines and lanes 30 to 60% wider
+# than run r12's at a target density of 0.62 (the tenth to ninetieth
+# percentile of each unit's cells), and the lane tree, lane write, engine
+# accumulate and residual stages lost 70 to 140 ps with ideal clocks. A
+# higher target keeps each unit compact; the block is at 55% utilization.
+export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 
 # cts
