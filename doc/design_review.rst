@@ -328,9 +328,9 @@ is one of the bench runs in ``design.json``.
        +285.6 ps holds only if the add costs at least 107 ps on the routed
        layout, and the spread stays within 120 ps only if it costs at least
        58 ps (73 ps with the lower end at 200 ps).
-     - timing session on r12's ``final.odb`` and ``grt.odb``, every m+1
-       endpoint group
-     - open
+     - the specification's stage budget, revised to +351 ps placed and
+       +283 ps routed for m+1
+     - closed
    * - U2
      - medium
      - The lower end of the window at the new swap floor of 215 ps.
@@ -353,8 +353,9 @@ is one of the bench runs in ``design.json``.
        through fourteen cells (521 ps after the clock to output), against
        +158.3 ps placed in r12, at another stage of the flow. The +220 ps and
        +240 ps expected for n+10 have no run behind them.
-     - clock-tree timing of the first build; none yet for ff7b2b8
-     - open
+     - the specification, revised: the adds are plain sums and the
+       expected gain is the subtraction taken off the path
+     - closed
    * - U4
      - low
      - The remaining figures and text of the stage budget.
@@ -370,8 +371,9 @@ is one of the bench runs in ``design.json``.
        column is in no run record. The internal interfaces table still
        lists ``ref_rd_row`` as the window row ``Y-3+r``, where the sequencer
        now sends ``ref_rd_row0``, the block's first window row.
-     - the same timing sessions; reading of the specification
-     - open
+     - the specification, revised (twelve cells, the two carry-save
+       levels named, ``ref_rd_row0`` in the interface table)
+     - closed
    * - U5
      - medium
      - Bit exactness of the residual and the lane at the extremes: uniform 0
@@ -403,8 +405,11 @@ is one of the bench runs in ``design.json``.
        rows free, and cover the sharp phase 8 pattern (sum 1,180,144, rounded
        576, residual ``source - 255``) and its inverse (sum -655,856, rounded
        -321, residual ``source``).
-     - the equivalence check against release 1.0
-     - open
+     - ``make test-equivalence``: the engine's residual registers proved
+       equal for every accumulator row and source pixel, the lane's
+       samples by k-induction with the segment and taps free; its
+       self-test catches ``total[20]`` dropped from the clip flag
+     - closed
    * - U7
      - medium
      - Which errors the bench sees at its ports.

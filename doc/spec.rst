@@ -186,9 +186,10 @@ Reference read request (sequencer to reference read), one a strip row:
    * - ``ref_rd_window``
      - 1
      - window
-   * - ``ref_rd_row``
+   * - ``ref_rd_row0``
      - 7
-     - window row, ``Y-3+r`` for strip row ``r``
+     - window row of strip row 0, ``Y-3``; the reference read adds the strip
+       row ``r`` from ``ref_rd_tag``
    * - ``ref_rd_col``
      - 7
      - window column of the segment's first pixel, ``X-3+4*s`` for strip
@@ -754,9 +755,8 @@ the cycle that issues tap 0 of an output row.
        compression into the accumulator
    * - n+10
      - engine ``residual``, ``res_valid``
-     - two 22-bit Kogge-Stone adds side by side, one for the clip flags and
-       one with ``src_pixels`` folded in by a carry-save level, then a
-       three-way select
+     - the carry-propagate add for the clip flags, beside a carry-save level
+       that folds ``src_pixels`` in and a second add, then a three-way select
 
 Synthesis names some of these registers after the net they drive, so
 ``tree_rows`` appears as ``level[5].operand`` and ``residual`` as ``res_row``
@@ -788,8 +788,8 @@ cycles of vertical latency and the port behaviour unchanged.
        the sequencer, which drops its row counter
      - +355.0
      - +364.7
-     - +240
-     - +250
+     - +351
+     - +283
    * - m+3
      - none
      - +165.8
@@ -837,17 +837,22 @@ cycles of vertical latency and the port behaviour unchanged.
      - add and subtraction side by side, clip as a select
      - +158.3
      - +178.5
-     - +220
-     - +240
+     - +170
+     - +215
 
 The placed figures are from global routing with estimated parasitics, the
 routed ones from sign-off extraction. The lane write path of run r12 spends
-426 ps after its first carry-save level (twelve cells, all SLVT, with
-about 18 ps of wire), against about 200 ps for five prefix levels
-and the sum; the residual path spends about 520 ps in eleven cells for add,
-clip and subtraction in series. The read address path has 406 ps of data
-delay, most of it in the buffered wire from the sequencer, and a 7-bit add
-of about 110 ps comes into it.
+426 ps after its first carry-save level (twelve cells, all SLVT, with about
+18 ps of wire, the last two carry-save levels included), where five prefix
+levels and the sum take about 200 ps. The residual path spends about 520 ps
+in twelve cells for add, clip and subtraction in series; both of its adds
+are written as plain sums, so synthesis chooses their structure and the
+expected gain is only the subtraction taken off the path. The 7-bit add of
+the window row enters the bank address path (``ref_rd_row`` to
+``sram_rd_addr_even``, +392.6 ps routed and +461.4 ps placed in run r12),
+not the stage's worst path (``ref_rd_valid`` to ``request_odd_first``,
++364.7 ps routed), so with about 110 ps for the add the stage ends near
++283 ps routed.
 
 The lane load path of run r12 is all RVT and mostly wire from the aligner to
 the lanes, so the leakage recovery could not bring it under +306.8 ps. The
@@ -861,7 +866,9 @@ to 215 ps, so the stages that routing leaves under it end near +215 ps, and
 the leakage recovery above 250 ps brings m+4 and m+5 down as far as their
 thresholds allow (m+4 +285.6 ps in run r12). The expected window is +215 to
 about +286 ps, a spread of about 71 ps, with 49 ps left for the difference
-between placement and routing.
+between placement and routing. The stages that start at a macro (m+3 at the
+SRAMs, n+2 at the register files) reached only +196.6 and +141.3 ps under a
+200 ps floor in run r11; if they stay near +200 ps the spread is about 86 ps.
 
 A first build of the change (synthesis to the clock tree, without the
 recoding move and with the prefix written as a function) showed that
