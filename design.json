@@ -44,7 +44,8 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=resets_ring",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=handover"
     ]
   },
   "spec": "doc/spec.rst",

@@ -38,6 +38,10 @@ order with the model's.
        lengths from random states
    * - ``test=resets_ring``
      - ring resets in each cycle of a ring transfer
+   * - ``test=handover``
+     - a job whose front end starts in the cycle after the last segment of the
+       job before, and a window refilled after both windows were idle
+       (``tests/gen_handover.py``)
 
 The RTL carries assertions for the nine-cycle vertical latency, for reads of
 incomplete transpose-buffer rows, for one access a cycle on each single-port
@@ -323,6 +327,97 @@ internal checks and the tap 7 survivor stays.
        ``hold_addr`` does not change while a transfer is open, so the address
        is the same whenever a write or read uses it. The internal checks fail
        it, because ``cfg_addr`` changes outside a capture cycle.
+
+The sign-off of run r13 drew a new set after the filter stage rebalancing. It
+caught 27 of 30 and 14 of 20 (``mutants_percent`` 90.0,
+``control_mutants_percent`` 70.0). Two control survivors were real misses, and
+``test=handover`` was added for them. With it the same draw catches 27 of 30 and
+16 of 20 (90.0 and 80.0), no verdict other than those two changed, and the
+run adds 2,703 ``clk`` cycles to the bench's 377,180 (0.7%). Each survivor was
+also built as an edited copy of the RTL and run in every bench run, and the
+copies agree with the sign-off's verdicts except where noted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - mutant (run r13)
+     - reading
+   * - recode of a lane pixel, negative term of digit ``i`` stuck at 1
+     - equivalent (below)
+   * - test enable inverted at a clock gate's ``SE`` pin
+     - ``test_enable`` is only ORed into the gate's enable, so the gate runs
+       all the time in functional mode and no register changes. No port can
+       show it. The internal checks fail it.
+   * - bit 15 of a kernel 1 sample stuck at 0 at the transpose buffer
+     - equivalent. The vertical engines read bits 12:0 of each sample and
+       nothing else reads the buffer, and no written sample has bit 13 or
+       above set (below).
+   * - bit 4 of the back-end hold counter stuck at 1
+     - power only, as before. ``back_hold`` reaches only ``gate_back`` and
+       ``gate_tb``. The internal checks fail it.
+   * - ring node address load condition inverted
+     - equivalent at the ports, as before. The ring side loads ``hold_addr``
+       only while the crossing is free, two ``ring_clk`` cycles before it
+       raises the request, and in no run did it change while a transfer was
+       open or its request was high. The internal checks fail it.
+   * - bit 7 of tap 5 of the smooth vertical kernel inverted
+       (``back_coef[124]``)
+     - a copy of the RTL with the register's output inverted fails 10 of the
+       11 earlier runs at their first smooth-pair winner (``test=workload`` at
+       result 0). The sign-off mutant passes them, so, as for the tap 7
+       mutant, its mutation does not reach the engines' taps in the design
+       that the count simulates, and no added case can catch it.
+   * - decision ``busy`` held at 0 after a costing
+     - equivalent for every reachable input, as before. ``busy`` is read only
+       by ``start`` and ``error_answer``. The head entry is the job being
+       costed until ``finish`` pops it, so ``error_answer`` is unchanged, and
+       totals come at least 128 cycles apart against a 42-cycle costing.
+   * - ``seg_valid[47]`` inverted (lane 2, tap slice 3)
+     - caught by ``test=handover`` (below)
+   * - ``ref_busy[1]`` inverted in the window 1 SRAM gate enable
+     - caught by ``test=handover`` (below)
+
+The recode mutant sets the negative flag of a digit for the triple 111 as well.
+That digit is 0, so its row becomes the all-ones product, one below the row's
+bias value, and the next row (or the top row for digit 3) adds the flag's +1 at
+the digit's weight, so the sum is unchanged. An exhaustive model of
+the five rows of one tap, as the lane builds them, gave the same sum modulo
+2^19 as ``pixel * tap`` plus the sign bias for all 256 pixels and all 512 tap
+values on both the landed and the mutated recode. The same model fails
+47,012 pairs with the 011 triple's digit of two removed and 71,540 with the
+negative term reduced to ``triple[2] & ~triple[1]``. The carry-save tree and the
+prefix add are exact modulo 2^19, so the lane's sample is unchanged and the
+mutant is equivalent.
+
+The lanes load a tap slice with the segment and hold it for the four columns
+that follow. With ``seg_valid[47]`` inverted, slice 3 of lane 2 (tap 4 and bits
+2:0 of tap 5 of the sharp kernel) loads in every other cycle instead, so a change
+of ``front_coef`` within three cycles after a segment reaches that segment's
+later columns. The coefficients change with the first pass of the next job,
+which can start in the cycle after the last segment of the job before. Nine
+of the earlier runs reach that timing, but the late columns lie in the bottom
+window row of a job, which only the sharp vertical kernel reads (tap 7), so
+only pair 8 can change, and no result of those runs changed. ``test=handover``
+runs an 8x8 job won by pair 8 (window image 2, horizontal phase 1, vertical
+phase 8), followed by the same block at horizontal phase 7. Its result
+changes if any of columns 1 to 3 of the last row of the last strip takes the
+next job's slice. The mutated copy fails at result 0.
+
+With ``ref_busy[1]`` inverted, the window 1 gate enable is low in the first busy
+cycle after the hold counter has run out, which closes the edge that writes the
+first beat of a fill started from idle. A fill that starts while the window's
+gate is still held (the next fill waiting for a last-use job) is not affected.
+In the earlier runs that beat was lost 1 to 7 times a run, mostly in the first
+fill of window 1 after a reset, and no result depended on it. Window row 0 is
+read only by tap 0 of the sharp vertical kernel, so only pairs 6 to 8 can
+change. ``test=handover`` fills window 1 twice back to back, waits until both windows
+are idle, and refills it with window image 0 over image 6. The next job reads
+window row 0 (vertical phase 8, ``y`` of 3) and its result differs if beat 0
+still holds image 6. The mutated copy fails at result 4. A copy with the
+inversion in ``gate_ref[3]`` alone passes, because the odd bank's first write
+comes one edge later. The sign-off mutant is caught, so its enable reaches
+``gate_ref[2]``.
 
 Bit 15 of a horizontal sample
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
