@@ -1050,6 +1050,13 @@ output in the estimate). In run r12 the fill gate became an ICGx8DC (112.8 to
 60 ps at every corner and mode: 56.9 ps at SS, 53.2 ps at TT and 52.7 ps at
 FF, register clock pins at most 44.0 ps.
 
+The root buffer is never copied or moved. In the first tree of run r13 the
+split found the trunk at 198.7 ps in the estimate and copied the root to the
+centre of its loads, so the ``clk`` port drove 34 fF at 223 ps and every
+register's clock came about 70 ps later. A trunk over the limit now gets a
+BUFx16f repeater halfway between the root and its loads (198.7 to 38.5 ps in
+the estimate).
+
 The read data of a macro starts a filter stage: the SRAMs' start the read
 data stage (m+3), and the register files' start the engine accumulate stage
 (n+2). The tree builder gives each macro's clock the registers' latency,
@@ -1102,12 +1109,11 @@ Flow stages
      - a first placement, chains stitched by location and clock gate, pins by
        side, ``clk`` above its sinks
    * - place, dplace
-     - global placement, repair and legalization
+     - global placement at a target density of 0.70, repair and legalization
    * - cts
      - gates beside their macros, the clock tree, a root buffer beside the
        ``clk`` pin, the macros' read clocks earlier, far clock loads split,
-       repair against the tree with 20 ps of extra hold margin at the stream
-       and result inputs
+       repair against the tree
    * - grt
      - global routing on M2 to M7, repair, antenna diodes
    * - route
@@ -1117,7 +1123,7 @@ Flow stages
        cells up the path of port registers more than 34 ps from the mean
        arrival, drivers of pins over 95% of the slew limit, data cells on
        setup paths under 5 ps and on hold paths under 8 ps, data cells on
-       filter-stage paths under 200 ps, each kept only where the other check
+       filter-stage paths under 215 ps, each kept only where the other check
        holds, and last the leakage recovery (below)
    * - eco
      - a buffer halfway along a single-load net whose pin is still over 95%
@@ -1135,8 +1141,8 @@ content, and ``make`` redoes a stage only when that hash changes.
 The repairs before routing stop at a setup margin of 10 ps, so the stages of
 the filter paths leave routing with very different slack (run r10: +54.0 ps
 at the engine accumulators, +393.1 ps at the segment registers). The swap
-stage raises every filter-stage path under 200 ps at SS by faster thresholds
-on its data cells, and then recovers leakage. Every data cell whose worst
+stage raises every filter-stage path under 215 ps at SS by faster thresholds
+on its data cells (200 ps up to run r12), and then recovers leakage. Every data cell whose worst
 path keeps more than 250 ps is set one threshold slower, and each one whose
 worst path then falls under 250 ps, or whose output slew passes 95% of the
 limit, is set back. The recovery runs twice, so a cell can go from SLVT to
@@ -1183,3 +1189,11 @@ Changes after the freeze, each with its reason:
        taken the case table as a ROM, moved the kept ``back_coef`` registers
        into its read port and merged bits 8 to 4 of taps 2 and 5 of the
        regular kernel into that one register
+   * - the Booth recoding of the window moved into the lane load stage, the
+       lane's final add as a Kogge-Stone prefix with kept level wires, the
+       residual's subtraction folded into a carry-save level beside the clip
+       add, and the window row added in the read address stage instead of
+       counted in the sequencer (Stage budget)
+     - the project's stage-spread check of run r12 found 209.2 ps against
+       120 ps, from the lane write stage (+155.5 ps) to the read address
+       stage (+364.7 ps), after three layout-only attempts
