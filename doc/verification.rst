@@ -38,6 +38,11 @@ order with the model's.
        lengths from random states
    * - ``test=resets_ring``
      - ring resets in each cycle of a ring transfer
+   * - ``test=extremes``
+     - the largest and smallest filter sums of every horizontal and vertical
+       phase that the case images reach, uniform 0 and 255 windows at every
+       phase, sums beside the clip edges with source pixels 0 and 255, window
+       rows 0 and 78 (``tests/gen_extremes.py``)
    * - ``test=handover``
      - a job whose front end starts in the cycle after the last segment of the
        job before, and a window refilled after both windows were idle
@@ -122,10 +127,11 @@ Duplicated registers
 The second checker, ``ifs_copy_checks``, compares the copies of every group in
 the specification's copy table at every ``clk`` edge of every run. Each copy
 must equal copy 0 of its group, or the original register where one is kept:
-``tb_ren`` for ``tap_valid``, ``be_tap`` for ``tap_index``, ``ref_group[0]`` for
-``ref_odd`` and the lane's ``window`` bit for ``window_copy``. Groups are
-counted per instance, so the nine engines and SATD units and the three lanes
-(24 window groups each) give 182 groups at ``VERT_TAPS`` 4. The aligner's
+``tb_ren`` for ``tap_valid``, ``be_tap`` for ``tap_index`` and ``ref_group[0]``
+for ``ref_odd``. Groups are counted per instance, so the nine engines and
+SATD units give 110 groups at ``VERT_TAPS`` 4 (182 up to release 1.0, whose
+lanes kept 24 copy groups of window bits each; the lanes now hold Booth
+digits without copies). The aligner's
 ``pair_offset`` is one group per shift stage and the decision unit's
 ``operand_digit`` one group per bit pair. The sequencer's ``back_coef`` bits 8:4
 have a single copy each and form no group.
@@ -265,6 +271,45 @@ The late ``read_first[4]`` fails the copy check at ``clk`` cycle 2,222 of
 cycle 2,785, on result 0, because these bits change every result there. That
 bad copy therefore shows the check working, and the check adds cover for late
 copies whose bits reach no compared result.
+
+Datapath and stage moves
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The third checker, ``ifs_datapath_checks``, follows the logic that moved
+between the filter stages after release 1.0. It compares every residual with
+release 1.0's add, clip and subtraction from the same accumulator rows, every
+lane sample with the filter sum of the segment and taps that the lane loaded
+under the same tag, the lane's final add with a plain add, and every window
+row that the reference read addresses with a copy of release 1.0's row
+counter. It also counts the cases that ``test=extremes`` must reach (the sums
+-2, 0, 524,286 and 524,288 beside the clip edges, every clip bin with source
+pixels 0 and 255), and fails that run when one is missing. Its self-test
+copies (the clip edge at source - 256, a prefix level at the wrong distance,
+a pixel pair 011 recoded without its digit of two, the strip row taken with
+the transpose half) each fail with their own message.
+
+Equivalence with release 1.0
+----------------------------
+
+``make test-equivalence`` (``tests/equivalence/run.sh``, about 2 minutes, and
+5 minutes for its self-test) proves the moved logic equal to release 1.0's
+RTL, read from commit 13d8114 with git; it fails when git or that commit is
+missing. The engine is proved register by register with Yosys's equivalence
+passes, for every accumulator row and source pixel. The lane, whose window is
+now held as Booth digits, is proved by k-induction (SymbiYosys) to give the
+same samples from the first written window on, for every segment and tap
+stream. The sequencer and reference read are proved together by k-induction
+to give the same outputs at every cycle from reset, at ``VERT_TAPS`` 2, 4
+and 8, with ``fe_pass`` implying ``fe_job`` and the strip row bounded during a
+pass as helper assertions; the invariant that the first window row plus the
+strip row equals release 1.0's row counter at every issue is not inductive
+without them. The lane's first 13 edges after power-up, the wiring in
+``ifs.sv`` and the modules' own assertions are outside the proofs. Its
+self-test requires five broken copies to fail: the +257 constant, the folded
+add's carry in, the clip flag from ``total[20]`` alone, a prefix node of the
+lane, and a strip-row bit dropped from the address. The check runs outside
+CI, since CI's checkout need not hold the history; it passed on the RTL of
+run r13 (commit ff7b2b8 and later, whose ``rtl/`` is unchanged since).
 
 Mutants
 -------
