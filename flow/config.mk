@@ -113,10 +113,14 @@ export SWAP_SLEW_LIMIT = 320
 export SWAP_SLEW_FRACTION = 0.95
 # Filter-stage paths under SWAP_STAGE_FLOOR get faster cells, and data cells
 # whose every path keeps SWAP_RECOVERY_FLOOR go slower for leakage. The floor
-# is the lower end of the stage budget's window (doc/spec.rst, Stage budget),
-# whose upper end is the lane load stage at about +307 ps.
+# is the lower end of the stage budget's window (doc/spec.rst, Stage budget).
+# The recovery floor sets the upper end: in run r13's first swap pass the
+# recovery at 250 ps left m+1 at +259.8 ps and m+4 at +252.0 ps, while the
+# residual stage kept +129.6 ps with every cell at SLVT (spread 130.2 ps in
+# the session). At 225 ps the upper end comes within about 110 ps of it, and
+# the recovery stays above the raise floor.
 export SWAP_STAGE_FLOOR = 215
-export SWAP_RECOVERY_FLOOR = 250
+export SWAP_RECOVERY_FLOOR = 225
 
 # eco
 # buffer for a slew miss that the swaps leave (flow/eco.tcl), and the setup
