@@ -877,6 +877,66 @@ once its own delay estimate met the period, and the lane write stage kept
 +75.8 ps at the clock tree against +148.0 ps in run r12 on another
 placement. The prefix levels are now kept wires.
 
+Run r13 built the change at a placement density of 0.70 (Flow stages). At
+SS with sign-off parasitics its stages ended as follows, against run r12:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - stage
+     - r12
+     - r13
+     - worst path in r13
+   * - m+1 read address
+     - +364.7
+     - +259.3
+     - ``ref_rd_row0`` to ``sram_rd_addr_even``, the moved add
+   * - m+3 read data
+     - +200.8
+     - +173.1
+     - SRAM read data to ``pair_q``, all SLVT
+   * - m+4 segment
+     - +285.6
+     - +244.8
+     - aligner
+   * - m+5 lane load
+     - +306.8
+     - +217.8
+     - ``seg_pixels`` to ``digits``, with the recoding
+   * - m+6 lane tree
+     - +200.2
+     - +189.4
+     - ``digits`` to ``level[5].operand``
+   * - m+7 lane write
+     - +155.5
+     - +224.6
+     - ``level[5].operand`` to ``sample``
+   * - n+1 engine read
+     - +198.7
+     - +215.6
+     - ``tap_index`` to ``booth_one``
+   * - n+2 engine accumulate
+     - +199.8
+     - +212.4
+     - register file to ``accum_sum``
+   * - n+10 engine residual
+     - +178.5
+     - +128.5
+     - ``src_pixels`` to ``res_row``
+
+The spread fell from 209.2 to 130.8 ps, 10.8 ps over the target. The lane
+write stage gained 69 ps and left the lower end. The residual stage became
+the lower end instead: folding the source pixel into the add put the
+``src_pixels`` broadcast from the source select to the nine engines (about
+90 ps of buffered wire) at the head of the longest path, where before the
+subtraction came last, and with every cell at SLVT the stage keeps +128.5 ps.
+The read address stage is the upper end at +259.3 ps, now on the moved add,
+whose cells the leakage recovery could not slow further. Closing the last
+10.8 ps needs the source pixels registered beside each engine before the
+residual's cycle (``src_pixels`` holds a row from cycle ``n+2``), or the
+subtraction back after the add in carry-select form. Neither has been built.
+
 The buffer read to accumulator stage has no register after the SRAM, and
 carries the 218 ps clock-to-output of the register file with its 10% derate.
 Its logic is Booth digit selection and four full-adder levels.

@@ -17,3 +17,5 @@ r10,final,4,87949,12125,12.2,0.0,3.3,0,0,make signoff from a clean clone; restar
 r11t,swap on r10's routed layout,4,,,12.4,,4.9,,,trials of the stage floor and recovery in the swap stage on r10's routed database: spread 339.0 to 149.9 ps in the swap session; a CTS trial of useful skew on r11's placement moved the arrivals the wrong way and was dropped
 r11,final,4,87551,12094,20.8,0.0,0.05,0,0,make signoff in a clean clone of the r11 branch; tree rebuilt once; routed layout finished three times after swap and ECO fixes; SIGNOFF PASS and --release PASS; own checks miss clock slew (fill gate output 93.1 ps at SS) and stage spread (218.8 ps); fanout passes
 r12,final,4,87742,12106,21.2,0.0,4.6,0,0,make signoff from a clean clone of the r12 branch in one pass; register-file read clocks earlier and clock split re-estimated; 8 ps hold margin in swap and ECO; SIGNOFF PASS on --record and --release; own checks pass but stage spread (209.2 ps); release 1.0
+r13t,detailed route (stopped),4,,,,,,,,rebalanced RTL at placement density 0.62: tree repair from -154 ps of setup with 3920 hold insertions; units 30 to 60% wider than r12; clock split copied the root buffer away from the clk pin (fixed); stopped in detailed routing
+r13,final,4,86935,12078,10.3,0.0,7.4,0,0,rebalanced RTL at density 0.70 from a clean clone of 36efeee; swap stage run again with recovery at 225 ps (efe72e0); stage spread 130.8 ps (209.2 in r12); SIGNOFF FAIL on port skew (78.5 ps; three scan-chain end registers), rebuilt and record; not a release
