@@ -368,6 +368,36 @@ not a release. The port-skew miss is the one failure of the layout itself.
      - 28 of 30, 15 of 20
      - 27 of 30, 16 of 20
 
+Own checks
+----------
+
+::
+
+   PASS utilization: 55.12% at the floorplan (cells 11108, macros 9270 um2 in a core of 36970 um2), at least 53%
+   PASS slvt share: 10914 of 86935 cells (12.6%), at most 35%
+   PASS scan chains: 32 chains of 28 to 338 flops, ring_clk on [30, 31] only
+   idle/load standard-cell power 11.0% (limit 15%)
+   main compare: 32 of 32 chains pass                 (scan shift, 676 shift cycles)
+   FAIL clk SS func: 2 pins over the limit (0 port, 2 buffer, 0 gate, 0 macro, 0 register), worst 68.2 ps at clkload266/A, register clock pins at most 37.5 ps
+     over 67.7 ps clkbuf_1_1_0_clk_front/A (buffer)
+   FAIL clk TT func: ... worst 64.5 ps at clkload266/A
+   FAIL clk FF func: ... worst 64.9 ps at clkload266/A
+   FAIL spread SS func: 130.8 ps from n+10 engine residual (128.5) to m+1 read address (259.3), limit 120 ps
+   FAIL u_reference_read/pair_valid[0]$_DFF_P_: 45 loads      (and [1] to [3])
+   FAIL u_reference_read/pair_offset[28]$_DFFE_PP_: 34 loads
+   FAIL fanout: 5 over the limit; 10192 datapath registers of 10195, worst 45 loads, limit 32
+
+Two checks that release 1.0 passes fail here. The clock-slew misses are two
+tree-buffer inputs: ``clkload266`` (a CKINVDCx16 load on a net of the clock
+split's BUFx16f ``clksplit_257629``) and the first buffer below the front-end
+gate's root; the split's estimate had left only the fill gate's output over
+50 ps (51.3 ps), so these nets came out longer when routed. The fanout
+misses are the reference read's ``pair_valid`` copies, each of which
+enables a 22-bit slice of ``seg_pixels``, and one ``pair_offset`` copy. The
+reference read's RTL changed only by the window-row add, but its synthesis
+mapped the enables differently from r12's, whose worst register had 31
+loads. Neither was analysed further in this run.
+
 The layout is in ``runs/img/r13_final.png``; the first placement at 0.62 and
 r12's detailed placement are in ``runs/img/r13t_dplace.png`` and
 ``runs/img/r12_dplace.png``.
@@ -377,6 +407,9 @@ Next
 
 - Port skew: keep port registers, the scan-chain ends among them, off the
   clock split's series levels, or end the chains on registers near the mean.
+- Fanout: narrower slices for the reference read's ``pair_valid`` and
+  ``pair_offset`` copies. Clock slew: the split's estimate against the
+  routed length of those two nets.
 - Spread: register the source pixels beside each engine before the
   residual's cycle, or put the subtraction back after the add as a
   carry-select, to lift the residual stage by the 10.8 ps that are missing.

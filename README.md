@@ -10,16 +10,22 @@ and its intermediate rows in three 128x64 register files.
 
 <img src="runs/img/r12_final.png" width="800" alt="final layout of run r12, cells coloured by unit">
 
-In run r12, `make signoff` built the design in a clean clone to GDS, ran the
-sign-off command in both modes and then the project's own checks. The
-sign-off command gives **SIGNOFF PASS** at level ifs on the final layout,
+Release 1.0 is run r12: `make signoff` built it in a clean clone to GDS, and
+the sign-off command gives **SIGNOFF PASS** at level ifs on its final layout,
 with the die-area goal met (38,698 um2 against 38,800), and `signoff run
 --release` gives SIGNOFF PASS as well. Every own check passes but one: the
-slack spread of the filter stages is 209.2 ps against 120 ps, left open
-after three attempts and listed in `signoff/pending` with its cause. The
-design is therefore **not signed off** against the specification's
-stage-spread target. Release 1.0 is this layout, with that item open
-(below). The RTL is frozen (see below).
+slack spread of the filter stages is 209.2 ps against 120 ps. The design is
+therefore **not signed off** against the specification's stage-spread target.
+
+Run r13 built the RTL whose filter stages were rebalanced against that
+spread (doc/spec.rst, Stage budget). It brought the spread from 209.2 to
+130.8 ps, still 10.8 ps over the target, and its layout is not a release:
+three scan-chain end registers there are clocked up to 78.5 ps from the mean,
+over the sign-off port-skew limit of 44.45 ps, and two clock pins and five
+registers miss the project's clock-slew and fanout targets
+(runs/r13_final_vt4.rst). A `make signoff` on this commit builds run r13's
+layout, whose sign-off fails on the port skew and on the views and record,
+which are release 1.0's (below). The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -66,20 +72,55 @@ command compares every rebuild with them (`[[rebuilt]]` in
 signoff/ifs.toml). The models' clock-to-output and setup figures at the SRAM
 and register-file paths rest on typical-only models and are estimates.
 
+| release | run | build from | views | sign-off | stage spread |
+|---|---|---|---|---|---|
+| 1.0 | r12 | commit 13d8114 (flow of a211caa) | commit ca247cc | `--record` and `--release` SIGNOFF PASS (29 and 30 checks) | 209.2 ps |
+
 **Release 1.0** is run r12: the layout that `make signoff` builds from the
-flow of commit a211caa, with the views of commit ca247cc. On that layout
+flow of commit a211caa, with the views of commit ca247cc. Commit 13d8114
+holds that flow with the release's documents and views, so a checkout of it
+rebuilds release 1.0. On that layout
 `signoff run signoff/ifs.toml --record` and then `signoff run
 signoff/ifs.toml --release` both give SIGNOFF PASS (29 and 30 checks), and
 every figure in the table above comes from it unless its row names another
 source. Run r12 was `make signoff` in a clean clone, whose flow, constraint
-and RTL files are those of this commit (only documents, records and views
+and RTL files are those of commit 13d8114 (only documents, records and views
 changed after a211caa). A second `make signoff NUM_CORES=8` from a clean
 clone of commit cc5921b rebuilt the same layout: its stage logs (repairs,
 routing violations, swaps, ECO cells) and its final DEF, netlist and SDC are
 identical to run r12's, and its SPEF differs only in the date line. Its GDS
 differs in 1,416 bytes, which were not examined (GDS records carry the
-write date). That rebuild's own sign-off run had not finished when this
-release was recorded, so its verdict is not part of it.
+write date). That rebuild's own sign-off run was stopped before it ended,
+so its verdict is not part of the release.
+
+No release 1.1 was made. Run r13 (`make signoff NUM_CORES=8` in a clean
+clone of commit 36efeee, the swap stage and the stages after it run again
+at commit efe72e0 with the leakage recovery at 225 ps) is the RTL
+rebalancing built and measured at routing. Against release 1.0 it closes
+most of the spread (130.8 ps), but it fails the sign-off port-skew limit on
+three scan-chain end registers, and the project's clock-slew and fanout
+checks, which release 1.0 passes. Its views were therefore not committed,
+and `rebuilt` compares its rebuild with release 1.0's views. The table below
+gives its figures beside release 1.0's.
+
+| figure | release 1.0 (run r12) | run r13 |
+|---|---|---|
+| slack spread, filter stages (SS) | 209.2 ps, m+7 +155.5 to m+1 +364.7 ps | 130.8 ps, n+10 +128.5 to m+1 +259.3 ps |
+| setup, worst at SS | +21.2 ps | +10.3 ps |
+| hold, worst at FF | +4.6 ps | +7.4 ps |
+| port skew at SS (limit 44.45 ps) | 35.4 ps | **78.5 ps**, three scan-chain end registers |
+| sign-off | SIGNOFF PASS, `--release` PASS | SIGNOFF FAIL: clocks (port skew), rebuilt and record (views and record are release 1.0's) |
+| mutants caught | 28 of 30, 15 of 20 | 27 of 30, 16 of 20 (a new draw; the three survivors of the first are equivalent or power-only) |
+| coverage, lines and branches | 99.8%, 99.2% | 99.8%, 99.2% |
+| cells, final and at synthesis | 87,742 and 84,836 | 86,935 and 85,300 |
+| hold buffers before routing | 2,921 + 86 | 2,316 + 268 insertions (1,351 insertions at the tree stage) |
+| SLVT share | 17.4% | 12.6% |
+| power at TT (SRAM share an estimate) | 80.7 mW, leakage 1.38 mW | 80.0 mW, leakage 1.33 mW |
+| IR drop | 1.63% | 1.61% |
+| idle power | 11.3% | 11.0% |
+| clock-pin slew, worst | 56.9 ps at SS | **68.2 ps** at SS, two tree-buffer inputs (64.5 ps at TT) |
+| datapath fanout, worst register | 31 | **45**, five registers over 32 in the reference read |
+| DRC, LVS | none, passes | none, passes |
 
 Signed off by the sign-off command: function against the model, equivalence,
 timing at every corner and mode, electrical limits, clocks and port skew,
@@ -87,19 +128,12 @@ power and IR drop, DRC, LVS, routing and the views. The project's own checks
 pass for floorplan, SLVT share, scan chains and shift, four-state reset,
 internal rules, idle power, clock-tree slew and fanout.
 
-Open in release 1.0 (from `signoff/pending`):
-
-- Slack spread of the filter stages, 209.2 ps against 120 ps at SS, from the
-  lane write stage (m+7, +155.5 ps) to the read address stage (m+1,
-  +364.7 ps). Three attempts were made: register copies by load cluster (run
-  r10), a slack floor with leakage recovery in the swap stage (run r11), and
-  the macros' read clocks earlier (run r12, which lifted the engine
-  accumulate stage from +141.3 to +199.8 ps). The lane write stage's cells
-  are all SLVT, and useful skew cannot lift it (its start registers end the
-  lane tree stage at +200.2 ps, and its end registers include a scan chain's
-  last register, held to the port-skew limit). Closing it needs logic moved
-  out of that stage in the RTL. Every stage meets the clock; the target is
-  the specification's balance between stages.
+Open in release 1.0: the slack spread of the filter stages, 209.2 ps
+against 120 ps at SS, from the lane write stage (m+7, +155.5 ps) to the read
+address stage (m+1, +364.7 ps), after three layout-only attempts (register
+copies by load cluster in run r10, a slack floor with leakage recovery in run
+r11, the macros' read clocks earlier in run r12). Every stage meets the
+clock; the target is the specification's balance between stages.
 
 ## Layout of the repository
 
@@ -109,7 +143,7 @@ Open in release 1.0 (from `signoff/pending`):
 | rtl/ | SystemVerilog, one module per file, top `ifs` |
 | tb/ | self-checking testbench and the SRAM models for simulation |
 | model/ | Python reference model |
-| tests/ | model tests, generated bench cases and their generator, the four-state reset check, the internal rules (clock-gate closing, totals), the scan shift and idle-power checks, the bench runs at other sizes (`make bench-sizes`) |
+| tests/ | model tests, generated bench cases and their generators, the four-state reset check, the internal rules (clock-gate closing, totals, copies, the moved datapath), the scan shift and idle-power checks, the bench runs at other sizes (`make bench-sizes`), the equivalence check against release 1.0 (`make test-equivalence`) |
 | flow/ | ORFS configuration, Tcl hooks per stage, constraints by mode, the layout checks (flow/checks), views (flow/views) and trials that are not in the flow (flow/trials) |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | views/ | hand-off views of run r12 (release 1.0), written by `make views` and copied by `make handoff` |
@@ -186,13 +220,56 @@ freeze section (doc/spec.rst):
 - the sequencer's vertical kernels selected as one-hot terms, because
   synthesis took the kernel table as a ROM and merged kept `back_coef`
   registers into its read port (run r10, `back_coef[52]` with 44 loads)
+- the Booth recoding of the window in the lane load stage, the lane's final
+  add as a kept Kogge-Stone prefix, the residual's subtraction folded into
+  its add and the window row added in the read address stage, because the
+  stage-spread check of run r12 found 209.2 ps against 120 ps after three
+  layout-only attempts; `make test-equivalence` proves the moved logic equal
+  to release 1.0's
 
 ## Open items
 
-- Slack spread of the filter stages, 209.2 ps against 120 ps (release 1.0,
-  above): left open after three attempts; the design is not signed off
-  against this target.
-- Hold at FF is +4.6 ps on an SRAM write-data pin. The swap and ECO stages
+These stand in `signoff/pending` for the layout that this commit builds
+(run r13):
+
+- Slack spread of the filter stages, 130.8 ps against 120 ps in run r13
+  (209.2 ps in release 1.0). The residual stage (n+10, +128.5 ps) is the
+  lower end: folding the source pixel into its add put the broadcast of
+  `src_pixels` to the nine engines at the head of the path. The read address
+  stage (m+1, +259.3 ps) is the upper end, on the moved window-row add. The
+  next step is the source pixels registered beside each engine, or the
+  subtraction back after the add as a carry-select; neither has been built.
+  The design is not signed off against this target.
+- Port skew, 78.5 ps at SS against 44.45 ps in run r13, on three scan-chain
+  end registers in the reference read whose clock runs through five series
+  buffers of the clock split. The split must keep port registers off its
+  series levels, or the chain ends must move; release 1.0 passes (35.4 ps).
+- Clock-pin slew, 68.2 ps at SS against 60 ps in run r13 (64.5 ps at TT),
+  on two tree-buffer inputs whose routed nets came out longer than the
+  clock split's estimate; release 1.0 passes.
+- Datapath fanout in run r13: the reference read's `pair_valid[0]` to `[3]`
+  drive 45 loads and `pair_offset[28]` 34, since synthesis mapped their
+  enables differently from run r12 (worst register 31); the copies' slices
+  need to be narrower.
+- `rebuilt` and `record`: the committed views and runs/signoff.csv are
+  release 1.0's, since run r13 is not a release.
+
+Other open items:
+
+- A job whose window reaches column or row 79 (`X+N+3` = 79) is answered
+  with error 3 by the RTL, which tests `X+N+4 > 79`, while the interface
+  manual and the model accept it, in release 1.0 as now. No bench run draws
+  such a job (doc/design_review.rst, U11). The RTL has not been changed for
+  it.
+- The leakage recovery at 225 ps lowered the residual stage by 1.3 ps in run
+  r13 (from the load and slew of slowed cells beside its path), although the
+  recovery should never lower the least stage slack.
+- The hold buffers on the stream inputs into the fill stage registers (1,199
+  of the 2,316 cells at the tree stage of run r13) come from the input hold
+  budget against the clock latency; a larger delay cell would halve them and
+  was not tried (runs/r13_final_vt4.rst).
+- Hold at FF is +4.6 ps on an SRAM write-data pin in release 1.0 (+7.4 ps
+  in run r13). The swap and ECO stages
   leave 8 ps in their own session, and the sign-off reads about 3.5 ps less
   at the SRAM pins. Flat timing at the top can read a block's hold 4 to 6 ps
   worse than the block alone, so the chip should time these pins flat.
