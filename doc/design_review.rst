@@ -340,8 +340,10 @@ is one of the bench runs in ``design.json``.
        and n+2 reached +199.8 ps in r12 only after its macro clocks moved.
        If both stay near +200 ps, the window is 200 to 285.6 ps, which still
        meets 120 ps but with 34 ps left instead of 49.
-     - records of runs r11 and r12
-     - open
+     - run r13: the read data stage ended at +173.1 ps and the lane tree
+       stage at +189.4 ps under the 215 ps floor, both at SLVT, and the
+       residual stage at +128.5 ps set the lower end
+     - closed
    * - U3
      - medium
      - The n+10 stage as built.
