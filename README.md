@@ -24,8 +24,9 @@ three scan-chain end registers there are clocked up to 78.5 ps from the mean,
 over the sign-off port-skew limit of 44.45 ps, and two clock pins and five
 registers miss the project's clock-slew and fanout targets
 (runs/r13_final_vt4.rst). A `make signoff` on this commit builds run r13's
-layout, whose sign-off fails on the port skew and on the views and record,
-which are release 1.0's (below). The RTL is frozen (see below).
+layout. Its sign-off run inside the make failed on the port skew and on the
+views and record, which are release 1.0's (below); these misses and the
+own checks' are listed in `signoff/pending`. The RTL is frozen (see below).
 
 ## Targets and results
 
