@@ -111,7 +111,7 @@ gives its figures beside release 1.0's.
 | hold, worst at FF | +4.6 ps | +7.4 ps |
 | port skew at SS (limit 44.45 ps) | 35.4 ps | **78.5 ps**, three scan-chain end registers |
 | sign-off | SIGNOFF PASS, `--release` PASS | SIGNOFF FAIL: clocks (port skew), rebuilt and record (views and record are release 1.0's) |
-| mutants caught | 28 of 30, 15 of 20 | 27 of 30, 16 of 20 (a new draw; the three survivors of the first are equivalent or power-only) |
+| mutants caught | 28 of 30, 15 of 20 | 27 of 30, 16 of 20 (a new draw; of its three survivors in the first set, two are equivalent and one power-only) |
 | coverage, lines and branches | 99.8%, 99.2% | 99.8%, 99.2% |
 | cells, final and at synthesis | 87,742 and 84,836 | 86,935 and 85,300 |
 | hold buffers before routing | 2,921 + 86 | 2,316 + 268 insertions (1,351 insertions at the tree stage) |
@@ -123,7 +123,7 @@ gives its figures beside release 1.0's.
 | datapath fanout, worst register | 31 | **45**, five registers over 32 in the reference read |
 | DRC, LVS | none, passes | none, passes |
 
-Signed off by the sign-off command: function against the model, equivalence,
+In release 1.0, signed off by the sign-off command: function against the model, equivalence,
 timing at every corner and mode, electrical limits, clocks and port skew,
 power and IR drop, DRC, LVS, routing and the views. The project's own checks
 pass for floorplan, SLVT share, scan chains and shift, four-state reset,
