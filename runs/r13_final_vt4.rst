@@ -18,7 +18,7 @@ buffer, and global placement aims at a density of 0.70 instead of 0.62.
 
 The run is a clean clone of commit 36efeee: ``make cts NUM_CORES=6`` (synthesis
 to the tree stage, 18 minutes), then ``make signoff NUM_CORES=8`` from global
-routing (detailed routing 47 minutes at 31 GB), stopped after the first swap
+routing (global routing 11 minutes, detailed routing 58 minutes at 31 GB), stopped after the first swap
 pass, and ``make signoff NUM_CORES=8`` again at commit efe72e0, which redid
 the swap stage and everything after it (99 minutes, 16 of them in the swap
 stage, 32 in the ECO, the rest in the final stage, the views, the sign-off
