@@ -44,7 +44,7 @@
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=resets_ring",
-      "+test=extremes",
+      "+test=edges",
       "+test=handover"
     ]
   },

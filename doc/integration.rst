@@ -396,6 +396,19 @@ Power
      - 11.3%
      - 5.64 of 49.79 mW at TT, r12 ``make idle-power``
 
+Errata of release 1.0
+---------------------
+
+Release 1.0 answers a valid job with error 3 (window) when its footprint ends
+on the last column or row of the window, that is when ``X + N + 3`` or
+``Y + N + 3`` is 79 (for example ``X`` = 68 for an 8x8 block). Its sequencer
+tests ``X + N + 4 > 79`` in place of the interface manual's ``X + N + 3 > 79``.
+The job reads no buffer and its result returns in order, so the streams are
+not disturbed, but no cost is returned for that position. With release 1.0,
+``X`` and ``Y`` should be kept at most ``75 - N``, or an error 3 result read
+as a missed candidate. Release 1.1 fixes it and returns results for every job
+up to ``X + N + 3`` = 79 and ``Y + N + 3`` = 79.
+
 Estimates
 ---------
 

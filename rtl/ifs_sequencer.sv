@@ -318,8 +318,9 @@ module ifs_sequencer #(
 
   assign head_eighths = 4'd1 << head_size;
   assign head_n = block_size(head_size);
-  assign head_x_end = {1'b0, head_x} + {2'd0, head_n} + 8'd4;
-  assign head_y_end = {1'b0, head_y} + {2'd0, head_n} + 8'd4;
+  // last window column and row that the filters read
+  assign head_x_end = {1'b0, head_x} + {2'd0, head_n} + 8'd3;
+  assign head_y_end = {1'b0, head_y} + {2'd0, head_n} + 8'd3;
   assign head_src_outside = ({1'b0, head_src_x} + head_eighths > 4'd8)
                           | ({1'b0, head_src_y} + head_eighths > 4'd8);
   assign head_ref_outside = (head_x < 7'd3) | (head_y < 7'd3)
