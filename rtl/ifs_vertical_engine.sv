@@ -190,6 +190,18 @@ module ifs_vertical_engine #(
     end
   end
 
+  // Source pixels, registered beside the engine. src_pixels holds a row for
+  // 8*PH cycles from the second cycle after its read is issued, so the copy
+  // taken a cycle before each residual write is the row being written. The
+  // two engines on one src_pixels copy run on different back-end gates, so
+  // their copies stay apart; the keep holds them apart on a common clock too.
+  logic [32*SP-1:0] source_local;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    source_local <= src_pixels;
+  end
+
   function automatic logic [2*WIDTH-1:0] compress(input logic [WIDTH-1:0] a,
                                                    input logic [WIDTH-1:0] b,
                                                    input logic [WIDTH-1:0] c);
@@ -289,9 +301,9 @@ module ifs_vertical_engine #(
     // carry in. The clip flags from total's top bits then choose between
     // that, source - 0 and source - 255.
     if (PH == 2) begin : paired_source
-      assign source = accum_phase ? src_pixels[8*(2*lane+1) +: 8] : src_pixels[8*(2*lane) +: 8];
+      assign source = accum_phase ? source_local[8*(2*lane+1) +: 8] : source_local[8*(2*lane) +: 8];
     end else begin : single_source
-      assign source = src_pixels[8*lane +: 8];
+      assign source = source_local[8*lane +: 8];
     end
 
     assign total = accum_sum + accum_carry;
@@ -351,6 +363,13 @@ module ifs_vertical_engine #(
   always @(posedge clk) begin
     if (!rst) begin
       assert (result_strobe == first_history[LATENCY-1]);
+    end
+  end
+
+  // the local copy must hold the source pixels of every residual write
+  always @(posedge clk) begin
+    if (!rst && |accum_done) begin
+      assert (source_local == src_pixels);
     end
   end
 
