@@ -41,7 +41,7 @@ all: final
 # synthesis
 netlist_inputs := $(rtl) $(settings) --config $(config):design,libraries,synthesis
 synth_inputs := $(build)/netlist.stamp $(constraints) $(CURDIR)/flow/layer_rc.tcl \
-	--config $(config):design,libraries
+	$(CURDIR)/flow/sweep.tcl --config $(config):design,libraries
 
 netlist:
 	@mkdir -p $(build)
@@ -63,6 +63,7 @@ synth: netlist
 	  cp $(build)/synth.v $(results)/1_2_yosys.v && \
 	  echo 'source $(CURDIR)/flow/constraints/ifs.sdc' > $(results)/1_2_yosys.sdc && \
 	  $(orfs) do-1_synth && \
+	  $(call openroad_script,sweep) && \
 	  cp $(results)/1_synth.odb $(build)/synth.odb && \
 	  cp $(results)/1_synth.sdc $(build)/synth.sdc && \
 	  mv $(build)/synth.pending $(build)/synth.stamp; }

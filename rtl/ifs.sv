@@ -365,9 +365,9 @@ module ifs #(
     );
   end
 
-  // front end, with eighteen copies of the segment valid for every lane and
+  // front end, with seventeen copies of the segment valid for every lane and
   // one for the lane control
-  localparam int SEG_COPIES = 18 * 3 * SP + 1;
+  localparam int SEG_COPIES = 17 * 3 * SP + 1;
 
   logic [SEG_COPIES-1:0] seg_valid;
   logic [8*(7+4*SP)-1:0] seg_pixels;
@@ -423,7 +423,7 @@ module ifs #(
 
       ifs_horizontal_lane u_lane (
         .clk        (clk_front),
-        .seg_valid  (seg_valid[18*(SP*h+j) +: 18]),
+        .seg_valid  (seg_valid[17*(SP*h+j) +: 17]),
         .seg_pixels (seg_pixels[32*j +: 88]),
         .coef       (front_coef[72*h +: 72]),
         .sample     (sample)

@@ -1,6 +1,6 @@
 module ifs_horizontal_lane (
   input  logic        clk,
-  input  logic [17:0] seg_valid,
+  input  logic [16:0] seg_valid,
   input  logic [87:0] seg_pixels,
   input  logic [71:0] coef,
   output logic [15:0] sample
@@ -171,38 +171,50 @@ module ifs_horizontal_lane (
     tree_rows <= split_next;
   end
 
-  // Final add as a Kogge-Stone prefix of five levels. The level wires are
-  // kept, because synthesis otherwise trades the depth back for area once
-  // its own delay estimate meets the period, and the lane write stage then
-  // had twelve cells after its first carry-save level.
+  // Final add as a Kogge-Stone prefix of five levels. The level wires that
+  // are read are kept, because synthesis otherwise trades the depth back for
+  // area once its own delay estimate meets the period, and the lane write
+  // stage then had twelve cells after its first carry-save level. The
+  // carry out of bit 18 leaves the 19-bit sum, and the propagate of level l
+  // is read only from bit 2^l up, so neither is built.
   localparam int PREFIX_LEVELS = $clog2(WIDTH);
 
   logic [WIDTH-1:0] half_sum;
-  (* keep *) logic [PREFIX_LEVELS:0][WIDTH-1:0] prefix_generate;
-  (* keep *) logic [PREFIX_LEVELS:0][WIDTH-1:0] prefix_propagate;
+  (* keep *) logic [PREFIX_LEVELS:0][WIDTH-2:0] prefix_generate;
+  logic [PREFIX_LEVELS-1:0][WIDTH-2:0] prefix_propagate;
   logic [15:0]      rounded;
   logic [2:0]       unused_fraction;
 
   assign half_sum = final_rows[WIDTH-1:0] ^ final_rows[2*WIDTH-1:WIDTH];
-  assign prefix_generate[0] = final_rows[WIDTH-1:0] & final_rows[2*WIDTH-1:WIDTH];
-  assign prefix_propagate[0] = half_sum;
+  assign prefix_generate[0] = final_rows[WIDTH-2:0] & final_rows[2*WIDTH-2:WIDTH];
+
+  for (genvar l = 0; l < PREFIX_LEVELS; l++) begin : span
+    localparam int LOW = 1 << l;
+    (* keep *) logic [WIDTH-2:LOW] propagate;
+
+    if (l == 0) begin : first
+      assign propagate = half_sum[WIDTH-2:1];
+    end else begin : next
+      assign propagate = span[l-1].propagate[WIDTH-2:LOW] & span[l-1].propagate[WIDTH-2-LOW/2:LOW/2];
+    end
+
+    assign prefix_propagate[l] = {propagate, LOW'(0)};
+  end
 
   for (genvar l = 1; l <= PREFIX_LEVELS; l++) begin : prefix
     localparam int DISTANCE = 1 << (l - 1);
 
-    for (genvar i = 0; i < WIDTH; i++) begin : node
+    for (genvar i = 0; i < WIDTH - 1; i++) begin : node
       if (i < DISTANCE) begin : pass
         assign prefix_generate[l][i] = prefix_generate[l-1][i];
-        assign prefix_propagate[l][i] = prefix_propagate[l-1][i];
       end else begin : combine
         assign prefix_generate[l][i] = prefix_generate[l-1][i]
                                      | (prefix_propagate[l-1][i] & prefix_generate[l-1][i-DISTANCE]);
-        assign prefix_propagate[l][i] = prefix_propagate[l-1][i] & prefix_propagate[l-1][i-DISTANCE];
       end
     end
   end
 
-  assign {rounded, unused_fraction} = half_sum ^ {prefix_generate[PREFIX_LEVELS][WIDTH-2:0], 1'b0};
+  assign {rounded, unused_fraction} = half_sum ^ {prefix_generate[PREFIX_LEVELS], 1'b0};
 
   always_ff @(posedge clk) begin
     sample <= rounded;

@@ -31,20 +31,26 @@ module ifs_reference_read #(
   localparam int DATA_COPIES = (256 + SLICE - 1) / SLICE;
   localparam int SPAN = 8 * (15 + PIXELS);
   localparam int ORDER_COPIES = (SPAN + SLICE - 1) / SLICE;
-  localparam int SEG_SLICE = 22;
-  localparam int PAIR_COPIES = (8 * PIXELS + SEG_SLICE - 1) / SEG_SLICE + 1;
+
+  // The aligner selects and the segment enables take a copy for every pixel.
+  // Synthesis can merge two shift stages, or a stage with the enable, and
+  // then a copy pays three loads a bit (34 on a 12-bit slice in run r13), so
+  // eight bits with the hold and scan loads still stay at 26.
+  localparam int PIXEL_SLICE = 8;
+  localparam int PAIR_COPIES = PIXELS + 1;
+  localparam int READ_COPIES = 9;
 
   function automatic int stage_width(input int k);
     return 8 * (PIXELS + (1 << k) - 1);
   endfunction
 
-  // the largest shift stage counts three loads a bit, so its slices are narrower
-  function automatic int stage_slice(input int k);
-    return (k == 3) ? 8 : SLICE;
+  function automatic int stage_copies(input int k);
+    return stage_width(k) / PIXEL_SLICE;
   endfunction
 
-  function automatic int stage_copies(input int k);
-    return (stage_width(k) + stage_slice(k) - 1) / stage_slice(k);
+  // each stage's copies load on two read valid copies, the pair stage on the last
+  function automatic int offset_enable(input int k, input int c);
+    return 2 * k + ((2 * c < stage_copies(k)) ? 0 : 1);
   endfunction
 
   // bank addresses of the two groups that hold the segment. The window row
@@ -89,7 +95,7 @@ module ifs_reference_read #(
   logic [1:0]              request_odd_first;
   logic [3:0]              request_offset;
   logic [6:0]              request_tag;
-  logic [3:0]              read_valid;
+  logic [READ_COPIES-1:0]  read_valid;
   logic [DATA_COPIES-1:0]  read_window;
   logic [ORDER_COPIES-1:0] read_odd_first;
   logic [3:0]              read_offset;
@@ -123,7 +129,7 @@ module ifs_reference_read #(
     end
   end
 
-  for (genvar c = 0; c < 4; c++) begin : g_read_valid
+  for (genvar c = 0; c < READ_COPIES; c++) begin : g_read_valid
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -195,7 +201,7 @@ module ifs_reference_read #(
       if (rst) begin
         pair_valid[c] <= 1'b0;
       end else begin
-        pair_valid[c] <= read_valid[3];
+        pair_valid[c] <= read_valid[READ_COPIES-1];
       end
     end
   end
@@ -204,7 +210,7 @@ module ifs_reference_read #(
     for (genvar c = 0; c < stage_copies(k); c++) begin : g_copy
       (* keep *)
       always_ff @(posedge clk) begin
-        if (read_valid[(k < 2) ? 0 : k - 1]) begin
+        if (read_valid[offset_enable(k, c)]) begin
           pair_offset[k][c] <= read_offset[k];
         end
       end
@@ -212,7 +218,7 @@ module ifs_reference_read #(
   end
 
   always_ff @(posedge clk) begin
-    if (read_valid[3]) begin
+    if (read_valid[READ_COPIES-1]) begin
       pair_tag <= read_tag;
     end
   end
@@ -235,10 +241,10 @@ module ifs_reference_read #(
 
     for (genvar n = 0; n < stage_width(k); n++) begin : g_bit
       if (k == 3) begin : g_first
-        assign shifted[n] = pair_offset[k][n / stage_slice(k)] ? pair_q[n + 64] : pair_q[n];
+        assign shifted[n] = pair_offset[k][n / PIXEL_SLICE] ? pair_q[n + 64] : pair_q[n];
       end else begin : g_next
-        assign shifted[n] = pair_offset[k][n / stage_slice(k)] ? g_stage[k+1].shifted[n + 8 * (1 << k)]
-                                                                : g_stage[k+1].shifted[n];
+        assign shifted[n] = pair_offset[k][n / PIXEL_SLICE] ? g_stage[k+1].shifted[n + 8 * (1 << k)]
+                                                             : g_stage[k+1].shifted[n];
       end
     end
 
@@ -247,13 +253,10 @@ module ifs_reference_read #(
     end
   end
 
-  for (genvar c = 0; c < PAIR_COPIES - 1; c++) begin : g_segment
-    localparam int LOW = SEG_SLICE * c;
-    localparam int HIGH = (LOW + SEG_SLICE < 8 * PIXELS) ? LOW + SEG_SLICE : 8 * PIXELS;
-
+  for (genvar c = 0; c < PIXELS; c++) begin : g_segment
     always_ff @(posedge clk) begin
       if (pair_valid[c]) begin
-        seg_pixels[HIGH-1:LOW] <= g_stage[0].shifted[HIGH-1:LOW];
+        seg_pixels[PIXEL_SLICE*c +: PIXEL_SLICE] <= g_stage[0].shifted[PIXEL_SLICE*c +: PIXEL_SLICE];
       end
     end
   end

@@ -61,20 +61,20 @@ module ifs_copy_checks;
       edges = edges + 1;
 
       // reference read
-      `COPIES(u_reference_read, seg_valid, 1, 55);
+      `COPIES(u_reference_read, seg_valid, 1, 52);
       `COPIES(u_reference_read, request_valid, 1, 5);
       `COPIES(u_reference_read, request_window, 1, 2);
       `COPIES(u_reference_read, request_odd_first, 1, 2);
-      `COPIES(u_reference_read, read_valid, 1, 4);
+      `COPIES(u_reference_read, read_valid, 1, 9);
       `COPIES(u_reference_read, read_window, 1, 22);
       `COPIES(u_reference_read, read_odd_first, 1, 18);
-      `COPIES(u_reference_read, pair_valid, 1, 5);
+      `COPIES(u_reference_read, pair_valid, 1, 12);
 
       // aligner stages, each in the low copies of its row
       expect_bits("u_reference_read pair_offset", $bits(ifs_tb.dut.u_reference_read.pair_offset), 4 * 26);
-      same("u_reference_read pair_offset[0]", 8, 1, 8, MOST_BITS'(ifs_tb.dut.u_reference_read.pair_offset[0][7:0]));
-      same("u_reference_read pair_offset[1]", 8, 1, 8, MOST_BITS'(ifs_tb.dut.u_reference_read.pair_offset[1][7:0]));
-      same("u_reference_read pair_offset[2]", 10, 1, 10, MOST_BITS'(ifs_tb.dut.u_reference_read.pair_offset[2][9:0]));
+      same("u_reference_read pair_offset[0]", 11, 1, 11, MOST_BITS'(ifs_tb.dut.u_reference_read.pair_offset[0][10:0]));
+      same("u_reference_read pair_offset[1]", 12, 1, 12, MOST_BITS'(ifs_tb.dut.u_reference_read.pair_offset[1][11:0]));
+      same("u_reference_read pair_offset[2]", 14, 1, 14, MOST_BITS'(ifs_tb.dut.u_reference_read.pair_offset[2][13:0]));
       same("u_reference_read pair_offset[3]", 18, 1, 18, MOST_BITS'(ifs_tb.dut.u_reference_read.pair_offset[3][17:0]));
 
       // sequencer, tb_ren and be_tap as copy 0 of the tap valid and tap index
