@@ -405,9 +405,11 @@ proc stage_ends {} {
   return $ends
 }
 
+# prints the stage table and returns it as a dict of worst slacks
 proc report_stages {label ends} {
   set low 1e6
   set high -1e6
+  set table {}
   dict for {stage pins} $ends {
     set worst 1e6
     foreach path [find_timing_paths -from $::filter_starts -to $pins -path_delay max -corner slow -group_path_count 1 \
@@ -417,8 +419,14 @@ proc report_stages {label ends} {
     puts "swap: $label stage $stage [ps $worst] ps"
     set low [expr {min($low, $worst)}]
     set high [expr {max($high, $worst)}]
+    dict set table $stage $worst
   }
   puts "swap: $label stage spread [ps [expr {$high - $low}]] ps, from [ps $low] to [ps $high] ps"
+  return $table
+}
+
+proc least_stage {table} {
+  return [tcl::mathfunc::min {*}[dict values $table]]
 }
 
 # cells of the clock trees, found from the clock ports through every cell up
@@ -468,11 +476,88 @@ proc data_cell {cell} {
   return [expr {![dict exists $::clock_tree [plain_name [get_full_name $cell]]]}]
 }
 
+# cells with a pin on any net of the given cells, named as in the recovery
+proc touching_cells {cells} {
+  set found {}
+  foreach cell $cells {
+    foreach pin [get_pins -quiet -of_objects $cell] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      foreach other [get_pins -quiet -of_objects $net] {
+        set owner [cell_of_pin $other]
+        if {$owner ne ""} {
+          dict set found [get_full_name $owner] 1
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# stage ends under their stage's limit, with the data cells of their worst
+# paths
+proc stage_misses {ends limits} {
+  set misses {}
+  dict for {stage pins} $ends {
+    lappend misses {*}[failing_paths max slow [dict get $limits $stage] $pins]
+  }
+  return $misses
+}
+
+# Slowed cells to put back for stage ends under their limit. A slower cell
+# costs a path time without lying on it, through its input load on a path net
+# or the slew that it gives a side input (run r13: the residual stage lost
+# 1.3 ps with none of its cells slowed). The cells on the nets of the worst
+# path go back first, and the whole fan-in cone with the cells on its nets
+# where those hold no slowed cell.
+proc stage_restore {misses slowed} {
+  set restore {}
+  set cone_ends {}
+  foreach item $misses {
+    lassign $item endpoint cells
+    set found 0
+    foreach name [touching_cells $cells] {
+      if {[dict exists $slowed $name]} {
+        dict set restore $name 1
+        incr found
+      }
+    }
+    if {!$found} {
+      lappend cone_ends $endpoint
+    }
+  }
+  if {[llength $cone_ends]} {
+    set cone {}
+    foreach cell [all_fanin -to $cone_ends -flat -only_cells] {
+      if {[data_cell $cell]} {
+        lappend cone $cell
+      }
+    }
+    set names [touching_cells $cone]
+    # the end's own net, for a path with no data cell
+    foreach endpoint $cone_ends {
+      foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $endpoint]] {
+        lappend names [get_full_name [cell_of_pin $other]]
+      }
+    }
+    foreach name $names {
+      if {[dict exists $slowed $name]} {
+        dict set restore $name 1
+      }
+    }
+  }
+  return $restore
+}
+
 # Power recovery: data cells whose every path keeps more than floor ps of
 # setup at slow go one flavour slower, all at once. Cells on a path that then
 # falls under the floor, or that drive a pin over the slew target, are put
-# back, until no path is left under it. Hold only gains from a slower cell.
-proc recover_power {floor slew_target} {
+# back, until no path is left under it. Then slowed cells are put back where
+# a stage end lies under its limit in limits, until none does. Hold only gains
+# from a slower cell.
+proc recover_power {floor slew_target limits} {
   set slowed {}
   foreach cell [get_cells -hierarchical *] {
     set slower [neighbour [master_of $cell] -1]
@@ -489,7 +574,7 @@ proc recover_power {floor slew_target} {
     swap $cell $slower
   }
   puts "swap: recovery [dict size $slowed] cells one flavour slower"
-  for {set round 0} {$round < 8} {incr round} {
+  for {set round 0} {$round < 16} {incr round} {
     set restore {}
     dict for {name item} $slowed {
       lassign [cell_slacks [lindex $item 0]] setup hold
@@ -522,6 +607,12 @@ proc recover_power {floor slew_target} {
       }
     }
     if {![dict size $restore]} {
+      set misses [stage_misses $::filter_ends $limits]
+      if {[llength $misses]} {
+        set restore [stage_restore $misses $slowed]
+      }
+    }
+    if {![dict size $restore]} {
       break
     }
     dict for {name flag} $restore {
@@ -530,6 +621,17 @@ proc recover_power {floor slew_target} {
       dict unset slowed $name
     }
     puts "swap: recovery round $round, [dict size $restore] cells put back"
+  }
+
+  # Every slowed cell goes back if a stage is still under its limit when the
+  # rounds run out, which leaves the stages exactly as before the recovery.
+  if {[dict size $slowed] && [llength [stage_misses $::filter_ends $limits]]} {
+    dict for {name item} $slowed {
+      lassign $item cell old slower
+      swap $cell $old
+    }
+    puts "swap: recovery round $round, [dict size $slowed] cells put back"
+    set slowed {}
   }
   puts "swap: recovery kept [dict size $slowed] cells slower"
 }
@@ -581,12 +683,22 @@ mend_setup $setup_margin $hold_margin
 mend_hold $hold_margin $setup_margin
 report_stages "after setup and hold" $filter_ends
 mend_setup $stage_floor $hold_margin $all_filter_ends stage
-report_stages "after raise" $filter_ends
+set raised [report_stages "after raise" $filter_ends]
 report_leakage "after raise"
-recover_power $recovery_floor $slew_target
+
+# The recovery never takes a stage under its slack after the raise, or under
+# the recovery floor where the stage lay above it. The tolerance is the
+# table's own 0.1 ps resolution, so smaller shifts put no cell back.
+set recovery_tolerance 0.1
+set stage_limits {}
+dict for {stage slack} $raised {
+  dict set stage_limits $stage [expr {min($slack, $recovery_floor) - $recovery_tolerance}]
+}
+recover_power $recovery_floor $slew_target $stage_limits
 report_stages "after recovery" $filter_ends
-recover_power $recovery_floor $slew_target
-report_stages after $filter_ends
+recover_power $recovery_floor $slew_target $stage_limits
+set recovered [report_stages after $filter_ends]
+puts "swap: recovery least stage slack [ps [least_stage $raised]] ps before, [ps [least_stage $recovered]] ps after"
 report_leakage "after recovery"
 # In run r11 the recovery left 38 pins of the reset tree at 304 to 311 ps,
 # and the ECO's buffers on them broke the slew limit at 115 pins.
