@@ -454,22 +454,48 @@ is one of the bench runs in ``design.json``.
    * - U10
      - low
      - Kept nets without loads.
-     - The lanes keep ``prefix_propagate`` of the last level and
-       ``prefix_generate[5][18]``, which nothing reads, and copy 17 of each
-       lane's ``seg_valid``, a kept register in the reference read, now
-       drives nothing, since the digits load on copies 0 to 7 and 14 to 16.
-     - none; to be read in the next synthesis
-     - open
+     - The lanes kept ``prefix_propagate`` of the last level and
+       ``prefix_generate[5][18]``, which nothing reads, and with them the
+       nodes that fed only those: bit 18 of every level and the propagate
+       terms below bit 2^l of level l. The prefix now builds the generate of
+       bits 0 to 17 and the propagate of level l from bit 2^l to bit 17, all
+       in kept wires. Synthesis gives a lane 4,013 cells in place of 4,066
+       and 167 kept prefix nets in place of 228. Of these, 65 still drive no
+       cell (43 buffers that name a pass-through node and 22 gates), because
+       the mapper forms the sum from its own copies of those nodes. The
+       synthesis stage now removes every cell whose outputs drive nothing,
+       in rounds until none is left, and logs the count by module. Macros,
+       clock gates, tie cells, physical-only cells and the clock network are
+       left alone. Copy 17 of each lane's ``seg_valid`` is no longer built,
+       so ``ifs`` gives the reference read 52 copies at ``VERT_TAPS`` 4 in
+       place of 55, and the lane takes 17. In the synthesized netlist at
+       ``VERT_TAPS`` 4 the sweep removes 316 cells in seven rounds: 95 to 97
+       in each lane (43 buffers, four or five inverters and 48 or 49 gates,
+       the gates that fed only those nodes included), ``total_valid`` of
+       SATD pairs 1 to 8 with its reset gate and output inverter (``ifs``
+       reads the register of pair 0 only), and five inverters in the ring
+       node. Every removed cell is one of the unswept netlist's, and no cell
+       is added or renamed. Flip-flops go from 10,229 to 10,226 by the RTL
+       and to 10,218 by the sweep. The fanout check on the swept database
+       passes at 29 loads, as before.
+     - the sweep's log in the synthesis stage; the fanout check on the
+       synthesized database; ``make test-internal``; the lane proof of
+       ``make test-equivalence``
+     - closed
    * - U11
      - medium
      - A job with ``X+N+3`` = 79 (for example ``X`` = 68 at ``N`` = 8),
        which reads window column 79. Not part of this change.
-     - The sequencer flags it as a window error (``X+N+4 > 79``), while the
-       interface manual and the model accept it, so the job returns error 3
-       where a result is due, in release 1.0 as now. Rows alike. No bench run
-       draws it, since random jobs stop at ``75-N``.
-     - a case outside the bench, failing on both releases
-     - open
+     - The sequencer flagged it as a window error (``X+N+4 > 79``), while the
+       interface manual and the model accept it, so the job returned error 3
+       where a result is due, in release 1.0 and up to the fix. Rows alike. No
+       bench run drew it, since random jobs stop at ``75-N``. The sequencer
+       now tests ``X+N+3 > 79``. The reference read, the aligner and the lanes
+       read column and row 79 without a change.
+     - ``test=window_edge``, which fails on release 1.0 at its first job and
+       also on copies that misread column 79 or row 79; ``make
+       test-equivalence`` against release 1.0 with its limit patched
+     - closed
 
 Cases that held:
 
@@ -483,3 +509,148 @@ Cases that held:
   engine functions gave release 1.0's residuals. Lane carries span 13 bits at
   most in the runs.
 - Reset. The four-state reset check passes on ff7b2b8.
+
+Findings of the fifth review
+----------------------------
+
+The fifth review worked cases through the source pixels registered beside
+each engine (specification, Internal interfaces and Stage budget), against
+the engine of 518e099 and release 1.0 (13d8114). With ``t`` 0 of an output
+row issued in cycle ``n``, ``src_pixels`` is loaded at edge ``n+2`` and next
+at edge ``n+8*PH+2`` at the earliest. The residuals of phase ``k`` are written
+at edge ``n+10+8k`` from ``source_local``, which the same engine edge loaded
+one cycle earlier, where release 1.0 read ``src_pixels`` in the write cycle
+itself. The two agree whenever ``src_pixels`` does not change at edge
+``n+9+8k``, which the engine asserts at every write.
+
+The runs use the bench at ``VERT_TAPS`` 2, 4 and 8 in Verilator 5.046 with
+the options of ``make bench-sizes``, and a monitor bound into ``ifs`` that
+counts, for every residual write of every engine, the edges since the last
+source load, whether ``src_pixels`` reloads at the write edge, and whether
+the copy equals ``src_pixels``. Verilator stops at a failed immediate
+assertion. All 14 cases of ``tests/cases`` (the 12 of ``design.json`` with
+``test=extremes`` and ``test=window_edge``) ran at each size, 42 runs in all.
+The engine assertion fired in none of them, and the monitor found no
+mismatch in 960,309 residual writes. In 18 of the runs (six cases at each
+size) the engine of 518e099 gives the same bench output line for line. An
+engine copy that loads ``source_local`` only with the first tap (edge
+``n+2``, the previous row) fails the assertion at the first residual write of
+``test=workload`` at 1,983 ns, at ``VERT_TAPS`` 2 and 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 32 16 8
+
+   * - id
+     - severity
+     - case
+     - result
+     - covered by
+     - status
+   * - V1
+     - low
+     - Back-to-back rows and jobs (``be_start`` with ``be_last_tap``).
+     - The next source read is issued in cycle ``n+8*PH``, so ``src_pixels``
+       reloads at edge ``n+8*PH+2``, which is the write edge of the last
+       phase. Release 1.0 read the row in its last valid cycle. The copy
+       takes it one cycle earlier and has one cycle of margin. At
+       ``VERT_TAPS`` 4 the source reloads at the write edge in 11,511 of the
+       11,520 writes of ``test=workload`` (79 chained job starts). Source
+       reads were never closer than ``8*PH`` cycles in any run.
+     - every bench run, the engine assertion and the monitor
+     - closed
+   * - V2
+     - low
+     - The first row of a job after an idle back end, and the last row.
+     - ``be_start`` needs ``rec_valid``, which holds ``gate_back`` high
+       several cycles before the read at ``n``, so the load at ``n+2`` and
+       the engine edges up to ``n+9+8k`` all pass. After the last row no read
+       follows and ``src_pixels`` holds. The gates stay open 32 cycles after
+       the last tap. Each run has 9 to 1,062 first-row writes and 9 to 1,062
+       last-row writes.
+     - every bench run and the monitor
+     - closed
+   * - V3
+     - low
+     - ``VERT_TAPS`` 2, where lane ``l`` takes pixel ``2l+k`` in phase ``k``.
+     - The phase select still uses ``accum_phase``, two registers after
+       ``tap_phase``, so phase 0 reads the copy of cycle ``n+8`` and phase 1
+       that of cycle ``n+16``, both inside ``n+2`` to ``n+17``. The monitor
+       saw ages of 8 and 16 edges and a reload at the write edge only on
+       phase 1 writes (11,511 of 23,040 in ``test=workload``).
+     - the 14 runs at ``VERT_TAPS`` 2
+     - closed
+   * - V4
+     - low
+     - ``VERT_TAPS`` 8, with a 64-bit copy and lane ``l`` on pixel ``l``.
+     - Timing as at 4, age 8 edges at every write.
+     - the 14 runs at ``VERT_TAPS`` 8
+     - closed
+   * - V5
+     - low
+     - Back-end clock gating, with the engine on ``clk_back[p%3]`` and the
+       source select on ``clk_back[0]``.
+     - ``source_local`` and ``accum_done`` are loaded by the same engine
+       edge, so a closed engine clock delays the write and the copy
+       together. The three gates share ``gate_back``, and
+       ``gating_control`` can only hold a gate open. A source load follows
+       ``src_rd_en``, which is issued only with ``tb_ren`` or ``be_start``,
+       while all three gates are open. The monitor found no load with gate
+       0 closed and no busy cycle with any back gate closed.
+       ``test=ring`` holds back gates open through ``gating_control`` for
+       33,201 cycles at ``VERT_TAPS`` 4. The path from ``src_pixels`` to
+       ``source_local`` crosses gate trees, but the copy that a write
+       uses is loaded at edge ``n+9+8k``, seven or more edges after the
+       source load and at least one before the next, so a setup or hold miss
+       on this path alone does not change a residual.
+     - every bench run and the monitor
+     - closed
+   * - V6
+     - low
+     - Reset in the middle of a job.
+     - ``accum_done``, ``read_valid`` and ``read_last`` are reset, so no
+       write comes for at least two edges after reset, and the next write is
+       nine edges after the first tap of a new row, whose source load comes
+       first. Neither ``source_local`` nor ``src_pixels`` is reset, as in
+       release 1.0. ``test=resets`` asserts reset 5 times with ``tb_ren``
+       high at ``VERT_TAPS`` 2 and 4 and 3 times at 8. No write came within
+       40 cycles of a reset.
+     - ``test=resets +seed=1``, ``+seed=2`` at every size
+     - closed
+   * - V7
+     - low
+     - Back-pressure and a stall within a row.
+     - ``tb_ren`` follows ``be_start`` or ``tb_ren`` without
+       ``be_last_tap``, so a row runs its ``8*PH`` taps without a gap, and
+       ``be_start`` waits for ``~tb_ren`` or ``be_last_tap``. Back-pressure
+       (``rec_ready``, result stalls) only delays the next row start.
+     - ``test=backpressure`` and the monitor's read spacing
+     - closed
+   * - V8
+     - low
+     - The reason given for ``(* keep *)`` on ``source_local``.
+     - The two engines on one ``src_pixels`` copy (``2c`` and ``2c+1``)
+       always sit on different back gates, so synthesis could not merge
+       their copies with or without the attribute. It is harmless, but the
+       comment in the engine and the Stage budget give a reason that does
+       not apply.
+     - the comment in the engine and the Stage budget now give both
+       reasons: different back-end gates keep the copies apart, and the
+       attribute keeps them apart where two engines share a clock (a
+       flattened synthesis of two engines on one clock merged them without
+       it, 32 flops for the pair instead of 64)
+     - closed
+   * - V9
+     - medium
+     - Bench runs at ``VERT_TAPS`` 2 and 8 beyond ``test=workload``. Not
+       part of this change.
+     - ``test=reuse`` fails at 2 (results 13 to 16 in 768 cycles, outside
+       the bounds of 378 to 456) and at 8 (a fill of 87 beats into a buffer
+       that was not empty). ``test=backpressure`` fails at 8 (no descriptor
+       accepted during a result stall, where one is expected). The
+       Verification notes list only ``test=workload`` at these sizes. The
+       engine of 518e099 fails the same runs with the same output.
+     - ``test=reuse`` at 2 and 8 and ``test=backpressure`` at 8. A case
+       with the bounds of each size, or a reading of the accept count at 8,
+       would settle them.
+     - open

@@ -290,7 +290,12 @@ Source pixels (source select to the engines): the sequencer issues the source
 SRAM read (``src_rd_en``, ``src_rd_buffer``, ``src_rd_addr``, and
 ``src_rd_slice``, which is bits 3:2 of the first column) in the same cycle ``n`` as ``t`` 0 of phase 0 of an output row. ``src_pixels``
 (``32*SP`` bits, column 0 at the LSB) then holds that row's source pixels in
-cycles ``n+2`` to ``n+1+8*PH``.
+cycles ``n+2`` to ``n+1+8*PH``. Each engine registers ``src_pixels`` at every
+edge into its own copy (``source_local``) and forms the residuals of phase
+``k`` from that copy in cycle ``n+9+8k``, so the copy holds the value that
+``src_pixels`` had in cycle ``n+8+8k``. Both cycles lie inside the interval
+above, and the engine asserts at every residual write that its copy equals
+``src_pixels``.
 
 Vertical engine outputs: ``res_valid`` and ``res_row`` (``4*SP`` residuals of 9
 bits, column 0 at the LSB), with ``res_job_first`` and ``res_job_last``. With
@@ -354,20 +359,27 @@ back into one. The interface tables above give one copy; the copies are:
      - copies
      - loads of each copy
    * - ``seg_valid``
-     - 55
-     - eleven window bits, twelve tap bits or ten window bit copies of one
-       lane (eighteen a lane), and the lane control
+     - 52
+     - the digits of one window pixel or twelve tap bits of one lane
+       (seventeen a lane), and the lane control
    * - reference read ``read_window``, ``read_odd_first``
      - 22, 18
      - twelve bits of the window select or the group order
    * - reference read ``pair_offset``
-     - 44
-     - one slice of one aligner stage, which shifts by 8, 4, 2 and 1 pixels in
-       that order
+     - 55
+     - one pixel of one aligner stage. The stages shift by 8, 4, 2 and 1
+       pixels in that order and take 18, 14, 12 and 11 copies
    * - reference read ``request_valid``, ``request_window``,
-       ``request_odd_first``, ``read_valid``, ``pair_valid``
-     - 5, 2, 2, 4, 5
-     - the copies above, and the segment in slices of 22 bits
+       ``request_odd_first``
+     - 5, 2, 2
+     - the copies above
+   * - reference read ``read_valid``
+     - 9
+     - half the ``pair_offset`` copies of one stage, and ``pair_valid`` with
+       ``pair_tag``
+   * - reference read ``pair_valid``
+     - 12
+     - one pixel of the segment, and the ``seg_valid`` copies
    * - ``ref_rd_valid``
      - 4
      - the even address, the request, the read enables, the odd address
@@ -753,10 +765,14 @@ the cycle that issues tap 0 of an output row.
      - engine ``lane_tree[j].accum_sum``, ``lane_tree[j].accum_carry``
      - buffer read data, Booth partial products and the 7:2 carry-save
        compression into the accumulator
+   * - n+9
+     - engine ``source_local``
+     - none, ``src_pixels`` from the source select over wire and buffers, so
+       the spread check leaves it out
    * - n+10
      - engine ``residual``, ``res_valid``
      - the carry-propagate add for the clip flags, beside a carry-save level
-       that folds ``src_pixels`` in and a second add, then a three-way select
+       that folds ``source_local`` in and a second add, then a three-way select
 
 Synthesis names some of these registers after the net they drive, so
 ``tree_rows`` appears as ``level[5].operand`` and ``residual`` as ``res_row``
@@ -940,6 +956,54 @@ subtraction back after the add in carry-select form. Neither has been built.
 The buffer read to accumulator stage has no register after the SRAM, and
 carries the 218 ps clock-to-output of the register file with its 10% derate.
 Its logic is Booth digit selection and four full-adder levels.
+
+The source pixels are now registered beside each engine (``source_local``,
+``32*SP`` bits an engine, loaded at every edge), so the broadcast ends on a
+register and the residual stage starts at one. ``src_pixels`` holds a row a
+cycle before each residual write (Internal interfaces), so the latency,
+``res_row`` and the port behaviour are unchanged. The broadcast becomes a
+stage of wire and buffers alone, which the spread check leaves out. The
+two engines on one ``src_pixels`` copy run on different back-end gates, so
+their copies stay apart, and ``(* keep *)`` holds them apart where two
+engines share a clock. The copies add 288 flip-flops at
+``VERT_TAPS`` 4 (576 at 8). The placed figures of run r13 are at density
+0.70 with ideal clocks, its routed ones from sign-off extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 13 13 14 14
+
+   * - stage
+     - change
+     - r13 placed
+     - r13 routed
+     - expected placed
+     - expected routed
+   * - n+10
+     - starts at ``source_local`` beside the engine, without the broadcast
+     - +127.3
+     - +128.5
+     - +205
+     - +205
+   * - m+3
+     - none, SRAM read data to ``pair_q``, all SLVT
+     - +226.4
+     - +173.1
+     - +225
+     - +173
+   * - m+1
+     - none
+     - +375.2
+     - +259.3
+     - +375
+     - +259
+
+The residual path keeps its thirteen SLVT cells and gains most of the 90 ps
+of broadcast, less the short wire from the copy to the fold. The read data
+stage then sets the lower end at routing, and the expected spread is 86.2 ps,
+from +173.1 ps (m+3) to +259.3 ps (m+1). At placement the accumulate stage
+(n+2) stays the lowest, at +63.6 ps in run r13, which the swap stage brought
+to +212.4 ps.
 
 Sizes
 -----
@@ -1203,10 +1267,18 @@ the filter paths leave routing with very different slack (run r10: +54.0 ps
 at the engine accumulators, +393.1 ps at the segment registers). The swap
 stage raises every filter-stage path under 215 ps at SS by faster thresholds
 on its data cells (200 ps up to run r12), and then recovers leakage. Every data cell whose worst
-path keeps more than 250 ps is set one threshold slower, and each one whose
-worst path then falls under 250 ps, or whose output slew passes 95% of the
-limit, is set back. The recovery runs twice, so a cell can go from SLVT to
-RVT. Clock-tree cells, registers, gates and macros are left out. The read
+path keeps more than 225 ps (250 ps up to run r12) is set one threshold
+slower, and each one whose worst path then falls under 225 ps, or whose
+output slew passes 95% of the limit, is set back. The recovery runs twice, so
+a cell can go from SLVT to RVT. Clock-tree cells, registers, gates and macros
+are left out. Each stage is then held to its slack after the raise, or to
+225 ps where that was higher, within 0.1 ps: a slowed cell on any net of a
+stage's worst path (a side input's driver included, since its slower edge
+slows the path's gate) is set back until every stage meets that bound, and
+every slowed cell is set back if the rounds end first. In run r13 one
+slowed buffer on a side input of the residual path had taken 1.3 ps from the
+least stage; on r13's routed database the bound keeps it at +129.6 ps for
+0.001 mW more leakage at SS. The read
 address stage (m+1) has only six gates between its registers and stays near
 +360 ps with every cell at RVT, which sets the upper end of the spread (run
 r11: 218.8 ps, from +141.3 ps at the engine accumulators; run r12: 209.2 ps,
@@ -1257,3 +1329,19 @@ Changes after the freeze, each with its reason:
      - the project's stage-spread check of run r12 found 209.2 ps against
        120 ps, from the lane write stage (+155.5 ps) to the read address
        stage (+364.7 ps), after three layout-only attempts
+   * - the source pixels registered beside each engine (``source_local``)
+       before the residual stage (Stage budget)
+     - the project's stage-spread check of run r13 found 130.8 ps against
+       120 ps, from the residual stage (+128.5 ps, starting at
+       ``u_source_select/src_pixels``) to the read address stage
+       (+259.3 ps)
+   * - the reference read's aligner selects and segment enables in a copy
+       for every pixel, on nine copies of the read valid, the lanes' prefix
+       built from only the nodes that are read, and seventeen copies of
+       ``seg_valid`` a lane in place of eighteen
+     - the project's fanout check on the layout of run r13 found
+       ``u_reference_read/pair_valid[0]`` to ``[3]`` with 45 loads and
+       ``pair_offset[28]`` with 34 against 32, where a copy steered 22 or 12
+       bits. The lanes' kept prefix nets without loads and the
+       ``seg_valid`` copy that no lane read are finding U10 of the Design
+       review

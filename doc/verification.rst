@@ -38,11 +38,15 @@ order with the model's.
        lengths from random states
    * - ``test=resets_ring``
      - ring resets in each cycle of a ring transfer
-   * - ``test=extremes``
-     - the largest and smallest filter sums of every horizontal and vertical
-       phase that the case images reach, uniform 0 and 255 windows at every
-       phase, sums beside the clip edges with source pixels 0 and 255, window
-       rows 0 and 78 (``tests/gen_extremes.py``)
+   * - ``test=edges``
+     - the extremes jobs, then the window-edge jobs (see Window edge). The
+       extremes jobs are the largest and smallest filter sums of every
+       horizontal and vertical phase that the case images reach, uniform 0 and
+       255 windows at every phase, sums beside the clip edges with source
+       pixels 0 and 255, and window rows 0 and 78. ``tests/gen_edges.py``
+       writes the run from the builders of ``tests/gen_extremes.py`` and
+       ``tests/gen_window_edge.py``, whose own cases ``extremes`` and
+       ``window_edge`` are kept and can still be run alone
    * - ``test=handover``
      - a job whose front end starts in the cycle after the last segment of the
        job before, and a window refilled after both windows were idle
@@ -283,7 +287,9 @@ under the same tag, the lane's final add with a plain add, and every window
 row that the reference read addresses with a copy of release 1.0's row
 counter. It also counts the cases that ``test=extremes`` must reach (the sums
 -2, 0, 524,286 and 524,288 beside the clip edges, every clip bin with source
-pixels 0 and 255), and fails that run when one is missing. Its self-test
+pixels 0 and 255), and fails that run when one is missing. The bench's own
+run list holds those jobs inside ``test=edges``, so ``make test-internal``
+runs ``test=extremes`` alone as well, from ``tests/cases/extremes.hex``. Its self-test
 copies (the clip edge at source - 256, a prefix level at the wrong distance,
 a pixel pair 011 recoded without its digit of two, the strip row taken with
 the transpose half) each fail with their own message.
@@ -294,8 +300,20 @@ Equivalence with release 1.0
 ``make test-equivalence`` (``tests/equivalence/run.sh``, about 2 minutes, and
 5 minutes for its self-test) proves the moved logic equal to release 1.0's
 RTL, read from commit 13d8114 with git; it fails when git or that commit is
-missing. The engine is proved register by register with Yosys's equivalence
-passes, for every accumulator row and source pixel. The lane, whose window is
+missing. Release 1.0's copy of the sequencer first gets the window limit of
+the interface manual (``+ 8'd3`` for ``+ 8'd4`` in ``head_x_end`` and
+``head_y_end``, see Window edge), the one difference that the revised
+sequencer is meant to have. The script fails when either line does not match
+exactly once, and every other register and output is still proved equal. The
+revised sequencer with release 1.0's limit fails the proof at
+``head_error_q``. The engine, which now registers the source pixels beside
+itself (``source_local``), is proved against release 1.0's by k-induction on a
+miter of the two (``engine_miter.sv``): registers of one name start equal and
+are asserted to stay equal, and the four outputs are asserted equal at every
+cycle. The one assumption is on the inputs, that ``src_pixels`` at each
+residual write equals its value a cycle before, which the engine's own
+assertion checks in every bench run; the miter also proves that assertion.
+The lane, whose window is
 now held as Booth digits, is proved by k-induction (SymbiYosys) to give the
 same samples from the first written window on, for every segment and tap
 stream. The sequencer and reference read are proved together by k-induction
@@ -305,9 +323,10 @@ pass as helper assertions; the invariant that the first window row plus the
 strip row equals release 1.0's row counter at every issue is not inductive
 without them. The lane's first 13 edges after power-up, the wiring in
 ``ifs.sv`` and the modules' own assertions are outside the proofs. Its
-self-test requires five broken copies to fail: the +257 constant, the folded
+self-test requires six broken copies to fail: the +257 constant, the folded
 add's carry in, the clip flag from ``total[20]`` alone, a prefix node of the
-lane, and a strip-row bit dropped from the address. The check runs outside
+lane, a strip-row bit dropped from the address, and bit 0 of
+``source_local`` never loaded. The check runs outside
 CI, since CI's checkout need not hold the history; it passed on the RTL of
 run r13 (commit ff7b2b8 and later, whose ``rtl/`` is unchanged since).
 
@@ -522,6 +541,97 @@ passes. The mutation therefore does not reach the engines' taps in the design
 that the mutant count simulates, and no added case can catch it. The
 register's input is 0 at every phase, which may let the mutant count's reading
 of the RTL fold it into its loads, but this was not traced further.
+
+Window edge
+-----------
+
+The interface manual and the model accept a job whose footprint ends on the
+last window column or row (``X + N + 3`` = 79). Release 1.0's sequencer took
+the window error at ``X + N + 4 > 79`` and answered those jobs with error 3.
+No run could show it. The random jobs of ``tests/gen_cases.py`` place ``X``
+and ``Y`` from 3 to ``75 - N``, its edge jobs stand at those two ends, and
+``test=extremes`` reaches window row 78 at most. In the case files of the
+earlier runs no valid job ends beyond column or row 78, and the three jobs
+that end on 79 are source errors (code 2), which take precedence. The
+sequencer now tests ``X + N + 3 > 79``.
+
+``test=window_edge`` holds 33 jobs. For each size there are two jobs ending on
+column 79, two on row 79 and two on both, one on each window, and five error
+jobs at ``X + N + 3`` = 80, ``Y + N + 3`` = 80, both, ``X`` = 2 and ``Y`` = 2.
+Column 79 reaches a result only through tap 7 of the last output column, and
+that tap is nonzero only in the sharp kernel, so the edge jobs use rate
+context 1, whose regular and smooth rates (4095 at a lambda of 65,535) leave a
+sharp pair toward the edge as the winner. The generator keeps a job only if the
+model gives another result word with column or row 79 read as 0 and as the
+column or row before it. The bench compares every result word, error code
+included, with the model's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - RTL
+     - ``test=window_edge``
+     - first failure
+   * - release 1.0 (13d8114)
+     - fails
+     - result 0, expected ``0000484000242008``, received ``0000000000000030``
+       (error 3)
+   * - release 1.0, a case of the 16x16 or of the 32x32 jobs alone
+     - fails
+     - result 0, ``0000000000000030`` received in both
+   * - fixed sequencer, ``VERT_TAPS`` 2, 4 and 8
+     - passes
+     - none, 33 results checked at each size
+   * - fixed, column 79 read as 0
+     - fails
+     - result 0, ``0000483400241a08`` received
+   * - fixed, row 79 read as row 78
+     - fails
+     - result 2, ``020042fa00217d07`` received
+
+The last two are copies of the fixed RTL, one with byte 15 of every word at
+even-bank address ``3r + 2`` cleared on its way out of the window SRAM, the
+other with the reference read addressing row 78 for row 79. Both pass
+``test=workload``, both ``test=random`` runs, ``test=extremes`` and
+``test=handover``, so none of those runs reads either.
+
+The sign-off bench allows twelve runs, so these jobs run in ``test=edges``
+behind the 226 extremes jobs, 259 jobs in all. Both parts are generated as in
+their own cases, from the same seeds and tags, and ``tests/gen_edges.py``
+fails unless every job word equals its word in ``extremes.hex`` or
+``window_edge.hex`` apart from the last-use bits. Two descriptors differ there.
+A fill waits while its buffer is full, and the window-edge part refills both
+windows and both source buffers. The last job on each of the final two
+extremes windows therefore releases its window, and the final job releases
+source buffer 0 too. Without these bits the run stalls at the first
+window-edge fill and ends on the watchdog.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - RTL
+     - ``test=edges``
+     - first failure
+   * - release 1.0 (13d8114)
+     - fails
+     - result 226, the first window-edge job, with the words of result 0 above
+   * - fixed sequencer, ``VERT_TAPS`` 4
+     - passes
+     - none, 259 results checked
+
+Column 79 is byte 15 of the window word of group 4 (columns 64 to 79), which
+the fill writes at even-bank address ``3r + 2``, row 79 with the last beat
+(399) at address 239. The last pass of a job ending on column 79 starts at
+column ``73 - 4 * SP``, inside group 4 at offset 5 (``SP`` = 1) or 1
+(``SP`` = 2), so the reference read fetches that word alone and the aligner
+takes bytes 5 to 15 or 1 to 15 of it. The odd bank is not read for group 4,
+and its stale half of the pair lies above the segment. Row 79 is the block's
+first window row ``Y - 3`` plus the last strip row ``N + 6``, within the 7-bit
+sum, and its even-bank addresses are 237 to 239. No part of the reference
+read, the aligner or the lanes depends on the column or row beyond these
+addresses and offsets, and none needed a change.
 
 Other sizes
 -----------
