@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 VERT_TAPS ?= 4
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 RTL_DIR ?= $(CURDIR)/rtl
 FLOW_HOME ?= /opt/orfs/flow
 
