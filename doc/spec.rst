@@ -1138,48 +1138,63 @@ left where placement put them. The tree builder estimates clock wires on M5, bec
 on the upper layers. ``ring_clk`` has a tree of its own.
 
 The SDC limits the slew on clock paths to 60 ps, and the tree is to meet it at
-SS. In run r07 the register clock pins met it at every corner, and 68 pins of
-gate outputs, macro clock pins and leaf buffer inputs did not. With the SRAM
-gates resized, run r08 has no macro clock pin over it; 35 pins at SS, most of
-them leaf buffer inputs that the tree feeds over long unbuffered branches,
-still miss it. Once the tree is built, each clock net whose loads see more
-than 50 ps in the estimate is split: a driver far from its loads gets a BUFx12
-at their centre, and the loads are halved along the longer side, with a BUFx12
-for each half, until each net's loads lie within 30 um of each other. The
-estimate takes the 29 ohm/um that extraction gave the routed clock nets of run
-r07. Port budgets count from the mean clock arrival at the registers, so
-the SDC is read again once the tree is built, and timing is repaired against
-that tree with a setup margin of 10 ps and a hold margin of 10 ps. Misses
-left after routing are mended by threshold swaps on the routed layout with
-extracted parasitics, and the last ones by the ECO stage. With the split, run
-r09 had three pins over the limit at SS, all at the root, where the port drove
-40 um of wire. With the ``clk`` pin above the sinks and the root buffer beside
-it, run r10 has two leaf-buffer inputs at 60.3 ps at SS, and none over at TT
-or FF. Both hang on one BUFx12 that drives twelve leaf buffers of the fill
-gate's tree within 27 um, too close together to split. A net still over
-50 ps after the split therefore gets a BUFx16f as its driver, and if that is
-not enough, a copy of the driver beside it takes half of the loads. The copy
-takes its input from the driver's input net, so no register gets another
-level of the tree. In run r11 six drivers were made stronger and two nets
-were shared with a copy, and the estimate left no clock net over 50 ps. One
-of the copies was of the fill tree's root buffer, so the fill gate, an ICGx2,
-drove two BUFx16f inputs. The split had estimated the gate's net before that
-change and not again, and on the routed layout the gate's output read
-93.1 ps at SS and 68.8 ps at TT. From run r12 the split estimates every
-clock net again after each stronger or copied driver, for up to four
-passes, and a gate whose output is still over the limit becomes an ICGx8DC
-(a tree-stage trial on r11's placement: 112.7 to 52.5 ps on the fill gate's
-output in the estimate). In run r12 the fill gate became an ICGx8DC (112.8 to
-52.8 ps in the estimate), and every clock pin of the routed layout is under
-60 ps at every corner and mode: 56.9 ps at SS, 53.2 ps at TT and 52.7 ps at
-FF, register clock pins at most 44.0 ps.
+SS. The tree builder leaves long unbuffered branches (in run r08, 35 pins at SS
+over the limit, most of them leaf-buffer inputs), so every clock net whose
+loads see more than 50 ps in the estimate is split once the tree is built
+(``flow/clock_split.tcl``). The estimate takes the 29 ohm/um that extraction
+gave the routed clock nets of run r07. Nets are taken from the root down. A
+net of more than four loads gets a BUFx12 at its loads' centre if its driver
+stands far from them, and its loads are grouped within 30 um, each group of
+two or more on a BUFx12 at its centre. A net of up to four loads gets a BUFx12
+halfway to each far branch instead.
 
-The root buffer is never copied or moved. In the first tree of run r13 the
-split found the trunk at 198.7 ps in the estimate and copied the root to the
-centre of its loads, so the ``clk`` port drove 34 fF at 223 ps and every
-register's clock came about 70 ps later. A trunk over the limit now gets a
-BUFx16f repeater halfway between the root and its loads (198.7 to 38.5 ps in
-the estimate).
+Each split buffer delays the registers below it against the rest of its
+group, and the port budgets count from the mean arrival. A register therefore
+takes at most two split buffers below its gate, and an ungated register at
+most two below the root buffer. A buffer on the root's trunk delays every
+register alike and is not counted. A net of few loads that drives only tree
+buffers takes a repeater only while a level is left below it, so that the
+nets of many loads nearer the registers keep theirs.
+
+Once the split is placed, every clock net still over 50 ps takes one further
+step per pass, and all clock nets are estimated afresh after each pass until
+a pass changes nothing. The steps are, in order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - driver
+     - step
+   * - ICGx2 gate
+     - becomes an ICGx8DC
+   * - ICGx8DC gate, root buffer
+     - a BUFx16f halfway to its loads, for all of them
+   * - BUFx12
+     - becomes a BUFx16f
+   * - buffer of up to four loads
+     - moved once to halfway between its input's driver and its loads
+   * - any other buffer
+     - copied, the copy on the driver's input net and taking half the loads
+
+A BUFx16f below a gate or the root delays the whole group alike, so it counts
+as no level. The root buffer itself is never moved or copied, because in run
+r13's first tree a copy of it at its loads put the ``clk`` port at 223 ps on
+34 fF. The stage stops with an error naming every clock net still over 50 ps.
+Run r11 showed why every net is estimated again: a copy of the fill tree's
+root buffer loaded the fill gate, which the split did not look at again, and
+the gate's output read 93.1 ps at SS on the routed layout. In run r12 every
+clock pin of the routed layout was under 60 ps at every corner and mode
+(56.9 ps at SS, register clock pins at most 44.0 ps).
+
+Nets of few loads route longer than their estimate. In run r13, 8 of the 77
+clock nets with at most four loads and over 30 um of estimated wire routed 1.2
+to 1.9 times their estimated length around the SRAM row, and two tree-buffer
+inputs reached 68.2 and 67.7 ps at SS on nets estimated at 47.6 and 39.3 ps.
+One of them, ``clknet_0_clk_front``, detoured round ``g_src_sram[1]`` on M4.
+Nets with more loads routed within 6% of their estimate. The split therefore
+also estimates nets of few loads with 40% longer wires and reports those over
+50 ps in that estimate, which it does not mend.
 
 The read data of a macro starts a filter stage: the SRAMs' start the read
 data stage (m+3), and the register files' start the engine accumulate stage
@@ -1206,13 +1221,17 @@ of the stage table. In run r12 the first two register files' read clocks came
 from +141.3 to +199.8 ps at sign-off, and its worst path starts at the third
 register file.
 
-The tree balances the subtree of each clock gate against the ungated
-registers only coarsely: in run r09 the front-end gate's registers had their
-clock 74 ps before the ungated ones on average. Once the tree is built and
-split, each gate whose registers arrive on average more than 15 ps before
-the ungated registers gets BUFx4 cells ahead of its clock pin, each worth 28
-to 30 ps at SS. In run r10 the repair after the tree then met hold with 1,529
-buffers for 1,212 endpoints, and setup before that repair was +23.9 ps.
+The tree balances the subtree of each clock gate against the rest only
+coarsely (in run r09 the front-end gate's registers arrived 74 ps before the
+ungated ones on average). After the split, every group of at least 20
+registers, the ungated registers among them, is brought to the mean arrival of
+the latest group (``flow/clock_balance.tcl``). A gate's group gets BUFx4 cells
+ahead of the gate's clock pin. The ungated group gets one BUFx4 ahead of each
+highest tree buffer that drives only ungated registers, and one ahead of the
+ungated registers on each net that also drives gates or macros. Each BUFx4
+adds 28 to 30 ps at SS, and a shortfall of up to 15 ps is left. Only delay is
+added, so the mean arrival rises toward the latest group's and the port
+registers, which lie in every group, move toward the mean.
 
 Flow stages
 -----------

@@ -1,10 +1,12 @@
 # The tree builder balances the subtree below each clock gate against the rest
 # only coarsely. In run r09 the 1,249 registers below the front-end gate had
 # their clock 74 ps before the 941 ungated ones on average, and paths between
-# such groups took most of the 796 hold buffers on data pins. Each gate with
-# registers below it whose mean arrival lies more than the tolerance before
-# that of the ungated registers gets buffers in front of its clock pin. One
-# BUFx4 there gave 28 to 30 ps at SS, so a smaller shortfall is left.
+# such groups took most of the 796 hold buffers on data pins. Every group of
+# at least 20 registers is brought to the latest group's mean arrival: a gate
+# by buffers in front of its clock pin, the ungated registers by buffers in
+# front of the highest tree buffers that drive only them. Only delay is added,
+# because the split has already set the drivers against the slew limit. One
+# BUFx4 gave 28 to 30 ps at SS, so a shortfall within the tolerance is left.
 proc cb_group {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
@@ -58,16 +60,84 @@ proc cb_means {} {
   return $means
 }
 
-proc cb_insert {gate cell} {
+proc cb_register {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![regexp {^(BUF|INV|ICG)} [$master getName]]}]
+}
+
+proc cb_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# a tree buffer below which there are ungated registers only
+proc cb_pure {inst} {
+  set name [$inst getName]
+  if {[dict exists $::cb_pure_cache $name]} {
+    return [dict get $::cb_pure_cache $name]
+  }
+  set pure 0
+  set net [cb_output $inst]
+  if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && $net ne "NULL"} {
+    set pure 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {![cb_register $load] && ![cb_pure $load]} {
+        set pure 0
+        break
+      }
+    }
+  }
+  dict set ::cb_pure_cache $name $pure
+  return $pure
+}
+
+# The places where a delay reaches every ungated register and nothing else:
+# the input of each highest pure tree buffer, and the ungated registers on a
+# net that also drives gates or macros, taken together.
+proc cb_free_heads {net} {
+  set heads {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    set pin [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+    if {[cb_register $load]} {
+      lappend registers $pin
+    } elseif {![regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+      continue
+    } elseif {[cb_pure $load]} {
+      lappend heads [list $pin]
+    } elseif {[cb_output $load] ne "NULL"} {
+      lappend heads {*}[cb_free_heads [cb_output $load]]
+    }
+  }
+  if {[llength $registers]} {
+    lappend heads $registers
+  }
+  return $heads
+}
+
+proc cb_insert {pins cell} {
   set block [ord::get_db_block]
-  set clock_pin [[$block findInst $gate] findITerm CLK]
-  lassign [$clock_pin getAvgXY] found x y
   set dbu [$block getDbUnitsPerMicron]
+  set cx 0.0
+  set cy 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set cx [expr {$cx + $x}]
+    set cy [expr {$cy + $y}]
+  }
   set name clkbal_[incr ::cb_count]
-  insert_buffer -buffer_cell $cell -load_pins [list [get_pins $gate/CLK]] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+  insert_buffer -buffer_cell $cell -load_pins $pins \
+    -location [list [expr {$cx / [llength $pins] / $dbu}] [expr {$cy / [llength $pins] / $dbu}]] \
     -buffer_name $name -net_name ${name}_net
-  [$clock_pin getNet] setSigType CLOCK
+  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
 }
 
 proc clock_balance {cell tolerance max_buffers} {
@@ -75,33 +145,51 @@ proc clock_balance {cell tolerance max_buffers} {
   if {![dict exists $means free]} {
     utl::error FLW 931 "clock_balance: no ungated clk register found"
   }
-  set target [lindex [dict get $means free] 1]
-  dict for {gate entry} $means {
+  set target ""
+  set latest ""
+  dict for {group entry} $means {
     lassign $entry count mean
-    puts [format "clock_balance: %s %d registers, mean arrival %.1f ps" $gate $count $mean]
+    puts [format "clock_balance: %s %d registers, mean arrival %.1f ps" $group $count $mean]
+    if {$count >= 20 && ($target eq "" || $mean > $target)} {
+      set target $mean
+      set latest $group
+    }
   }
-  dict for {gate entry} $means {
+  puts [format "clock_balance: target %.1f ps, the mean of %s" $target $latest]
+
+  set ::cb_pure_cache {}
+  set port_net [[[ord::get_db_block] findBTerm clk] getNet]
+  dict for {group entry} $means {
     lassign $entry count mean
-    if {$gate eq "free" || $count < 20 || $target - $mean <= $tolerance} {
+    if {$count < 20 || $target - $mean <= $tolerance} {
       continue
+    }
+    if {$group eq "free"} {
+      set heads [cb_free_heads $port_net]
+    } else {
+      set heads [list [list [get_pins $group/CLK]]]
     }
 
     # one buffer gives the step, the rest follow from it
-    cb_insert $gate $cell
+    foreach pins $heads {
+      cb_insert $pins $cell
+    }
     estimate_parasitics -placement
-    set after [lindex [dict get [cb_means] $gate] 1]
+    set after [lindex [dict get [cb_means] $group] 1]
     set step [expr {$after - $mean}]
     set more 0
     if {$step > 1.0} {
-      set more [expr {min($max_buffers - 1, int(round(($target - $after) / $step)))}]
+      set more [expr {max(0, min($max_buffers - 1, int(round(($target - $after) / $step))))}]
     }
     for {set index 0} {$index < $more} {incr index} {
-      cb_insert $gate $cell
+      foreach pins $heads {
+        cb_insert $pins $cell
+      }
     }
     estimate_parasitics -placement
-    set final [lindex [dict get [cb_means] $gate] 1]
-    puts [format "clock_balance: %s from %.1f to %.1f ps against %.1f ps, %d buffers" \
-      $gate $mean $final $target [expr {$more + 1}]]
+    set final [lindex [dict get [cb_means] $group] 1]
+    puts [format "clock_balance: %s from %.1f to %.1f ps against %.1f ps, %d buffers at %d places" \
+      $group $mean $final $target [expr {($more + 1) * [llength $heads]}] [llength $heads]]
   }
 }
 set ::cb_count 0

@@ -76,6 +76,17 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # long tree wires left leaf buffer inputs at up to 73 ps at SS (run r05)
 export CTS_BUF_DISTANCE = 50
+# Clock nets with a load over CLOCK_SPLIT_LIMIT (ps at SS, estimated) get
+# their loads grouped within CLOCK_SPLIT_EXTENT um (flow/clock_split.tcl), and
+# the stage stops if any clock net is still over it.
+# Each split buffer delays its registers against the mean clock arrival that
+# the port budgets count from: in run r13 five of them in series put three
+# scan-chain end registers 78.5 ps from the mean at sign-off, against 44.45 ps,
+# so no register takes more than CLOCK_SPLIT_LEVELS of them below its gate, or
+# below the root buffer if it is ungated.
+export CLOCK_SPLIT_LIMIT = 50
+export CLOCK_SPLIT_EXTENT = 30
+export CLOCK_SPLIT_LEVELS = 2
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -21,7 +21,8 @@ clock_macros 250 100
 # broke the 60 ps clock-path limit (35 pins at SS in run r08). Split them
 # before the repair, so that hold is repaired against the final tree.
 source [file join [file dirname [info script]] clock_split.tcl]
-clock_split BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L 50 30
+clock_split BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L $::env(CLOCK_SPLIT_LIMIT) $::env(CLOCK_SPLIT_EXTENT) \
+  $::env(CLOCK_SPLIT_LEVELS)
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 clock_balance BUFx4_ASAP7_75t_L 15 8
