@@ -16,9 +16,10 @@ module lane_miter (
     .sample    (gold_sample)
   );
 
+  // release 1.0's lane has an eighteenth copy that it never read
   ifs_horizontal_lane gate_lane (
     .clk       (clk),
-    .seg_valid (seg_valid),
+    .seg_valid (seg_valid[16:0]),
     .seg_pixels(seg_pixels),
     .coef      (coef),
     .sample    (gate_sample)

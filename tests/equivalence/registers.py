@@ -16,39 +16,15 @@ def load(path, name):
 
 # Flattening names each flip-flop $driver$<instance>.<register>, which tells
 # the instance that a register belongs to from those that only read it.
-def register_bits(module, instance=None):
+def register_bits(module, instance):
     bits = set()
     for name, cell in module["cells"].items():
         if cell["type"] in STORAGE:
-            if instance is None or name.startswith(f"$driver${instance}."):
+            if name.startswith(f"$driver${instance}."):
                 bits.update(b for b in cell["connections"]["Q"] if isinstance(b, int))
         elif "ff" in cell["type"] or "latch" in cell["type"]:
             sys.exit(f"unexpected storage cell {cell['type']}")
     return bits
-
-
-# every flip-flop bit of the equivalence module must sit on one side of a $equiv cell
-def covered(args):
-    module = load(args.netlist, args.module)
-    registers = register_bits(module)
-    paired = set()
-    for cell in module["cells"].values():
-        if cell["type"] == "$equiv":
-            paired.update(b for b in cell["connections"]["A"] if isinstance(b, int))
-            paired.update(b for b in cell["connections"]["B"] if isinstance(b, int))
-
-    names = {}
-    for name, net in module["netnames"].items():
-        for bit in net["bits"]:
-            if isinstance(bit, int) and (bit not in names or names[bit].startswith("$")):
-                names[bit] = name
-
-    alone = sorted({names.get(b, f"bit {b}") for b in registers - paired})
-    print(f"{len(registers)} flip-flop bits in gold and gate, "
-          f"{len(registers & paired)} of them paired by name")
-    for name in alone:
-        print(f"register {name} has no counterpart")
-    return 1 if alone else 0
 
 
 def instance_registers(module, instance):
@@ -64,17 +40,52 @@ def instance_registers(module, instance):
     return found
 
 
+# Every copy of a copied register, gold or gate, equals the gold's copy 0 of
+# its row whenever the qualifier holds. Copy 0 is the lowest bit of a row,
+# and the gold and the gate may differ in their number of copies.
+def copy_lines(gold, gate, name, rows, qualifier, gold_register, gate_register):
+    lines = [f"  // {name} copies", "  always_comb begin", f"    if ({qualifier}) begin"]
+    count = 0
+    for row in range(rows):
+        index = f"[{row}]" if rows > 1 else ""
+        first = f"{gold}.{name}{index}[0]"
+        for instance, (width, mask) in ((gold, gold_register), (gate, gate_register)):
+            if width % rows or not (mask >> (row * (width // rows))) & 1:
+                sys.exit(f"{instance}: register {name}{index} has no copy 0")
+            row_width = width // rows
+            for bit in range(row_width):
+                if (mask >> (row * row_width + bit)) & 1 and (instance, bit) != (gold, 0):
+                    lines.append(f"      assert ({instance}.{name}{index}[{bit}] == {first});")
+                    count += 1
+    return lines + ["    end", "  end", ""], count
+
+
 # Registers of the same name in a gold and a gate instance start equal and
-# must stay equal. Bits that no flip-flop drives are masked off.
+# must stay equal, while their qualifier holds where one is given. Bits that
+# no flip-flop drives are masked off.
 def pairs(args):
     module = load(args.netlist, args.module)
+    copies = {}
+    for item in args.copies:
+        name, qualifier = item.split("=", 1)
+        name, _, rows = name.partition("/")
+        copies[name] = (int(rows or 1), qualifier)
+    qualifiers = dict(item.split("=", 1) for item in args.when)
+    copied_names = set()
     lines = []
     index = 0
     status = 0
     for gold, gate in (pair.split(",") for pair in args.instances):
         gold_registers = instance_registers(module, gold)
         gate_registers = instance_registers(module, gate)
-        common = sorted(gold_registers.keys() & gate_registers.keys())
+        common = sorted(gold_registers.keys() & gate_registers.keys() - copies.keys())
+        for name in sorted(gold_registers.keys() & gate_registers.keys() & copies.keys()):
+            rows, qualifier = copies[name]
+            copied, count = copy_lines(gold, gate, name, rows, qualifier,
+                                       gold_registers[name], gate_registers[name])
+            lines += copied
+            print(f"{gold} and {gate}: register {name} as copies of the gold's copy 0, {count} bits")
+            copied_names.add(name)
         bits = 0
         for name in common:
             width, mask = gold_registers[name]
@@ -86,6 +97,9 @@ def pairs(args):
             difference = f"(gold_register_{index} ^ gate_register_{index})"
             if mask != (1 << width) - 1:
                 difference = f"({difference} & {width}'h{mask:x})"
+            check = [f"    assert ({difference} == '0);"]
+            if name in qualifiers:
+                check = [f"    if ({qualifiers[name]}) begin", "  " + check[0], "    end"]
             lines += [
                 f"  // {name}",
                 f"  logic [{width - 1}:0] gold_register_{index};",
@@ -98,7 +112,7 @@ def pairs(args):
                 "    if (!started) begin",
                 f"      assume ({difference} == '0);",
                 "    end",
-                f"    assert ({difference} == '0);",
+                *check,
                 "  end",
                 "",
             ]
@@ -108,6 +122,9 @@ def pairs(args):
             print(f"{gold}: register {name} only here")
         for name in sorted(gate_registers.keys() - gold_registers.keys()):
             print(f"{gate}: register {name} only here")
+    for name in sorted(copies.keys() - copied_names):
+        print(f"register {name} is given as copies but no gold and gate pair has it")
+        status = 1
     with open(args.output, "w") as out:
         out.write("\n".join(lines))
     return status
@@ -116,15 +133,15 @@ def pairs(args):
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
-    check = commands.add_parser("covered")
-    check.add_argument("netlist")
-    check.add_argument("module")
-    check.set_defaults(run=covered)
     write = commands.add_parser("pairs")
     write.add_argument("netlist")
     write.add_argument("module")
     write.add_argument("output")
     write.add_argument("instances", nargs="+", help="gold,gate instance names")
+    write.add_argument("--copies", action="append", default=[], metavar="NAME[/ROWS]=QUALIFIER",
+                       help="a register built as copies, in ROWS rows")
+    write.add_argument("--when", action="append", default=[], metavar="NAME=QUALIFIER",
+                       help="a register of the same name compared only while QUALIFIER holds")
     write.set_defaults(run=pairs)
     args = parser.parse_args()
     sys.exit(args.run(args))

@@ -69,45 +69,6 @@ gold_copy() {
   grep -q "^module gold_$2 " "$1/gold_$2.sv"
 }
 
-# Proves the next-state function of every register of module $3 in the RTL
-# in $2 against release 1.0, with the parameters in $4.
-combinational() {
-  local name=$1
-  local source=$2
-  local top=$3
-  local parameters=$4
-  local work=$build/$name/$top
-  local start=$SECONDS
-
-  rm -rf "$work"
-  mkdir -p "$work/gold" "$work/gate"
-  cp "$build/gold/$top.sv" "$work/gold/"
-  cp "$source/$top.sv" "$work/gate/"
-
-  if ! (cd "$work" && EQUIVALENCE_TOP=$top EQUIVALENCE_PARAMETERS=$parameters \
-      timeout 600 yosys -q -l yosys.log -c "$here/combinational.tcl" > /dev/null 2>&1); then
-    if grep -q 'Unproven \$equiv' "$work/status.txt" 2> /dev/null; then
-      local signals
-      signals=$(sed -n 's/^ *Unproven \$equiv [^ ]*: \\\([^ ]*\)_gold\( \[[0-9]*\]\)\{0,1\} .*/\1\2/p' \
-        "$work/status.txt" | sort -u | head -4 | paste -sd, - | sed 's/,/, /g')
-      fail "$name" "$top" "$(grep -c 'Unproven \$equiv' "$work/status.txt") unproven, such as $signals"
-    else
-      fail "$name" "$top" "no result in $((SECONDS - start)) s, see $work/yosys.log"
-    fi
-    return 1
-  fi
-
-  local coverage
-  if ! coverage=$(python3 "$here/registers.py" covered "$work/equiv.json" equiv); then
-    fail "$name" "$top" "$(echo "$coverage" | tail -n +2 | paste -sd, - | sed 's/,/, /g')"
-    return 1
-  fi
-
-  passed=$((passed + 1))
-  echo "$name $top: proved, $(sed -n 's/^ *Of those cells \([0-9]*\) are proven.*/\1 $equiv cells/p' \
-    "$work/status.txt"), $coverage, $((SECONDS - start)) s"
-}
-
 # Runs the proof $3 (an .sby file, task $4) staged in folder $2 and reports
 # it under check $1 with the assertion that failed and its trace.
 prove() {
@@ -180,6 +141,41 @@ lane() {
   prove "$name" "$work" lane.sby ""
 }
 
+# Proves the outputs and the registers of the engine in $2 equal to those of
+# release 1.0 at every cycle, with the source pixels held from the cycle
+# before each residual write.
+engine() {
+  local name=$1
+  local source=$2
+  local work=$build/$name/engine
+
+  rm -rf "$work"
+  mkdir -p "$work"
+  if ! gold_copy "$work" ifs_vertical_engine; then
+    fail "$name" engine "no module ifs_vertical_engine in release 1.0"
+    return 1
+  fi
+  cp "$source/ifs_vertical_engine.sv" "$here/engine_miter.sv" "$here/engine.sby" "$work/"
+
+  # registers of the same name, from the elaborated miter
+  : > "$work/registers.svh"
+  if ! (cd "$work" && yosys -q -l registers.log -p "read_slang -I . --top engine_miter \
+      -G VERT_TAPS=$vert_taps gold_ifs_vertical_engine.sv ifs_vertical_engine.sv engine_miter.sv; \
+      write_json registers.json" > /dev/null 2>&1); then
+    fail "$name" engine "the miter does not elaborate, see $work/registers.log"
+    return 1
+  fi
+  if ! python3 "$here/registers.py" pairs "$work/registers.json" engine_miter "$work/registers.svh" \
+      gold_engine,gate_engine > "$work/registers.txt"; then
+    sed "s/^/$name engine: /" "$work/registers.txt"
+    fail "$name" engine "registers of the same name differ in shape"
+    return 1
+  fi
+  sed "s/^/$name engine: /" "$work/registers.txt"
+
+  prove "$name" "$work" engine.sby "vt$vert_taps"
+}
+
 # Proves the outputs of the sequencer and the reference read in $2 equal to
 # those of release 1.0 at every cycle from reset.
 sequencer() {
@@ -198,6 +194,23 @@ sequencer() {
   done
   cp "$here/sequencer_miter.sv" "$here/sequencer.sby" "$work/"
 
+  # Release 1.0 takes the window error at X+N+4 > 79, one column and row
+  # early. Its copy gets the interface manual's limit, the one change that
+  # the revised sequencer makes on purpose, and each line must match once.
+  local axis
+  for axis in x y; do
+    local line="  assign head_${axis}_end = {1'b0, head_${axis}} + {2'd0, head_n} + 8'd"
+    if [ "$(grep -cxF "${line}4;" "$work/gold_ifs_sequencer.sv")" != 1 ]; then
+      fail "$name" sequencer "no single head_${axis}_end line in release 1.0 to patch"
+      return 1
+    fi
+    sed -i "s/^\(  assign head_${axis}_end = .*\) + 8'd4;\$/\1 + 8'd3;/" "$work/gold_ifs_sequencer.sv"
+    if [ "$(grep -cxF "${line}3;" "$work/gold_ifs_sequencer.sv")" != 1 ]; then
+      fail "$name" sequencer "the window limit of release 1.0 was not patched"
+      return 1
+    fi
+  done
+
   # registers of the same name, from the elaborated miter
   : > "$work/registers.svh"
   if ! (cd "$work" && yosys -q -l registers.log -p "read_slang -I . --top sequencer_miter \
@@ -206,8 +219,13 @@ sequencer() {
     fail "$name" sequencer "the miter does not elaborate, see $work/registers.log"
     return 1
   fi
+  # The reference read's copies are compared with the gold's copy 0 once
+  # reset has set them, the unreset offsets once a read has loaded them, and
+  # the segment pixels from the first segment after reset.
   if ! python3 "$here/registers.py" pairs "$work/registers.json" sequencer_miter "$work/registers.svh" \
-      gold_sequencer,gate_sequencer gold_read,gate_read > "$work/registers.txt"; then
+      gold_sequencer,gate_sequencer gold_read,gate_read \
+      --copies read_valid=started --copies pair_valid=started --copies seg_valid=started \
+      --copies pair_offset/4=offset_written --when seg_pixels=pixels_written > "$work/registers.txt"; then
     sed "s/^/$name sequencer: /" "$work/registers.txt"
     fail "$name" sequencer "registers of the same name differ in shape"
     return 1
@@ -223,8 +241,7 @@ check() {
   local source=$2
   local first=${3:-}
 
-  combinational "$name" "$source" ifs_vertical_engine "-G VERT_TAPS=$vert_taps" \
-    || [ -z "$first" ] || return 1
+  engine "$name" "$source" || [ -z "$first" ] || return 1
   lane "$name" "$source" || [ -z "$first" ] || return 1
   sequencer "$name" "$source" || [ -z "$first" ] || return 1
   [ "$failed" = 0 ]
@@ -285,21 +302,28 @@ bad_copy engine_constant
 edit_copy engine_constant ifs_vertical_engine.sv \
   $'assign source_high = {1\'b0, source} + 9\'d257;' \
   $'assign source_high = {1\'b0, source} + 9\'d256;'
-expect_fail engine_constant "ifs_vertical_engine: .*difference"
+expect_fail engine_constant "engine: FAIL, .*\(residual\|res_row\).* fails"
 
 # the folded add without its carry in, one half of the +2
 bad_copy engine_carry_in
 edit_copy engine_carry_in ifs_vertical_engine.sv \
   $'assign folded = {fold_sum, 1\'b1} + {fold_carry, 1\'b1};' \
   $'assign folded = {fold_sum, 1\'b1} + {fold_carry, 1\'b0};'
-expect_fail engine_carry_in "ifs_vertical_engine: .*difference"
+expect_fail engine_carry_in "engine: FAIL, .*\(residual\|res_row\).* fails"
 
 # the high clip taken from total[20] alone
 bad_copy engine_clip
 edit_copy engine_clip ifs_vertical_engine.sv \
   $': (|total[20:19]) ? source_high' \
   $': total[20] ? source_high'
-expect_fail engine_clip "ifs_vertical_engine: .*difference"
+expect_fail engine_clip "engine: FAIL, .*\(residual\|res_row\).* fails"
+
+# bit 0 of the local source copy never loaded
+bad_copy engine_source_bit
+edit_copy engine_source_bit ifs_vertical_engine.sv \
+  $'source_local <= src_pixels;' \
+  $'source_local <= {src_pixels[32*SP-1:1], 1\'b0};'
+expect_fail engine_source_bit "engine: FAIL, gate_engine.source_local == src_pixels fails at step"
 
 # The prefix node of bit 12 at distance 8 loses the group below it. The node
 # of bit 17 at distance 16 would not do: bits 1:0 of the final rows never

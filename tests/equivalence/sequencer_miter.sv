@@ -1,8 +1,10 @@
 module sequencer_miter #(
   parameter int VERT_TAPS = 4,
   localparam int SP = (VERT_TAPS == 8) ? 2 : 1,
-  localparam int SEG_COPIES = 18 * 3 * SP + 1,
-  localparam int PIXELS = 7 + 4 * SP
+  localparam int GOLD_SEG_COPIES = 18 * 3 * SP + 1,
+  localparam int SEG_COPIES = 17 * 3 * SP + 1,
+  localparam int PIXELS = 7 + 4 * SP,
+  localparam int GOLD_PAIR_COPIES = (8 * PIXELS + 21) / 22 + 1
 ) (
   input logic         clk,
   input logic         rst,
@@ -73,9 +75,9 @@ module sequencer_miter #(
   logic [3:0]            gold_sram_rd_en;
   logic [7:0]            gold_sram_rd_addr_even;
   logic [7:0]            gold_sram_rd_addr_odd;
-  logic [SEG_COPIES-1:0] gold_seg_valid;
-  logic [8*PIXELS-1:0]   gold_seg_pixels;
-  logic [6:0]            gold_seg_tag;
+  logic [GOLD_SEG_COPIES-1:0] gold_seg_valid;
+  logic [8*PIXELS-1:0]        gold_seg_pixels;
+  logic [6:0]                 gold_seg_tag;
 
   gold_ifs_sequencer #(.VERT_TAPS(VERT_TAPS)) gold_sequencer (
     .clk           (clk),
@@ -127,7 +129,7 @@ module sequencer_miter #(
     .result_count  (gold_result_count)
   );
 
-  gold_ifs_reference_read #(.VERT_TAPS(VERT_TAPS), .SEG_COPIES(SEG_COPIES)) gold_read (
+  gold_ifs_reference_read #(.VERT_TAPS(VERT_TAPS), .SEG_COPIES(GOLD_SEG_COPIES)) gold_read (
     .clk              (clk_front),
     .rst              (rst),
     .ref_rd_valid     (gold_ref_rd_valid),
@@ -264,6 +266,13 @@ module sequencer_miter #(
     end
   end
 
+  // reset opens the front clock gate in ifs
+  always_comb begin
+    if (rst) begin
+      assume (front_enable);
+    end
+  end
+
   // Power-up state. Registers of the same name start equal, fe_row starts
   // at the row it stands for, and ref_rd_row at the row that the revised
   // read forms. Both are unreset, so release 1.0 can power up this way and
@@ -272,6 +281,53 @@ module sequencer_miter #(
     if (!started) begin
       assume (gold_sequencer.fe_row == 7'(gold_sequencer.fe_row0 + {1'b0, gold_sequencer.fe_r}));
       assume (gold_ref_rd_row == gate_read.row);
+    end
+  end
+
+  // The gold's copies are free at power-up. The last copy of read_valid and
+  // of pair_valid and the segment valid that each lane reads start as the
+  // revised ones, the other copies are left alone.
+  always_comb begin
+    if (!started) begin
+      assume (gold_read.read_valid[3] == gate_read.read_valid[8]);
+      assume (gold_read.pair_valid[GOLD_PAIR_COPIES-1] == gate_read.pair_valid[PIXELS]);
+      assume (gold_seg_valid[GOLD_SEG_COPIES-1] == gate_seg_valid[SEG_COPIES-1]);
+    end
+  end
+
+  // release 1.0 gave each lane an eighteenth copy that no lane read
+  for (genvar l = 0; l < 3 * SP; l++) begin : g_lane_valid
+    always_comb begin
+      if (!started) begin
+        assume (gold_seg_valid[18*l +: 17] == gate_seg_valid[17*l +: 17]);
+      end
+      assert (gold_seg_valid[18*l +: 17] == gate_seg_valid[17*l +: 17]);
+    end
+  end
+
+  // The aligner offsets have no reset, so their copies can differ until the
+  // first read after reset loads them all. The segment pixels can differ from
+  // the reset edge, which loads them under the free copies of pair_valid,
+  // until the first segment after reset. Every segment that a lane takes
+  // comes after that one.
+  logic offset_written = 1'b0;
+  logic pixels_written = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (started && front_enable && gold_read.read_valid[0]) begin
+      offset_written <= 1'b1;
+    end
+    if (started && front_enable && gold_read.pair_valid[0]) begin
+      pixels_written <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (started && gold_seg_valid[0]) begin
+      assert (pixels_written);
+    end
+    if (pixels_written || (started && gold_read.pair_valid[0])) begin
+      assert (offset_written);
     end
   end
 
@@ -314,8 +370,10 @@ module sequencer_miter #(
     assert (gold_sram_rd_en == gate_sram_rd_en);
     assert (gold_sram_rd_addr_even == gate_sram_rd_addr_even);
     assert (gold_sram_rd_addr_odd == gate_sram_rd_addr_odd);
-    assert (gold_seg_valid == gate_seg_valid);
-    assert (gold_seg_pixels == gate_seg_pixels);
+    assert (gold_seg_valid[GOLD_SEG_COPIES-1] == gate_seg_valid[SEG_COPIES-1]);
+    if (pixels_written) begin
+      assert (gold_seg_pixels == gate_seg_pixels);
+    end
     assert (gold_seg_tag == gate_seg_tag);
   end
 
