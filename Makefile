@@ -236,8 +236,13 @@ eco: swap
 	  $(stamp) write $(build)/eco.pending $(eco_inputs) && \
 	  cp $(build)/swap.odb $(results)/5_2_eco_in.odb && \
 	  cp $(build)/grt.sdc $(results)/5_1_grt.sdc && \
-	  rm -f $(build)/eco.failed && \
-	  { $(call openroad_script,eco) && cp $(results)/5_2_eco.odb $(build)/eco.odb || { \
+	  rm -f $(build)/eco.failed $(results)/eco_blocked_nets.txt $(results)/5_2_eco.odb && \
+	  { $(call openroad_script,eco) || \
+	    { test -s $(results)/eco_blocked_nets.txt && \
+	      ECO_BLOCKED_NETS="$$(cat $(results)/eco_blocked_nets.txt)" $(call openroad_script,eco); } || \
+	    { test -s $(results)/eco_blocked_nets.txt && \
+	      ECO_BLOCKED_NETS="$$(cat $(results)/eco_blocked_nets.txt)" $(call openroad_script,eco); } || true; } && \
+	  { test -s $(results)/5_2_eco.odb && cp $(results)/5_2_eco.odb $(build)/eco.odb || { \
 	    echo "eco: the ECO stopped, so the swapped database goes on unrepaired" | tee $(build)/eco.failed && \
 	    cp $(build)/swap.odb $(build)/eco.odb; }; } && \
 	  mv $(build)/eco.pending $(build)/eco.stamp; }

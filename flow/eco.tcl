@@ -248,6 +248,18 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $new_boxes] new cells, $neighbours cells beside them"
 
+# nets whose pins the router found no access point for in an earlier attempt
+if {[info exists ::env(ECO_BLOCKED_NETS)]} {
+  foreach name $::env(ECO_BLOCKED_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: blocked net $name not found"
+    }
+    dict set touched $name $net
+    puts "eco: $name routed again after DRT-1231 in an earlier attempt"
+  }
+}
+
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -262,10 +274,12 @@ if {[info exists ::env(ECO_NO_ROUTE)]} {
 
 global_route -end_incremental
 
-# A pin left without an access point stops the router (DRT-1231). Its net's
-# wire goes, and the route starts again.
-set attempts 0
-while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1 \
+# A pin left without an access point stops the router (DRT-1231). Its net is
+# written out and the stage fails, and the Makefile runs the ECO again from
+# the swapped database with that net's wire removed before global routing,
+# so that it gets new guides. In run r14 a retry in the same session, with
+# only the wire removed, ended at 459 violations.
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)} message]} {
   set log [open $::env(LOG_DIR)/eco.log]
   set text "$message\n[read $log]"
@@ -277,23 +291,30 @@ while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -v
     }
     foreach word [regexp -all -inline {\S+/\S+} $line] {
       set word [string trim $word ".,:()'"]
-      set inst [$block findInst [file dirname $word]]
+      set inst [$block findInst [string map {\\ {}} [file dirname $word]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [file dirname $word]]
+      }
       if {$inst eq "NULL"} {
         continue
       }
       set iterm [$inst findITerm [file tail $word]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set nets [[$iterm getNet] getName] 1
       }
     }
   }
-  if {![dict size $nets] || [incr attempts] > 3} {
+  if {![dict size $nets]} {
     error "eco: detailed route failed: $message"
   }
-  dict for {name net} $nets {
-    puts "eco: DRT-1231 on $name, its wire removed"
-    odb::dbWire_destroy [$net getWire]
-  }
+  set blocked [open $::env(RESULTS_DIR)/eco_blocked_nets.txt a]
+  puts $blocked [dict keys $nets]
+  close $blocked
+  error "eco: DRT-1231 on [dict keys $nets], to be routed again from the start"
+}
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  error "eco: detailed route left $violations violations"
 }
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
