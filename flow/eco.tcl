@@ -148,10 +148,12 @@ dict for {label pin} $short {
 puts "eco: $added delay cells, $refused hold endpoints left"
 
 # A crowded net whose driver is a buffer gets a copy of that buffer for the
-# half of its loads along the longer side of their box, driven from the same
-# input and made after the timed repairs above. In run r11 a BUFx10 drove 154
-# loads over 16 by 18 um, and even a BUFx24 in its place left 310 ps at FF in
-# the sign-off's parasitics.
+# half of its loads along the longer side of their box, made after the timed
+# repairs above. In run r11 a BUFx10 drove 154 loads over 16 by 18 um, and
+# even a BUFx24 in its place left 310 ps at FF in the sign-off's parasitics.
+# The copy is driven from the buffer's own output, so the gate above keeps
+# its load: in run r14 a copy driven from the buffer's input left that gate
+# at 23.24 fF against 23.04 fF at TT, and both buffer inputs at 369 ps at SS.
 set split 0
 dict for {label net} $crowded {
   set driver ""
@@ -167,7 +169,6 @@ dict for {label net} $crowded {
     puts "eco: net $label left, its driver is not a buffer"
     continue
   }
-  set input [[$driver getInst] findITerm A]
   set xs {}
   set ys {}
   foreach iterm $loads {
@@ -185,7 +186,7 @@ dict for {label net} $crowded {
   set name splitfix_[incr count]
   set copy [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
   set copy_net [odb::dbNet_create $block ${name}_net]
-  [$copy findITerm A] connect [$input getNet]
+  [$copy findITerm A] connect $net
   [$copy findITerm Y] connect $copy_net
   set cx 0.0
   set cy 0.0
@@ -200,7 +201,7 @@ dict for {label net} $crowded {
   $copy setLocation [expr {round($cx / $moved)}] [expr {round($cy / $moved)}]
   $copy setPlacementStatus PLACED
   lappend new_cells [get_cells $name]
-  foreach wired [list $net $copy_net [$input getNet]] {
+  foreach wired [list $net $copy_net] {
     dict set touched [$wired getName] $wired
   }
   incr split
