@@ -9,10 +9,11 @@ in its own clock domain (``ring_clk``), two asynchronous resets and 32 scan
 chains. Port functions and frame formats are in the interface manual, and the
 internals in the specification.
 
-Every layout figure below comes from run r12, the layout of release 1.0,
-whose final layout the sign-off command passes at level ifs, and from the
-views that ``make views`` wrote from it. The README lists the targets that the
-project's own checks still find missed.
+Every layout figure below comes from run r14, the layout of release 1.1,
+and from the views that ``make views`` wrote from it. With those views
+committed, ``signoff run --record`` and ``signoff run --release`` both gave
+SIGNOFF PASS at level ifs on that layout. The README lists the targets that
+the project's own checks still find missed.
 
 Views
 -----
@@ -45,7 +46,7 @@ together with the GDS, the netlist without physical-only cells
 (``ifs.v``) and the extracted SPEF, and checks them. ``make handoff`` checks
 them again and copies the five files above into ``views/``. Each file names
 its generator in its first line. The files in ``views/`` are those of run
-r12, and the sign-off command compares every rebuild with them.
+r14, and the sign-off command compares every rebuild with them.
 
 The timing models are written with the functional constraints and an ideal
 drive at every input, as if nothing stood between the chip's driver and the
@@ -59,7 +60,7 @@ the block's registers, which they name (``-reference_pin``). They need none of
 the project's own constraint files. ``make check-sdc`` reads each on the final
 netlist with OpenSTA and fails on any warning while the file is read, on a
 port without a budget, on an input with a driving cell and on anything else
-that ``check_setup`` reports. On r12 both modes passed, with 439 inputs and
+that ``check_setup`` reports. On r14 both modes passed, with 439 inputs and
 109 outputs constrained. ``make test-sdc`` shows the check failing on a copy
 without the budget of ``res_ready`` and on a copy that drives ``res_ready``
 through a cell.
@@ -74,15 +75,14 @@ Outline and pins
 ----------------
 
 The figures of the outline, the pin spans and the supply straps are
-gathered here, from the LEF that ``make views`` wrote on run r12's layout,
-which is the same file as run r11's.
+gathered here, from the LEF that ``make views`` wrote on run r14's layout.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - figure
-     - run r12
+     - run r14
    * - outline
      - 248.832 x 155.520 um
    * - die area
@@ -90,11 +90,11 @@ which is the same file as run r11's.
    * - core
      - 244.512 x 151.200 um, inset 2.16 um on every side
    * - west pins
-     - 394, y 88.21 to 153.52 um (272 on M4, 122 on M6)
+     - 394, y 88.21 to 153.52 um (226 on M4, 168 on M6)
    * - east pins
-     - 66, y 71.44 to 81.80 um, all on M4
+     - 66, y 126.83 to 140.30 um (29 on M4, 37 on M6)
    * - north pins
-     - 88, x 12.68 to 245.96 um, all on M5; ``clk`` at x 159.18 um
+     - 88, x 10.57 to 245.96 um, all on M5; ``clk`` at x 155.29 um
    * - VSS straps on M9
      - 23, centred at x = 4.16 + 10.8 k um (k = 0 to 22)
    * - VDD straps on M9
@@ -168,16 +168,16 @@ chip leaves after the block's 3%.
 
    * - figure
      - limit
-     - run r12
+     - run r14
    * - static drop on VSS
      - 3%
-     - 1.63% (11.4 mV at 0.7 V)
+     - 1.61% (11.3 mV at 0.7 V)
    * - static drop on VDD
      - 3%
-     - 1.54% (10.8 mV)
+     - 1.54% (10.7 mV)
    * - average supply current at TT
      -
-     - about 115 mA (80.7 mW at 0.7 V)
+     - about 115 mA (80.4 mW at 0.7 V)
 
 The drop was computed at the workload power below, which is an estimate.
 
@@ -196,27 +196,27 @@ Clocks and latency
    * - ``clk``
      - 889 ps
      - 5 ns
-     - 262.2 to 433.3 ps
-     - 159.3 to 264.3 ps
+     - 283.5 to 432.4 ps
+     - 170.9 to 269.5 ps
    * - ``ring_clk``
      - 10 ns, asynchronous
      - 5 ns
-     - 51.2 to 55.4 ps
-     - 31.3 to 33.8 ps
+     - 56.2 to 61.5 ps
+     - 35.5 to 39.4 ps
 
 The timing models carry the block's clock tree as minimum and maximum
 clock-tree paths on each clock pin (rising edge, figures above from ``make
-views`` on run r12's layout), and their setup, hold and clock-to-output
+views`` on run r14's layout), and their setup, hold and clock-to-output
 figures count from the clock pin and include it. The chip's tree should treat
 the block's clock pin as a sink with that insertion delay. The shortest
 ``clk`` paths are the register files' read clocks, which the tree clocks
 early on purpose (useful skew, specification, Clock tree); no port path
 starts or ends at a macro. The mean register clock arrival, from which every
-port budget counts, is 379.1 ps at SS and 231.3 ps at FF for ``clk``, and
-53.2 and 32.6 ps for ``ring_clk``, with the ideal clock transition of the
-models (``make views`` on r12). With a BUFx2 driving the clock port, as in
-the r12 sign-off, it is 391.3 ps for ``clk`` at SS. In that sign-off every
-register at a ``clk`` port lies within 35.4 ps of the mean at SS, against
+port budget counts, is 381.0 ps at SS and 232.9 ps at FF for ``clk``, and
+58.7 and 37.4 ps for ``ring_clk``, with the ideal clock transition of the
+models (``make views`` on r14). With a BUFx2 driving the clock port, as in
+the r14 sign-off, it is 392.8 ps for ``clk`` at SS. In that sign-off every
+register at a ``clk`` port lies within 40.0 ps of the mean at SS, against
 the specification's 44.45 ps (5% of the period).
 
 Port budgets
@@ -357,7 +357,7 @@ Every register is a scan flip-flop, in 32 chains from ``scan_in[i]`` to
    * - 30, 31
      - ``ring_clk``
 
-In run r12 the chains hold 28 to 337 flip-flops each, against a limit of 500.
+In run r14 the chains hold 28 to 349 flip-flops each, against a limit of 500.
 
 In shift mode ``scan_mode`` and ``scan_en`` are both 1 and both clocks run at
 5 ns (200 MHz). ``scan_mode`` holds every clock gate open and ``scan_en``
@@ -387,14 +387,14 @@ Power
      - 2 mW
      - assumed, added to its Liberty power
    * - the nine macros on ``test=workload``
-     - 45.9 mW
-     - from their Liberty models and the assumed figures, r12 sign-off
+     - 46.0 mW
+     - from their Liberty models and the assumed figures, r14 sign-off
    * - whole block at TT on ``test=workload``
-     - 80.7 mW
-     - r12 sign-off, leakage 1.38 mW of it
+     - 80.4 mW
+     - r14 sign-off, leakage 1.32 mW of it
    * - idle against full-load standard-cell power
-     - 11.3%
-     - 5.64 of 49.79 mW at TT, r12 ``make idle-power``
+     - 10.8%
+     - 5.34 of 49.33 mW at TT, r14 ``make idle-power``
 
 Errata of release 1.0
 ---------------------
@@ -417,8 +417,8 @@ rest on them are estimates:
 
 - The Liberty clock-to-output and setup figures of port registers, where their
   paths touch these models. ``make check-sdc`` counts the inputs with a path
-  into a macro and the outputs with a path from one, and on r12 it found none
-  in either mode. No port arc of the r12 models passes through them.
+  into a macro and the outputs with a path from one, and on r14 it found none
+  in either mode. No port arc of the r14 models passes through them.
 - The block's power and its supply drop, which take the macros' power from
   their Liberty models and the assumed figures above.
 - Internal timing through the macros, which carries a 10% derate for that

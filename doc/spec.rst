@@ -1005,6 +1005,18 @@ from +173.1 ps (m+3) to +259.3 ps (m+1). At placement the accumulate stage
 (n+2) stays the lowest, at +63.6 ps in run r13, which the swap stage brought
 to +212.4 ps.
 
+Run r14 built it. At SS with sign-off parasitics the residual stage ended at
++214.9 ps (r13: +128.5 ps) and the read data stage set the lower end as
+expected, but 11.3 ps under r13's figure, at +161.8 ps. The upper end was not
+the read address stage (+268.3 ps) but the lane load stage at +295.3 ps
+(r13: +217.8 ps), all RVT after the leakage recovery, whose segment
+registers and lanes the placer put side by side. The spread is 133.5 ps
+(runs/r14_final_vt4.rst). Both ends now come from the placement of the
+reference read: about 150 um of wire from the window SRAMs' read-data pins
+at one end, and a short segment wire to the lanes at the other. Closing the
+target needs the reference read placed beside the SRAM pin edges, which the
+placer's regions do not support beside the SRAM row's channel blockages.
+
 Sizes
 -----
 

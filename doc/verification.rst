@@ -327,8 +327,9 @@ self-test requires six broken copies to fail: the +257 constant, the folded
 add's carry in, the clip flag from ``total[20]`` alone, a prefix node of the
 lane, a strip-row bit dropped from the address, and bit 0 of
 ``source_local`` never loaded. The check runs outside
-CI, since CI's checkout need not hold the history; it passed on the RTL of
-run r13 (commit ff7b2b8 and later, whose ``rtl/`` is unchanged since).
+CI, since CI's checkout need not hold the history; it passed, with its
+self-test, on the RTL of run r14 (commit ea60d33, whose ``rtl/`` is that of
+release 1.1).
 
 Mutants
 -------
@@ -397,7 +398,10 @@ caught 27 of 30 and 14 of 20 (``mutants_percent`` 90.0,
 ``control_mutants_percent`` 70.0). Two control survivors were real misses, and
 ``test=handover`` was added for them. With it the same draw catches 27 of 30 and
 16 of 20 (90.0 and 80.0), no verdict other than those two changed, and the
-run adds 2,703 ``clk`` cycles to the bench's 377,180 (0.7%). Each survivor was
+run adds 2,703 ``clk`` cycles to the bench's 377,180 (0.7%). The sign-off
+of run r14 (release 1.1), with the window-edge fix, the source copy and the
+enable copies, drew the same set with the same verdicts: 27 of 30 and 16 of
+20, with 99.8% of lines and 99.2% of branches covered. Each survivor was
 also built as an edited copy of the RTL and run in every bench run, and the
 copies agree with the sign-off's verdicts except where noted.
 
