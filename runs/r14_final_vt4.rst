@@ -446,6 +446,10 @@ the two split levels below the gate. It routed at 67.7 ps at SS. Release 1.0
 passes this check; the next step is to give such nets a stronger driver or a
 copy, which adds no level. Register clock pins are at most 58.7 ps.
 
+The make's last pass ended with ``make signoff: checks failed`` and exit
+status 2, on these two own checks alone; every other step, the self-tests of
+the checks included, passed.
+
 Not run or not checked: the window-edge and other bench runs at ``VERT_TAPS``
 2 and 8 on netlists (only the RTL of those sizes was run), and the
 equivalence check against release 1.0 on anything but the RTL.
