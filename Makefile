@@ -305,7 +305,7 @@ check-floorplan:
 # placed DEF with window 0's odd bank rotated to W (R90)
 test-check-floorplan:
 	@mkdir -p $(build)
-	sed -e '/g_ref_sram\\\[1\\\]\.u_sram\/ram fakeram_256x128/s/) N /) W /' \
+	sed -e '/g_ref_sram\\\[1\\\]\.u_sram\/ram fakeram_256x128/s/) FS /) W /' \
 	  $(build)/place.def > $(build)/sram_r90.def
 	@grep -q 'g_ref_sram.*) W ' $(build)/sram_r90.def || { echo "bad input not made"; exit 1; }
 	@if python3 flow/check_floorplan.py --floorplan $(build)/sram_r90.def \

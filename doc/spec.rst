@@ -328,9 +328,12 @@ to the sequencer in the cycle in which a result leaves the port.
 
 Configuration (ring node to decision and clock gates): ``cfg_wr_en``,
 ``cfg_addr`` (8 bits) and ``cfg_wdata`` (16 bits) for one write, on the
-configuration clock; ``cfg_gate_en`` two cycles before that write edge, as for
-the other gate enables; ``gating_control`` (8 bits); ``cfg_rdata`` from the decision unit for rate
-addresses; ``status`` from the sequencer.
+configuration clock; ``cfg_entry_low`` and ``cfg_entry_high`` (8 bits each, one
+pair for each half of the rate tables), the one-hot entry selects of that
+address, loaded at the same edge as ``cfg_addr``; ``cfg_gate_en`` two cycles
+before that write edge, as for the other gate enables; ``gating_control`` (8
+bits); ``cfg_rdata`` from the decision unit for rate addresses; ``status`` from
+the sequencer.
 
 Fill events (fill to sequencer): for each window and source buffer,
 ``fill_start`` with the first beat accepted, ``fill_done`` with a last beat on
@@ -420,6 +423,9 @@ back into one. The interface tables above give one copy; the copies are:
      - 4, 4, 8
      - a quarter of the rate tables; half the rate tables or half the
        register read; the sequence and each register that the state enables
+   * - ``cfg_entry_low``
+     - 2
+     - one half of the rate tables
    * - lane control ``write_field``
      - 3
      - one transpose buffer's write mask
@@ -438,9 +444,14 @@ back into one. The interface tables above give one copy; the copies are:
        one-hot terms, because a case table becomes a ROM that takes these
        registers into its read port
 
-The rate tables decode ``cfg_addr`` into two one-hot halves (bits 2:0 and
-6:3) that all entries share, for the write and for the read, so the address
-bits drive the decoders rather than a 96-entry read mux.
+The ring node decodes the held address into two one-hot selects (bits 2:0,
+and bits 5:3 where bit 6 names the half) that all entries of a half share, for
+the write and for the read, and registers them beside ``cfg_addr``. The rate
+table read then starts at a register. In run r14 the decode sat in front of
+the 96-entry read mux, and the ten worst setup paths of the block, from
+``cfg_addr`` to ``rate_value``, kept +6.0 to +17.8 ps at SS through 10 to 13
+levels of logic; the read has one cycle, from the capture edge to the fetch
+state.
 
 Clocks and gates
 ----------------
@@ -1105,18 +1116,126 @@ on every side, whole rows of 0.27 um and whole sites of 0.054 um give a die of
 (36,970 um2). The outline stays fixed, so later growth of the netlist shows as
 a higher utilization.
 
+The macros follow the data flow from west to east. The stream ports and the
+fill unit are on the west edge, the window SRAMs and the reference read sit in
+the west third, the lanes beside the reference read, the transpose buffers and
+their engine groups across the middle, and the SATD units, the decision unit
+and the result queue towards the result ports on the east edge.
+
 The six 256x128 SRAMs (16.72 um by 84 um) stand in a row along the south edge
 from the west corner, flush with the core's west and south edges. They form
 three pairs, window 0, window 1 and the source buffers, and the two SRAMs of a
 pair face a shared channel of 12 um with their pin edges, the western one in
-MY and the eastern one in R0. They are never turned by 90 degrees, because
-their M4 pins would then run along M4 with the macro behind them. Soft
+R180 and the eastern one in MX. They are never turned by 90 degrees, because
+their M4 pins would then run along M4 with the macro behind them. The flip top
+to bottom puts the 128 read-data pins in the upper 37 um of each channel, next
+to the open core above the row, and the write-data pins below them. Soft
 placement blockages keep logic out of the channels, and each macro has a halo
 of 2 um.
 
-The three transpose buffers stand in the band above the SRAM row, one in each
-engine group's area, with their pin edges towards their engines. The stream
-ports are on the west edge above the SRAM row, on M4 and M6, the result ports
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 18 40
+
+   * - macro
+     - x (um)
+     - pin edge x (um)
+     - pins, y (um)
+   * - window 0, banks 0 and 1
+     - 2.16, 30.88
+     - 18.88, 30.88
+     - read data 49.6 to 86.1, write data 10.4 to 47.0, address 5.8 to 7.8,
+       clock and enables 2.6 to 3.2
+   * - window 1, banks 0 and 1
+     - 47.60, 76.32
+     - 64.32, 76.32
+     - as window 0
+   * - source buffers 0 and 1
+     - 93.04, 121.76
+     - 109.76, 121.76
+     - as window 0
+   * - transpose buffer of kernel k (MY)
+     - 63.29, 124.42, 185.54
+     - 71.65, 132.78, 193.90
+     - read data 105.0 to 114.1, write data 114.6 to 123.6, addresses 124.1
+       to 126.3, mask 126.8 to 135.9
+
+A bit of the reference read's pair register takes the same bit of all four
+window SRAMs, so its inputs come from both window channels, 45.4 um apart. The
+reference read is placed above the two channel mouths, between them, and its
+longest read wire runs 37 um up a channel and about 25 um across. The lanes
+take the segment from the reference read and write their buffer's pin edge.
+The quarter of the core above the window SRAMs holds the reference read, the
+lanes and the fill unit, so the buffer of kernel k stands at k + 1 quarters of
+the core width, with its pin edge towards the quarter east of it, where the
+three engines of that kernel read it. The source select sits east of the
+source buffers, between them and the engines, and broadcasts ``src_pixels``
+to all nine engines.
+
+The plan was judged at placement (detailed placement, placement parasitics,
+ideal clocks, SS) before routing, against run r14 with the SRAMs in R0 and MY.
+The reach of a macro pin is the Manhattan distance to the farthest other pin
+of its net (``flow/trials/macro_paths.tcl``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - macro path
+     - reach mean / max, r14 (um)
+     - reach mean / max, plan (um)
+     - worst slack, r14 / plan (ps)
+   * - window read data (m+3)
+     - 156 / 220
+     - 46 / 142
+     - +182.6 / +333.8
+   * - source read data
+     - 29 / 37
+     - 26 / 39
+     - +350.7 / +403.7
+   * - window write data
+     - 57 / 124
+     - 29 / 137
+     - +367.6 / +204.1
+   * - source write data
+     - 59 / 109
+     - 46 / 142
+     - +493.3 / +368.0
+   * - window address
+     - 26 / 48
+     - 67 / 111
+     - +443.8 / +216.5
+   * - transpose write data
+     - 7 / 29
+     - 6 / 15
+     - +522.7 / +524.8
+   * - transpose read address
+     - 54 / 78
+     - 45 / 98
+     - +555.6 / +485.6
+   * - transpose read data (n+2)
+     - 51 / 86
+     - 60 / 96
+     - +89.7 / +89.7
+
+The stage slack at placement of the plan (run r15's detailed placement) is
+m+1 +362.1, m+3 +333.8, m+4 +377.8, m+5 +429.9, m+6 +249.6, m+7 +334.8, n+1
++176.9, n+2 +89.7 and n+10 +228.5 ps, against +273.8, +182.6, +371.3,
++355.0, +242.0, +275.5, +179.9, +89.7 and +194.0 ps in run r14. The read data stage gains about 150 ps, and the lane
+load stage rises by 75 ps, because the lanes now lie beside the reference
+read. The buffer read stage stays the lowest at placement, as in r14, and is
+lifted later by the macros' early read clocks (Clock tree) and the swap
+stage. Global placement keeps the three lanes together above the window SRAMs
+rather than each beside its own buffer. The lanes' sample registers stand at
+their buffer's pins, so the lane write stage (m+7, +334.8 ps at placement)
+carries the distance to the buffers of kernels 1 and 2.
+
+The write data now enters the lower half of each channel and the addresses
+its far end, so those wires grew by up to 60 um. Both paths end at a macro
+pin with over 200 ps of slack at placement, and a longer wire adds hold
+margin at the write-data pins.
+
+The stream ports are on the west edge above the SRAM row, on M4 and M6, the result ports
 on the east edge, and the ring, clock, reset and scan ports on the north edge.
 The ``clk`` pin stands on the north edge above the mean position of the
 ``clk`` sinks after the first placement, and the root buffer of the tree

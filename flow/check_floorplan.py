@@ -247,8 +247,8 @@ def check_placed(checker, design, lef, settings):
                   f"{len(srams)} {SRAM}, {len(regfiles)} {REGFILE}")
 
     bad = [f"{name} {ORIENTATIONS.get(c['orient'], c['orient'])}" for name, c in srams.items()
-           if c["orient"] not in ("N", "FN")]
-    checker.check("sram orientation", not bad, ", ".join(bad) if bad else "all R0 or MY")
+           if c["orient"] not in ("S", "FS")]
+    checker.check("sram orientation", not bad, ", ".join(bad) if bad else "all R180 or MX")
     bad = [f"{name} {ORIENTATIONS.get(c['orient'], c['orient'])}" for name, c in regfiles.items()
            if c["orient"] not in ("N", "FN", "FS", "S")]
     checker.check("register file orientation", not bad, ", ".join(bad) if bad else "pins on a vertical edge")
@@ -265,12 +265,14 @@ def check_placed(checker, design, lef, settings):
     if row:
         if abs(row[0][1]["location"][0] - core[0]) > 0.01:
             problems.append("row does not start at the core's west edge")
+        # place_macro puts the flipped SRAMs' M4 pins on their tracks, 24 nm
+        # above the core edge
         for name, c in row:
-            if abs(c["location"][1] - core[1]) > 0.01:
+            if abs(c["location"][1] - core[1]) > 0.05:
                 problems.append(f"{name} is not on the core's south edge")
         for pair in range(len(row) // 2):
             (west, west_c), (east, east_c) = row[2 * pair], row[2 * pair + 1]
-            if west_c["orient"] != "FN" or east_c["orient"] != "N":
+            if west_c["orient"] != "S" or east_c["orient"] != "FS":
                 problems.append(f"pair {pair} does not face its channel")
             gap = east_c["location"][0] - west_c["location"][0] - sram_width
             if abs(gap - float(settings["SRAM_CHANNEL"])) > 1.0:

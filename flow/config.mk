@@ -69,6 +69,7 @@ export IO_PLACER_V = M5
 # higher target keeps each unit compact; the block is at 55% utilization.
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+export PLACE_FANOUT_LIMIT = 32
 
 # cts
 # The tree is built with ideal port budgets. The hook then reads the SDC again
@@ -117,7 +118,10 @@ export SETUP_SLACK_MARGIN = 10
 # at FF after swaps and delay cells aimed at 3 ps, and 35 endpoints under 8 ps.
 # A driver is made faster where a pin's slew passes SWAP_SLEW_FRACTION of
 # SWAP_SLEW_LIMIT, the smallest of the Liberty limits at SS, TT and FF.
-export SWAP_SETUP_MARGIN = 5
+# SWAP_SETUP_MARGIN is the setup that the swaps leave at every endpoint. At
+# 5 ps run r14 signed off with +6.0 ps, where release 1.0 (run r12) had
+# +21.2 ps; the swap session read within 0.4 ps of sign-off in both runs.
+export SWAP_SETUP_MARGIN = 25
 export SWAP_HOLD_MARGIN = 8
 export SWAP_PORT_SKEW = 34
 export SWAP_SLEW_LIMIT = 320

@@ -100,10 +100,15 @@ foreach pin $over {
 set delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set added 0
 set refused 0
-dict for {label pin} $short {
+set queue [dict keys $short]
+while {[llength $queue]} {
+  set label [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set pin [dict get $short $label]
   set load [sta::sta_to_db_pin $pin]
   set before [get_property $pin slack_min]
   set old_net [$load getNet]
+  set others [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
   lassign [$load getAvgXY] found x y
   set name holdfix_[incr count]
   insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list $pin] \
@@ -144,6 +149,28 @@ dict for {label pin} $short {
   incr added
   dict set touched [$old_net getName] $old_net
   dict set touched [$new_net getName] $new_net
+
+  # The endpoint's pin leaves its net for the delay cell's input, so the
+  # other loads on that net come earlier. In run r14 the delay cell on
+  # g_src_sram[0] wd_in[89] took 4.6 fF of SRAM pin off the net and left
+  # g_src_sram[1] wd_in[89] at 2.1 ps at FF, against 8.5 ps before. The other
+  # loads are timed again here, and each one under the margin gets a delay
+  # cell too.
+  if {[llength $others] < 2} {
+    continue
+  }
+  foreach corner {fast slow} {
+    foreach end [find_timing_paths -to $others -path_delay min -corner $corner -group_path_count [llength $others] \
+        -endpoint_path_count 1 -slack_max $hold_margin] {
+      set other [get_property $end endpoint]
+      set other_label [get_full_name $other]
+      if {![dict exists $short $other_label] && [get_cells -quiet -of_objects $other] ne ""} {
+        puts "eco: hold at $other_label [format %.1f [get_property $end slack]] ps at $corner after the delay cell on $label"
+        dict set short $other_label $other
+        lappend queue $other_label
+      }
+    }
+  }
 }
 puts "eco: $added delay cells, $refused hold endpoints left"
 
@@ -322,3 +349,29 @@ if {![design_is_routed]} {
 }
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_2_eco.odb
+
+# Hold on the routed result, from its own extraction as in eco_extract.tcl.
+# The figures above time the rerouted nets with the swap stage's parasitics
+# or with none. In run r14 they left 8.0 ps at FF where sign-off read 2.1 ps.
+# The database is written first, because extraction drops the M2 patch
+# shapes, and the SDC is read again so that the port budgets count from the
+# routed clock arrivals.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco.spef
+}
+source [file join [file dirname [info script]] reload_sdc.tcl]
+foreach corner {fast slow} {
+  set ends [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $hold_margin]
+  foreach end $ends {
+    puts "eco: routed hold at [get_full_name [get_property $end endpoint]] [format %.1f [get_property $end slack]] ps at $corner"
+  }
+  set worst $hold_margin
+  foreach end $ends {
+    set worst [expr {min($worst, [get_property $end slack])}]
+  }
+  puts "eco: routed, [llength $ends] hold endpoints under [format %.1f $hold_margin] ps at $corner, worst [format %.1f $worst] ps"
+}

@@ -1,7 +1,11 @@
 # Macro placement. The 256x128 SRAMs stand in a row along the south edge from
 # the west corner, in pairs whose pin edges face a shared channel: window 0
 # banks, window 1 banks, source buffers. Their M4 pins cannot be reached turned
-# by 90 degrees, so they keep R0 (pins west) or MY (pins east).
+# by 90 degrees, so each is only mirrored. Every SRAM is flipped top to bottom
+# (R180 with its pins east, MX with its pins west), which puts the read-data
+# pins at the top of the channel, next to the logic above the row. In run r14
+# they stood at the south end of the channels (R0 and MY), and global
+# placement put the reference read about 150 um from them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -34,10 +38,10 @@ foreach {west east} [concat $windows $sources] {
   set master [[$block findInst $west] getMaster]
   set width [$master getWidth]
   set height [$master getHeight]
-  place_macro -macro_name $west -orientation MY \
+  place_macro -macro_name $west -orientation R180 \
     -location [list [expr {double($x) / $dbu}] [expr {double($core_bottom) / $dbu}]]
   set channel_left [[[$block findInst $west] getBBox] xMax]
-  place_macro -macro_name $east -orientation R0 \
+  place_macro -macro_name $east -orientation MX \
     -location [list [expr {double($channel_left + $channel) / $dbu}] [expr {double($core_bottom) / $dbu}]]
   set channel_right [[[$block findInst $east] getBBox] xMin]
   set row_top [[[$block findInst $east] getBBox] yMax]
@@ -49,9 +53,12 @@ foreach {west east} [concat $windows $sources] {
   set x [[[$block findInst $east] getBBox] xMax]
 }
 
-# Transpose buffers in the band above the row, one third of the width for each
-# kernel, pins facing east towards their engine group. With two strips a pass
-# a kernel has two buffers, placed back to back with the first facing west.
+# Transpose buffers in the band above the row, pins facing east towards their
+# engine group. The quarter of the core above the window SRAMs holds the
+# reference read and the lanes, so the buffer of kernel k stands at k + 1
+# quarters of the core width and its engines take the quarter east of it.
+# With two strips a pass a kernel has two buffers, placed back to back with
+# the first facing west.
 set band_bottom [expr {$row_top + 2 * $halo}]
 set kernels {}
 foreach name $buffers {
@@ -60,9 +67,9 @@ foreach name $buffers {
   }
   dict lappend kernels $kernel $name
 }
-set third 0
+set slot 0
 dict for {kernel names} $kernels {
-  set left [expr {$core_left + $third * $core_width / 3 + $core_width / 12}]
+  set left [expr {$core_left + ($slot + 1) * $core_width / 4}]
   set orientations [expr {[llength $names] == 1 ? {MY} : {R0 MY}}]
   foreach name $names orientation $orientations {
     set master [[$block findInst $name] getMaster]
@@ -71,7 +78,7 @@ dict for {kernel names} $kernels {
       -location [list [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}]]
     set left [expr {[[[$block findInst $name] getBBox] xMax] + 2 * $halo}]
   }
-  incr third
+  incr slot
 }
 
 # keep-outs

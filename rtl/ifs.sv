@@ -176,6 +176,8 @@ module ifs #(
   logic             cfg_wr_en;
   logic [3:0][7:0]  cfg_addr;
   logic [3:0][11:0] cfg_wdata;
+  logic [1:0][7:0]  cfg_entry_low;
+  logic [1:0][7:0]  cfg_entry_high;
   logic             cfg_gate_en;
   logic [7:0]       gating_control;
   logic [11:0]      cfg_rdata;
@@ -195,6 +197,8 @@ module ifs #(
     .cfg_wr_en     (cfg_wr_en),
     .cfg_addr      (cfg_addr),
     .cfg_wdata     (cfg_wdata),
+    .cfg_entry_low (cfg_entry_low),
+    .cfg_entry_high(cfg_entry_high),
     .cfg_gate_en   (cfg_gate_en),
     .gating_control(gating_control),
     .cfg_rdata     (cfg_rdata),
@@ -514,6 +518,8 @@ module ifs #(
     .totals      (totals),
     .cfg_wr_en   (cfg_wr_en),
     .cfg_addr    (cfg_addr[2:1]),
+    .cfg_entry_low (cfg_entry_low),
+    .cfg_entry_high(cfg_entry_high),
     .cfg_wdata   (cfg_wdata),
     .cfg_rdata   (cfg_rdata),
     .res_push    (res_push),

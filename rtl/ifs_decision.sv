@@ -8,6 +8,8 @@ module ifs_decision (
   input  logic [215:0] totals,
   input  logic         cfg_wr_en,
   input  logic [2:1][7:0] cfg_addr,
+  input  logic [1:0][7:0] cfg_entry_low,
+  input  logic [1:0][7:0] cfg_entry_high,
   input  logic [3:0][11:0] cfg_wdata,
   output logic [11:0]  cfg_rdata,
   output logic [6:0]   res_push,
@@ -78,15 +80,12 @@ module ifs_decision (
 
   // rate tables, kernel 3 entries read as 0
   // reset writes zero into every entry, so the flops need no reset term of their own
-  // The address is decoded in two one-hot halves that the entries share, so
-  // that its bits drive a few decode gates rather than the whole read mux,
-  // and each quarter of the tables takes its own copy of the write data.
+  // The address arrives decoded in two registered one-hot halves that the
+  // entries share, so that the read mux starts at a register, and each
+  // quarter of the tables takes its own copy of the write data.
   assign rate_write = cfg_wr_en & ~cfg_addr[1][7];
-
-  for (genvar h = 0; h < 2; h++) begin : g_decode
-    assign entry_low[h] = 8'd1 << cfg_addr[1+h][2:0];
-    assign entry_high[h] = (cfg_addr[1+h][6] == 1'(h)) ? 8'd1 << cfg_addr[1+h][5:3] : 8'd0;
-  end
+  assign entry_low = cfg_entry_low;
+  assign entry_high = cfg_entry_high;
 
   for (genvar q = 0; q < 4; q++) begin : g_rate_data
     assign rate_data[q] = rst ? 12'd0 : cfg_wdata[q];

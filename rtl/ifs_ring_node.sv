@@ -12,6 +12,8 @@ module ifs_ring_node (
   output logic        cfg_wr_en,
   output logic [3:0][7:0] cfg_addr,
   output logic [3:0][11:0] cfg_wdata,
+  output logic [1:0][7:0] cfg_entry_low,
+  output logic [1:0][7:0] cfg_entry_high,
   output logic        cfg_gate_en,
   output logic [7:0]  gating_control,
   input  logic [11:0] cfg_rdata,
@@ -233,8 +235,8 @@ module ifs_ring_node (
   end
 
   // The state is copied for the registers that it enables: 0 runs the
-  // sequence, 1 to 4 load the write data copies, 5 the address, 6 the rate
-  // value and 7 the read data. A transfer leaves idle exactly when
+  // sequence, 1 to 4 load the write data copies and the rate table selects,
+  // 5 the address, 6 the rate value and 7 the read data. A transfer leaves idle exactly when
   // request_clk is high outside rst, so the loads test that directly.
   for (genvar c = 0; c < 8; c++) begin : g_state
     (* keep *)
@@ -258,6 +260,22 @@ module ifs_ring_node (
     always_ff @(posedge clk) begin
       if (capture[5]) begin
         cfg_addr[c] <= hold_addr;
+      end
+    end
+  end
+
+  // The rate table address is decoded here into a one-hot low and high
+  // select for each half of the tables, so that the table read starts at a
+  // register. They load at the address's edge from hold_addr, which is held
+  // stable while the request is up, and each takes one write data enable.
+  for (genvar h = 0; h < 2; h++) begin : g_cfg_entry
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (capture[1+2*h]) begin
+        cfg_entry_low[h] <= 8'd1 << hold_addr[2:0];
+      end
+      if (capture[2+2*h]) begin
+        cfg_entry_high[h] <= (hold_addr[6] == 1'(h)) ? 8'd1 << hold_addr[5:3] : 8'd0;
       end
     end
   end

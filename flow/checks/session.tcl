@@ -82,9 +82,13 @@ proc open_session {tag {parasitics 1}} {
   # the project's SDC picks the mode from SIGNOFF_MODE and counts its port
   # budgets from the built tree
   set ::SIGNOFF_MODE $mode
-  set ::clock_tree_built 1
+  # a database before the tree is timed with ideal clocks (CHECK_CLOCKS=ideal)
+  set ideal [expr {[check_input CHECK_CLOCKS propagated] eq "ideal"}]
+  set ::clock_tree_built [expr {!$ideal}]
   read_sdc $sdc
-  set_propagated_clock [all_clocks]
+  if {!$ideal} {
+    set_propagated_clock [all_clocks]
+  }
 
   # an SDC that ignores SIGNOFF_MODE (such as one written back by the flow)
   # would time every mode as func, so the case analysis is checked here
