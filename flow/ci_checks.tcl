@@ -62,9 +62,11 @@ if {$check_mode eq "flow"} {
         || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       lappend failures "macro $name leaves the core"
     }
+    # every macro keeps its pins on a vertical edge, and the SRAMs are
+    # flipped so that their read-data pins face the core
     set allowed {R0 MY MX R180}
     if {[$master getName] eq "fakeram_256x128"} {
-      set allowed {R0 MY}
+      set allowed {R180 MX}
     }
     if {[$inst getOrient] ni $allowed} {
       lappend failures "macro $name is turned [$inst getOrient]"
