@@ -1268,6 +1268,22 @@ function; the RTL names ICGx2. Until run r12 the register files' gates were
 left where placement put them. The tree builder estimates clock wires on M5, because the tree is routed
 on the upper layers. ``ring_clk`` has a tree of its own.
 
+A tree built level by level from the placed sinks was tried on run r15's
+placement (``flow/trials/clock_tree.tcl``): BUFx12 leaves over up to 24
+registers within 20 um, BUFx16f cells over up to eight leaves within 30 um,
+BUFx24 drivers below each gate over up to six within 50 um, the gates moved
+to their drivers' centre as ICGx8DC cells, the ungated registers under BUFx24
+heads in place of a gate, and BUFx24 trunk levels up to one buffer. Every
+register then saw ten levels from the port, against 12 to 14 in run r14, and
+no clock net was over 50 ps after the split. The group means came out at
+414.6 to 484.7 ps at SS before the balance, against 422.1 to 440.4 ps for run
+r14's tree after it, because each level carried loads and wire near the slew
+limit and took about 45 ps, where r14's levels of few loads took about 31 ps.
+A tree builder's tree of BUFx16f cells gave 408.6 ps on run r14's placement
+(436.9 ps with BUFx12 cells), but on run r15's placement its trunk nets stayed
+at 150 to 160 ps through fourteen passes of the split. Neither went into the
+flow, which keeps run r14's tree.
+
 The SDC limits the slew on clock paths to 60 ps, and the tree is to meet it at
 SS. The tree builder leaves long unbuffered branches (in run r08, 35 pins at SS
 over the limit, most of them leaf-buffer inputs), so every clock net whose

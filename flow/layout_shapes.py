@@ -23,7 +23,7 @@ UNITS = {
     "g_src_sram": "sram_wrappers",
 }
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
-CLOCK = re.compile(r"^(clkbuf|clkload|clksplit|delaybuf)")
+CLOCK = re.compile(r"^(clkbuf|clkload|clksplit|clkcopy|clkrepeat|clkbal|clktree|delaybuf)")
 REPAIR = re.compile(r"^(hold|place|input|output|wire|load_slew|rebuffer|split|clone|max_length|fanout)\d+$")
 STRAP_LAYERS = ("M8", "M9")
 

@@ -20,3 +20,4 @@ r12,final,4,87742,12106,21.2,0.0,4.6,0,0,make signoff from a clean clone of the 
 r13t,detailed route (stopped),4,,,,,,,,rebalanced RTL at placement density 0.62: tree repair from -154 ps of setup with 3920 hold insertions; units 30 to 60% wider than r12; clock split copied the root buffer away from the clk pin (fixed); stopped in detailed routing
 r13,final,4,86935,12078,10.3,0.0,7.4,0,0,rebalanced RTL at density 0.70 from a clean clone of 36efeee; swap stage run again with recovery at 225 ps (efe72e0); stage spread 130.8 ps (209.2 in r12); SIGNOFF FAIL on port skew (78.5 ps; three scan-chain end registers), rebuilt and record; not a release
 r14,final,4,87212,12208,6.0,0.0,2.1,0,0,window-edge fix; source copy beside each engine; enable copies a pixel; clock split bounded to two levels and balanced both ways; ECO restarts after DRT-1231 and drives a split copy from the buffer output (third ECO pass); stage spread 133.5 ps (m+3 +161.8 to m+5 +295.3); port skew 40.0 ps; SIGNOFF PASS on --record and --release; clock slew misses at one tree-buffer input (67.7 ps at SS); release 1.1
+r15p,detailed placement,4,83739,,,,,,,SRAMs flipped so their read-data pins face the core; buffers at quarters of the core; rate selects registered; m+3 +333.8 ps at placement (r14 +182.6); tree trials ct0 to ct6 (runs/r15_place_vt4.rst); the full run of f4eb774 not recorded here
