@@ -162,7 +162,7 @@ dplace: place
 # clock tree, then timing repair against the built tree
 cts_inputs := $(build)/dplace.stamp $(constraints) $(CURDIR)/flow/cts_pre.tcl \
 	$(CURDIR)/flow/cts_post.tcl $(CURDIR)/flow/clock_split.tcl $(CURDIR)/flow/clock_balance.tcl \
-	$(CURDIR)/flow/clock_macros.tcl $(CURDIR)/flow/reload_sdc.tcl \
+	$(CURDIR)/flow/clock_macros.tcl $(CURDIR)/flow/clock_tree.tcl $(CURDIR)/flow/reload_sdc.tcl \
 	--config $(config):design,libraries,cts
 
 cts: dplace

@@ -1258,31 +1258,76 @@ cuts by 11 nm.
 Clock tree
 ----------
 
-The tree of ``clk`` is built of BUFx12 cells from the clock port to the gates
-and the free registers, and below each gate to its registers. Each SRAM and
-register-file gate drives only its macro's clock pins, so it is moved beside
-them before the tree is built, and the tree reaches it like any other sink.
-A gate that drives an SRAM's 25 fF clock pin or a register file's two is an
-ICGx8DC in the layout, the library's strongest gate with the same pins and
-function; the RTL names ICGx2. Until run r12 the register files' gates were
-left where placement put them. The tree builder estimates clock wires on M5, because the tree is routed
-on the upper layers. ``ring_clk`` has a tree of its own.
+The tree of ``clk`` is built by the flow level by level from the placed sinks
+(``flow/clock_tree.tcl``), in SLVT cells, so that every register sees the same
+levels below its gate. The tree builder of the flow makes only the tree of
+``ring_clk``. Clock wires are estimated on M5, because the tree is routed on
+the upper layers, and M5's 19 ohm/um bounds a clock net of far loads to about
+100 um of wire at the 60 ps slew limit.
 
-A tree built level by level from the placed sinks was tried on run r15's
-placement (``flow/trials/clock_tree.tcl``): BUFx12 leaves over up to 24
-registers within 20 um, BUFx16f cells over up to eight leaves within 30 um,
-BUFx24 drivers below each gate over up to six within 50 um, the gates moved
-to their drivers' centre as ICGx8DC cells, the ungated registers under BUFx24
-heads in place of a gate, and BUFx24 trunk levels up to one buffer. Every
-register then saw ten levels from the port, against 12 to 14 in run r14, and
-no clock net was over 50 ps after the split. The group means came out at
-414.6 to 484.7 ps at SS before the balance, against 422.1 to 440.4 ps for run
-r14's tree after it, because each level carried loads and wire near the slew
-limit and took about 45 ps, where r14's levels of few loads took about 31 ps.
-A tree builder's tree of BUFx16f cells gave 408.6 ps on run r14's placement
-(436.9 ps with BUFx12 cells), but on run r15's placement its trunk nets stayed
-at 150 to 160 ps through fourteen passes of the split. Neither went into the
-flow, which keeps run r14's tree.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - level
+     - cell
+     - loads
+   * - root
+     - BUFx16f
+     - beside the ``clk`` pin on the north edge; a BUFx24 repeater halfway to
+       the top of the trunk where that lies over 55 um away
+   * - trunk
+     - BUFx24
+     - the first level takes up to four gates, ungated heads or register-file
+       gates within 50 um; each level above takes up to three within twice
+       the span, until one buffer is left; a load over 55 um from its
+       buffer takes a repeater halfway
+   * - gate
+     - ICGx8DC
+     - one copy of a register-group gate for each region of its registers
+       within 80 um, each on the gate's enable and test enable, at the centre
+       of its drivers; the ungated registers take a BUFx24 level here
+   * - driver
+     - BUFx24
+     - up to six middle buffers within 50 um
+   * - middle
+     - BUFx16f
+     - up to eight leaf buffers within 30 um, and for the ungated registers
+       the SRAM gates
+   * - leaf
+     - BUFx12
+     - up to 24 registers within 20 um
+
+Each level groups the pins below it by halving them along the longer side of
+their spread until a group meets its count and span, and puts a buffer at the
+group's centre. The SRAM gates hang at the middle level, so that an SRAM's
+clock pin comes about with the registers'. The register-file gates hang on
+the first trunk level, so that the buffers' read clocks come three levels
+early, which is the useful skew that their read stage (n+2) needs, since it
+has no register after the macro. Every macro gate drives only its macro's
+clock pins and stands beside them as an ICGx8DC, the library's strongest gate
+with the same pins and function (the RTL names ICGx2).
+
+The copies of a gate keep the tree below every gate at three levels. The front-end gate's
+and the back-end gates' registers span most of the block, and a single gate
+needed the distribution below it that the trunk already makes above it: in
+run r14 three to five tree-builder levels of fanout two and two split levels
+below the gate, and three levels and up to two delay buffers above it, 12 to
+14 levels in all and about 435 ps of insertion at SS. Each of those levels
+cost 23 to 44 ps at SS with almost no wire. A copy of a gate a region keeps
+three levels below every copy, and one trunk carries the clock across the
+block for all groups. The expected insertion at SS in the placement estimate
+is 305 to 360 ps by group for the tree alone. In the tree stage of run r15's
+placement (trial ct8) the split added eight buffers, mostly repeaters below
+the register-file gates (two 25 fF pins each, 66 ps), and the balance brought
+every group to the decision gate's 403.9 ps; the mean insertion was 398.7 ps
+against 434.0 ps for run r14, the worst port register 23.8 ps from the mean
+(47.4 ps), and the hold repair inserted 1,647 buffers (1,971). A register sees
+13 or 14 levels from the port, as in run r14 (12 to 14): the root, a repeater,
+four trunk levels and up to one more repeater, the gate, three levels below
+it and one or two balance buffers. The trunk takes about 220 ps to the first
+trunk level's inputs, about 45 ps a level with its wire, so the levels are
+fewer below the gates but not in all.
 
 The SDC limits the slew on clock paths to 60 ps, and the tree is to meet it at
 SS. The tree builder leaves long unbuffered branches (in run r08, 35 pins at SS
@@ -1401,9 +1446,11 @@ Flow stages
    * - place, dplace
      - global placement at a target density of 0.70, repair and legalization
    * - cts
-     - gates beside their macros, the clock tree, a root buffer beside the
-       ``clk`` pin, the macros' read clocks earlier, far clock loads split,
-       repair against the tree
+     - gates beside their macros, a root buffer beside the ``clk`` pin, the
+       tree of ``clk`` by level with a copy of a gate for each region of its
+       registers, the tree builder's tree of ``ring_clk``, the macros' read
+       clocks earlier, far clock loads split, the groups balanced, repair
+       against the tree
    * - grt
      - global routing on M2 to M7, repair, antenna diodes
    * - route

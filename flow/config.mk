@@ -74,9 +74,26 @@ export PLACE_FANOUT_LIMIT = 32
 # cts
 # The tree is built with ideal port budgets. The hook then reads the SDC again
 # so that the budgets count from the built tree, and repairs timing itself.
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# long tree wires left leaf buffer inputs at up to 73 ps at SS (run r05)
-export CTS_BUF_DISTANCE = 50
+# The tree of clk is built by flow/clock_tree.tcl in SLVT cells: BUFx12
+# leaves over at most CLOCK_LEAF_PINS registers within CLOCK_LEAF_SPAN um,
+# BUFx16f cells over leaves, BUFx24 drivers below each gate, a copy of a gate
+# for each CLOCK_REGION_SPAN um region of its registers, and BUFx24 trunk
+# levels from CLOCK_TRUNK_SPAN um up to one buffer, doubling the span and
+# taking at most CLOCK_TRUNK_UPPER_PINS loads above the first, with a
+# repeater halfway to a load beyond CLOCK_TRUNK_REACH um. The tree builder
+# makes the tree of ring_clk alone.
+export CLOCK_LEAF_PINS = 24
+export CLOCK_LEAF_SPAN = 20
+export CLOCK_MID_PINS = 8
+export CLOCK_MID_SPAN = 30
+export CLOCK_DRIVER_PINS = 6
+export CLOCK_DRIVER_SPAN = 50
+export CLOCK_REGION_SPAN = 80
+export CLOCK_TRUNK_PINS = 4
+export CLOCK_TRUNK_SPAN = 50
+export CLOCK_TRUNK_UPPER_PINS = 3
+export CLOCK_TRUNK_REACH = 55
+export CTS_ARGS = -sink_clustering_enable -distance_between_buffers 50 -buf_list BUFx12_ASAP7_75t_L -clk_nets ring_clk
 # Clock nets with a load over CLOCK_SPLIT_LIMIT (ps at SS, estimated) get
 # their loads grouped within CLOCK_SPLIT_EXTENT um (flow/clock_split.tcl), and
 # the stage stops if any clock net is still over it.

@@ -2,16 +2,6 @@ source [file join [file dirname [info script]] reload_sdc.tcl]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# The root buffer stands beside the clk pin, so that the port drives a short
-# wire and the buffer drives the trunk down to the tree.
-set clk_port [[ord::get_db_block] findBTerm clk]
-set clk_pin_box [$clk_port getBBox]
-set root_x [expr {double([$clk_pin_box xMin] + [$clk_pin_box xMax]) / 2 / [[ord::get_db_block] getDbUnitsPerMicron]}]
-set root_y [expr {double([$clk_pin_box yMin]) / [[ord::get_db_block] getDbUnitsPerMicron] - 3.0}]
-insert_buffer -net clk -buffer_cell BUFx16f_ASAP7_75t_L -location [list $root_x $root_y] \
-  -buffer_name clk_root -net_name clk_trunk
-estimate_parasitics -placement
-
 # The macros' read data starts the tightest filter stages: their clocks come
 # earlier, before the split estimates the nets they now load.
 source [file join [file dirname [info script]] clock_macros.tcl]

@@ -60,4 +60,22 @@ foreach inst [$block getInsts] {
   incr moved
 }
 puts "cts_pre: $moved macro clock gates moved beside their pins, $resized of them resized to ICGx8DC"
+
+# The root buffer stands beside the clk pin, so that the port drives a short
+# wire and the buffer drives the trunk down to the tree.
+estimate_parasitics -placement
+set clk_pin_box [[$block findBTerm clk] getBBox]
+set root_x [expr {double([$clk_pin_box xMin] + [$clk_pin_box xMax]) / 2 / $dbu}]
+set root_y [expr {double([$clk_pin_box yMin]) / $dbu - 3.0}]
+insert_buffer -net clk -buffer_cell BUFx16f_ASAP7_75t_SL -location [list $root_x $root_y] \
+  -buffer_name clk_root -net_name clk_trunk
+
+# The tree of clk is built here by level (cell, most pins, span in um), and
+# the tree builder makes only the tree of ring_clk (CTS_ARGS).
+source [file join [file dirname [info script]] clock_tree.tcl]
+clock_tree [list BUFx12_ASAP7_75t_SL $::env(CLOCK_LEAF_PINS) $::env(CLOCK_LEAF_SPAN)] \
+  [list BUFx16f_ASAP7_75t_SL $::env(CLOCK_MID_PINS) $::env(CLOCK_MID_SPAN)] \
+  [list BUFx24_ASAP7_75t_SL $::env(CLOCK_DRIVER_PINS) $::env(CLOCK_DRIVER_SPAN)] \
+  [list BUFx24_ASAP7_75t_SL $::env(CLOCK_TRUNK_PINS) $::env(CLOCK_TRUNK_SPAN)] \
+  $::env(CLOCK_TRUNK_UPPER_PINS) $::env(CLOCK_TRUNK_REACH) ICGx8DC_ASAP7_75t_SL $::env(CLOCK_REGION_SPAN)
 detailed_placement

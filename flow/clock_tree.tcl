@@ -1,16 +1,12 @@
-# Trial, not part of the flow: the tree of clk built level by level from the
-# placed sinks, sourced from flow/cts_pre.tcl after the root buffer and
-# called as, for example,
-#   clock_tree {BUFx12_ASAP7_75t_L 24 20} {BUFx16f_ASAP7_75t_L 8 30} \
-#     {BUFx24_ASAP7_75t_L 6 50} {BUFx24_ASAP7_75t_L 4 50}
-# with CTS_ARGS naming ring_clk alone (runs/r15_final_vt4.rst, Tree stage).
-# Each level groups the pins below it by recursive halving along the longer
-# side, until a group has at most a level's count of pins within its span,
-# and puts one buffer at the centre of each group. Every path from the root
-# buffer to a register crosses the same number of levels.
+# Tree of clk, built level by level from the placed sinks (doc/spec.rst, Clock
+# tree). Each level groups the pins below it by recursive halving along the
+# longer side, until a group has at most a level's count of pins within its
+# span, and puts one buffer at the centre of each group. Every path from the
+# root buffer to a register crosses the same number of levels.
 set ::ct_block [ord::get_db_block]
 set ::ct_dbu [$::ct_block getDbUnitsPerMicron]
 set ::ct_count 0
+set ::ct_repeaters 0
 
 # an item is {x y iterm}, the input pin to be driven
 proc ct_span {items} {
@@ -57,18 +53,27 @@ proc ct_buffer {master prefix x y} {
 
 # one level: a buffer for each group, driving the group's pins; the result
 # is the list of the new buffers' inputs
-proc ct_level {items master count span prefix} {
+proc ct_level {items master count span prefix {reach 0}} {
   set inputs {}
   foreach group [ct_groups $items $count $span] {
     lassign [ct_centre $group] x y
     set inst [ct_buffer $master $prefix $x $y]
     set net [[$inst findITerm Y] getNet]
     foreach item $group {
-      set iterm [lindex $item 2]
+      lassign $item item_x item_y iterm
       if {[$iterm getNet] ne "NULL"} {
         $iterm disconnect
       }
-      $iterm connect $net
+      # a load beyond the reach takes a repeater halfway to it
+      set distance [expr {(abs($item_x - $x) + abs($item_y - $y)) / double($::ct_dbu)}]
+      if {$reach > 0 && $distance > $reach} {
+        set repeater [ct_buffer $master ${prefix}_repeat [expr {($x + $item_x) / 2}] [expr {($y + $item_y) / 2}]]
+        [$repeater findITerm A] connect $net
+        $iterm connect [[$repeater findITerm Y] getNet]
+        incr ::ct_repeaters
+      } else {
+        $iterm connect $net
+      }
     }
     lappend inputs [list $x $y [$inst findITerm A]]
   }
@@ -100,7 +105,7 @@ proc ct_connect {items net} {
   }
 }
 
-proc clock_tree {leaf mid driver trunk} {
+proc clock_tree {leaf mid driver trunk upper reach gate_cell region_span} {
   set block $::ct_block
   # insert_buffer numbers the root buffer's name, so it is found as the
   # clk port's one load
@@ -142,25 +147,44 @@ proc clock_tree {leaf mid driver trunk} {
     }
   }
 
-  # Below each register-group gate: leaf, middle and driver levels. The gate
-  # moves to the centre of its drivers and takes the strongest gate of the
-  # library, so that its output reaches them within the slew limit.
+  # Below each register-group gate: leaf, middle and driver levels. A gate
+  # whose registers spread beyond the region span is copied, one copy a
+  # region, each on the same enable and test enable, so that the trunk
+  # carries the clock across the block and each copy drives a local tree.
+  # Every gate moves to the centre of its drivers as the strongest gate of
+  # the library, with the same pins and function.
   set heads {}
   foreach gate $group_gates {
     set prefix [regsub -all {[^A-Za-z0-9]+} [file dirname [$gate getName]] _]
     set gclk [[$gate findITerm GCLK] getNet]
-    set items [ct_loads $gclk]
-    set count [llength $items]
-    set items [ct_level $items $leaf_cell $leaf_count $leaf_span ${prefix}_leaf]
-    set items [ct_level $items $mid_cell $mid_count $mid_span ${prefix}_mid]
-    set items [ct_level $items $driver_cell $driver_count $driver_span ${prefix}_drive]
-    ct_connect $items $gclk
-    $gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
-    lassign [ct_centre $items] x y
-    $gate setLocation $x $y
-    $gate setPlacementStatus PLACED
-    lappend heads [ct_item [$gate findITerm CLK]]
-    puts "clock_tree: [$gate getName] $count registers, [llength $items] drivers"
+    set enable [[$gate findITerm ENA] getNet]
+    set test [[$gate findITerm SE] getNet]
+    set regions [ct_groups [ct_loads $gclk] 1000000 $region_span]
+    set copy 0
+    foreach region $regions {
+      if {$copy == 0} {
+        set this $gate
+        set net $gclk
+      } else {
+        set this [odb::dbInst_create $::ct_block [[ord::get_db] findMaster $gate_cell] [$gate getName]_copy$copy]
+        set net [odb::dbNet_create $::ct_block [$gate getName]_copy${copy}_net]
+        $net setSigType CLOCK
+        [$this findITerm GCLK] connect $net
+        [$this findITerm ENA] connect $enable
+        [$this findITerm SE] connect $test
+      }
+      set items [ct_level $region $leaf_cell $leaf_count $leaf_span ${prefix}_leaf]
+      set items [ct_level $items $mid_cell $mid_count $mid_span ${prefix}_mid]
+      set items [ct_level $items $driver_cell $driver_count $driver_span ${prefix}_drive]
+      ct_connect $items $net
+      $this swapMaster [[ord::get_db] findMaster $gate_cell]
+      lassign [ct_centre $items] x y
+      $this setLocation $x $y
+      $this setPlacementStatus PLACED
+      lappend heads [ct_item [$this findITerm CLK]]
+      incr copy
+    }
+    puts "clock_tree: [$gate getName] [llength $regions] regions"
   }
 
   # The ungated registers, spread over the whole block, take the same levels
@@ -179,24 +203,36 @@ proc clock_tree {leaf mid driver trunk} {
   # The register-file gates hang on the trunk, so the buffers' read clocks
   # come early: their read data starts the engine accumulate stage, which has
   # no register after the macro.
-  # Trunk levels follow until one buffer near the middle of the block is
-  # left, which the root buffer drives. Above the first level a buffer takes
-  # two loads and the span grows by half at each level, because the clock
-  # wire's resistance (19 ohm/um on M5) keeps a net of far loads within about
-  # 100 um of wire at the slew limit. Three loads within 100 um read 83.5 ps
-  # at SS in the estimate.
+  # Trunk levels follow until one buffer is left, which the root buffer
+  # drives. Above the first level a buffer takes at most upper loads and the
+  # span doubles at each level. The clock wire's resistance (19 ohm/um on M5)
+  # keeps a net of far loads within about 100 um of wire at the slew limit.
   set heads [concat $heads $buffer_gates]
   set items $heads
   set counts {}
   set count $trunk_count
   set span $trunk_span
   while {[llength $counts] == 0 || [llength $items] > 1} {
-    set items [ct_level $items $trunk_cell $count $span trunk[expr {[llength $counts] + 1}]]
+    set items [ct_level $items $trunk_cell $count $span trunk[expr {[llength $counts] + 1}] $reach]
     lappend counts [llength $items]
-    set count 2
-    set span [expr {1.5 * $span}]
+    set count $upper
+    set span [expr {2 * $span}]
   }
-  ct_connect $items $root_net
-  puts "clock_tree: [llength $heads] trunk loads, trunk buffers [join $counts { / }] by level, $::ct_count buffers"
+  # the root buffer stands at the block's edge, so its one load takes a
+  # repeater where it lies beyond the reach
+  set root_inst [[lindex $port_loads 0] getInst]
+  lassign [$root_inst getLocation] root_x root_y
+  set items [list [list $root_x $root_y [lindex $items 0 2]]]
+  lassign [lindex $items 0] x y iterm
+  lassign [[$iterm getInst] getLocation] top_x top_y
+  if {(abs($top_x - $root_x) + abs($top_y - $root_y)) / double($::ct_dbu) > $reach} {
+    set repeater [ct_buffer $trunk_cell trunk_repeat [expr {($root_x + $top_x) / 2}] [expr {($root_y + $top_y) / 2}]]
+    $iterm connect [[$repeater findITerm Y] getNet]
+    set iterm [$repeater findITerm A]
+    incr ::ct_repeaters
+  }
+  $iterm connect $root_net
+  puts "clock_tree: [llength $heads] trunk loads, trunk buffers [join $counts { / }] by level,\
+    $::ct_repeaters repeaters, $::ct_count buffers"
   global_connect
 }
