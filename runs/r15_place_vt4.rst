@@ -2,10 +2,10 @@ r15: the floorplan from the data flow, margins at their cause, tree trials
 =========================================================================
 
 Run r15 changes the floorplan and three margins of release 1.1 (run r14) and
-tries two new clock trees. Every figure below is from the placement or the
-tree stage; the full run of commit f4eb774 (``make signoff`` at eight
-threads in a clean clone, with run r14's tree) was started after these
-trials and is not part of this record.
+builds a new clock tree. Every figure below is from the placement or the
+tree stage, except the section on the full run of commit f4eb774 (``make
+signoff`` at eight threads in a clean clone, with run r14's tree), started
+after the floorplan trials.
 
 .. image:: img/r15_dplace.png
    :width: 800
@@ -139,7 +139,9 @@ Tree trials
 -----------
 
 Tree stage at SS with placement parasitics (``flow/trials/tree_table.tcl``
-and the stage's own log), each from r15's detailed placement:
+and the stage's own log), each from r15's detailed placement. A tree alone
+was also probed in 40 s a setting (the gate moves, the root buffer and the
+tree, then the group means and the worst clock-pin slew):
 
 .. list-table::
    :header-rows: 1
@@ -152,25 +154,77 @@ and the stage's own log), each from r15's detailed placement:
      - run r14's tree (tree builder, BUFx12, split, balance)
      - group means 492.2 to 510.9 ps, 13 to 17 levels; r14: 422.1 to 440.4
    * - ct1 to ct4
-     - level-built tree (``flow/trials/clock_tree.tcl``), spans tuned
+     - level-built tree, LVT, one gate per group
      - the split stopped on trunk nets of 83.5 to 132.0 ps
    * - ct5
-     - level-built tree, trunk of two loads a level
-     - ten levels, no net over 50 ps after the split; group means 414.6 to
-       484.7 ps before the balance
+     - the same, trunk of two loads a level
+     - ten levels, group means 414.6 to 484.7 ps before the balance
    * - ct6
      - tree builder with BUFx16f cells, BUFx12 balance
      - trunk nets at 150 to 160 ps after fourteen split passes, stopped
+   * - probes
+     - SLVT cells (about 45 ps lower), a gate copy for each 80 um region
+       (worst driver input from 97.5 to 67 ps), a repeater beyond 55 um on
+       the trunk (no trunk net over 37 ps)
+     - group means 304.8 to 360.3 ps for the tree alone
+   * - ct7
+     - the probe's tree with the top trunk buffer moved halfway to the root
+     - the split's moves and copies on trunk nets went up to 260.6 ps,
+       stopped
+   * - ct8
+     - the probe's tree with repeaters (the flow)
+     - below
 
-The level-built tree has fewer levels, but each of them carries loads and
-wire near the slew limit and costs about 45 ps, against about 31 ps for r14's
-levels of few loads, so its insertion is no lower. The tree builder's
-BUFx16f tree, which gave 408.6 ps on r14's placement, did not converge on
-r15's. The flow keeps r14's tree, and on r15's placement that tree is about
-60 ps later than in r14, so the tree is the open item of this run.
+In ct8 the split added eight buffers, mostly repeaters below the
+register-file gates (66 ps into two 25 fF pins), and nine nets read over
+50 ps with 40% longer wires (59.3 to 71.4 ps, trunk nets). The balance set
+every group to the decision gate's mean::
+
+   clock_tree: 30 trunk loads, trunk buffers 12 / 4 / 2 / 1 by level, 4 repeaters, 952 buffers
+   clock_split: 0 nets over 50.0 ps, and 9 more with longer wires
+   clock_balance: target 403.9 ps, the mean of u_gate_decision/gate
+   [INFO RSZ-0032] Inserted 1647 hold buffers.
+   worst slack max 61.86
+   worst slack min 9.74
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - tree stage, SS, placement parasitics
+     - r14
+     - r15 (ct8)
+   * - mean insertion of the clk registers
+     - 434.0 ps
+     - 398.7 ps
+   * - group means
+     - 422.1 to 440.4 ps
+     - 379.5 to 413.9 ps (register files 324.4 to 334.3 ps)
+   * - levels from the port
+     - 12 to 14
+     - 13 to 14
+   * - worst port register from the mean
+     - 47.4 ps
+     - 23.8 ps
+   * - hold buffers of the tree stage
+     - 1,971
+     - 1,647
+   * - setup after the repair
+     - +12.4 ps
+     - +61.9 ps
+
+The insertion fell by 35 ps, the port registers lie within half of r14's
+distance of the mean and the hold repair needed 16% fewer buffers, but the
+level count did not fall: below each gate three levels replace r14's three to
+seven, while the trunk has four levels, the root a repeater, and the balance
+adds one or two BUFx4 cells. The trunk reaches its first level's inputs at
+about 220 ps, about 45 ps a level with its wire. All 32 chains shift on the
+ct8 netlist (``tests/scan_shift/run.sh``, 698 cycles), so every gate copy
+takes the test enable.
 
 Not run
 -------
 
-Routing, sign-off and the own checks of r15 are not in this record. No tree
-trial was routed, and none was timed at FF.
+No tree trial was routed, and none was timed at FF. The gate copies have
+not been through the sign-off command (equivalence, gate-level bench,
+crossings) yet.

@@ -75,9 +75,10 @@ and register-file paths rest on typical-only models and are estimates.
 split and balance (commit 3112d66) before the tree stage, and the ECO
 (commits 170fec9 and bdf277c) twice after its first passes failed, once on a
 stalled route and once on the sign-off's electrical check (runs/r14_final_vt4.rst).
-Every stage that ran before a change was reported unchanged by its content
-hash when the make went on, so a clean checkout of bdf277c builds the same
-layout. Inside the make the sign-off run passed every check but `rebuilt` and
+Run r14 was therefore made in four parts, across commits 32c9f48, 3112d66,
+170fec9 and bdf277c. Every stage that ran before a change was reported
+unchanged by its content hash when the make went on, but no single clean run
+of bdf277c has been made. Inside the make the sign-off run passed every check but `rebuilt` and
 `record`, which compared with release 1.0's views and figures; with r14's
 views committed by `make handoff` (commit e7e5d71), `signoff run --record`
 gave SIGNOFF PASS (29 checks) and wrote runs/signoff.csv (commit 19d4c35),
@@ -85,6 +86,15 @@ and `signoff run --release` on the same layout gave SIGNOFF PASS (30
 checks), the lock compared in both. Every own check that release 1.0 passes
 passes but one: the clock-pin slew misses at one tree-buffer input (Open
 items).
+
+Main has moved on from release 1.1 towards release 1.2, which is not yet
+built: the SRAMs are flipped so that their read-data pins face the core, the
+ring node registers the rate table's entry selects (the ten worst setup paths
+of r14), placement buffers over 32 loads are copied, the ECO times a delay
+cell's net again and reports hold on its routed result, the swap stage keeps
+25 ps of setup, and the tree of `clk` is built by level with a copy of a
+gate for each region of its registers. The figures and views above remain
+release 1.1's; the trials are in runs/r15_place_vt4.rst.
 
 **Release 1.0** is run r12, built from commit 13d8114 with the views of
 commit ca247cc. Its erratum: a valid job whose 8-tap footprint ends on the
