@@ -345,7 +345,9 @@ Clock gate enables (sequencer to the gates): ``gate_front``,
 ``gate_tb``. Each is a function of sequencer registers. An enable given in
 cycle ``n`` is registered beside the gate at edge ``n+1`` and opens edge ``n+2``, so each enable rises two cycles before the first
 edge that its group needs and stays high until the group's last output strobe
-has fallen.
+has fallen. In the layout a gate has a copy for each region of its registers,
+and the one enable register drives every copy over up to about 90 um, with
+over 100 ps of setup left at the copies' enable pins in the tree stage.
 
 Duplicated registers: no datapath register may drive more than 32 loads in the
 layout, counted through buffers and inverters. A register that steers or feeds
@@ -421,8 +423,10 @@ back into one. The interface tables above give one copy; the copies are:
      - the queue control, and a third of the head or spare word
    * - ``cfg_wdata`` bits 11:0, ``cfg_addr``, ring node ``state``
      - 4, 4, 8
-     - a quarter of the rate tables; half the rate tables or half the
-       register read; the sequence and each register that the state enables
+     - a quarter of the rate tables; bit 7 of half the rate tables (bits 6:0
+       of those copies reach no register since the selects are registered,
+       and synthesis removes them) or half the register read; the sequence
+       and each register that the state enables
    * - ``cfg_entry_low``
      - 2
      - one half of the rate tables
@@ -717,7 +721,10 @@ Modes and test
 
 Every register is a scan flip-flop after synthesis. There are 32 chains of at
 most 500 flip-flops, stitched in placement order, and within a chain the
-registers of one clock gate follow each other. The tree balances gated
+registers of one clock gate follow each other. The chains are stitched before
+the tree stage copies the gates, so a chain can run across copies of one gate,
+which are balanced apart (471 such hops in trial ct8, against 109 between
+gates). The tree balances gated
 branches against each other only coarsely, so each hop between them needs
 hold buffers (1,708 of run r09's 2,986 hold buffers drove scan inputs, with
 chains in placement order alone). Chains 30 and 31 hold the
@@ -1231,9 +1238,10 @@ their buffer's pins, so the lane write stage (m+7, +334.8 ps at placement)
 carries the distance to the buffers of kernels 1 and 2.
 
 The write data now enters the lower half of each channel and the addresses
-its far end, so those wires grew by up to 60 um. Both paths end at a macro
-pin with over 200 ps of slack at placement, and a longer wire adds hold
-margin at the write-data pins.
+its far end, so those wires grew by up to 63 um. Both paths end at a macro
+pin with over 200 ps of slack at placement with ideal clocks (197.9 ps at the
+tree stage of trial ct8), and a longer wire adds hold margin at the
+write-data pins.
 
 The stream ports are on the west edge above the SRAM row, on M4 and M6, the result ports
 on the east edge, and the ring, clock, reset and scan ports on the north edge.
@@ -1323,11 +1331,16 @@ the register-file gates (two 25 fF pins each, 66 ps), and the balance brought
 every group to the decision gate's 403.9 ps; the mean insertion was 398.7 ps
 against 434.0 ps for run r14, the worst port register 23.8 ps from the mean
 (47.4 ps), and the hold repair inserted 1,647 buffers (1,971). A register sees
-13 or 14 levels from the port, as in run r14 (12 to 14): the root, a repeater,
-four trunk levels and up to one more repeater, the gate, three levels below
-it and one or two balance buffers. The trunk takes about 220 ps to the first
-trunk level's inputs, about 45 ps a level with its wire, so the levels are
-fewer below the gates but not in all.
+13 or 14 levels from the port, as in run r14 (12 to 14): the root, the
+tree's repeater, two repeaters that the split adds on the root's path for
+the nets read with 40% longer wires, four trunk levels and up to one more
+repeater, the gate, three levels below it and up to two balance buffers. The
+trunk takes about 220 ps to the first trunk level's inputs, about 45 ps a
+level with its wire, so the levels are fewer below the gates but not in
+all. The register files' clocks come 119 to 129 ps before the registers'
+mean (run r12: 154 to 167 ps), and ``flow/clock_macros.tcl`` finds no delay
+buffer to move their gates past, so the buffer read stage keeps about 30 ps
+less useful skew than in run r12 and rests more on the swap stage.
 
 The SDC limits the slew on clock paths to 60 ps, and the tree is to meet it at
 SS. The tree builder leaves long unbuffered branches (in run r08, 35 pins at SS
@@ -1400,9 +1413,12 @@ ICGx8DC cells, and after the tree is built each macro whose read paths keep
 less than 250 ps in the estimate is clocked earlier (``flow/clock_macros.tcl``):
 its read clock pin (an SRAM's ``clk``, a register file's ``rclk``) hangs on
 the gate's output, and the gate's clock input moves up past the tree
-builder's delay buffers, never past a buffer of the tree itself. A register
-file's ``wclk`` stays on the buffers below the gate, because the gate gave
-64 ps at SS into both 25 fF pins in the estimate. An earlier clock comes off
+builder's delay buffers, never past a buffer of the tree itself. Up to run
+r14 a register file's ``wclk`` stayed on the buffers below the gate, because
+the gate gave 64 ps at SS into both 25 fF pins in the estimate; in the tree
+built by level both pins hang on one repeater below the gate, so the write
+clock comes as early as the read clock and the transpose write path (over
+400 ps of slack at the tree stage) pays for it. An earlier clock comes off
 the paths into the macro and, where the gate moves, off the gate's enable
 path, so each of those keeps at least 100 ps in the estimate, which bounds
 the gain. This is useful skew at the start of the two stages, not a change
@@ -1558,3 +1574,8 @@ Changes after the freeze, each with its reason:
        bits. The lanes' kept prefix nets without loads and the
        ``seg_valid`` copy that no lane read are finding U10 of the Design
        review
+   * - the rate tables' one-hot entry selects registered in the ring node
+       (``cfg_entry_low``, ``cfg_entry_high``) beside ``cfg_addr``
+     - the sign-off setup report of run r14: its ten worst paths, +6.0 to
+       +17.8 ps at SS, all ran from ``cfg_addr`` through the address decode
+       to ``rate_value``, 10 to 13 levels with 23 to 40 ps of wire

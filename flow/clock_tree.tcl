@@ -1,8 +1,9 @@
 # Tree of clk, built level by level from the placed sinks (doc/spec.rst, Clock
 # tree). Each level groups the pins below it by recursive halving along the
 # longer side, until a group has at most a level's count of pins within its
-# span, and puts one buffer at the centre of each group. Every path from the
-# root buffer to a register crosses the same number of levels.
+# span, and puts one buffer at the centre of each group. Every register sees
+# the same levels below its gate; repeaters on the trunk's far branches add
+# one level where they stand.
 set ::ct_block [ord::get_db_block]
 set ::ct_dbu [$::ct_block getDbUnitsPerMicron]
 set ::ct_count 0
@@ -200,15 +201,16 @@ proc clock_tree {leaf mid driver trunk upper reach gate_cell region_span} {
   puts "clock_tree: [llength $registers] ungated registers and [llength $sram_gates] SRAM gates,\
     $drivers drivers, [llength $items] in place of a gate"
 
-  # The register-file gates hang on the trunk, so the buffers' read clocks
-  # come early: their read data starts the engine accumulate stage, which has
-  # no register after the macro.
   # Trunk levels follow until one buffer is left, which the root buffer
   # drives. Above the first level a buffer takes at most upper loads and the
   # span doubles at each level. The clock wire's resistance (19 ohm/um on M5)
   # keeps a net of far loads within about 100 um of wire at the slew limit.
-  set heads [concat $heads $buffer_gates]
-  set items $heads
+  # The register-file gates hang on the first trunk level, so that the
+  # buffers' read clocks come about three levels early: their read data
+  # starts the engine accumulate stage (n+2), which has no register after the
+  # macro. On the second level they added a trunk level for every register in
+  # a trial (group means 337.8 to 389.8 ps against 304.8 to 360.3 ps).
+  set items [concat $heads $buffer_gates]
   set counts {}
   set count $trunk_count
   set span $trunk_span
@@ -232,7 +234,7 @@ proc clock_tree {leaf mid driver trunk upper reach gate_cell region_span} {
     incr ::ct_repeaters
   }
   $iterm connect $root_net
-  puts "clock_tree: [llength $heads] trunk loads, trunk buffers [join $counts { / }] by level,\
+  puts "clock_tree: [llength $heads] heads and [llength $buffer_gates] register-file gates, trunk buffers [join $counts { / }] by level,\
     $::ct_repeaters repeaters, $::ct_count buffers"
   global_connect
 }

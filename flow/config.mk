@@ -92,7 +92,7 @@ export CLOCK_REGION_SPAN = 80
 export CLOCK_TRUNK_PINS = 4
 export CLOCK_TRUNK_SPAN = 50
 export CLOCK_TRUNK_UPPER_PINS = 3
-export CLOCK_TRUNK_REACH = 55
+export CLOCK_TRUNK_REACH = 45
 export CTS_ARGS = -sink_clustering_enable -distance_between_buffers 50 -buf_list BUFx12_ASAP7_75t_L -clk_nets ring_clk
 # Clock nets with a load over CLOCK_SPLIT_LIMIT (ps at SS, estimated) get
 # their loads grouped within CLOCK_SPLIT_EXTENT um (flow/clock_split.tcl), and
