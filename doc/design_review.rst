@@ -654,3 +654,99 @@ engine copy that loads ``source_local`` only with the first tap (edge
        with the bounds of each size, or a reading of the accept count at 8,
        would settle them.
      - open
+
+Findings of the sixth review
+----------------------------
+
+The sixth review worked cases through the floorplan with the SRAMs flipped,
+the tree of ``clk`` built by level with a copy of a gate for each region of
+its registers, and the rate tables' entry selects registered in the ring node
+(specification, Floorplan, Clock tree and Configuration). It timed the tree
+stage of trial ct8 at SS for setup and at FF for hold with placement
+parasitics, and compared the floorplan table with the macros' LEF views in
+R180, MX and MY. The selects load at the capture edge that leaves the idle
+state, from ``hold_addr``, which stays stable until the acknowledge has
+fallen, in writes, reads, back-to-back transfers and either reset alone; the
+reset write bypasses them and a write needs ``cfg_wr_en``, so their missing
+reset writes nothing unknown. The gate copies share the gate's enable and
+test enable, keep every opening and closing rule, and leave at least
++121.0 ps of setup and +92.8 ps of hold at their enable pins. The pin table
+matched the LEF views within 0.1 um, and the outline, keep-outs and pin sides
+meet the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 32 16 8
+
+   * - id
+     - severity
+     - case
+     - result
+     - covered by
+     - status
+   * - W1
+     - medium
+     - The register files' read clocks and the buffer read stage (n+2).
+     - In ct8 the register files are clocked 119 to 129 ps before the
+       registers' mean, against 154 to 167 ps in run r12, and
+       ``flow/clock_macros.tcl`` moves no gate, since the tree has no delay
+       buffer above them. Hanging them one trunk level higher added a trunk
+       level for every register in a trial (group means +33 ps). The stage
+       rests on the swap stage's raise for the difference.
+     - the stage table of the next full run
+     - open
+   * - W2
+     - low
+     - Scan chains across copies of one gate.
+     - Chains are stitched by gate before the copies exist; in ct8, 471
+       hops run between copies of one gate, which the balance sets apart,
+       against 109 between gates. They take hold buffers on scan inputs.
+     - the specification (Modes and test) says so; the hold table of the next
+       full run
+     - open
+   * - W3
+     - low
+     - A register file's write clock.
+     - The specification said that ``wclk`` stays below the gate; in the
+       new tree both pins hang on one repeater below the gate, so the write
+       clock is as early as the read clock.
+     - the specification (Clock tree) now says so; transpose write slack
+       over 400 ps at the tree stage
+     - closed
+   * - W4
+     - low
+     - The level count of the new tree.
+     - The levels that the specification listed summed to 11 to 13, where
+       ct8's table reads 13 to 14; the split's two repeaters on the root's
+       path were missing, and the tree file's header claimed equal depth.
+     - the specification lists them; the trunk's reach is now 45 um so that
+       the split adds none on the root's path; the header is corrected
+     - closed
+   * - W5
+     - low
+     - The RTL freeze table.
+     - The registered rate selects were missing from the changes after the
+       freeze.
+     - the row with its reason (run r14's ten worst setup paths)
+     - closed
+   * - W6
+     - low
+     - The duplicated-register table.
+     - Bits 6:0 of ``cfg_addr`` copies 1 and 2 reach no register once the
+       selects are registered, and synthesis removes them.
+     - the table says so
+     - closed
+   * - W7
+     - low
+     - An enable registered beside its gate.
+     - The one enable register drives every copy of its gate, up to about
+       90 um away, with +121.0 ps of setup at worst.
+     - the specification (Internal interfaces) says so
+     - closed
+   * - W8
+     - low
+     - Two floorplan figures.
+     - The address wire grew by 63 um, not 60, and the write-data slack of
+       over 200 ps holds with ideal clocks only (197.9 ps at the tree stage).
+     - corrected
+     - closed
