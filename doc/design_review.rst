@@ -719,8 +719,10 @@ meet the requirements.
      - The levels that the specification listed summed to 11 to 13, where
        ct8's table reads 13 to 14; the split's two repeaters on the root's
        path were missing, and the tree file's header claimed equal depth.
-     - the specification lists them; the trunk's reach is now 45 um so that
-       the split adds none on the root's path; the header is corrected
+     - the specification lists them and the tree file's header is
+       corrected; a reach of 45 um, tried so that the split would add no
+       repeater on the root's path, put the tree's own repeaters there
+       instead and the group means 36 ps later in the probe
      - closed
    * - W5
      - low

@@ -1475,8 +1475,8 @@ Flow stages
      - extraction of the routed layout, then threshold swaps only: clock
        cells up the path of port registers more than 34 ps from the mean
        arrival, drivers of pins over 95% of the slew limit, data cells on
-       setup paths under 5 ps and on hold paths under 8 ps, data cells on
-       filter-stage paths under 215 ps, each kept only where the other check
+       setup paths under 25 ps and on hold paths under 8 ps, data cells on
+       filter-stage paths under 245 ps, each kept only where the other check
        holds, and last the leakage recovery (below)
    * - eco
      - a buffer halfway along a single-load net whose pin is still over 95%
@@ -1494,14 +1494,14 @@ content, and ``make`` redoes a stage only when that hash changes.
 The repairs before routing stop at a setup margin of 10 ps, so the stages of
 the filter paths leave routing with very different slack (run r10: +54.0 ps
 at the engine accumulators, +393.1 ps at the segment registers). The swap
-stage raises every filter-stage path under 215 ps at SS by faster thresholds
-on its data cells (200 ps up to run r12), and then recovers leakage. Every data cell whose worst
-path keeps more than 225 ps (250 ps up to run r12) is set one threshold
-slower, and each one whose worst path then falls under 225 ps, or whose
+stage raises every filter-stage path under 245 ps at SS by faster thresholds
+on its data cells (215 ps up to run r15, 200 ps up to run r12), and then recovers leakage. Every data cell whose worst
+path keeps more than 255 ps (225 ps up to run r15, 250 ps up to run r12) is set one threshold
+slower, and each one whose worst path then falls under 255 ps, or whose
 output slew passes 95% of the limit, is set back. The recovery runs twice, so
 a cell can go from SLVT to RVT. Clock-tree cells, registers, gates and macros
 are left out. Each stage is then held to its slack after the raise, or to
-225 ps where that was higher, within 0.1 ps: a slowed cell on any net of a
+255 ps where that was higher, within 0.1 ps: a slowed cell on any net of a
 stage's worst path (a side input's driver included, since its slower edge
 slows the path's gate) is set back until every stage meets that bound, and
 every slowed cell is set back if the rounds end first. In run r13 one

@@ -224,8 +224,7 @@ proc clock_tree {leaf mid driver trunk upper reach gate_cell region_span} {
   # repeater where it lies beyond the reach
   set root_inst [[lindex $port_loads 0] getInst]
   lassign [$root_inst getLocation] root_x root_y
-  set items [list [list $root_x $root_y [lindex $items 0 2]]]
-  lassign [lindex $items 0] x y iterm
+  set iterm [lindex $items 0 2]
   lassign [[$iterm getInst] getLocation] top_x top_y
   if {(abs($top_x - $root_x) + abs($top_y - $root_y)) / double($::ct_dbu) > $reach} {
     set repeater [ct_buffer $trunk_cell trunk_repeat [expr {($root_x + $top_x) / 2}] [expr {($root_y + $top_y) / 2}]]

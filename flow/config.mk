@@ -92,7 +92,7 @@ export CLOCK_REGION_SPAN = 80
 export CLOCK_TRUNK_PINS = 4
 export CLOCK_TRUNK_SPAN = 50
 export CLOCK_TRUNK_UPPER_PINS = 3
-export CLOCK_TRUNK_REACH = 45
+export CLOCK_TRUNK_REACH = 55
 export CTS_ARGS = -sink_clustering_enable -distance_between_buffers 50 -buf_list BUFx12_ASAP7_75t_L -clk_nets ring_clk
 # Clock nets with a load over CLOCK_SPLIT_LIMIT (ps at SS, estimated) get
 # their loads grouped within CLOCK_SPLIT_EXTENT um (flow/clock_split.tcl), and
@@ -150,9 +150,13 @@ export SWAP_SLEW_FRACTION = 0.95
 # recovery at 250 ps left m+1 at +259.8 ps and m+4 at +252.0 ps, while the
 # residual stage kept +129.6 ps with every cell at SLVT (spread 130.2 ps in
 # the session). At 225 ps the upper end comes within about 110 ps of it, and
-# the recovery stays above the raise floor.
-export SWAP_STAGE_FLOOR = 215
-export SWAP_RECOVERY_FLOOR = 225
+# the recovery stays above the raise floor. In run r15, with the lanes beside
+# the reference read, the lane load stage kept +356.9 ps after the recovery
+# with every cell at RVT, and the raise held the lowest stages at 215 ps
+# (spread 142.0 ps in the session); the floors rise by 30 ps so that the low
+# end meets it within 120 ps.
+export SWAP_STAGE_FLOOR = 245
+export SWAP_RECOVERY_FLOOR = 255
 
 # eco
 # buffer for a slew miss that the swaps leave (flow/eco.tcl), and the setup
