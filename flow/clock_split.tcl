@@ -515,7 +515,7 @@ proc clock_split {cell strong_cell limit extent_limit {max_levels 2}} {
       set name [$inst getName]
       set master [[$inst getMaster] getName]
       set step ""
-      if {[string match ICG* $master] && $master ne "ICGx8DC_ASAP7_75t_L"} {
+      if {[string match ICG* $master] && ![string match ICGx8DC_* $master]} {
         $inst swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
         set step "$name to ICGx8DC_ASAP7_75t_L"
       } elseif {[string match ICG* $master] || [string match clk_root* $name]} {
@@ -525,6 +525,15 @@ proc clock_split {cell strong_cell limit extent_limit {max_levels 2}} {
         replace_cell [get_cells $name] [lindex [get_lib_cells */$strong_cell] 0]
         incr stronger
         set step "$name to $strong_cell"
+      } elseif {[string match clktree_trunk* $name] && ![dict exists $moved $name]} {
+        # The trunk of the tree built by level is not moved or copied: moving
+        # a trunk buffer towards its input lengthened its output, and the
+        # copies loaded the net above (a trunk net reached 260.6 ps in trial
+        # ct7). Its far loads take repeaters halfway instead.
+        dict set moved $name 1
+        set count [cs_repeat $net $loads $cell [expr {$extent_limit * $dbu}]]
+        incr added $count
+        set step "$count repeaters below $name"
       } elseif {[llength $loads] <= $::cs_few_loads && ![dict exists $moved $name] && [cs_shift $net $loads]} {
         dict set moved $name 1
         set step "$name moved"
