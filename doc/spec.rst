@@ -1377,6 +1377,11 @@ a pass changes nothing. The steps are, in order:
      - a BUFx16f halfway to its loads, for all of them
    * - BUFx12
      - becomes a BUFx16f
+   * - trunk buffer of the tree built by level
+     - once, a BUFx12 halfway to each group of its loads whose centre lies
+       over 30 um away; it is never moved, since a moved trunk buffer
+       lengthened its output and its copies loaded the net above (a trunk
+       net reached 260.6 ps in trial ct7)
    * - buffer of up to four loads
      - moved once to halfway between its input's driver and its loads
    * - any other buffer
