@@ -222,6 +222,54 @@ about 220 ps, about 45 ps a level with its wire. All 32 chains shift on the
 ct8 netlist (``tests/scan_shift/run.sh``, 698 cycles), so every gate copy
 takes the test enable.
 
+Later tree trials
+-----------------
+
+A trunk reach of 45 um (ct9) put the tree's own repeaters on the root's path
+where the split had put its two, and the probe read the group means 18 to
+36 ps later, so the reach stays 55 um. On a second placement of the same
+commit (run r16t, a clean clone at six threads) the tree stage stopped::
+
+   clock_split: pass 2, 95.0 ps on clktree_trunk3_951_net, 3 loads, clktree_trunk3_951 moved
+   clock_split: pass 8, 207.1 ps on clksplit_1_net7110, 2 loads, clksplit_17143 to BUFx16f_ASAP7_75t_L
+   [ERROR FLW-0932] clock_split: clock nets over 50.0 ps
+
+The split had moved and copied trunk buffers as it does the tree builder's
+few-load buffers. It now gives a trunk buffer repeaters halfway to its far
+loads instead, and treats an SLVT ICGx8DC as the strongest gate. Both
+placements then passed the split with no clock net over 50 ps (ct10 on
+r15's, the same tree as ct8; ct11 on r16t's, 1,786 hold buffers, setup
++34.3 ps after the repair).
+
+Full run of commit f4eb774 (run r14's tree)
+-------------------------------------------
+
+The full run of the floorplan and margin changes, with run r14's tree, routed
+with no violations. Its tree stage balanced to 500.7 ps (r14's tree on this
+placement, as in ct0) and inserted 1,858 hold buffers. The swap stage read::
+
+   swap: before setup slow 21.9 ps, hold fast -12.2 ps, hold slow 9.7 ps
+   swap: before stage spread 295.7 ps, from 92.7 to 388.4 ps
+   swap: after stage spread 142.0 ps, from 214.9 to 356.9 ps
+   swap: after setup slow 29.5 ps, hold fast -12.3 ps, hold slow 15.2 ps
+   swap: port registers 659, worst 32.1 ps from the mean 439.0 ps
+
+against r14's -11.0 ps of setup and a read data stage of +94.8 ps before the
+swap. The read data stage kept +340.2 ps after the recovery. The lane load
+stage stayed at +356.9 ps with every cell at RVT, so the spread, 142.0 ps in
+the session, is now set by the lanes beside the reference read against the
+215 ps floor. The same swap stage with the floors at 245 and 255 ps, run on
+that routed database, raised the engine read and residual stages to +245.2
+and +245.3 ps and the lane tree to +246.5 ps, but the engine accumulate
+stage stopped at +223.8 ps::
+
+   swap: after raise stage spread 164.6 ps, from 223.8 to 388.4 ps
+
+The ECO re-timed the twin pins, for example::
+
+   eco: hold at g_src_sram[1].u_sram/ram/wd_in[3] 2.5 ps at fast after the delay cell on g_src_sram[0].u_sram/ram/wd_in[3]
+   eco: 157 delay cells, 1 hold endpoints left
+
 Not run
 -------
 
