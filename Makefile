@@ -225,7 +225,11 @@ swap: route
 	  cp $(results)/5_2_swap.odb $(build)/swap.odb && \
 	  mv $(build)/swap.pending $(build)/swap.stamp; }
 
-# misses that the swaps leave: new cells, and only their nets routed again
+# misses that the swaps leave: new cells, and only their nets routed again.
+# Where the first pass's own extraction of its routed result still finds hold
+# under the margin, a second pass mends those endpoints from that result: in
+# run r15t the routed hold at a register file's mask pins read -2.8 ps at FF,
+# as sign-off did, where the first pass had read +20 to +26 ps before routing.
 eco_inputs := $(build)/swap.stamp $(CURDIR)/flow/eco.tcl $(CURDIR)/flow/reload_sdc.tcl \
 	$(constraints) --config $(config):design,libraries,swap,eco
 
@@ -242,6 +246,12 @@ eco: swap
 	      ECO_BLOCKED_NETS="$$(cat $(results)/eco_blocked_nets.txt)" $(call openroad_script,eco); } || \
 	    { test -s $(results)/eco_blocked_nets.txt && \
 	      ECO_BLOCKED_NETS="$$(cat $(results)/eco_blocked_nets.txt)" $(call openroad_script,eco); } || true; } && \
+	  { ! grep -q '^eco: routed, [1-9][0-9]* hold endpoints under' $(logs)/eco.log || \
+	    { test -s $(results)/5_2_eco.odb && cp $(results)/5_2_eco.odb $(results)/5_2_eco_pass1.odb && \
+	      { ECO_INPUT=5_2_eco_pass1.odb ECO_SPEF=5_2_eco.spef $(orfs) run RUN_LOG_NAME_STEM=eco_pass2 \
+	          RUN_SCRIPT=$(CURDIR)/flow/eco.tcl || \
+	        { echo "eco: the second pass stopped, so the first pass's result goes on" && \
+	          cp $(results)/5_2_eco_pass1.odb $(results)/5_2_eco.odb; }; }; }; } && \
 	  { test -s $(results)/5_2_eco.odb && cp $(results)/5_2_eco.odb $(build)/eco.odb || { \
 	    echo "eco: the ECO stopped, so the swapped database goes on unrepaired" | tee $(build)/eco.failed && \
 	    cp $(build)/swap.odb $(build)/eco.odb; }; } && \

@@ -6,12 +6,16 @@
 # timing without parasitics holds.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_2_eco_in.odb
+# A second pass starts from the first pass's routed result and its own
+# extraction (ECO_INPUT, ECO_SPEF).
+set eco_input $::env(RESULTS_DIR)/[expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_eco_in.odb"}]
+set eco_spef $::env(RESULTS_DIR)/[expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "5_2_swap.spef"}]
+read_db $eco_input
 source $::env(LAYER_PARASITICS_FILE)
 
 # the swaps kept every wire, so the swap stage's extraction still holds
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_swap.spef
+  read_spef -corner $corner $eco_spef
 }
 # the routed stages take the inputs' hold at the sign-off budget
 set ::env(IFS_INPUT_HOLD_MARGIN) 0
@@ -54,7 +58,7 @@ foreach corner [expr {$::env(ECO_HOLD) ? {fast slow} : {}}] {
 }
 puts "eco: [llength $over] pins over [format %.1f $limit] ps, [dict size $crowded] nets of several loads over it, [dict size $short] hold endpoints under [format %.1f $hold_margin] ps"
 if {![llength $over] && ![dict size $crowded] && ![dict size $short]} {
-  file copy -force $::env(RESULTS_DIR)/5_2_eco_in.odb $::env(RESULTS_DIR)/5_2_eco.odb
+  file copy -force $eco_input $::env(RESULTS_DIR)/5_2_eco.odb
   exit
 }
 
