@@ -1489,7 +1489,9 @@ Flow stages
        a crowded net over it, a delay cell beside each hold endpoint still
        under 8 ps,
        legalized with every other cell locked; only the nets of the new cells
-       and of the cells beside them are routed again
+       and of the cells beside them are routed again. The routed result is
+       extracted and its hold reported, and where endpoints remain under
+       8 ps a second pass mends them from that result
    * - final
      - filler and decap cells, extraction, netlist, DEF and GDS
 

@@ -270,6 +270,30 @@ The ECO re-timed the twin pins, for example::
    eco: hold at g_src_sram[1].u_sram/ram/wd_in[3] 2.5 ps at fast after the delay cell on g_src_sram[0].u_sram/ram/wd_in[3]
    eco: 157 delay cells, 1 hold endpoints left
 
+The ECO's own extraction of its routed result then read::
+
+   eco: routed, 53 hold endpoints under 8.0 ps at fast, worst -2.8 ps
+
+at the mask pins of the kernel 1 register file, whose pins had read +20 to
++26 ps after their delay cells before routing. The sign-off run of the make
+read the same figure and failed only on it and on ``rebuilt`` (the committed
+views are release 1.1's)::
+
+   FAIL  slack        34 of 36 items passed
+        fail hold/func/FF: -0.002794 ns (at least 0), u_lane_control/write_field[6]$_DFF_P_/QN to g_kernel[1].g_strip[0].u_tb/memory/regfile/wmask_in[39]
+   PASS  crossings    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+
+The path runs through ``place4463``, a BUFx5 that drives ten mask pins, and
+its delay cell: with delay cells on most of its loads, the routed net lost
+most of its load and wire, so every pin behind it came earlier than the
+session had timed. The ECO now runs a second pass from the first pass's
+routed result and its extraction where hold is still under the margin. A dry
+run of that pass on r15t's layout planned 53 delay cells, with the worst pin
+from -2.8 to +18.5 ps before routing; its routed result is not part of this
+record.
+
 Not run
 -------
 
