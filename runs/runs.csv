@@ -21,3 +21,4 @@ r13t,detailed route (stopped),4,,,,,,,,rebalanced RTL at placement density 0.62:
 r13,final,4,86935,12078,10.3,0.0,7.4,0,0,rebalanced RTL at density 0.70 from a clean clone of 36efeee; swap stage run again with recovery at 225 ps (efe72e0); stage spread 130.8 ps (209.2 in r12); SIGNOFF FAIL on port skew (78.5 ps; three scan-chain end registers), rebuilt and record; not a release
 r14,final,4,87212,12208,6.0,0.0,2.1,0,0,window-edge fix; source copy beside each engine; enable copies a pixel; clock split bounded to two levels and balanced both ways; ECO restarts after DRT-1231 and drives a split copy from the buffer output (third ECO pass); stage spread 133.5 ps (m+3 +161.8 to m+5 +295.3); port skew 40.0 ps; SIGNOFF PASS on --record and --release; clock slew misses at one tree-buffer input (67.7 ps at SS); release 1.1
 r15p,detailed placement,4,83739,,,,,,,SRAMs flipped so their read-data pins face the core; buffers at quarters of the core; rate selects registered; m+3 +333.8 ps at placement (r14 +182.6); tree trials ct0 to ct6 (runs/r15_place_vt4.rst); the full run of f4eb774 not recorded here
+r15t,final,4,,12399,29.4,0.0,-2.8,0,0,the floorplan and margins of f4eb774 with run r14's tree; SIGNOFF FAIL on hold (-2.8 ps at FF at a register file's mask pins after the ECO) and on rebuilt and record (release 1.1's views); setup +29.4 ps; stage spread 142.0 ps in the swap session; wire length 532430 um (r14 622510); not a release
