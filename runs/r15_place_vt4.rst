@@ -297,6 +297,10 @@ record.
 Not run
 -------
 
-No tree trial was routed, and none was timed at FF. The gate copies have
+No tree trial was routed, and none was timed at FF. A full trial of the new
+tree (r16t, six threads) reached detailed routing and was ended by the
+machine's memory limit when a second detailed route (the ECO's second pass on
+r15t's layout, 30 GB) ran beside it (24 GB): the two must not run together on
+this machine. The gate copies have
 not been through the sign-off command (equivalence, gate-level bench,
 crossings) yet.
