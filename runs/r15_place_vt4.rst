@@ -285,6 +285,19 @@ views are release 1.1's)::
    PASS  equiv        6 of 6 items passed
    PASS  electrical   13 of 13 items passed
 
+The project's own checks on the same layout::
+
+   PASS clk SS func: worst 48.8 ps at clkbuf_leaf_16_clk_regs/A, register clock pins at most 37.6 ps, limit 60 ps
+   PASS clk TT func: worst 43.3 ps at clkbuf_leaf_16_clk_regs/A, register clock pins at most 26.2 ps, limit 60 ps
+   PASS clk FF func: worst 42.6 ps at clkbuf_leaf_16_clk_regs/A, register clock pins at most 20.3 ps, limit 60 ps
+   FAIL spread SS func: 148.1 ps from n+2 engine accumulate (208.6) to m+5 lane load (356.7), limit 120 ps
+   PASS fanout: 10517 datapath registers of 10520, worst 30 loads, limit 32
+
+With the SRAMs flipped, run r14's tree met the clock slew limit at every
+corner (r14: 67.7 ps at SS on a net routed round a source SRAM). The spread
+is set by the lanes beside the reference read at one end and the buffer read
+stage at the other.
+
 The path runs through ``place4463``, a BUFx5 that drives ten mask pins, and
 its delay cell: with delay cells on most of its loads, the routed net lost
 most of its load and wire, so every pin behind it came earlier than the
