@@ -10,14 +10,29 @@ proc plain {name} {
 
 set changed 0
 if {$kind eq "clock_buffers"} {
-  # every clock-tree buffer swapped for the weakest buffer, the hold buffer HB1xp67
+  # every clock-tree buffer swapped for the weakest buffer, the hold buffer
+  # HB1xp67: the tree builder's (clkbuf_*, ring_clk's tree) and those of the
+  # level-built tree of clk and its split and balance (run r16's release make
+  # found clk untouched when only clkbuf_* was taken)
   set small [[ord::get_db] findMaster HB1xp67_ASAP7_75t_L]
+  set patterns {clkbuf_* clktree_* clksplit_* clkrepeat_* clkcopy_* clkbal_* clk_root*}
+  set by_kind {}
   foreach inst [$block getInsts] {
-    if {[string match clkbuf_* [$inst getName]]} {
-      $inst swapMaster $small
-      incr changed
+    set name [$inst getName]
+    set leaf [lindex [split [plain $name] /] end]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $leaf]} {
+        $inst swapMaster $small
+        incr changed
+        dict incr by_kind $pattern
+        break
+      }
     }
   }
+  puts "bad_layout: clock buffers by name: $by_kind"
 } elseif {$kind eq "fanout"} {
   # 40 scan inputs moved onto the output of one register
   set target $::env(BAD_REGISTER)
