@@ -692,8 +692,11 @@ meet the requirements.
        ``flow/clock_macros.tcl`` moves no gate, since the tree has no delay
        buffer above them. Hanging them one trunk level higher added a trunk
        level for every register in a trial (group means +33 ps). The stage
-       rests on the swap stage's raise for the difference.
-     - the stage table of the next full run
+       rests on the swap stage's raise for the difference. Run r16 (release
+       1.2) measured it: the read clock arrives 7.9 ps after the engines'
+       capture clock, the raise stopped the stage at +190.5 ps, and it sets
+       the low end of a 170.9 ps spread (runs/r16_final_vt4.rst).
+     - the stage table of run r16; the spread stays in the pending list
      - open
    * - W2
      - low
@@ -701,9 +704,10 @@ meet the requirements.
      - Chains are stitched by gate before the copies exist; in ct8, 471
        hops run between copies of one gate, which the balance sets apart,
        against 109 between gates. They take hold buffers on scan inputs.
-     - the specification (Modes and test) says so; the hold table of the next
-       full run
-     - open
+     - the specification (Modes and test) says so; run r16's hold table:
+       546 hold buffers on scan inputs at the tree stage against 610 in
+       run r14, and all 32 chains shift on r16's final netlist
+     - closed
    * - W3
      - low
      - A register file's write clock.

@@ -9,7 +9,7 @@ in its own clock domain (``ring_clk``), two asynchronous resets and 32 scan
 chains. Port functions and frame formats are in the interface manual, and the
 internals in the specification.
 
-Every layout figure below comes from run r14, the layout of release 1.1,
+Every layout figure below comes from run r16, the layout of release 1.2,
 and from the views that ``make views`` wrote from it. With those views
 committed, ``signoff run --record`` and ``signoff run --release`` both gave
 SIGNOFF PASS at level ifs on that layout. The README lists the targets that
@@ -46,7 +46,7 @@ together with the GDS, the netlist without physical-only cells
 (``ifs.v``) and the extracted SPEF, and checks them. ``make handoff`` checks
 them again and copies the five files above into ``views/``. Each file names
 its generator in its first line. The files in ``views/`` are those of run
-r14, and the sign-off command compares every rebuild with them.
+r16, and the sign-off command compares every rebuild with them.
 
 The timing models are written with the functional constraints and an ideal
 drive at every input, as if nothing stood between the chip's driver and the
@@ -60,7 +60,7 @@ the block's registers, which they name (``-reference_pin``). They need none of
 the project's own constraint files. ``make check-sdc`` reads each on the final
 netlist with OpenSTA and fails on any warning while the file is read, on a
 port without a budget, on an input with a driving cell and on anything else
-that ``check_setup`` reports. On r14 both modes passed, with 439 inputs and
+that ``check_setup`` reports. On r16 both modes passed, with 439 inputs and
 109 outputs constrained. ``make test-sdc`` shows the check failing on a copy
 without the budget of ``res_ready`` and on a copy that drives ``res_ready``
 through a cell.
@@ -75,32 +75,47 @@ Outline and pins
 ----------------
 
 The figures of the outline, the pin spans and the supply straps are
-gathered here, from the LEF that ``make views`` wrote on run r14's layout.
+gathered here, from the LEF that ``make views`` wrote on run r16's layout.
+Release 1.2 moved the east pins and the ``clk`` pin against release 1.1
+(run r14), as the table shows; the outline, the span of the west pins and the straps are
+unchanged.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - figure
-     - run r14
+     - run r16 (release 1.2)
+     - run r14 (release 1.1)
    * - outline
      - 248.832 x 155.520 um
+     - the same
    * - die area
      - 38,698 um2 (the specification's goal is at most 38,800 um2)
+     - the same
    * - core
      - 244.512 x 151.200 um, inset 2.16 um on every side
+     - the same
    * - west pins
+     - 394, y 88.21 to 153.52 um (283 on M4, 111 on M6)
      - 394, y 88.21 to 153.52 um (226 on M4, 168 on M6)
    * - east pins
+     - 66, y 43.02 to 61.84 um (40 on M4, 26 on M6)
      - 66, y 126.83 to 140.30 um (29 on M4, 37 on M6)
    * - north pins
-     - 88, x 10.57 to 245.96 um, all on M5; ``clk`` at x 155.29 um
+     - 88, x 9.23 to 245.96 um, all on M5; ``clk`` at x 153.52 um,
+       ``ring_clk`` at x 190.09 um
+     - 88, x 10.57 to 245.96 um, all on M5; ``clk`` at x 155.29 um,
+       ``ring_clk`` at x 112.62 um
    * - VSS straps on M9
      - 23, centred at x = 4.16 + 10.8 k um (k = 0 to 22)
+     - the same
    * - VDD straps on M9
      - 23, centred at x = 7.36 + 10.8 k um (k = 0 to 22)
+     - the same
    * - strap extent
      - y 2.151 to 153.369 um, 1.6 um wide
+     - the same
 
 The outline is fixed in the specification, so only the pin positions along
 each edge can move in a later run.
@@ -168,16 +183,17 @@ chip leaves after the block's 3%.
 
    * - figure
      - limit
-     - run r14
+     - run r16
    * - static drop on VSS
      - 3%
-     - 1.61% (11.3 mV at 0.7 V)
+     - 2.52% (17.7 mV at 0.7 V), at the kernel 0 register file; 1.61% in
+       release 1.1
    * - static drop on VDD
      - 3%
-     - 1.54% (10.7 mV)
+     - 2.40% (16.8 mV); 1.54% in release 1.1
    * - average supply current at TT
      -
-     - about 115 mA (80.4 mW at 0.7 V)
+     - about 116 mA (81.3 mW at 0.7 V)
 
 The drop was computed at the workload power below, which is an estimate.
 
@@ -196,28 +212,29 @@ Clocks and latency
    * - ``clk``
      - 889 ps
      - 5 ns
-     - 283.5 to 432.4 ps
-     - 170.9 to 269.5 ps
+     - 277.7 to 397.5 ps
+     - 188.3 to 270.1 ps
    * - ``ring_clk``
      - 10 ns, asynchronous
      - 5 ns
-     - 56.2 to 61.5 ps
-     - 35.5 to 39.4 ps
+     - 53.0 to 57.3 ps
+     - 32.8 to 35.8 ps
 
 The timing models carry the block's clock tree as minimum and maximum
 clock-tree paths on each clock pin (rising edge, figures above from ``make
-views`` on run r14's layout), and their setup, hold and clock-to-output
+views`` on run r16's layout), and their setup, hold and clock-to-output
 figures count from the clock pin and include it. The chip's tree should treat
-the block's clock pin as a sink with that insertion delay. The shortest
-``clk`` paths are the register files' read clocks, which the tree clocks
-early on purpose (useful skew, specification, Clock tree); no port path
-starts or ends at a macro. The mean register clock arrival, from which every
-port budget counts, is 381.0 ps at SS and 232.9 ps at FF for ``clk``, and
-58.7 and 37.4 ps for ``ring_clk``, with the ideal clock transition of the
-models (``make views`` on r14). With a BUFx2 driving the clock port, as in
-the r14 sign-off, it is 392.8 ps for ``clk`` at SS. In that sign-off every
-register at a ``clk`` port lies within 40.0 ps of the mean at SS, against
-the specification's 44.45 ps (5% of the period).
+the block's clock pin as a sink with that insertion delay. In the r16
+sign-off at SS the macros' clock pins are reached at 312 to 378 ps (register
+files 312 to 347 ps, SRAMs 345 to 378 ps), and no port path starts or ends
+at a macro. The mean register clock arrival, from which every port budget
+counts, is 360.3 ps at SS and 243.8 ps at FF for ``clk``, and 55.2 and
+34.4 ps for ``ring_clk``, with the ideal clock transition of the models
+(``make views`` on r16; release 1.1: 381.0 and 232.9 ps for ``clk``). With a
+BUFx2 driving the clock port, as in the r16 sign-off, it is 371.2 ps for
+``clk`` at SS (release 1.1: 392.8 ps). In that sign-off every register at a
+``clk`` port lies within 28.9 ps of the mean at SS, against the
+specification's 44.45 ps (5% of the period).
 
 Port budgets
 ------------
@@ -357,7 +374,7 @@ Every register is a scan flip-flop, in 32 chains from ``scan_in[i]`` to
    * - 30, 31
      - ``ring_clk``
 
-In run r14 the chains hold 28 to 349 flip-flops each, against a limit of 500.
+In run r16 the chains hold 28 to 349 flip-flops each, against a limit of 500.
 
 In shift mode ``scan_mode`` and ``scan_en`` are both 1 and both clocks run at
 5 ns (200 MHz). ``scan_mode`` holds every clock gate open and ``scan_en``
@@ -387,14 +404,14 @@ Power
      - 2 mW
      - assumed, added to its Liberty power
    * - the nine macros on ``test=workload``
-     - 46.0 mW
-     - from their Liberty models and the assumed figures, r14 sign-off
+     - 45.7 mW
+     - from their Liberty models and the assumed figures, r16 sign-off
    * - whole block at TT on ``test=workload``
-     - 80.4 mW
-     - r14 sign-off, leakage 1.32 mW of it
+     - 81.3 mW
+     - r16 sign-off, leakage 1.40 mW of it and 10.0 mW in the clock tree
    * - idle against full-load standard-cell power
-     - 10.8%
-     - 5.34 of 49.33 mW at TT, r14 ``make idle-power``
+     - 11.2%
+     - 5.72 of 50.88 mW at TT, r16 ``make idle-power``
 
 Errata of release 1.0
 ---------------------
@@ -417,8 +434,8 @@ rest on them are estimates:
 
 - The Liberty clock-to-output and setup figures of port registers, where their
   paths touch these models. ``make check-sdc`` counts the inputs with a path
-  into a macro and the outputs with a path from one, and on r14 it found none
-  in either mode. No port arc of the r14 models passes through them.
+  into a macro and the outputs with a path from one, and on r16 it found none
+  in either mode. No port arc of the r16 models passes through them.
 - The block's power and its supply drop, which take the macros' power from
   their Liberty models and the assumed figures above.
 - Internal timing through the macros, which carries a 10% derate for that

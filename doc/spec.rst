@@ -1342,6 +1342,17 @@ mean (run r12: 154 to 167 ps), and ``flow/clock_macros.tcl`` finds no delay
 buffer to move their gates past, so the buffer read stage keeps about 30 ps
 less useful skew than in run r12 and rests more on the swap stage.
 
+Run r16 (release 1.2) built this tree on its own placement. At the tree
+stage the balance brought every group to the decision gate's 412.1 ps, the
+mean insertion was 411.8 ps (r14: 434.0 ps), the worst port register 40.0 ps
+from the mean, the levels 13 to 15 from the port, and the hold repair
+inserted 1,507 buffers (r14: 1,971). In its sign-off, with routed
+parasitics, the mean arrival at SS is 371.2 ps (r14: 392.8 ps), the port
+skew 28.9 ps, and no clock pin is over 60 ps at any corner (54.0 ps at SS,
+at a register file's repeater). The register files' read clocks arrived
+7.9 ps after the engines' capture clocks, so the buffer read stage ended at
++190.5 ps, the low end of the stage spread (runs/r16_final_vt4.rst).
+
 The SDC limits the slew on clock paths to 60 ps, and the tree is to meet it at
 SS. The tree builder leaves long unbuffered branches (in run r08, 35 pins at SS
 over the limit, most of them leaf-buffer inputs), so every clock net whose

@@ -401,7 +401,11 @@ caught 27 of 30 and 14 of 20 (``mutants_percent`` 90.0,
 run adds 2,703 ``clk`` cycles to the bench's 377,180 (0.7%). The sign-off
 of run r14 (release 1.1), with the window-edge fix, the source copy and the
 enable copies, drew the same set with the same verdicts: 27 of 30 and 16 of
-20, with 99.8% of lines and 99.2% of branches covered. Each survivor was
+20, with 99.8% of lines and 99.2% of branches covered. The sign-off of
+run r16 (release 1.2), with the rate tables' entry selects registered in
+the ring node, drew the same set again, two of them at line numbers that the
+change moved (``ifs_ring_node.sv`` 262, ``ifs_decision.sv`` 370), with the
+same verdicts and coverage. Each survivor was
 also built as an edited copy of the RTL and run in every bench run, and the
 copies agree with the sign-off's verdicts except where noted.
 

@@ -22,3 +22,4 @@ r13,final,4,86935,12078,10.3,0.0,7.4,0,0,rebalanced RTL at density 0.70 from a c
 r14,final,4,87212,12208,6.0,0.0,2.1,0,0,window-edge fix; source copy beside each engine; enable copies a pixel; clock split bounded to two levels and balanced both ways; ECO restarts after DRT-1231 and drives a split copy from the buffer output (third ECO pass); stage spread 133.5 ps (m+3 +161.8 to m+5 +295.3); port skew 40.0 ps; SIGNOFF PASS on --record and --release; clock slew misses at one tree-buffer input (67.7 ps at SS); release 1.1
 r15p,detailed placement,4,83739,,,,,,,SRAMs flipped so their read-data pins face the core; buffers at quarters of the core; rate selects registered; m+3 +333.8 ps at placement (r14 +182.6); tree trials ct0 to ct6 (runs/r15_place_vt4.rst); the full run of f4eb774 not recorded here
 r15t,final,4,,12399,29.4,0.0,-2.8,0,0,the floorplan and margins of f4eb774 with run r14's tree; SIGNOFF FAIL on hold (-2.8 ps at FF at a register file's mask pins after the ECO) and on rebuilt and record (release 1.1's views); setup +29.4 ps; stage spread 142.0 ps in the swap session; wire length 532430 um (r14 622510); not a release
+r16,final,4,86348,12251,45.3,0.0,8.0,0,0,release 1.2: one uninterrupted make signoff of e66dad6 at 8 threads; SRAMs flipped; clk tree built by level with gate copies; SIGNOFF PASS on --record and --release; stage spread 170.9 ps (n+2 +190.5 to m+5 +361.4); port skew 28.9 ps; clock slew met at every corner (54.0 ps SS); IR 2.52%; wire 526994 um
