@@ -281,9 +281,14 @@ gates and their copies); the registers' clock pins are not in that figure.
 The IR drop rose from 1.61% to 2.52%, under the 3% limit, at the same point
 as in r15t (2.52%): the register file of kernel 0 at (67.5, 121.5) um. The
 register files moved to quarters of the core's width in this floorplan
-(r14: 26.7 and 108.2 um), and the drop is worst at the first one; its cause
-in the grid, the straps' position over the register file's supply pins, has
-not been analysed.
+(r14: 22.5 and 104.0 um), and the drop is worst at the first one. Read from
+the final DEF, the register file's supply pins are M4 stripes 8.26 um wide,
+reached only by the core's M5 straps, a VDD and VSS pair every 5.4 um. Over
+kernel 0's register file (x 63.29 um) one pair crosses them (VDD at
+67.45 um, VSS at 67.26 um), where two cross kernel 1's (126.85 and
+132.25 um) and every register file of r14; the worst point, x 67.47 um, is
+at that single pair. Placing the register files on the strap pitch, or a
+macro grid with M5 straps of its own, would give each two pairs.
 
 Stage slack
 -----------
@@ -402,4 +407,5 @@ stages; leakage at TT rose from 1.32 to 1.40 mW.
 
 Not run or not checked: the bench runs at ``VERT_TAPS`` 2 and 8 on netlists
 (only the RTL of those sizes was run), the equivalence check against release
-1.0 on anything but the RTL, and the cause of the IR drop's rise.
+1.0 on anything but the RTL, and the IR drop with the register files moved
+onto the strap pitch.

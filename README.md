@@ -273,11 +273,14 @@ These stand in `signoff/pending` for the layout that this commit builds
   (runs/r16_final_vt4.rst).
 - Figures worse than release 1.1 with their limits met: IR drop 2.52%
   against 1.61% (limit 3%), worst at the kernel 0 register file, which this
-  floorplan moved to a quarter of the core's width (cause in the grid not
-  analysed); SLVT share 15.5% against 11.2% (limit 35%) and leakage at TT
-  1.40 against 1.32 mW, from the swap's floors at 245 and 255 ps; idle power
+  floorplan moved to a quarter of the core's width, where one pair of the
+  core's M5 straps crosses its M4 supply pins instead of two (read from the
+  final DEF; the fix is to place the register files on the strap pitch);
+  SLVT share 15.5% against 11.2% (limit 35%) and leakage at TT 1.40
+  against 1.32 mW, from the swap's floors at 245 and 255 ps; idle power
   11.2% against 10.8% (limit 15%); the worst datapath register at 30 loads
-  against 29 (limit 32). The last two are not analysed.
+  (`g_pair[8].u_engine/booth_two[5]`) against 29 (limit 32). The last two
+  are not analysed.
 - The tree of `clk` has 13 to 15 series levels from the port to the
   register groups at the tree stage, against 12 to 14 in release 1.1, though
   its mean insertion is lower (411.8 against 434.0 ps at the tree stage,
