@@ -210,15 +210,50 @@ proc clock_tree {leaf mid driver trunk upper reach gate_cell region_span} {
   # starts the engine accumulate stage (n+2), which has no register after the
   # macro. On the second level they added a trunk level for every register in
   # a trial (group means 337.8 to 389.8 ps against 304.8 to 360.3 ps).
-  set items [concat $heads $buffer_gates]
+  # Trial option, off in the flow: CLOCK_TB_TRUNK_LEVEL above 1 builds the
+  # trunk from the heads alone and then hangs each register-file gate on the
+  # output of the nearest buffer of that trunk level, as an extra load that
+  # changes no level's grouping (design review W1: run r16's buffer read
+  # stage, whose read clock came 7.9 ps after the engines' capture clock).
+  set tb_level [expr {[info exists ::env(CLOCK_TB_TRUNK_LEVEL)] ? $::env(CLOCK_TB_TRUNK_LEVEL) : 1}]
+  if {$tb_level > 1} {
+    set items $heads
+  } else {
+    set items [concat $heads $buffer_gates]
+  }
   set counts {}
+  set level_inputs {}
   set count $trunk_count
   set span $trunk_span
   while {[llength $counts] == 0 || [llength $items] > 1} {
     set items [ct_level $items $trunk_cell $count $span trunk[expr {[llength $counts] + 1}] $reach]
     lappend counts [llength $items]
+    lappend level_inputs $items
     set count $upper
     set span [expr {2 * $span}]
+  }
+  if {$tb_level > 1} {
+    if {$tb_level > [llength $level_inputs]} {
+      utl::error FLW 941 "clock_tree: CLOCK_TB_TRUNK_LEVEL $tb_level, the trunk has [llength $level_inputs] levels"
+    }
+    foreach gate_item $buffer_gates {
+      lassign $gate_item gate_x gate_y gate_iterm
+      set best ""
+      foreach buffer_item [lindex $level_inputs [expr {$tb_level - 1}]] {
+        lassign $buffer_item buffer_x buffer_y buffer_iterm
+        set distance [expr {abs($buffer_x - $gate_x) + abs($buffer_y - $gate_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $buffer_iterm]
+        }
+      }
+      set net [[[[lindex $best 1] getInst] findITerm Y] getNet]
+      if {[$gate_iterm getNet] ne "NULL"} {
+        $gate_iterm disconnect
+      }
+      $gate_iterm connect $net
+      puts [format "clock_tree: [[$gate_iterm getInst] getName] on trunk level %d, %s, %.1f um away" \
+        $tb_level [$net getName] [expr {[lindex $best 0] / double($::ct_dbu)}]]
+    }
   }
   # the root buffer stands at the block's edge, so its one load takes a
   # repeater where it lies beyond the reach

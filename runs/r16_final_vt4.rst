@@ -361,6 +361,35 @@ every register in a trial (design review W1). The next step is an earlier
 branch of the trunk for the register-file gates alone and a buffer for each
 engine on the read data.
 
+Trial after the release: register-file gates higher on the trunk
+-----------------------------------------------------------------
+
+``flow/clock_tree.tcl`` has a trial option, off in the flow
+(``CLOCK_TB_TRUNK_LEVEL``, default 1): above 1 it builds the trunk from the
+gate groups alone and then hangs each register-file gate on the nearest
+buffer of that trunk level as an extra load. The tree stage was run on r16's
+detailed placement at four threads with ``flow/trials/cts_trial.sh`` for
+levels 1, 2 and 3, and the stage table read at SS with placement parasitics
+(before the swap). Level 1, the flow, reproduced r16's tree stage (target
+412.1 ps, 1,507 hold buffers, the same slack)::
+
+   level                          1        2        3
+   register-file clock, ps        278-305  263-289  239-248   (clock_macros, before the balance)
+   balance target, ps             412.1    425.8    450.4
+   hold buffers                   1,507    1,983    2,052
+   setup after repair, ps         +21.6    +10.1    +13.2
+   n+1 engine read, ps            +119.8   +108.4   +65.5
+   n+2 engine accumulate, ps      +136.5   +158.0   +177.5
+   spread, ps                     283.8    279.1    338.4
+
+The read clock came 15 and 50 ps earlier, but the gates' wire (30 to 86 um)
+on the shared trunk nets made the trunk later for every group, so the
+balance moved every register later, n+2 gained only 21.5 and 41.0 ps, n+1
+lost 11.4 and 54.3 ps, and the hold repair needed 476 and 545 more buffers.
+Neither level goes into the flow. A branch of its own for the register-file
+gates, one buffer input on an upper trunk net, is the next trial, with a
+buffer for each engine on the read data.
+
 Own checks
 ----------
 

@@ -266,11 +266,12 @@ These stand in `signoff/pending` for the layout that this commit builds
   asked for 108 to 132 ps earlier, and the write paths have 332 to 479 ps);
   and each read-data pin drives 33 loads in three engines without a buffer
   (141.8 ps to the first gate's output). The upper end is the lane load
-  stage (m+5, +361.4 ps, all RVT). The next step is an earlier branch of the
-  trunk for the register-file gates alone (hanging them one level higher on
-  the shared trunk added a level for every register in a trial, design
-  review W1), and a buffer for each engine on the read data
-  (runs/r16_final_vt4.rst).
+  stage (m+5, +361.4 ps, all RVT). Hanging the register-file gates one or two
+  levels higher on the shared trunk, tried at the tree stage on r16's
+  placement, raised n+2 by 21.5 and 41.0 ps but made the trunk later for
+  every group and needed 476 and 545 more hold buffers, so it stays out of
+  the flow. The next step is a branch of its own for those gates and a
+  buffer for each engine on the read data (runs/r16_final_vt4.rst).
 - Figures worse than release 1.1 with their limits met: IR drop 2.52%
   against 1.61% (limit 3%), worst at the kernel 0 register file, which this
   floorplan moved to a quarter of the core's width, where one pair of the
