@@ -98,6 +98,10 @@ its routed result, and the swap stage keeps 25 ps of setup and raises the low
 stages to 245 ps. Its one RTL change registers the rate tables' one-hot
 entry selects in the ring node, loaded at the same edge as the address, so
 the function and the interface are release 1.1's (RTL freeze, below).
+Since release 1.2, main adds only a trial option to the clock tree, off by
+default; with it off, the tree stage on r16's placement reproduced r16's
+tree-stage figures (runs/r16_final_vt4.rst), and the clock-slew self-test's
+broken copy covers the new tree.
 
 **Release 1.1** is run r14. `make signoff` ran in a clean clone of commit
 32c9f48, which was brought forward before each stage that changed: the clock
