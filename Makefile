@@ -85,7 +85,7 @@ floorplan: synth
 	  mv $(build)/floorplan.pending $(build)/floorplan.stamp; }
 
 # power grid
-pdn_inputs := $(build)/floorplan.stamp $(CURDIR)/flow/pdn.tcl \
+pdn_inputs := $(build)/floorplan.stamp $(CURDIR)/flow/pdn.tcl $(CURDIR)/flow/macro_straps.tcl \
 	--config $(config):design,libraries,floorplan
 
 pdn: floorplan
@@ -96,6 +96,7 @@ pdn: floorplan
 	  cp $(build)/floorplan.odb $(results)/2_3_floorplan_tapcell.odb && \
 	  cp $(build)/floorplan.sdc $(results)/2_1_floorplan.sdc && \
 	  $(orfs) do-2_4_floorplan_pdn && \
+	  $(call openroad_script,macro_straps) && \
 	  cp $(results)/2_4_floorplan_pdn.odb $(build)/pdn.odb && \
 	  mv $(build)/pdn.pending $(build)/pdn.stamp; }
 
@@ -163,6 +164,7 @@ dplace: place
 cts_inputs := $(build)/dplace.stamp $(constraints) $(CURDIR)/flow/cts_pre.tcl \
 	$(CURDIR)/flow/cts_post.tcl $(CURDIR)/flow/clock_split.tcl $(CURDIR)/flow/clock_balance.tcl \
 	$(CURDIR)/flow/clock_macros.tcl $(CURDIR)/flow/clock_tree.tcl $(CURDIR)/flow/reload_sdc.tcl \
+	$(CURDIR)/flow/rdata_buffer.tcl \
 	--config $(config):design,libraries,cts
 
 cts: dplace

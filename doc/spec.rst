@@ -1035,6 +1035,77 @@ at one end, and a short segment wire to the lanes at the other. Closing the
 target needs the reference read placed beside the SRAM pin edges, which the
 placer's regions do not support beside the SRAM row's channel blockages.
 
+Engine accumulate stage after release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 (run r16) lifted the read data stage to +356.2 ps, and the
+engine accumulate stage (n+2) became the low end at +190.5 ps, against the
+lane load stage's +361.4 ps at the top (spread 170.9 ps). Its worst path
+starts at a register file's read-data pin, which drives 33 loads in three
+engines on one net (39.7 fF): 110.0 ps of wire to the first gate's input at
+SS with sign-off parasitics, and the read clock 7.9 ps after the engines'
+capture clock. The plan for release 1.3 lifts n+2 at those two causes and
+leaves the rest of the stage table as it is.
+
+The figures of r16 that bound it, at SS (tree stage: placement parasitics
+before the swap; routed: the swap stage's own extraction before the swaps;
+sign-off: the final layout):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - path
+     - tree stage
+     - routed
+     - sign-off
+   * - n+2 engine accumulate
+     - +136.5
+     - +97.6
+     - +190.5
+   * - n+1 engine read
+     - +119.8
+     - +88.2
+     - +245.1
+   * - into the register files' read address and enable, kernels 0, 1, 2
+     - +172.0, +278.3, +295.8
+     -
+     -
+   * - into the register files' write pins, kernels 0, 1, 2
+     - +479.2, +416.7, +332.4
+     -
+     -
+
+The address, enable and write figures are those that ``clock_macros`` reads
+with the tree built and before the balance; the lowest of each register file
+sets how much earlier its read clock may come.
+
+1. The read data driven per engine (``flow/rdata_buffer.tcl``, in the tree
+   stage before the tree is built): each read-data net of a register file
+   gets one BUFx4f for each engine that it loads, at the centre of that
+   engine's loads, found by query. The register file's pin then drives three
+   buffer inputs (0.54 fF each) and the wire to them. Nothing is taken from
+   another path, and the tree is unchanged. Expected: 0 to 5 ps at the tree
+   stage, whose estimate takes the average layer's resistance over a Steiner
+   tree, and 25 ps or more with routed parasitics, where most of the 110.0 ps
+   is the 33 loads' capacitance at the far end of M2 and M3 wire.
+2. The read clock earlier: with the read data buffered, n+2 reaches the swap
+   stage's floor (245 ps) at sign-off if the read clock comes 10 to 30 ps
+   earlier than in r16, where the register files' clocks came 56 to 82 ps
+   before the registers' mean at the tree stage. The margins kept in the tree
+   stage's estimate: at least 100 ps into the read address and enable (as
+   ``clock_macros`` keeps), which allows kernel 0's read clock 72 ps and the
+   others more, at least 200 ps into the write pins, and n+1 no lower than
+   r16's +119.8 ps. Hold at the write pins can only gain from an earlier
+   write clock; hold from the read data into the engines loses what the
+   read clock gains, against about 200 ps of margin at FF.
+3. The trunk unchanged for the registers: the register-file gates leave the
+   first trunk level for a branch of their own (Clock tree), so that no
+   trunk net that the registers' clocks pass through drives a gate's wire.
+
+The register files' supply (Power grid) is the third change of release 1.3;
+it moves no cell.
+
 Sizes
 -----
 

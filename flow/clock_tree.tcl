@@ -205,8 +205,9 @@ proc clock_tree {leaf mid driver trunk upper reach gate_cell region_span} {
   # drives. Above the first level a buffer takes at most upper loads and the
   # span doubles at each level. The clock wire's resistance (19 ohm/um on M5)
   # keeps a net of far loads within about 100 um of wire at the slew limit.
-  # The register-file gates hang on the first trunk level, so that the
-  # buffers' read clocks come about three levels early: their read data
+  # Without a branch (CLOCK_TB_BRANCH 0) the register-file gates hang on the
+  # first trunk level, so that the buffers' read clocks come about three
+  # levels early: their read data
   # starts the engine accumulate stage (n+2), which has no register after the
   # macro. On the second level they added a trunk level for every register in
   # a trial (group means 337.8 to 389.8 ps against 304.8 to 360.3 ps).
@@ -216,6 +217,15 @@ proc clock_tree {leaf mid driver trunk upper reach gate_cell region_span} {
   # changes no level's grouping (design review W1: run r16's buffer read
   # stage, whose read clock came 7.9 ps after the engines' capture clock).
   set tb_level [expr {[info exists ::env(CLOCK_TB_TRUNK_LEVEL)] ? $::env(CLOCK_TB_TRUNK_LEVEL) : 1}]
+  # CLOCK_TB_BRANCH above 0 (the flow: config.mk) gives the register-file
+  # gates a branch of their own, whose head's input is the only new load on
+  # the input net of the trunk level that it names (the top level's input
+  # comes from the root), so that no trunk net that the registers' clocks
+  # pass through drives a gate's wire (built below, after the trunk).
+  set tb_branch [expr {[info exists ::env(CLOCK_TB_BRANCH)] ? $::env(CLOCK_TB_BRANCH) : 0}]
+  if {$tb_branch > 0 && $tb_level > 1} {
+    utl::error FLW 942 "clock_tree: CLOCK_TB_BRANCH and CLOCK_TB_TRUNK_LEVEL exclude each other"
+  }
   if {$tb_level > 1} {
     set items $heads
   } else {
@@ -268,6 +278,87 @@ proc clock_tree {leaf mid driver trunk upper reach gate_cell region_span} {
     incr ::ct_repeaters
   }
   $iterm connect $root_net
+  if {$tb_branch > 0} {
+    # a level above the top one stands for the top one
+    if {$tb_branch > [llength $level_inputs]} {
+      puts "clock_tree: CLOCK_TB_BRANCH $tb_branch, the trunk has [llength $level_inputs] levels: the top one is taken"
+      set tb_branch [llength $level_inputs]
+    }
+    if {$tb_branch < 2} {
+      utl::error FLW 943 "clock_tree: CLOCK_TB_BRANCH $tb_branch, the trunk has [llength $level_inputs] levels"
+    }
+    # The trunk was grouped with the gates on its first level, as in the
+    # flow: grouped from the heads alone it took other groups and twice the
+    # repeaters on r16's placement, and every register came later. The gates
+    # now leave their first-level buffers, and a buffer left with no load
+    # goes.
+    foreach gate_item $buffer_gates {
+      set gate_iterm [lindex $gate_item 2]
+      set old_net [$gate_iterm getNet]
+      $gate_iterm disconnect
+      # a buffer (trunk or repeater) left without a load goes, and so on up
+      while {$old_net ne "NULL"} {
+        set driver ""
+        set loads 0
+        foreach other [$old_net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          } elseif {[$other isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads > 0 || $driver eq "" || ![string match clktree_* [$driver getName]]} {
+          break
+        }
+        set input [$driver findITerm A]
+        set up [$input getNet]
+        $input disconnect
+        puts "clock_tree: [$driver getName], left without a load by the register-file branch, removed"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old_net
+        set old_net $up
+      }
+    }
+    # The branch's head stands beside the buffer of the named trunk level
+    # nearest the gates' centre, on that buffer's input net, so that the
+    # trunk net gains a pin and no wire; the head drives the gates, with a
+    # repeater halfway to a gate beyond the reach. In a first trial the head
+    # stood at the gates' centre, 57 to 91 um from the trunk net, and the
+    # balance target rose from 412.1 to 421.4 and 456.2 ps on r16's placement.
+    lassign [ct_centre $buffer_gates] centre_x centre_y
+    set best ""
+    foreach buffer_item [lindex $level_inputs [expr {$tb_branch - 1}]] {
+      lassign $buffer_item buffer_x buffer_y buffer_iterm
+      set distance [expr {abs($buffer_x - $centre_x) + abs($buffer_y - $centre_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $buffer_iterm $buffer_x $buffer_y]
+      }
+    }
+    lassign $best distance buffer_iterm buffer_x buffer_y
+    set tap [$buffer_iterm getNet]
+    # the head's input is the pin that the trunk net gains; CLOCK_TB_BRANCH_CELL
+    # may name a smaller buffer than the trunk's
+    set head_cell [expr {[info exists ::env(CLOCK_TB_BRANCH_CELL)] && $::env(CLOCK_TB_BRANCH_CELL) ne "" ?
+                         $::env(CLOCK_TB_BRANCH_CELL) : $trunk_cell}]
+    set head [ct_buffer $head_cell tb_branch $buffer_x [expr {$buffer_y + round(1.08 * $::ct_dbu)}]]
+    [$head findITerm A] connect $tap
+    set head_net [[$head findITerm Y] getNet]
+    foreach gate_item $buffer_gates {
+      lassign $gate_item gate_x gate_y gate_iterm
+      set far [expr {(abs($gate_x - $buffer_x) + abs($gate_y - $buffer_y)) / double($::ct_dbu)}]
+      if {$far > $reach} {
+        set repeater [ct_buffer $trunk_cell tb_branch_repeat [expr {($buffer_x + $gate_x) / 2}] [expr {($buffer_y + $gate_y) / 2}]]
+        [$repeater findITerm A] connect $head_net
+        $gate_iterm connect [[$repeater findITerm Y] getNet]
+        incr ::ct_repeaters
+      } else {
+        $gate_iterm connect $head_net
+      }
+      puts [format "clock_tree: [[$gate_iterm getInst] getName] on the register-file branch, %.1f um from its head" $far]
+    }
+    puts [format "clock_tree: register-file branch on %s (trunk level %d input), head beside its buffer, %.1f um from the gates' centre" \
+      [$tap getName] $tb_branch [expr {$distance / double($::ct_dbu)}]]
+  }
   puts "clock_tree: [llength $heads] heads and [llength $buffer_gates] register-file gates, trunk buffers [join $counts { / }] by level,\
     $::ct_repeaters repeaters, $::ct_count buffers"
   global_connect

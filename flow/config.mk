@@ -48,6 +48,10 @@ export MACRO_HALO = 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+# least M5 straps of each supply over a macro's M4 supply pins, checked after
+# the grid is built (flow/macro_straps.tcl); run r16's kernel 0 register file
+# had one of each, where the supply drop's worst point sat
+export IFS_MACRO_STRAPS = 2
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -93,6 +97,14 @@ export CLOCK_TRUNK_PINS = 4
 export CLOCK_TRUNK_SPAN = 50
 export CLOCK_TRUNK_UPPER_PINS = 3
 export CLOCK_TRUNK_REACH = 55
+# The register-file gates take a branch of their own (flow/clock_tree.tcl):
+# a BUFx12 head beside the buffer of the top trunk level, on that level's
+# input net, and a repeater halfway to each gate beyond the reach. On run
+# r16's placement (trial t26g4) the read clocks came 210 to 228 ps at the
+# tree stage where the first trunk level gave 278 to 305 ps, and the engine
+# accumulate stage rose from +137.5 to about +181 ps in the estimate.
+export CLOCK_TB_BRANCH = 4
+export CLOCK_TB_BRANCH_CELL = BUFx12_ASAP7_75t_SL
 export CTS_ARGS = -sink_clustering_enable -distance_between_buffers 50 -buf_list BUFx12_ASAP7_75t_L -clk_nets ring_clk
 # Clock nets with a load over CLOCK_SPLIT_LIMIT (ps at SS, estimated) get
 # their loads grouped within CLOCK_SPLIT_EXTENT um (flow/clock_split.tcl), and
@@ -105,6 +117,11 @@ export CTS_ARGS = -sink_clustering_enable -distance_between_buffers 50 -buf_list
 export CLOCK_SPLIT_LIMIT = 50
 export CLOCK_SPLIT_EXTENT = 30
 export CLOCK_SPLIT_LEVELS = 2
+# Each register-file read-data bit drives three engines: in run r16 its wire
+# to the farthest took 110.0 ps at SS at sign-off (33 loads, 39.7 fF), the
+# low end of the stage spread. flow/rdata_buffer.tcl gives each engine's
+# loads a buffer of this cell before the tree is built.
+export RDATA_BUFFER_CELL = BUFx4f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -61,6 +61,14 @@ foreach inst [$block getInsts] {
 }
 puts "cts_pre: $moved macro clock gates moved beside their pins, $resized of them resized to ICGx8DC"
 
+# The register files' read data gets a buffer for each engine that it loads
+# (flow/rdata_buffer.tcl), before the tree so that the final legalization
+# places them. RDATA_BUFFER_CELL empty leaves the nets as placement made them.
+if {[info exists ::env(RDATA_BUFFER_CELL)] && $::env(RDATA_BUFFER_CELL) ne ""} {
+  source [file join [file dirname [info script]] rdata_buffer.tcl]
+  rdata_buffer $::env(RDATA_BUFFER_CELL) 2
+}
+
 # The root buffer stands beside the clk pin, so that the port drives a short
 # wire and the buffer drives the trunk down to the tree.
 estimate_parasitics -placement

@@ -20,7 +20,19 @@ add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 # likewise V8, whose default array breaks the stream-out check
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM and register-file supplies are M4 stripes, reached by the M5 straps
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeregfile_128x64} \
+# SRAM supplies are M4 stripes, reached by the core grid's M5 straps
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128} \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# A register file's M4 supply pins span 8.26 um, so the core grid's M5 pairs
+# at 5.4 um cross them once or twice by position: in run r16 the kernel 0
+# file had one pair, and the supply drop's worst point (2.52%) sat on it.
+# Each register file takes M5 straps of its own, two pairs 1.2 um and 6.6 um
+# from its edge (the core grid's straps stop at its halo), joined to its M4
+# pins and up to the M8 straps as the core grid's are.
+define_pdn_grid -name buffers -voltage_domains CORE -macro -cells {fakeregfile_128x64} \
+  -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid buffers -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_connect -grid buffers -layers {M4 M5}
+add_pdn_connect -grid buffers -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
