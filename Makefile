@@ -33,7 +33,7 @@ settings := --text "VERT_TAPS=$(VERT_TAPS)" --text "DONT_USE=$(dont_use)" --text
 rtl := $(sort $(wildcard $(RTL_DIR)/*.sv))
 constraints := $(sort $(wildcard $(CURDIR)/flow/constraints/*.sdc))
 
-.PHONY: all netlist synth floorplan pdn scan pins place dplace cts grt route swap eco final ci-place check-floorplan report \
+.PHONY: all netlist synth floorplan pdn scan pins place dplace cts grt route swap eco final ci-place check-floorplan report test-macro-straps \
 	test-check-floorplan clean-flow
 
 all: final
@@ -307,7 +307,18 @@ ci-place: place
 	$(call ci_mode,func)
 	$(call ci_mode,shift)
 	$(call write_def,$(build)/floorplan.odb,$(build)/floorplan.def)
-	$(MAKE) --no-print-directory check-floorplan test-check-floorplan
+	$(MAKE) --no-print-directory check-floorplan test-check-floorplan test-macro-straps
+
+# the strap check must reject the built grid when asked for three straps a
+# supply: every register file has two (flow/pdn.tcl)
+test-macro-straps:
+	@mkdir -p $(build)
+	@if MACRO_STRAPS_DB=$(build)/pdn.odb $(orfs) IFS_MACRO_STRAPS=3 run RUN_SCRIPT=$(CURDIR)/flow/macro_straps.tcl \
+	    RUN_LOG_NAME_STEM=test_macro_straps > $(build)/test-macro-straps.log 2>&1; then \
+	  echo "macro_straps.tcl passed a grid with two straps a supply against three"; exit 1; fi
+	@grep "FLW-0951" $(build)/test-macro-straps.log
+	@grep -c "regfile at x .*: 2 VDD and 2 VSS" $(build)/test-macro-straps.log | grep -qx 3 || \
+	  { echo "test-macro-straps: the register files were not read with two straps each"; exit 1; }
 
 check-floorplan:
 	python3 flow/check_floorplan.py --floorplan $(build)/floorplan.def \
