@@ -1106,6 +1106,16 @@ sets how much earlier its read clock may come.
 The register files' supply (Power grid) is the third change of release 1.3;
 it moves no cell.
 
+The trials (runs/r17t_trials_vt4.rst) measured the first two on r16's
+placement. The buffers alone left the tree stage as it was and gave n+2
++1.0 ps in the placement estimate and +24.5 ps in a global-route estimate.
+With the branch from the top trunk level's input (trial t26g4) the read
+clocks came at 210.2, 214.7 and 227.9 ps with the tree built, 68 to 90 ps
+earlier than r16's, more than the 10 to 30 ps asked for, within the margins:
++111.3 ps into kernel 0's enable, at least +264.2 ps into the write pins. n+2
+rose to +181.0 ps at the tree stage and n+1 stayed at +120.0 ps; the mean
+insertion rose by 4.6 ps (Clock tree).
+
 Sizes
 -----
 
@@ -1328,7 +1338,15 @@ Power grid
 Rails run on M1 and M2 at the row pitch. M5 straps at 5.4 um gather them into
 a mesh of M8 and M9 straps 1.6 um wide at 10.8 um, and the M9 straps are the
 block's supply pins. The SRAMs' M4 supply pins join the M5 straps through a
-macro grid. Signals use M2 to M7. Via arrays between M5 and M8 and between M8
+macro grid. A register file's M4 supply pins span 8.26 um, which the core
+grid's pairs at 5.4 um cross once or twice by position (run r16: once at the
+kernel 0 file, where the supply drop's worst point sat), so each register
+file is a macro grid of its own, with two M5 pairs 1.2 and 6.6 um from its
+edge, joined to its M4 pins and to the M8 straps; the core grid's M5 straps
+stop at its halo. ``flow/macro_straps.tcl`` stops the flow after the grid if
+any macro has fewer than two M5 straps of a supply over its M4 pins. The grid
+moves no cell: placement was identical with and without it
+(runs/r17t_trials_vt4.rst). Signals use M2 to M7. Via arrays between M5 and M8 and between M8
 and M9 have a cut pitch of 0.078 um and 0.114 um, which keeps the cuts at the
 deck's spacing. The stacks from M5 to M8 have six rows of cuts, so their M6
 pads are 444 nm tall (the deck allows 640) and the V6 pads enclose the end V7
@@ -1360,7 +1378,13 @@ the upper layers, and M5's 19 ohm/um bounds a clock net of far loads to about
      - the first level takes up to four gates, ungated heads or register-file
        gates within 50 um; each level above takes up to three within twice
        the span, until one buffer is left; a load over 55 um from its
-       buffer takes a repeater halfway
+       buffer takes a repeater halfway; the register-file gates then leave
+       the first level for a branch of their own
+   * - branch
+     - BUFx12, BUFx24
+     - a BUFx12 head beside the top trunk buffer, on its input net (below
+       the root's repeater), driving the three register-file gates, with a
+       BUFx24 repeater halfway to each gate over 55 um away
    * - gate
      - ICGx8DC
      - one copy of a register-group gate for each region of its registers
@@ -1380,10 +1404,24 @@ the upper layers, and M5's 19 ohm/um bounds a clock net of far loads to about
 Each level groups the pins below it by halving them along the longer side of
 their spread until a group meets its count and span, and puts a buffer at the
 group's centre. The SRAM gates hang at the middle level, so that an SRAM's
-clock pin comes about with the registers'. The register-file gates hang on
-the first trunk level, so that the buffers' read clocks come three levels
-early, which is the useful skew that their read stage (n+2) needs, since it
-has no register after the macro. Every macro gate drives only its macro's
+clock pin comes about with the registers'. The register-file gates are
+grouped into the first trunk level, so that the trunk is grouped as without
+them, and then move to a branch of their own, whose head's input is the one
+pin that the top trunk level's input net gains: no trunk net that the
+registers' clocks pass through drives a gate's wire, and the buffers' read
+clocks come early, which is the useful skew that their read stage (n+2)
+needs, since it has no register after the macro. Up to run r16 they stayed
+on the first trunk level, and their read clocks came 56 to 82 ps before the
+registers' mean at the tree stage. On r16's placement the branch brought
+them 131 to 143 ps before it (trial t26g4, runs/r17t_trials_vt4.rst): the
+engine accumulate stage rose from +136.5 to +181.0 ps at the tree stage, the
+engine read stage stayed at +120.0 ps, and the mean insertion rose by
+4.6 ps, because the first-level net that lost the kernel 2 gate took a split
+repeater to the configuration gate, whose group became the latest. The
+head's input is the only load that the branch adds to the trunk: a head at
+the gates' centre put 57 to 91 um of wire on the trunk net, and a head on
+the next level down loaded the top trunk net over the split limit, and
+either made every register 9 to 44 ps later. Every macro gate drives only its macro's
 clock pins and stands beside them as an ICGx8DC, the library's strongest gate
 with the same pins and function (the RTL names ICGx2).
 
