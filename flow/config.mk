@@ -34,6 +34,12 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 889
+# Without it the netlist depends on the checkout's path, through the source
+# attributes that the reader keeps: a clone at another path than run r16's
+# synthesized other net numbering in the lanes' adders and placed elsewhere.
+# With it, two checkouts at different paths gave the same netlist byte for
+# byte (runs/r17t_trials_vt4.rst).
+export SYNTH_REPEATABLE_BUILD = 1
 
 # floorplan
 # Outline from the frozen RTL's synthesized area (doc/spec.rst, floorplan):

@@ -91,7 +91,11 @@ That placement was not the floorplan's doing alone. Two findings:
   change below and one without, were identical cell for cell.
 
 So the placement, and with it the tree, is a draw that the flow does not pin;
-the tree stage of each run is judged on its own. The straps therefore moved
+the tree stage of each run is judged on its own. The platform's synthesis has
+a switch that drops the source attributes before the netlist is hashed and
+built (``SYNTH_REPEATABLE_BUILD``); with it, two checkouts of one commit at
+different paths synthesized the same netlist byte for byte. The flow sets it
+after run r17, whose netlist was built without it. The straps therefore moved
 into the grid (``flow/pdn.tcl``): each register file is a macro grid of its
 own with two M5 pairs 1.2 and 6.6 um from its edge, joined to its M4 pins
 (88 cuts a supply) and to the M8 straps (six and eight stacks), while the core
