@@ -695,9 +695,14 @@ meet the requirements.
        rests on the swap stage's raise for the difference. Run r16 (release
        1.2) measured it: the read clock arrives 7.9 ps after the engines'
        capture clock, the raise stopped the stage at +190.5 ps, and it sets
-       the low end of a 170.9 ps spread (runs/r16_final_vt4.rst).
-     - the stage table of run r16; the spread stays in the pending list
-     - open
+       the low end of a 170.9 ps spread (runs/r16_final_vt4.rst). Run r17
+       (release 1.3) gives the gates a branch of their own and buffers the
+       read data per engine: the read clocks come 113 to 123 ps before the
+       registers' mean at the tree stage, and the stage ends at +245.0 ps,
+       the swap stage's floor (seventh review, X1 to X4).
+     - the stage tables of runs r16 and r17; the spread, now from another
+       stage, stays in the pending list
+     - closed
    * - W2
      - low
      - Scan chains across copies of one gate.
@@ -755,4 +760,84 @@ meet the requirements.
      - The address wire grew by 63 um, not 60, and the write-data slack of
        over 200 ps holds with ideal clocks only (197.9 ps at the tree stage).
      - corrected
+     - closed
+
+Findings of the seventh review
+------------------------------
+
+The seventh review worked cases through the three layout changes planned for
+the engine accumulate stage and the register files' supply (specification,
+Stage budget, Clock tree and Power grid): the read data driven per engine,
+the register-file gates on a clock branch of their own, and the register
+files' own M5 straps. It read the tree stage of trial t26g4 on run r16's
+placement and of run r17 on its own, at SS for setup with placement
+parasitics, the routed stage of run r17 before the swaps with the swap
+stage's extraction, and run r17's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 32 16 8
+
+   * - id
+     - severity
+     - case
+     - result
+     - covered by
+     - status
+   * - X1
+     - medium
+     - n+2 against the paths into the register files, which an earlier read
+       clock shortens: read address, enable and write.
+     - On r16's placement (t26g4) the branch kept +111.3 ps into kernel 0's
+       enable and at least +264.2 ps into the write pins. On run r17's own
+       placement, with the tree built, the enable of kernel 0 kept only
+       +12.7 ps and of kernel 1 +68.1 ps, below the plan's 100 ps: the path
+       runs from the reset synchronizer's output through the placement's
+       reset buffers (slews up to 104 ps) to a BUFx2 that drives the
+       ICGx8DC's enable pin on 22.1 fF, where the gate's setup is 93.4 ps.
+       The branch has no guard for that margin; ``clock_macros`` only
+       reports it. In the sign-off parasitics at SS it reads +72.9 ps
+       (kernel 1: +103.8 ps) at SS in the sign-off parasitics.
+     - run r17's sign-off (setup met, +34.9 ps worst elsewhere); the
+       pending list (tb-enable)
+     - open
+   * - X2
+     - low
+     - n+1, whose registers share the engines' clock with n+2's capture.
+     - n+1 did not fall before the swaps: +120.0 ps at t26g4's tree stage
+       against +119.8 ps in r16, +154.7 ps at run r17's tree stage and
+       +139.4 ps routed (r16: +88.2 ps). At sign-off it ended at
+       +241.0 ps, 4.1 ps under r16's +245.1 ps, after reading +245.4 ps
+       in the swap session.
+     - the stage tables in runs/r17t_trials_vt4.rst and
+       runs/r17_final_vt4.rst; the pending list (engine-read)
+     - open
+   * - X3
+     - low
+     - Hold at the register files' pins, whose write clock moves with the
+       read clock.
+     - An earlier write clock adds hold margin at the write pins; the read
+       data leaves earlier too. In run r17's layout at FF with the
+       sign-off's parasitics the register files' input pins keep at least
+       +45.8 ps of hold (r16: +8.1 ps at a write-data pin), and the paths
+       from their read data into the engines +126.0 ps.
+     - run r17's sign-off hold at FF (+7.9 ps worst, at an input port)
+     - closed
+   * - X4
+     - low
+     - The read-data buffers against the nets that placement had already
+       buffered.
+     - ``rdata_buffer`` leaves a group of one load on the register file's
+       pin, which keeps a repair buffer of the placement stage there: in
+       run r17, 20 loads; the worst routed n+2 path before the swaps,
+       +174.5 ps, runs through such a BUFx2 with 13 loads.
+     - runs/r17_final_vt4.rst
+     - open
+   * - X5
+     - low
+     - The register files' straps.
+     - Two VDD and two VSS M5 straps over every register file's M4 pins,
+       checked after the grid; the check fails r16's grid. The placement
+       with the new grid was identical to the one without it.
+     - ``flow/macro_straps.tcl`` and ``make test-macro-straps``
      - closed

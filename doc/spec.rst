@@ -1462,6 +1462,17 @@ at a register file's repeater). The register files' read clocks arrived
 7.9 ps after the engines' capture clocks, so the buffer read stage ended at
 +190.5 ps, the low end of the stage spread (runs/r16_final_vt4.rst).
 
+Run r17 (release 1.3) built the tree with the register files' branch on its
+own placement. At the tree stage the balance brought every group to the
+decision gate's 402.2 ps, the mean insertion was 396.7 ps, the worst port
+register 43.4 ps from the mean, the levels 13 to 14, the register files'
+gates 113 to 123 ps before the mean, and the hold repair inserted 1,354
+buffers. In its sign-off the mean arrival at SS is 357.9 ps, the port skew
+34.6 ps, and no clock pin is over 60 ps at any corner (57.2 ps at SS, at
+kernel 2's register-file read clock pin, at the end of the branch). The
+engine accumulate stage ended at the swap stage's floor, +245.0 ps
+(runs/r17_final_vt4.rst).
+
 The SDC limits the slew on clock paths to 60 ps, and the tree is to meet it at
 SS. The tree builder leaves long unbuffered branches (in run r08, 35 pins at SS
 over the limit, most of them leaf-buffer inputs), so every clock net whose
@@ -1576,9 +1587,11 @@ Flow stages
    * - stage
      - work
    * - synth
-     - Yosys with LVT, RVT and SLVT cells, no adder map, hierarchy kept
+     - Yosys with LVT, RVT and SLVT cells, no adder map, hierarchy kept,
+       source attributes dropped (after run r17)
    * - floorplan, pdn
-     - the fixed outline, macros, taps, power grid
+     - the fixed outline, macros, taps, power grid with the register files'
+       own straps, and the strap check
    * - scan
      - every flip-flop swapped for its scan twin
    * - pins
@@ -1587,9 +1600,11 @@ Flow stages
    * - place, dplace
      - global placement at a target density of 0.70, repair and legalization
    * - cts
-     - gates beside their macros, a root buffer beside the ``clk`` pin, the
-       tree of ``clk`` by level with a copy of a gate for each region of its
-       registers, the tree builder's tree of ``ring_clk``, the macros' read
+     - gates beside their macros, a buffer for each engine on the register
+       files' read data, a root buffer beside the ``clk`` pin, the tree of
+       ``clk`` by level with a copy of a gate for each region of its
+       registers and the register-file gates on a branch of their own, the
+       tree builder's tree of ``ring_clk``, the macros' read
        clocks earlier, far clock loads split, the groups balanced, repair
        against the tree
    * - grt

@@ -405,7 +405,9 @@ enable copies, drew the same set with the same verdicts: 27 of 30 and 16 of
 run r16 (release 1.2), with the rate tables' entry selects registered in
 the ring node, drew the same set again, two of them at line numbers that the
 change moved (``ifs_ring_node.sv`` 262, ``ifs_decision.sv`` 370), with the
-same verdicts and coverage. Each survivor was
+same verdicts and coverage. The sign-off of run r17 (release 1.3, the same
+RTL) drew the same set with the same verdicts and coverage; the first bench
+run to catch a mutant differed for eleven of them. Each survivor was
 also built as an edited copy of the RTL and run in every bench run, and the
 copies agree with the sign-off's verdicts except where noted.
 

@@ -23,3 +23,5 @@ r14,final,4,87212,12208,6.0,0.0,2.1,0,0,window-edge fix; source copy beside each
 r15p,detailed placement,4,83739,,,,,,,SRAMs flipped so their read-data pins face the core; buffers at quarters of the core; rate selects registered; m+3 +333.8 ps at placement (r14 +182.6); tree trials ct0 to ct6 (runs/r15_place_vt4.rst); the full run of f4eb774 not recorded here
 r15t,final,4,,12399,29.4,0.0,-2.8,0,0,the floorplan and margins of f4eb774 with run r14's tree; SIGNOFF FAIL on hold (-2.8 ps at FF at a register file's mask pins after the ECO) and on rebuilt and record (release 1.1's views); setup +29.4 ps; stage spread 142.0 ps in the swap session; wire length 532430 um (r14 622510); not a release
 r16,final,4,86348,12251,45.3,0.0,8.0,0,0,release 1.2: one uninterrupted make signoff of e66dad6 at 8 threads; SRAMs flipped; clk tree built by level with gate copies; SIGNOFF PASS on --record and --release; stage spread 170.9 ps (n+2 +190.5 to m+5 +361.4); port skew 28.9 ps; clock slew met at every corner (54.0 ps SS); IR 2.52%; wire 526994 um
+r17t,tree stage,4,,,,,,,,trials on r16's placement: read-data buffers per engine (n+2 +110.1 to +134.6 ps at a global-route estimate); register-file clock branch in seven forms (t26g4 taken: n+2 +136.5 to +181.0 ps at the tree stage; n+1 +120.0); strap fit by floorplan dropped for straps in the grid; synthesis found to depend on the checkout path
+r17,final,4,86928,12310,34.9,0.0,7.9,0,0,release 1.3: one uninterrupted make signoff of 5685b5c at 8 threads; read-data buffers per engine; register-file clock branch; register-file straps in the grid; SIGNOFF PASS on --record and --release; n+2 +190.5 to +245.0 ps but stage spread 189.3 ps (n+10 +191.1 to m+5 +380.4); port skew 34.6 ps; clock slew 57.2 ps SS; IR 1.93%; wire 532975 um
