@@ -1421,7 +1421,12 @@ repeater to the configuration gate, whose group became the latest. The
 head's input is the only load that the branch adds to the trunk: a head at
 the gates' centre put 57 to 91 um of wire on the trunk net, and a head on
 the next level down loaded the top trunk net over the split limit, and
-either made every register 9 to 44 ps later. Every macro gate drives only its macro's
+either made every register 9 to 44 ps later. The head stands about 88 um
+from the gates' centre and 78 to 152 um from the gates (r17: 87.5 to
+148.7 um); the split upsizes it and adds a BUFx12 where its nets read over
+50 ps, and the read clocks are expected at about 210 to 230 ps at SS with
+the tree built in the estimate (t26g4: 210.2 to 227.9 ps; r17: 213.8 to
+226.7 ps). Every macro gate drives only its macro's
 clock pins and stands beside them as an ICGx8DC, the library's strongest gate
 with the same pins and function (the RTL names ICGx2).
 
