@@ -104,9 +104,10 @@ Since release 1.3, main sets the platform's repeatable-build switch for
 synthesis (`SYNTH_REPEATABLE_BUILD`): without it the netlist depends on the
 checkout's path, and a clone at another path than r16's synthesized other
 nets and placed elsewhere; with it, two checkouts at different paths gave
-the same netlist. Run r17 was built without it, so its layout is rebuilt
-exactly only from commit 5685b5c, and even then global placement was seen
-to differ between sessions (runs/r17t_trials_vt4.rst).
+the same netlist. Run r17 was built without it, so its netlist comes again
+only from commit 5685b5c at its clone's path, and even then global
+placement was seen to differ between sessions (runs/r17t_trials_vt4.rst).
+Main also runs the strap check's self-test in `make ci-place`.
 
 **Release 1.2** is run r16. `make signoff` ran once, uninterrupted, in a
 clean clone of commit e66dad6 at the Makefile's default of eight threads, and
