@@ -1116,6 +1116,180 @@ earlier than r16's, more than the 10 to 30 ps asked for, within the margins:
 rose to +181.0 ps at the tree stage and n+1 stayed at +120.0 ps; the mean
 insertion rose by 4.6 ps (Clock tree).
 
+Clock schedule for release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 (run r17) ended with a spread of 189.3 ps between the residual
+stage (n+10, +191.1 ps, every cell SLVT) and the lane load stage (m+5,
++380.4 ps, every cell RVT after the recovery). Neither end can be moved by
+the swap stage, and both lie on a register boundary whose other side has
+slack to spare. Release 1.4 moves the clocks of those boundary registers
+(Clock tree, Clock schedule) and leaves the logic as it is.
+
+The plan was made on the placement that the release commit builds, since
+synthesis is now repeatable at any checkout path (trial p0: the tree stage
+of main's own placement without a schedule, read at SS in the placement
+estimate). Its stage table beside run r17's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - stage
+     - r17 tree stage
+     - r17 sign-off
+     - p0 tree stage
+   * - m+1 read address
+     - +351.9
+     - +282.9
+     - +301.9
+   * - m+3 read data
+     - +311.0
+     - +321.6
+     - +271.2
+   * - m+4 segment
+     - +364.7
+     - +330.5
+     - +361.1
+   * - m+5 lane load
+     - +416.8
+     - +380.4
+     - +408.6
+   * - m+6 lane tree
+     - +213.6
+     - +245.0
+     - +210.1
+   * - m+7 lane write
+     - +308.6
+     - +270.8
+     - +308.1
+   * - n+1 engine read
+     - +154.7
+     - +241.0
+     - +120.9
+   * - n+2 engine accumulate
+     - +168.7
+     - +245.0
+     - +161.3
+   * - n+10 engine residual
+     - +200.9
+     - +191.1
+     - +169.9
+
+From the tree stage to sign-off, r17's stages moved in three ways. The swap
+stage raised m+6, n+1 and n+2 to its floor (n+1 by 86.3 ps, the largest
+raise). The recovery lowered the stages whose cells could go slower, and
+left m+4 and m+5 about 35 ps under their tree-stage figures once their cells
+were RVT. The residual stage, all SLVT, lost 9.8 ps, and the read data
+stage, which starts at the SRAMs, gained 10.6 ps. The sign-off spread is
+predicted from a tree-stage table by the same rules: the top is the highest
+of m+1, m+4, m+5 and m+7 less 35 ps, n+10 loses 10 ps and m+3 gains 10 ps,
+and m+6, n+1 and n+2 reach the floor if it lies within 90 ps of their
+tree-stage figure. The swap stage sets its floor 110 ps under the top that
+it measures (Flow stages), so the predicted spread is the top less the lower
+of the floor and n+10, and a trial is routed only when it is at most 110 ps
+(the 120 ps limit less a margin of 10 ps for the ECO's routing) with every
+raise within reach. For p0 it is 213.7 ps (m+5 +373.6 against n+10
++159.9), and n+1 would need a raise of 142.7 ps.
+
+Each register group on a boundary has a stage that ends at it and paths
+that start from it. In p0, at SS (setup) and FF (hold, after the tree
+stage's repair):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 18 18 22 14
+
+   * - registers
+     - count
+     - setup into them
+     - setup out of them
+     - worst hold in, out at FF
+     - offset
+   * - ``pair_offset`` (m+3)
+     - 55
+     - +545.5 (m+3)
+     - +361.1 (m+4)
+     - +27.2, +19.3 (own loop)
+     - +40 ps
+   * - ``seg_pixels`` (m+4)
+     - 88
+     - +361.1 (m+4)
+     - +408.6 (m+5)
+     - +35.1, +11.2
+     - none
+   * - lane ``digits`` (m+5)
+     - 429
+     - +408.6 (m+5)
+     - +210.1 (m+6)
+     - +14.8 (own loop), +12.6
+     - -70 ps
+   * - lane ``taps`` (m+5)
+     - 216
+     - +505.0 (m+5)
+     - +234.8 (m+6)
+     - +35.6, +13.8
+     - none
+   * - ``level[5].operand`` (m+6)
+     - 324
+     - +210.1 (m+6)
+     - +308.1 (m+7)
+     - +44.2, +10.3
+     - none
+   * - ``lane_tree[j].accum_*`` (n+2)
+     - 1476
+     - +161.3 (n+2)
+     - +169.9 (n+10)
+     - +29.0, +10.3
+     - none
+   * - ``res_row`` (n+10)
+     - 324
+     - +169.9 (n+10)
+     - +114.3 (SATD transform)
+     - +23.1, +10.0
+     - +45 ps
+
+Offsets count from the balance target at SS, positive for a later clock.
+With them the stages become, at the tree stage, m+4 +321.1 ps (its worst
+path starts at ``pair_offset``; from ``pair_q`` it keeps +423.3), m+5
++338.6, m+6 +234.8 (now from ``taps``), n+10 +214.9, and the rest as in p0.
+The predicted top is m+5 at +303.6 ps, the floor +193.6 ps, n+10 +204.9 ps,
+so the predicted spread is 110.0 ps, with raises of 72.7 ps (n+1) and
+32.3 ps (n+2). ``taps`` keeps its clock, because its paths into the engines'
+``booth_two`` (+13.8 ps of hold at FF) end on n+1, whose hold buffers would
+lengthen the lowest stage. ``seg_pixels`` keeps its clock, since m+4 and m+5
+would trade the same slack.
+
+The offsets are paid for as follows, and each payer keeps a stated margin:
+
+* ``res_row`` later: the path into the SATD transform keeps +69.3 ps at the
+  tree stage, above the swap stage's setup margin (25 ps), which can raise it.
+  Hold into ``res_row`` from ``accum_done`` (+23.1 ps at FF) loses about
+  31 ps at FF and is repaired by the tree stage.
+* ``digits`` earlier: hold from ``digits`` into ``level[5].operand`` loses
+  about 49 ps at FF; the repair's buffers land on m+6 endpoints, which keep
+  +280.1 ps from ``digits`` and +234.8 ps from ``taps`` before the raise.
+* ``pair_offset`` later: its inbound paths keep +505 ps; hold into it from
+  ``read_valid`` loses about 28 ps at FF.
+* The gates of the earlier group: a copy of the front-end gate clocked two
+  trunk levels higher takes about 90 ps off its enable path, which kept
+  +195.5 ps in p0; every clock gate's enable must keep at least the tree
+  stage's minimum (CLOCK_GATE_ENABLE_MIN).
+* Scan: in shift mode a chain hop between a scheduled and an unscheduled
+  register sees the offset as skew; the flow repairs shift-mode hold with
+  the scan enable left free, and sign-off times both modes.
+* Hold at FF in general: the tree stage's repair count is judged beside p0's
+  2,353 buffers and r17's 1,354.
+
+Fixed, with the reason: the port registers (port skew, limit 44.45 ps), the
+SRAMs' and register files' clock pins (the macros' own read stages and the
+register files' branch), the ring clock's registers (another clock), and
+the register-file gates. The mean insertion may rise by at most the largest
+later offset (45 ps), and every clock pin must stay under 60 ps.
+
+A second schedule is judged only if the first misses the prediction, and it
+is planned from the first one's tables.
+
 Sizes
 -----
 
@@ -1581,6 +1755,30 @@ ungated registers on each net that also drives gates or macros. Each BUFx4
 adds 28 to 30 ps at SS, and a shortfall of up to 15 ps is left. Only delay is
 added, so the mean arrival rises toward the latest group's and the port
 registers, which lie in every group, move toward the mean.
+
+Clock schedule
+~~~~~~~~~~~~~~
+
+Some filter-stage registers are clocked off the balance target on purpose
+(Stage budget, Clock schedule for release 1.4). CLOCK_SCHEDULE names them
+by stage and register name as the stage table does, each with an offset in
+ps at SS, and ``flow/clock_schedule.tcl`` finds them by query once the tree
+is built, ahead of the split:
+
+* A later group leaves each leaf net that it shares with other registers
+  for a BUFx12 leaf of its own on the same net above.
+* An earlier group leaves its clock gate for a copy of that gate on the same
+  enable and test enable, one copy for each gate copy that it sat below.
+  The copy's clock input hangs CLOCK_SCHEDULE_HOIST trunk levels above the
+  gate's, and the copy gets leaf, middle and driver levels of its own as a
+  gate does. Tree buffers left without a load are removed.
+
+The balance then treats each scheduled group as a group of its own, whose
+target is the balance target plus its offset, after the gates' groups have
+been balanced (their delay reaches the scheduled registers below them too).
+A group is brought to its target by delay alone, so an earlier group must
+start ahead of its target, which the trunk levels give (about 45 ps each at
+SS). The balance reports every group's final offset.
 
 Flow stages
 -----------

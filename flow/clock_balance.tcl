@@ -44,6 +44,10 @@ proc cb_means {} {
       continue
     }
     set group [cb_group $iterm]
+    set name [[$iterm getInst] getName]
+    if {[dict exists $::sched_groups $name]} {
+      set group [dict get $::sched_groups $name]
+    }
     set arrival [get_property $pin arrival_max_rise]
     if {$group ne "" && $arrival ne ""} {
       dict lappend arrivals $group $arrival
@@ -74,9 +78,17 @@ proc cb_output {inst} {
   return "NULL"
 }
 
-# a tree buffer below which there are ungated registers only
-proc cb_pure {inst} {
-  set name [$inst getName]
+# a register's group for the heads below: its schedule group, or free
+proc cb_key {inst} {
+  if {[dict exists $::sched_groups [$inst getName]]} {
+    return [dict get $::sched_groups [$inst getName]]
+  }
+  return free
+}
+
+# a tree buffer below which there are registers of the group only
+proc cb_pure {inst key} {
+  set name [$inst getName],$key
   if {[dict exists $::cb_pure_cache $name]} {
     return [dict get $::cb_pure_cache $name]
   }
@@ -87,7 +99,7 @@ proc cb_pure {inst} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set load [$iterm getInst]
-      if {![cb_register $load] && ![cb_pure $load]} {
+      if {[cb_register $load] ? [cb_key $load] ne $key : ![cb_pure $load $key]} {
         set pure 0
         break
       }
@@ -97,24 +109,32 @@ proc cb_pure {inst} {
   return $pure
 }
 
-# The places where a delay reaches every ungated register and nothing else:
-# the input of each highest pure tree buffer, and the ungated registers on a
-# net that also drives gates or macros, taken together.
-proc cb_free_heads {net} {
+# The places where a delay reaches every register of a group and nothing
+# else: the input of each highest pure tree buffer, and the group's registers
+# on a net that also drives others, taken together. The ungated group stops
+# at the clock gates; a schedule group is followed through them.
+proc cb_heads {net key} {
   set heads {}
   set registers {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set load [$iterm getInst]
+    set master [[$load getMaster] getName]
     set pin [get_pins [$load getName]/[[$iterm getMTerm] getName]]
     if {[cb_register $load]} {
-      lappend registers $pin
-    } elseif {![regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+      if {[cb_key $load] eq $key} {
+        lappend registers $pin
+      }
+    } elseif {[string match ICG* $master]} {
+      if {$key ne "free"} {
+        lappend heads {*}[cb_heads [[$load findITerm GCLK] getNet] $key]
+      }
+    } elseif {![regexp {^(BUF|INV)} $master]} {
       continue
-    } elseif {[cb_pure $load]} {
+    } elseif {[cb_pure $load $key]} {
       lappend heads [list $pin]
     } elseif {[cb_output $load] ne "NULL"} {
-      lappend heads {*}[cb_free_heads [cb_output $load]]
+      lappend heads {*}[cb_heads [cb_output $load] $key]
     }
   }
   if {[llength $registers]} {
@@ -150,46 +170,82 @@ proc clock_balance {cell tolerance max_buffers} {
   dict for {group entry} $means {
     lassign $entry count mean
     puts [format "clock_balance: %s %d registers, mean arrival %.1f ps" $group $count $mean]
-    if {$count >= 20 && ($target eq "" || $mean > $target)} {
+    if {$count >= 20 && ![dict exists $::sched_offsets $group] && ($target eq "" || $mean > $target)} {
       set target $mean
       set latest $group
     }
   }
   puts [format "clock_balance: target %.1f ps, the mean of %s" $target $latest]
 
-  set ::cb_pure_cache {}
+  # the gates' groups first, since their delay reaches the scheduled
+  # registers below them too
   set port_net [[[ord::get_db_block] findBTerm clk] getNet]
-  dict for {group entry} $means {
-    lassign $entry count mean
-    if {$count < 20 || $target - $mean <= $tolerance} {
-      continue
+  foreach pass {groups schedule} {
+    if {$pass eq "schedule"} {
+      set means [cb_means]
     }
-    if {$group eq "free"} {
-      set heads [cb_free_heads $port_net]
-    } else {
-      set heads [list [list [get_pins $group/CLK]]]
+    set ::cb_pure_cache {}
+    dict for {group entry} $means {
+      lassign $entry count mean
+      set scheduled [dict exists $::sched_offsets $group]
+      if {$scheduled != ($pass eq "schedule")} {
+        continue
+      }
+      set goal [expr {$scheduled ? $target + [dict get $::sched_offsets $group] : $target}]
+      if {$scheduled && $mean - $goal > $tolerance} {
+        puts [format "clock_balance: %s at %.1f ps, %.1f ps after its target %.1f ps" $group $mean \
+          [expr {$mean - $goal}] $goal]
+      }
+      if {$count < 20 || $goal - $mean <= $tolerance} {
+        continue
+      }
+      balance_group $group $mean $goal $cell $max_buffers $port_net
     }
+  }
+  if {[dict size $::sched_offsets]} {
+    dict for {group entry} [cb_means] {
+      if {[dict exists $::sched_offsets $group]} {
+        lassign $entry count mean
+        puts [format "clock_schedule: %s %d registers at %.1f ps, %+.1f ps from the target %.1f ps" \
+          $group $count $mean [expr {$mean - $target}] $target]
+      }
+    }
+  }
+}
 
-    # one buffer gives the step, the rest follow from it
+proc balance_group {group mean target cell max_buffers port_net} {
+  if {[dict exists $::sched_offsets $group] || $group eq "free"} {
+    set heads [cb_heads $port_net $group]
+  } else {
+    set heads [list [list [get_pins $group/CLK]]]
+  }
+  if {![llength $heads]} {
+    utl::error FLW 966 "clock_balance: no place found for a delay to $group"
+  }
+
+  # one buffer gives the step, the rest follow from it
+  foreach pins $heads {
+    cb_insert $pins $cell
+  }
+  estimate_parasitics -placement
+  set after [lindex [dict get [cb_means] $group] 1]
+  set step [expr {$after - $mean}]
+  set more 0
+  if {$step > 1.0} {
+    set more [expr {max(0, min($max_buffers - 1, int(round(($target - $after) / $step))))}]
+  }
+  for {set index 0} {$index < $more} {incr index} {
     foreach pins $heads {
       cb_insert $pins $cell
     }
-    estimate_parasitics -placement
-    set after [lindex [dict get [cb_means] $group] 1]
-    set step [expr {$after - $mean}]
-    set more 0
-    if {$step > 1.0} {
-      set more [expr {max(0, min($max_buffers - 1, int(round(($target - $after) / $step))))}]
-    }
-    for {set index 0} {$index < $more} {incr index} {
-      foreach pins $heads {
-        cb_insert $pins $cell
-      }
-    }
-    estimate_parasitics -placement
-    set final [lindex [dict get [cb_means] $group] 1]
-    puts [format "clock_balance: %s from %.1f to %.1f ps against %.1f ps, %d buffers at %d places" \
-      $group $mean $final $target [expr {($more + 1) * [llength $heads]}] [llength $heads]]
   }
+  estimate_parasitics -placement
+  set final [lindex [dict get [cb_means] $group] 1]
+  puts [format "clock_balance: %s from %.1f to %.1f ps against %.1f ps, %d buffers at %d places" \
+    $group $mean $final $target [expr {($more + 1) * [llength $heads]}] [llength $heads]]
 }
 set ::cb_count 0
+if {![info exists ::sched_groups]} {
+  set ::sched_groups {}
+  set ::sched_offsets {}
+}

@@ -123,6 +123,14 @@ export CTS_ARGS = -sink_clustering_enable -distance_between_buffers 50 -buf_list
 export CLOCK_SPLIT_LIMIT = 50
 export CLOCK_SPLIT_EXTENT = 30
 export CLOCK_SPLIT_LEVELS = 2
+# least setup slack at a clock gate's enable at SS at the end of the tree
+# stage (flow/gate_enable.tcl), in ps
+export CLOCK_GATE_ENABLE_MIN = 50
+# Clock offsets of filter-stage registers from the balance target, in ps at
+# SS (flow/clock_schedule.tcl): STAGE:NAME:OFFSET, an earlier group below
+# copies of its gates CLOCK_SCHEDULE_HOIST trunk levels higher.
+export CLOCK_SCHEDULE ?= m+3:pair_offset:40 m+5:digits:-70 n+10:res_row:45
+export CLOCK_SCHEDULE_HOIST ?= 2
 # Each register-file read-data bit drives three engines: in run r16 its wire
 # to the farthest took 110.0 ps at SS at sign-off (33 loads, 39.7 fF), the
 # low end of the stage spread. flow/rdata_buffer.tcl gives each engine's
@@ -166,19 +174,18 @@ export SWAP_HOLD_MARGIN = 8
 export SWAP_PORT_SKEW = 34
 export SWAP_SLEW_LIMIT = 320
 export SWAP_SLEW_FRACTION = 0.95
-# Filter-stage paths under SWAP_STAGE_FLOOR get faster cells, and data cells
-# whose every path keeps SWAP_RECOVERY_FLOOR go slower for leakage. The floor
-# is the lower end of the stage budget's window (doc/spec.rst, Stage budget).
-# The recovery floor sets the upper end: in run r13's first swap pass the
-# recovery at 250 ps left m+1 at +259.8 ps and m+4 at +252.0 ps, while the
-# residual stage kept +129.6 ps with every cell at SLVT (spread 130.2 ps in
-# the session). At 225 ps the upper end comes within about 110 ps of it, and
-# the recovery stays above the raise floor. In run r15, with the lanes beside
-# the reference read, the lane load stage kept +356.9 ps after the recovery
-# with every cell at RVT, and the raise held the lowest stages at 215 ps
-# (spread 142.0 ps in the session); the floors rise by 30 ps so that the low
-# end meets it within 120 ps.
-export SWAP_STAGE_FLOOR = 245
+# Filter-stage paths under the raise floor get faster cells, and data cells
+# whose every path keeps the recovery threshold go slower for leakage. Both
+# follow the top of the stage table (doc/spec.rst, Stage budget). A probe
+# recovery at SWAP_RECOVERY_FLOOR, undone afterwards, finds how low the upper
+# stages go; the floor is that top less SWAP_SPREAD_LIMIT (the specification's
+# spread) plus SWAP_SPREAD_MARGIN, and the recovery runs SWAP_RECOVERY_GAP
+# above the floor. The fixed floors of 245 and 255 ps before release 1.4 left
+# the lane load stage at +380.4 ps after the recovery, all RVT, over a window
+# that started at 245 ps (run r17).
+export SWAP_SPREAD_LIMIT = 120
+export SWAP_SPREAD_MARGIN = 10
+export SWAP_RECOVERY_GAP = 10
 export SWAP_RECOVERY_FLOOR = 255
 
 # eco

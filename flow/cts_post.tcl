@@ -7,6 +7,14 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_macros.tcl]
 clock_macros 250 100
 
+# the clock schedule across the filter stages' boundaries, ahead of the
+# split so that the split mends the new leaf buffers' nets
+if {$::env(CLOCK_SCHEDULE) ne ""} {
+  source [file join [file dirname [info script]] clock_schedule.tcl]
+  clock_schedule
+  estimate_parasitics -placement
+}
+
 # The tree builder leaves far leaf buffers on one long branch, whose inputs
 # broke the 60 ps clock-path limit (35 pins at SS in run r08). Split them
 # before the repair, so that hold is repaired against the final tree.

@@ -647,8 +647,6 @@ proc report_leakage {label} {
   puts "swap: $label leakage [join $parts {, }]"
 }
 
-set stage_floor $::env(SWAP_STAGE_FLOOR)
-set recovery_floor $::env(SWAP_RECOVERY_FLOOR)
 # The synchronized resets reach every stage as one buffered tree and belong
 # to none, as in the spread check.
 set filter_starts {}
@@ -681,7 +679,70 @@ mend_slew $slew_target
 report_state "after port skew and slew"
 mend_setup $setup_margin $hold_margin
 mend_hold $hold_margin $setup_margin
-report_stages "after setup and hold" $filter_ends
+set mended [report_stages "after setup and hold" $filter_ends]
+
+# The raise floor follows the top of the stage table as the recovery leaves
+# it, so that the window ends within the spread limit. A probe recovery finds
+# that top and is undone. A probe at a lower threshold than the recovery's
+# own could read the top too low, so the probe runs again at the threshold
+# that it gave until the threshold no longer rises.
+proc flavour_masters {} {
+  set masters {}
+  foreach cell [get_cells -hierarchical *] {
+    if {[flavor_of [master_of $cell]] ne ""} {
+      dict set masters [get_full_name $cell] [list $cell [master_of $cell]]
+    }
+  }
+  return $masters
+}
+
+proc restore_masters {masters} {
+  set count 0
+  dict for {name item} $masters {
+    lassign $item cell master
+    if {[master_of $cell] ne $master} {
+      swap $cell $master
+      incr count
+    }
+  }
+  return $count
+}
+
+proc recovery_limits {table floor} {
+  set limits {}
+  dict for {stage slack} $table {
+    dict set limits $stage [expr {min($slack, $floor) - 0.1}]
+  }
+  return $limits
+}
+
+set spread_limit $::env(SWAP_SPREAD_LIMIT)
+set spread_margin $::env(SWAP_SPREAD_MARGIN)
+set recovery_gap $::env(SWAP_RECOVERY_GAP)
+set recovery_floor $::env(SWAP_RECOVERY_FLOOR)
+set saved [flavour_masters]
+set saved_swaps $swaps
+for {set probe 1} {$probe <= 3} {incr probe} {
+  set limits [recovery_limits $mended $recovery_floor]
+  recover_power $recovery_floor $slew_target $limits
+  recover_power $recovery_floor $slew_target $limits
+  set probed [report_stages "probe $probe at [ps $recovery_floor]" $filter_ends]
+  puts "swap: probe $probe put back [restore_masters $saved] cells"
+  set top [tcl::mathfunc::max {*}[dict values $probed]]
+  set stage_floor [expr {$top - $spread_limit + $spread_margin}]
+  set next [expr {$stage_floor + $recovery_gap}]
+  puts "swap: probe $probe top [ps $top] ps, raise floor [ps $stage_floor] ps, recovery threshold [ps $next] ps"
+  if {$next <= $recovery_floor + 0.5} {
+    break
+  }
+  set recovery_floor $next
+}
+set swaps $saved_swaps
+set recovery_floor [expr {$stage_floor + $recovery_gap}]
+set channel [open $::env(RESULTS_DIR)/5_2_swap_floor.txt w]
+puts $channel [format %.1f $stage_floor]
+close $channel
+
 mend_setup $stage_floor $hold_margin $all_filter_ends stage
 set raised [report_stages "after raise" $filter_ends]
 report_leakage "after raise"
@@ -689,11 +750,7 @@ report_leakage "after raise"
 # The recovery never takes a stage under its slack after the raise, or under
 # the recovery floor where the stage lay above it. The tolerance is the
 # table's own 0.1 ps resolution, so smaller shifts put no cell back.
-set recovery_tolerance 0.1
-set stage_limits {}
-dict for {stage slack} $raised {
-  dict set stage_limits $stage [expr {min($slack, $recovery_floor) - $recovery_tolerance}]
-}
+set stage_limits [recovery_limits $raised $recovery_floor]
 recover_power $recovery_floor $slew_target $stage_limits
 report_stages "after recovery" $filter_ends
 recover_power $recovery_floor $slew_target $stage_limits

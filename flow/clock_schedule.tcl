@@ -1,0 +1,229 @@
+# Clock schedule across the filter stages' boundaries (doc/spec.rst, Clock
+# schedule). Each entry of CLOCK_SCHEDULE is STAGE:NAME:OFFSET, a register
+# name of the stage table (flow/checks/stages.tcl) and its clock offset in ps
+# at SS from the balance target, negative for an earlier clock. A later group
+# leaves the leaf nets that it shares with other registers for leaf buffers
+# of its own on the same nets above. An earlier group leaves its gate for a
+# copy of the gate on the same enable, whose clock input hangs
+# CLOCK_SCHEDULE_HOIST trunk levels higher, with leaf, middle and driver
+# levels of its own below it. clock_balance then brings each group to the
+# target plus its offset by delay alone.
+# the hooks are sourced inside a procedure, so the stage table is kept global
+source [file join [file dirname [info script]] checks stages.tcl]
+set ::sched_stages $stages
+
+set ::sched_groups {}
+set ::sched_offsets {}
+
+proc sched_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc sched_entries {} {
+  set entries {}
+  foreach entry $::env(CLOCK_SCHEDULE) {
+    if {![regexp {^([mn]\+\d+):([^:]+):([-+]?\d+(\.\d+)?)$} $entry -> id name offset]} {
+      utl::error FLW 960 "clock_schedule: cannot read entry '$entry', expected STAGE:NAME:OFFSET"
+    }
+    set found 0
+    foreach {stage prefix names} $::sched_stages {
+      if {[lindex $stage 0] eq $id && $name in $names} {
+        lappend entries [list $stage $prefix $name [expr {double($offset)}]]
+        set found 1
+      }
+    }
+    if {!$found} {
+      utl::error FLW 961 "clock_schedule: '$name' is not a register name of stage $id in the stage table"
+    }
+  }
+  return $entries
+}
+
+# the clock gate above a register, and the trunk net that many levels above
+# the gate's clock input
+proc sched_gate {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [sched_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc sched_trunk {gate levels} {
+  set net [[$gate findITerm CLK] getNet]
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [sched_driver $net]
+    if {$driver eq "" || [string match clk_root* [[$driver getInst] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# a tree buffer left without a load goes, and so on up
+proc sched_prune {net} {
+  set removed 0
+  while {$net ne "NULL"} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    set input [$driver findITerm A]
+    set up [$input getNet]
+    $input disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $up
+  }
+  return $removed
+}
+
+# the earlier registers below one gate move to a copy of it higher up
+proc sched_early {gate pins levels} {
+  set block [ord::get_db_block]
+  set name [$gate getName]_sched
+  set copy [odb::dbInst_create $block [$gate getMaster] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$copy findITerm GCLK] connect $net
+  [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
+  [$copy findITerm SE] connect [[$gate findITerm SE] getNet]
+  set old {}
+  set items {}
+  foreach iterm $pins {
+    dict set old [[$iterm getNet] getName] [$iterm getNet]
+    $iterm disconnect
+    lappend items [ct_item $iterm]
+  }
+  set removed 0
+  dict for {net_name old_net} $old {
+    incr removed [sched_prune $old_net]
+  }
+  set prefix [regsub -all {[^A-Za-z0-9]+} $name _]
+  set items [ct_level $items BUFx12_ASAP7_75t_SL $::env(CLOCK_LEAF_PINS) $::env(CLOCK_LEAF_SPAN) ${prefix}_leaf]
+  set items [ct_level $items BUFx16f_ASAP7_75t_SL $::env(CLOCK_MID_PINS) $::env(CLOCK_MID_SPAN) ${prefix}_mid]
+  set items [ct_level $items BUFx24_ASAP7_75t_SL $::env(CLOCK_DRIVER_PINS) $::env(CLOCK_DRIVER_SPAN) ${prefix}_drive]
+  ct_connect $items $net
+  lassign [ct_centre $items] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  set trunk [sched_trunk $gate $levels]
+  [$copy findITerm CLK] connect $trunk
+  puts "clock_schedule: [llength $pins] registers of [$gate getName] on $name, clocked from [$trunk getName],\
+    $removed tree buffers left without a load removed"
+}
+
+proc clock_schedule {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set hoist $::env(CLOCK_SCHEDULE_HOIST)
+  set registers {}
+  # database names escape the brackets that the stage table's patterns match
+  foreach inst [$block getInsts] {
+    lappend registers [list [string map {\\ {}} [$inst getName]] $inst]
+  }
+
+  # scheduled registers by group, a group for each offset
+  foreach entry [sched_entries] {
+    lassign $entry stage prefix name offset
+    set key [format "schedule%+.0f" $offset]
+    dict set ::sched_offsets $key $offset
+    set count 0
+    foreach item [stage_matches $registers $prefix $name] {
+      dict set ::sched_groups [[lindex $item 1] getName] $key
+      incr count
+    }
+    if {!$count} {
+      utl::error FLW 962 "clock_schedule: no register of $stage matches $name"
+    }
+    puts [format "clock_schedule: %s %s, %d registers, offset %+.0f ps" $stage $name $count $offset]
+  }
+
+  # earlier groups: their registers by gate
+  set early {}
+  set leaves {}
+  dict for {name key} $::sched_groups {
+    set iterm [[$block findInst $name] findITerm CLK]
+    if {[$iterm getNet] eq "NULL"} {
+      utl::error FLW 963 "clock_schedule: $name has no clock net"
+    }
+    if {[dict get $::sched_offsets $key] < 0} {
+      set gate [sched_gate $iterm]
+      if {$gate eq ""} {
+        utl::error FLW 964 "clock_schedule: $name of an earlier group has no clock gate above it"
+      }
+      dict lappend early [$gate getName] $iterm
+    } else {
+      dict lappend leaves [list [[$iterm getNet] getName] $key] $iterm
+    }
+  }
+  dict for {gate_name pins} $early {
+    sched_early [$block findInst $gate_name] $pins $hoist
+  }
+
+  # later groups: a leaf buffer of their own beside each shared one
+  set created 0
+  dict for {leaf pins} $leaves {
+    lassign $leaf net_name key
+    set net [$block findNet $net_name]
+    set driver [sched_driver $net]
+    if {$driver eq ""} {
+      utl::error FLW 965 "clock_schedule: leaf net $net_name has no driver"
+    }
+    set leaf_driver [$driver getInst]
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && $iterm ni $pins} {
+        incr others
+      }
+    }
+    if {!$others} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set name clksched_[incr created]
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    $buffer setLocation [expr {round($x / [llength $pins])}] [expr {round($y / [llength $pins])}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  global_connect
+  puts "clock_schedule: [dict size $::sched_groups] registers, [dict size $early] gate copies for the earlier groups\
+    $hoist trunk levels up, $created leaf buffers for the later groups"
+}
