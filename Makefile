@@ -34,7 +34,7 @@ rtl := $(sort $(wildcard $(RTL_DIR)/*.sv))
 constraints := $(sort $(wildcard $(CURDIR)/flow/constraints/*.sdc))
 
 .PHONY: all netlist synth floorplan pdn scan pins place dplace cts grt route swap eco final ci-place check-floorplan report test-macro-straps \
-	test-check-floorplan clean-flow
+	test-gate-enable test-check-floorplan clean-flow
 
 all: final
 
@@ -164,7 +164,8 @@ dplace: place
 cts_inputs := $(build)/dplace.stamp $(constraints) $(CURDIR)/flow/cts_pre.tcl \
 	$(CURDIR)/flow/cts_post.tcl $(CURDIR)/flow/clock_split.tcl $(CURDIR)/flow/clock_balance.tcl \
 	$(CURDIR)/flow/clock_macros.tcl $(CURDIR)/flow/clock_tree.tcl $(CURDIR)/flow/reload_sdc.tcl \
-	$(CURDIR)/flow/rdata_buffer.tcl \
+	$(CURDIR)/flow/rdata_buffer.tcl $(CURDIR)/flow/gate_enable.tcl $(CURDIR)/flow/clock_schedule.tcl \
+	$(CURDIR)/flow/checks/stages.tcl \
 	--config $(config):design,libraries,cts
 
 cts: dplace
@@ -233,6 +234,7 @@ swap: route
 # run r15t the routed hold at a register file's mask pins read -2.8 ps at FF,
 # as sign-off did, where the first pass had read +20 to +26 ps before routing.
 eco_inputs := $(build)/swap.stamp $(CURDIR)/flow/eco.tcl $(CURDIR)/flow/reload_sdc.tcl \
+	$(CURDIR)/flow/stage_table.tcl $(CURDIR)/flow/checks/stages.tcl \
 	$(constraints) --config $(config):design,libraries,swap,eco
 
 eco: swap
@@ -319,6 +321,30 @@ test-macro-straps:
 	@grep "FLW-0951" $(build)/test-macro-straps.log
 	@grep -c "regfile at x .*: 2 VDD and 2 VSS" $(build)/test-macro-straps.log | grep -qx 3 || \
 	  { echo "test-macro-straps: the register files were not read with two straps each"; exit 1; }
+
+# The enable check must reject the built tree when asked for 5000 ps at every
+# gate. It must have read the RTL's 16 gates, 9 of them beside a macro, and
+# every copy of a register group's gate.
+GATE_ENABLE_DB ?= $(build)/cts.odb
+GATE_ENABLE_SDC ?= $(GATE_ENABLE_DB:.odb=.sdc)
+gate_enable_log := $(build)/test-gate-enable.log
+gate_line := ^gate_enable: [^ ]* ICG[^ ]* clock .* enable -\?[0-9.]* ps$$
+
+test-gate-enable:
+	@mkdir -p $(build)
+	@if GATE_ENABLE_DB=$(GATE_ENABLE_DB) GATE_ENABLE_SDC=$(GATE_ENABLE_SDC) $(orfs) CLOCK_GATE_ENABLE_MIN=5000 \
+	    run RUN_SCRIPT=$(CURDIR)/flow/gate_enable_run.tcl RUN_LOG_NAME_STEM=test_gate_enable \
+	    > $(gate_enable_log) 2>&1; then \
+	  echo "gate_enable.tcl passed the gate enables against 5000 ps"; exit 1; fi
+	@grep "FLW-0961" $(gate_enable_log) || { grep "ERROR" $(gate_enable_log); \
+	  echo "test-gate-enable: the check did not stop on the enable minimum"; exit 1; }
+	@grep "$(gate_line)" $(gate_enable_log) | grep -c "/gate ICG" | grep -qx 16 || \
+	  { echo "test-gate-enable: the RTL's 16 clock gates were not all read"; exit 1; }
+	@grep "$(gate_line)" $(gate_enable_log) | grep -c "(regfile)\|(sram)" | grep -qx 9 || \
+	  { echo "test-gate-enable: the 9 macro gates were not found"; exit 1; }
+	@grep -q "^gate_enable: $$(grep -c "$(gate_line)" $(gate_enable_log)) gates (" $(gate_enable_log) || \
+	  { echo "test-gate-enable: the summary does not count every gate line"; exit 1; }
+	@grep "^gate_enable: .* gates (" $(gate_enable_log)
 
 check-floorplan:
 	python3 flow/check_floorplan.py --floorplan $(build)/floorplan.def \
@@ -413,7 +439,7 @@ include flow/views/views.mk
 # command in both modes, then the project's own checks. Every step runs, and
 # the target fails at the end if one of them failed.
 # the views are written first, for the sign-off command to compare with views/
-signoff_steps := eco-status write-views signoff-run ci-place check-final-floorplan test-reset test-internal scan-shift \
+signoff_steps := eco-status test-gate-enable write-views signoff-run ci-place check-final-floorplan test-reset test-internal scan-shift \
 	test-scan-shift idle-power test-idle-power checks test-checks
 
 .PHONY: signoff signoff-run check-final-floorplan eco-status

@@ -220,7 +220,7 @@ proc balance_group {group mean target cell max_buffers port_net} {
     set heads [list [list [get_pins $group/CLK]]]
   }
   if {![llength $heads]} {
-    utl::error FLW 966 "clock_balance: no place found for a delay to $group"
+    utl::error FLW 976 "clock_balance: no place found for a delay to $group"
   }
 
   # one buffer gives the step, the rest follow from it

@@ -28,7 +28,7 @@ proc sched_entries {} {
   set entries {}
   foreach entry $::env(CLOCK_SCHEDULE) {
     if {![regexp {^([mn]\+\d+):([^:]+):([-+]?\d+(\.\d+)?)$} $entry -> id name offset]} {
-      utl::error FLW 960 "clock_schedule: cannot read entry '$entry', expected STAGE:NAME:OFFSET"
+      utl::error FLW 970 "clock_schedule: cannot read entry '$entry', expected STAGE:NAME:OFFSET"
     }
     set found 0
     foreach {stage prefix names} $::sched_stages {
@@ -38,7 +38,7 @@ proc sched_entries {} {
       }
     }
     if {!$found} {
-      utl::error FLW 961 "clock_schedule: '$name' is not a register name of stage $id in the stage table"
+      utl::error FLW 971 "clock_schedule: '$name' is not a register name of stage $id in the stage table"
     }
   }
   return $entries
@@ -157,7 +157,7 @@ proc clock_schedule {} {
       incr count
     }
     if {!$count} {
-      utl::error FLW 962 "clock_schedule: no register of $stage matches $name"
+      utl::error FLW 972 "clock_schedule: no register of $stage matches $name"
     }
     puts [format "clock_schedule: %s %s, %d registers, offset %+.0f ps" $stage $name $count $offset]
   }
@@ -168,12 +168,12 @@ proc clock_schedule {} {
   dict for {name key} $::sched_groups {
     set iterm [[$block findInst $name] findITerm CLK]
     if {[$iterm getNet] eq "NULL"} {
-      utl::error FLW 963 "clock_schedule: $name has no clock net"
+      utl::error FLW 973 "clock_schedule: $name has no clock net"
     }
     if {[dict get $::sched_offsets $key] < 0} {
       set gate [sched_gate $iterm]
       if {$gate eq ""} {
-        utl::error FLW 964 "clock_schedule: $name of an earlier group has no clock gate above it"
+        utl::error FLW 974 "clock_schedule: $name of an earlier group has no clock gate above it"
       }
       dict lappend early [$gate getName] $iterm
     } else {
@@ -191,7 +191,7 @@ proc clock_schedule {} {
     set net [$block findNet $net_name]
     set driver [sched_driver $net]
     if {$driver eq ""} {
-      utl::error FLW 965 "clock_schedule: leaf net $net_name has no driver"
+      utl::error FLW 975 "clock_schedule: leaf net $net_name has no driver"
     }
     set leaf_driver [$driver getInst]
     set others 0

@@ -43,3 +43,6 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+source [file join [file dirname [info script]] gate_enable.tcl]
+gate_enable_check $::env(CLOCK_GATE_ENABLE_MIN)

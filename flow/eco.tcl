@@ -46,6 +46,18 @@ foreach pin [get_pins -hierarchical * -filter "direction == input"] {
 }
 set hold_margin $::env(SWAP_HOLD_MARGIN)
 set setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
+
+# stage floor of the swap stage's raise, in ps
+set floor_file $::env(RESULTS_DIR)/5_2_swap_floor.txt
+if {![file readable $floor_file]} {
+  error "eco: stage floor $floor_file not found"
+}
+set channel [open $floor_file]
+set stage_floor [string trim [read $channel]]
+close $channel
+if {![regexp {^-?[0-9]+(\.[0-9]+)?$} $stage_floor]} {
+  error "eco: stage floor '$stage_floor' in $floor_file is not a number"
+}
 set short {}
 foreach corner [expr {$::env(ECO_HOLD) ? {fast slow} : {}}] {
   foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
@@ -61,6 +73,18 @@ if {![llength $over] && ![dict size $crowded] && ![dict size $short]} {
   file copy -force $eco_input $::env(RESULTS_DIR)/5_2_eco.odb
   exit
 }
+
+source [file join [file dirname [info script]] stage_table.tcl]
+set filter_starts [filter_stage_starts]
+set filter_ends [filter_stage_ends]
+set stage_of {}
+dict for {stage pins} $filter_ends {
+  foreach pin $pins {
+    dict set stage_of [get_full_name $pin] $stage
+  }
+}
+puts "eco: stage floor [format %.1f $stage_floor] ps"
+set stages_before [print_stage_table "eco: before" $filter_starts $filter_ends]
 
 # every placed cell stays where it is while the new buffers are legalized
 set locked {}
@@ -100,7 +124,10 @@ foreach pin $over {
 # hold: the smallest delay cell that brings the endpoint to the margin while
 # setup through it keeps ECO_HOLD_SETUP_MARGIN; none where even the smallest
 # breaks setup. The net that loses the endpoint also loses its parasitics in
-# this session, so its wire delay is left out of the setup figure.
+# this session, so its wire delay is left out of the setup figure. On a
+# filter-stage endpoint the cell must also leave the stage's register path at
+# SS at the floor, or at the stage's own worst before the ECO where that lay
+# under the floor.
 set delay_cells {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set added 0
 set refused 0
@@ -126,11 +153,25 @@ while {[llength $queue]} {
     }
   }
   set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set stage ""
+  if {[dict exists $stage_of $label]} {
+    set stage [dict get $stage_of $label]
+    set stage_limit [expr {min($stage_floor, [dict get $stages_before $stage])}]
+  }
   set chosen ""
+  set reason "setup too short for a delay cell"
   foreach master $delay_cells {
     replace_cell $cell [lindex [get_lib_cells */$master] 0]
     if {[get_property $pin slack_max] < $setup_margin} {
       break
+    }
+    if {$stage ne ""} {
+      set stage_setup [filter_stage_slack $filter_starts [list $pin]]
+      if {$stage_setup ne "" && $stage_setup < $stage_limit} {
+        set reason "stage $stage at [format %.1f $stage_setup] ps with $master, under [format %.1f $stage_limit] ps"
+        puts "eco: $master at $label refused, $reason"
+        break
+      }
     }
     set chosen $master
     if {[get_property $pin slack_min] >= $hold_margin} {
@@ -144,12 +185,19 @@ while {[llength $queue]} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $new_net
     incr refused
-    puts "eco: hold at $label [format %.1f $before] ps left, setup too short for a delay cell"
+    puts "eco: hold at $label [format %.1f $before] ps left, $reason"
     continue
   }
   replace_cell $cell [lindex [get_lib_cells */$chosen] 0]
   lappend new_cells $cell
-  puts "eco: hold at $label [format %.1f $before] -> [format %.1f [get_property $pin slack_min]] ps with $chosen"
+  set note ""
+  if {$stage ne ""} {
+    set stage_setup [filter_stage_slack $filter_starts [list $pin]]
+    if {$stage_setup ne ""} {
+      set note ", stage $stage at [format %.1f $stage_setup] ps against [format %.1f $stage_limit] ps"
+    }
+  }
+  puts "eco: hold at $label [format %.1f $before] -> [format %.1f [get_property $pin slack_min]] ps with $chosen$note"
   incr added
   dict set touched [$old_net getName] $old_net
   dict set touched [$new_net getName] $new_net
@@ -177,6 +225,7 @@ while {[llength $queue]} {
   }
 }
 puts "eco: $added delay cells, $refused hold endpoints left"
+print_stage_table "eco: after delay cells" $filter_starts $filter_ends
 
 # A crowded net whose driver is a buffer gets a copy of that buffer for the
 # half of its loads along the longer side of their box, made after the timed
@@ -379,3 +428,4 @@ foreach corner {fast slow} {
   }
   puts "eco: routed, [llength $ends] hold endpoints under [format %.1f $hold_margin] ps at $corner, worst [format %.1f $worst] ps"
 }
+print_stage_table "eco: routed" $filter_starts $filter_ends

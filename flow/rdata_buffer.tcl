@@ -9,16 +9,20 @@
 #
 # rdata_buffer CELL MIN_LOADS: the nets are found by query (every net on a
 # rdata_out pin of a fakeregfile_128x64), and their loads grouped by the
-# top-level instance that holds them (g_pair[N].u_engine). A group of fewer
-# than MIN_LOADS pins (a repair buffer that the placement stage left) stays
-# on the register file's net. The buffers are called rdbuf_* and their nets
-# rdbuf_net_*; the caller legalizes them.
+# top-level instance that holds them (g_pair[N].u_engine). A repair buffer
+# that the placement stage left among the loads is removed first and its
+# loads join the register file's net. In run r17 such a BUFx2 drove 13
+# engine loads and lay on the engine accumulate stage's worst routed path. A
+# group of fewer than MIN_LOADS pins stays on the register file's net. The
+# buffers are called rdbuf_* and their nets rdbuf_net_*; the caller
+# legalizes them.
 proc rdata_buffer {cell min_loads} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set nets 0
   set buffers 0
   set kept 0
+  set absorbed 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
       continue
@@ -31,6 +35,27 @@ proc rdata_buffer {cell min_loads} {
       if {$net eq "NULL"} {
         continue
       }
+
+      # placement buffers, chains included
+      while {[set buffer [rdata_placement_buffer $net $iterm]] ne ""} {
+        set output ""
+        foreach pin [$buffer getITerms] {
+          if {[$pin isOutputSignal]} {
+            set output [$pin getNet]
+          }
+        }
+        foreach pin [$output getITerms] {
+          if {![$pin isOutputSignal]} {
+            $pin disconnect
+            $pin connect $net
+          }
+        }
+        puts "rdata_buffer: [$buffer getName] ([[$buffer getMaster] getName]) on [$net getName] removed"
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        incr absorbed
+      }
+
       set groups [dict create]
       foreach load [$net getITerms] {
         if {$load eq $iterm} {
@@ -68,6 +93,29 @@ proc rdata_buffer {cell min_loads} {
       }
     }
   }
-  puts "rdata_buffer: $buffers $cell buffers on $nets register-file read-data nets, $kept loads left on the register files' pins"
+  puts "rdata_buffer: $absorbed placement buffers removed, $buffers $cell buffers on $nets register-file read-data nets, $kept loads left on the register files' pins"
   return $buffers
+}
+
+# A load outside the engines whose cell is a buffer and whose output drives
+# cell pins only; a port on its output keeps it in place, because the net
+# name would have to follow the port.
+proc rdata_placement_buffer {net driver} {
+  foreach load [$net getITerms] {
+    if {$load eq $driver || ![$load isInputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [$inst getMaster]
+    set top [lindex [split [string map {\\ {}} [$inst getName]] /] 0]
+    if {[$master isBlock] || ![string match BUF* [$master getName]] || [regexp {^g_pair\[\d+\]\.u_engine$} $top]} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && ![llength [[$pin getNet] getBTerms]]} {
+        return $inst
+      }
+    }
+  }
+  return ""
 }
