@@ -14,6 +14,7 @@ set ::sched_stages $stages
 
 set ::sched_groups {}
 set ::sched_offsets {}
+set ::sched_heads {}
 
 proc sched_driver {net} {
   foreach iterm [$net getITerms] {
@@ -64,14 +65,39 @@ proc sched_gate {iterm} {
 
 proc sched_trunk {gate levels} {
   set net [[$gate findITerm CLK] getNet]
+  set below ""
   for {set level 0} {$level < $levels} {incr level} {
     set driver [sched_driver $net]
     if {$driver eq "" || [string match clk_root* [[$driver getInst] getName]]} {
       break
     }
-    set net [[[$driver getInst] findITerm A] getNet]
+    set below [$driver getInst]
+    set net [[$below findITerm A] getNet]
   }
-  return $net
+  return [list $net $below]
+}
+
+# With CLOCK_SCHEDULE_HEAD set, a head buffer beside the trunk buffer below
+# the tap, on that buffer's input net, drives the copies, so that the trunk
+# net gains one pin and no wire. Two levels up on run r18's placement it left
+# the earlier group only 28.4 ps ahead of the target (trial q3), against
+# 36.8 ps for copies on the net one level up (q1).
+proc sched_head {net below} {
+  if {[dict exists $::sched_heads [$net getName]]} {
+    return [dict get $::sched_heads [$net getName]]
+  }
+  set block [ord::get_db_block]
+  set name clksched_head_[dict size $::sched_heads]
+  set head [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_SCHEDULE_HEAD)] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$head findITerm Y] connect $output
+  [$head findITerm A] connect $net
+  lassign [$below getLocation] x y
+  $head setLocation $x [expr {$y + round(1.08 * [$block getDbUnitsPerMicron])}]
+  $head setPlacementStatus PLACED
+  dict set ::sched_heads [$net getName] $output
+  return $output
 }
 
 # a tree buffer left without a load goes, and so on up
@@ -124,15 +150,21 @@ proc sched_early {gate pins levels} {
   }
   set prefix [regsub -all {[^A-Za-z0-9]+} $name _]
   set items [ct_level $items BUFx12_ASAP7_75t_SL $::env(CLOCK_LEAF_PINS) $::env(CLOCK_LEAF_SPAN) ${prefix}_leaf]
-  set items [ct_level $items BUFx16f_ASAP7_75t_SL $::env(CLOCK_MID_PINS) $::env(CLOCK_MID_SPAN) ${prefix}_mid]
+  if {$::env(CLOCK_SCHEDULE_MID)} {
+    set items [ct_level $items BUFx16f_ASAP7_75t_SL $::env(CLOCK_MID_PINS) $::env(CLOCK_MID_SPAN) ${prefix}_mid]
+  }
   set items [ct_level $items BUFx24_ASAP7_75t_SL $::env(CLOCK_DRIVER_PINS) $::env(CLOCK_DRIVER_SPAN) ${prefix}_drive]
   ct_connect $items $net
   lassign [ct_centre $items] x y
   $copy setLocation $x $y
   $copy setPlacementStatus PLACED
-  set trunk [sched_trunk $gate $levels]
-  [$copy findITerm CLK] connect $trunk
-  puts "clock_schedule: [llength $pins] registers of [$gate getName] on $name, clocked from [$trunk getName],\
+  lassign [sched_trunk $gate $levels] trunk below
+  set tap $trunk
+  if {$::env(CLOCK_SCHEDULE_HEAD) ne "" && $below ne ""} {
+    set tap [sched_head $trunk $below]
+  }
+  [$copy findITerm CLK] connect $tap
+  puts "clock_schedule: [llength $pins] registers of [$gate getName] on $name, clocked from [$tap getName] on [$trunk getName],\
     $removed tree buffers left without a load removed"
 }
 

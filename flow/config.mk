@@ -128,9 +128,13 @@ export CLOCK_SPLIT_LEVELS = 2
 export CLOCK_GATE_ENABLE_MIN = 50
 # Clock offsets of filter-stage registers from the balance target, in ps at
 # SS (flow/clock_schedule.tcl): STAGE:NAME:OFFSET, an earlier group below
-# copies of its gates CLOCK_SCHEDULE_HOIST trunk levels higher.
+# copies of its gates CLOCK_SCHEDULE_HOIST trunk levels higher. Two levels
+# up, run r18's first tree stage stopped at the split (a copy's clock net at
+# 52.0 ps with one load), so the copies hang one level up.
 export CLOCK_SCHEDULE ?= m+3:pair_offset:40 m+5:digits:-70 n+10:res_row:45
-export CLOCK_SCHEDULE_HOIST ?= 2
+export CLOCK_SCHEDULE_HOIST ?= 1
+export CLOCK_SCHEDULE_MID ?= 1
+export CLOCK_SCHEDULE_HEAD ?=
 # Each register-file read-data bit drives three engines: in run r16 its wire
 # to the farthest took 110.0 ps at SS at sign-off (33 loads, 39.7 fF), the
 # low end of the stage spread. flow/rdata_buffer.tcl gives each engine's
