@@ -798,9 +798,9 @@ stage's extraction, and run r17's sign-off.
        The branch has no guard for that margin; ``clock_macros`` only
        reports it. In the sign-off parasitics at SS it reads +72.9 ps
        (kernel 1: +103.8 ps) at SS in the sign-off parasitics.
-     - run r17's sign-off (setup met, +34.9 ps worst elsewhere); the
-       pending list (tb-enable)
-     - open
+     - run r17's sign-off (setup met, +34.9 ps worst elsewhere); from
+       release 1.4 the tree stage's enable check (eighth review, Y3)
+     - closed
    * - X2
      - low
      - n+1, whose registers share the engines' clock with n+2's capture.
@@ -830,9 +830,12 @@ stage's extraction, and run r17's sign-off.
      - ``rdata_buffer`` leaves a group of one load on the register file's
        pin, which keeps a repair buffer of the placement stage there: in
        run r17, 20 loads; the worst routed n+2 path before the swaps,
-       +174.5 ps, runs through such a BUFx2 with 13 loads.
-     - runs/r17_final_vt4.rst
-     - open
+       +174.5 ps, runs through such a BUFx2 with 13 loads. From release
+       1.4 ``rdata_buffer`` removes such buffers first and groups their
+       loads with the rest: on run r18's placement 19 were removed and one
+       load (an engine's single pin) stays on a register-file pin.
+     - runs/r18t_trials_vt4.rst (tree-stage logs of p1 and q1)
+     - closed
    * - X5
      - low
      - The register files' straps.
@@ -841,3 +844,113 @@ stage's extraction, and run r17's sign-off.
        with the new grid was identical to the one without it.
      - ``flow/macro_straps.tcl`` and ``make test-macro-straps``
      - closed
+
+Findings of the eighth review
+-----------------------------
+
+The eighth review worked cases through the clock schedule of release 1.4
+(specification, Stage budget, Clock schedule for release 1.4, and Clock
+tree, Clock schedule): the lane ``digits`` clocked early below copies of the
+front-end gate, ``pair_offset`` and ``res_row`` clocked late below leaves of
+their own, and the swap stage's floor set from the top of the stage table.
+It read the tree stage of trials p1 (main's placement) and q1 (run r18's
+placement) at SS for setup and at FF for hold with placement parasitics,
+and the swap stage's floor rule alone on run r17's routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 32 16 8
+
+   * - id
+     - severity
+     - case
+     - result
+     - covered by
+     - status
+   * - Y1
+     - medium
+     - Hold at FF at every moved boundary: ``accum_done`` and
+       ``source_local`` into the later ``res_row``, ``read_valid`` into the
+       later ``pair_offset``, the earlier ``digits`` into
+       ``level[5].operand``.
+     - The tree stage's repair brings each to its margin: in q1 +10.3 ps
+       into ``res_row``, +10.5 ps into ``pair_offset`` and +29.6 ps into
+       ``level[5].operand``; 35 hold buffers on functional paths inside a
+       gate's branch (q0: 2) and 22 across branches (q0: 24).
+     - ``flow/trials/boundary_table.tcl`` and ``hold_table.tcl`` on q1;
+       sign-off hold at FF in both modes
+     - open until sign-off
+   * - Y2
+     - medium
+     - Shift-mode hold on scan hops between scheduled and unscheduled
+       registers, which see the offset as skew.
+     - The flow repairs shift-mode hold with the scan enable left free:
+       scan hops inside a gate's branch took 701 hold buffers in q1
+       against 362 in q0, at a mean skew of 17.3 ps (q0: 2.7 ps). The chains
+       are stitched before the tree, so the schedule does not change them.
+     - ``hold_table.tcl`` on q1; sign-off hold in shift mode;
+       ``make scan-shift``
+     - open until sign-off
+   * - Y3
+     - medium
+     - The clock gates' enables, which an earlier gate copy shortens.
+     - Every clock gate's enable is checked at SS at the end of the tree
+       stage against CLOCK_GATE_ENABLE_MIN (50 ps), and the stage fails
+       under it. q1: worst +73.9 ps (``u_gate_fill/gate_copy1``, not a
+       scheduled gate), the scheduled copies higher; register-file gates at
+       least +217.0 ps. r17's tree would have failed it (+12.7 ps).
+     - ``flow/gate_enable.tcl``; ``make test-gate-enable`` fails it at
+       5000 ps
+     - closed
+   * - Y4
+     - low
+     - The port registers, held to the port-skew limit.
+     - No scheduled register is a port register. The port registers lie
+       36.4 ps at most from the mean in q1 (q0: 33.4 ps) before the swap
+       stage's port-skew pass (34 ps target).
+     - ``tree_table.tcl`` on q1; sign-off port skew
+     - open until sign-off
+   * - Y5
+     - low
+     - A reset of each domain while the scheduled registers hold a strip.
+     - ``test=resets`` (seeds 1 and 2) asserts ``rst_n`` and
+       ``ring_rst_n`` each alone in mid-traffic with valid held on every
+       stream, and compares every later result with the model, on the RTL
+       and both netlists. The netlist runs are without delays, so they show
+       that the copies gate the same registers; the reset timing to the
+       scheduled registers is the sign-off command's setup and hold.
+     - the bench (``test=resets``); sign-off timing
+     - open until sign-off
+   * - Y6
+     - medium
+     - The paths that pay for ``res_row``'s later clock.
+     - The SATD transform from ``res_row`` keeps +71.1 ps in q1 at the tree
+       stage (q0 +114.3 ps on p0's placement). In run r17 the same path
+       went from +110.5 ps at the tree stage to +119.6 ps at sign-off,
+       through RVT cells that the swap stage's setup pass can raise.
+     - ``boundary_table.tcl``; sign-off setup
+     - open until sign-off
+   * - Y7
+     - medium
+     - The swap floor set from the top: a top that the recovery lowers
+       further than the probe saw, or a probe at a lower threshold than the
+       final one.
+     - The probe runs at 255 ps and again at any higher threshold that it
+       derives, so the final recovery never runs above the last probe's
+       threshold. A cell that the raise speeds up on a top stage's path can
+       still lift that stage over the probe's figure, which the 10 ps
+       margin has to cover. On r17's
+       database it gave a floor of 270.4 ps and left the spread at 189.3 ps,
+       since the residual stage cannot be raised.
+     - runs/r18t_trials_vt4.rst (swap on r17's database)
+     - closed
+   * - Y8
+     - low
+     - A schedule built for one placement and run on another.
+     - The release clone's netlist differs from main's, and the form that
+       met the prediction on main's placement stopped the tree stage on the
+       clone's. The offsets are given in ps and reached by the balance, but
+       what a trunk level gives the earlier group is not: 73.8 ps in p1,
+       36.8 ps in q1.
+     - runs/r18t_trials_vt4.rst
+     - open

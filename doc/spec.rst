@@ -1290,6 +1290,20 @@ later offset (45 ps), and every clock pin must stay under 60 ps.
 A second schedule is judged only if the first misses the prediction, and it
 is planned from the first one's tables.
 
+Trial p1 built the plan on p0's placement: the copies two trunk levels up
+put the lane ``digits`` 73.8 ps ahead of the target, the later groups came
+46.2 and 46.8 ps after it, and the tree stage read m+4 +314.2, m+5 +308.1,
+n+1 +172.4 and n+10 +238.8 ps, a predicted spread of 110.0 ps. The release
+clone's netlist, however, differs from main's (synthesis follows the
+checkout's path), and on its placement the same schedule stopped the tree
+stage at the split, with three copies on one trunk3 repeater's net. On that
+placement (runs/r18t_trials_vt4.rst) the copies one trunk level up (trial
+q1) passed, gave the earlier group 36.8 ps, and left m+5 at +354.2 and
+n+10 at +249.8 ps, again a predicted 110.0 ps: the residual stage's later
+clock, not the lane load stage's earlier one, now carries most of the
+prediction, and the top is m+5 at about +319 ps with m+3 close behind. The
+release run r18 uses q1's form.
+
 Sizes
 -----
 
@@ -1770,15 +1784,18 @@ is built, ahead of the split:
 * An earlier group leaves its clock gate for a copy of that gate on the same
   enable and test enable, one copy for each gate copy that it sat below.
   The copy's clock input hangs CLOCK_SCHEDULE_HOIST trunk levels above the
-  gate's, and the copy gets leaf, middle and driver levels of its own as a
-  gate does. Tree buffers left without a load are removed.
+  gate's (one in the flow), and the copy gets leaf, middle and driver levels
+  of its own as a gate does. Tree buffers left without a load are removed.
 
 The balance then treats each scheduled group as a group of its own, whose
 target is the balance target plus its offset, after the gates' groups have
 been balanced (their delay reaches the scheduled registers below them too).
 A group is brought to its target by delay alone, so an earlier group must
-start ahead of its target, which the trunk levels give (about 45 ps each at
-SS). The balance reports every group's final offset.
+start ahead of its target, which the trunk levels give. What a level gives
+depends on the placement: two levels gave 73.8 ps in trial p1, and one level
+36.8 ps on run r18's placement (trial q1), where two levels broke the split.
+An earlier group that ends short of its offset is reported and kept. The
+balance reports every group's final offset.
 
 Flow stages
 -----------
@@ -1808,8 +1825,9 @@ Flow stages
        ``clk`` by level with a copy of a gate for each region of its
        registers and the register-file gates on a branch of their own, the
        tree builder's tree of ``ring_clk``, the macros' read
-       clocks earlier, far clock loads split, the groups balanced, repair
-       against the tree
+       clocks earlier, the clock schedule, far clock loads split, the groups
+       balanced to their targets, repair against the tree, and the check of
+       every clock gate's enable (at least 50 ps at SS)
    * - grt
      - global routing on M2 to M7, repair, antenna diodes
    * - route
@@ -1819,13 +1837,14 @@ Flow stages
        cells up the path of port registers more than 34 ps from the mean
        arrival, drivers of pins over 95% of the slew limit, data cells on
        setup paths under 25 ps and on hold paths under 8 ps, data cells on
-       filter-stage paths under 245 ps, each kept only where the other check
-       holds, and last the leakage recovery (below)
+       filter-stage paths under the raise floor, each kept only where the
+       other check holds, and last the leakage recovery (below)
    * - eco
      - a buffer halfway along a single-load net whose pin is still over 95%
        of the slew limit, a copy of the driving buffer for half the loads of
        a crowded net over it, a delay cell beside each hold endpoint still
-       under 8 ps,
+       under 8 ps that leaves a filter stage at or above the raise floor (or
+       at its own worst where that lay under the floor),
        legalized with every other cell locked; only the nets of the new cells
        and of the cells beside them are routed again. The routed result is
        extracted and its hold reported, and where endpoints remain under
@@ -1839,28 +1858,33 @@ content, and ``make`` redoes a stage only when that hash changes.
 The repairs before routing stop at a setup margin of 10 ps, so the stages of
 the filter paths leave routing with very different slack (run r10: +54.0 ps
 at the engine accumulators, +393.1 ps at the segment registers). The swap
-stage raises every filter-stage path under 245 ps at SS by faster thresholds
-on its data cells (215 ps up to run r15, 200 ps up to run r12), and then recovers leakage. Every data cell whose worst
-path keeps more than 255 ps (225 ps up to run r15, 250 ps up to run r12) is set one threshold
-slower, and each one whose worst path then falls under 255 ps, or whose
-output slew passes 95% of the limit, is set back. The recovery runs twice, so
-a cell can go from SLVT to RVT. Clock-tree cells, registers, gates and macros
+stage raises every filter-stage path under its raise floor at SS by faster
+thresholds on its data cells, and then recovers leakage: every data cell
+whose worst path keeps more than the recovery threshold is set one threshold
+slower, and each one whose worst path then falls under it, or whose output
+slew passes 95% of the limit, is set back. The recovery runs twice, so a
+cell can go from SLVT to RVT. Clock-tree cells, registers, gates and macros
 are left out. Each stage is then held to its slack after the raise, or to
-255 ps where that was higher, within 0.1 ps: a slowed cell on any net of a
-stage's worst path (a side input's driver included, since its slower edge
-slows the path's gate) is set back until every stage meets that bound, and
-every slowed cell is set back if the rounds end first. In run r13 one
-slowed buffer on a side input of the residual path had taken 1.3 ps from the
-least stage; on r13's routed database the bound keeps it at +129.6 ps for
-0.001 mW more leakage at SS. The read
-address stage (m+1) has only six gates between its registers and stays near
-+360 ps with every cell at RVT, which sets the upper end of the spread (run
-r11: 218.8 ps, from +141.3 ps at the engine accumulators; run r12: 209.2 ps,
-from +155.5 ps at the lane write stage to +364.7 ps at the read address
-stage). The lane write stage (m+7) is all SLVT, its start registers end the
-lane tree stage at +200.2 ps, and its end registers include a scan chain's
-last register, held to the port-skew limit, so neither thresholds nor useful
-skew lift it; the spread target stays open (README, Open items).
+the threshold where that was higher, within 0.1 ps: a slowed cell on any net
+of a stage's worst path (a side input's driver included, since its slower
+edge slows the path's gate) is set back until every stage meets that bound,
+and every slowed cell is set back if the rounds end first.
+
+The floor and the threshold follow the top of the stage table. Before the
+raise, a probe recovery at 255 ps (two passes, as above) lowers every stage
+as far as its cells allow and is then undone. The floor is the highest stage
+after the probe less 110 ps (the 120 ps spread less a margin of 10 ps for
+the ECO and its routing), and the threshold lies 10 ps above the floor. A
+threshold above the probe's would leave the upper stages higher than the
+probe read them, so the probe runs again at that threshold, up to three
+times, until the threshold no longer rises. The floor is written beside the
+database (``5_2_swap_floor.txt``) for the ECO. Up to run r17 the floor was
+fixed at 245 ps and the threshold at 255 ps, and the lane load stage, all
+RVT after the recovery, stayed at +380.4 ps over a window that started at
+245 ps. On r17's routed database the derived floor would be 270.4 ps (top
+380.4 ps after a second probe at 280.4 ps), which the residual stage, all
+SLVT at +191.1 ps, cannot reach; the rule closes the spread only when the
+clock schedule has brought the top and the residual stage within it.
 
 RTL freeze
 ----------

@@ -766,3 +766,18 @@ The scan shift is simulated without delays, so hold on the scan links rests on
 static timing in shift mode. The fanout check counts every register, control
 registers such as valids and selects included, and the scan input of the next
 flip-flop in the chain.
+
+The clock schedule of release 1.4 clocks the lane ``digits`` registers about
+70 ps early and ``pair_offset`` and ``res_row`` about 45 ps late at SS, each
+group below its own leaf buffers or gate copies on the same enable. The
+gate-level runs are without delays, so they check that the copies gate the
+same registers as the gates before them, not the skew. ``test=resets``
+(seeds 1 and 2) asserts ``rst_n`` and ``ring_rst_n`` each alone in
+mid-traffic with valid held on every stream, so a reset arrives while those
+registers hold a strip in flight, and every result after it is compared
+with the model. The timing of the resets and of every path between a
+scheduled and an unscheduled register, scan hops in shift mode included,
+rests on the sign-off command's setup and hold in both modes, as for any
+other path. The tree stage checks every clock gate's enable at SS
+(``flow/gate_enable.tcl``, 50 ps), and ``make test-gate-enable`` shows it
+failing on the built tree when asked for 5000 ps.

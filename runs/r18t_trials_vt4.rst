@@ -137,8 +137,8 @@ Prediction by the plan's rules: the top is m+3 at +282.8 ps (SRAM start,
 +10), then m+4 at +279.2 ps (less 35); the floor is +172.8 ps; n+10 is
 predicted at +228.8 ps; n+1 needs a raise of 0.4 ps and n+2 none. The
 predicted spread is therefore the floor's 110.0 ps, within the 110 ps that
-the plan asks before routing, so p1 was taken to the release run without a
-second schedule.
+the plan asks before routing, so p1's flow was committed as the release
+commit (6651709) and taken to the release run.
 
 Payers:
 
@@ -174,6 +174,173 @@ Payers:
   ``digits``), out of ``digits`` +10.1 ps. Every moved boundary keeps about
   the repair's 10 ps margin in the estimate.
 
-Not judged here: routing, the swap stage's probe and floor on this layout,
-and the ECO's stage rule with this layout's hold misses. These are measured
-by the release run itself.
+The release clone's placement (r18a, q0)
+----------------------------------------
+
+The release run of commit 6651709 (r18a, in a clean clone at the release
+path) stopped in its tree stage::
+
+   clock_split: pass 2, 52.0 ps on clksplit_6_net7564, 1 loads, no step left
+   clock_split: pass 2, 78.3 ps on clktree_trunk3_repeat_957_net, 3 loads, 1 repeaters below clktree_trunk3_repeat_957
+   [ERROR FLW-0932] clock_split: clock nets over 50.0 ps: clksplit_6_net7564 52.0 ps
+
+Its netlist was not main's: the two differ in 206 lines, all in the names
+that the buffers on the lane adder's kept prefix wires drive, with the same
+cell count, although synthesis now runs as a repeatable build. A second
+synthesis in the release clone gave its first netlist byte for byte, so
+the netlist follows the checkout's path and repeats at one path. The clone's
+placement differs from p0's with it. There three of the four gate copies
+hung on one trunk3 repeater's net, which read 78.3 ps, and the split's
+repeater toward one copy left that copy's net at 52.0 ps.
+
+The trials below ran on r18a's detailed placement, which a clean clone at
+the same path builds again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 12 12
+
+   * - stage (tree stage, SS)
+     - q0
+     - q1
+     - q3
+     - q4
+   * - form
+     - no schedule
+     - copies one trunk level up
+     - head two levels up
+     - head three levels up
+   * - m+1 read address
+     - +290.5
+     - +322.2
+     - +289.4
+     - stopped at the split (51.3 ps)
+   * - m+3 read data
+     - +303.8
+     - +306.4
+     - +306.7
+     -
+   * - m+4 segment
+     - +358.3
+     - +312.9
+     - +332.4
+     -
+   * - m+5 lane load
+     - +370.8
+     - +354.2
+     - +351.0
+     -
+   * - m+6 lane tree
+     - +193.0
+     - +229.8
+     - +200.0
+     -
+   * - m+7 lane write
+     - +279.9
+     - +305.3
+     - +279.6
+     -
+   * - n+1 engine read
+     - +153.0
+     - +152.3
+     - +151.5
+     -
+   * - n+2 engine accumulate
+     - +173.1
+     - +173.1
+     - +173.1
+     -
+   * - n+10 engine residual
+     - +204.6
+     - +249.8
+     - +249.8
+     -
+   * - balance target
+     - 430.7
+     - 441.6
+     - 430.7
+     -
+   * - earlier group from the target
+     -
+     - -36.8
+     - -28.4
+     -
+   * - later groups (res_row, pair_offset)
+     -
+     - +42.5, +47.9
+     - +54.2, +34.1
+     -
+   * - mean insertion
+     - 433.0
+     - 436.1
+     - 434.4
+     -
+   * - levels from the port
+     - 8 to 15
+     - 8 to 17
+     - 8 to 17
+     -
+   * - hold buffers
+     - 1,974
+     - 2,093
+     - 2,390
+     -
+   * - worst gate enable
+     - +105.5
+     - +73.9
+     - +97.9
+     -
+
+On this placement the tree is later everywhere (target 430.7 ps against p0's
+383.1 ps) and the residual stage already starts at +204.6 ps. The copies
+gain far less from the trunk than in p1: one level up gave the earlier
+group 36.8 ps, and a head two levels up 28.4 ps. A copy stands at the
+centre of its registers' drivers, so the wire from the higher trunk net to
+it takes back much of the level, and the split adds repeaters on those
+nets (15 to 17 split buffers in each trial). The head kept the target at
+q0's but gave less, and the head three levels up stopped at the split
+again. Why the wire costs so much more here than on p1's placement was not
+analysed.
+
+Predicted sign-off by the plan's rules:
+
+* q0: top m+5 +335.8 ps, floor +225.8 ps, n+10 +194.6 ps, so 141.2 ps.
+* q1: top m+5 +319.2 ps (m+3 +316.4 ps next), floor +209.2 ps, n+10
+  +239.8 ps, raises of 56.9 ps (n+1) and 36.1 ps (n+2), m+6 above the floor:
+  110.0 ps.
+* q3: top m+3 +316.7 ps, floor +206.7 ps, n+10 +239.8 ps, raises of 55.2 ps
+  (n+1) and 6.7 ps (m+6): 110.0 ps.
+
+q1 and q3 both meet the prediction. q1 was taken, with fewer hold buffers
+(2,093 against 2,390; q0 1,974) and m+6 and m+7 higher, at the price of a
+balance target 10.9 ps later and two more series levels for the later
+groups (their two BUFx4). Its mean insertion rose 3.1 ps over q0's, within
+the 45 ps that the plan allows. The SATD transform from ``res_row`` keeps
++71.1 ps at the tree stage, hold after the repair at the moved boundaries
+at FF is +10.3 ps into ``res_row``, +10.5 ps into ``pair_offset`` and
++29.6 ps into ``level[5].operand``, and the port registers lie 36.4 ps at
+most from the mean (q0: 33.4 ps).
+
+q1 became commit 01b2875 (CLOCK_SCHEDULE_HOIST 1, no head), and the release
+run r18 started again from a clean clone of it at the same path.
+
+The swap stage's floor on r17's database
+----------------------------------------
+
+The derived floor was run alone on run r17's routed database (its swap
+stage's input and extraction, four threads)::
+
+   swap: probe 1 top 380.4 ps, raise floor 270.4 ps, recovery threshold 280.4 ps
+   swap: probe 2 top 380.4 ps, raise floor 270.4 ps, recovery threshold 280.4 ps
+   swap: after stage spread 189.3 ps, from 191.1 to 380.4 ps
+
+The second probe ran at the threshold that the first gave and read the same
+top, so the loop stopped. The raise took m+6, n+1 and n+2 to +270.5 ps and
+could not move the residual stage (+191.1 ps, all SLVT), so without a
+schedule the rule leaves r17's spread as it was, for 0.11 mW more leakage
+at SS than r17's own swap (2.706 against 2.595 mW). The stage took 50
+minutes at four threads, against 21 minutes for r17's at eight.
+
+Not judged here: routing of any trial, the swap stage's probe on a
+scheduled layout, and the ECO's stage rule with a scheduled layout's hold
+misses; the release run r18 measures them.
