@@ -878,8 +878,9 @@ and the swap stage's floor rule alone on run r17's routed database.
        ``level[5].operand``; 35 hold buffers on functional paths inside a
        gate's branch (q0: 2) and 22 across branches (q0: 24).
      - ``flow/trials/boundary_table.tcl`` and ``hold_table.tcl`` on q1;
-       sign-off hold at FF in both modes
-     - open until sign-off
+       run r18's sign-off hold at FF in both modes (+8.0 ps worst, at an
+       SRAM's write data)
+     - closed
    * - Y2
      - medium
      - Shift-mode hold on scan hops between scheduled and unscheduled
@@ -888,9 +889,9 @@ and the swap stage's floor rule alone on run r17's routed database.
        scan hops inside a gate's branch took 701 hold buffers in q1
        against 362 in q0, at a mean skew of 17.3 ps (q0: 2.7 ps). The chains
        are stitched before the tree, so the schedule does not change them.
-     - ``hold_table.tcl`` on q1; sign-off hold in shift mode;
-       ``make scan-shift``
-     - open until sign-off
+     - ``hold_table.tcl`` on q1; run r18's sign-off hold in shift mode
+       (+8.0 ps at FF); ``make scan-shift`` on r18
+     - closed
    * - Y3
      - medium
      - The clock gates' enables, which an earlier gate copy shortens.
@@ -905,11 +906,14 @@ and the swap stage's floor rule alone on run r17's routed database.
    * - Y4
      - low
      - The port registers, held to the port-skew limit.
-     - No scheduled register is a port register. The port registers lie
-       36.4 ps at most from the mean in q1 (q0: 33.4 ps) before the swap
-       stage's port-skew pass (34 ps target).
-     - ``tree_table.tcl`` on q1; sign-off port skew
-     - open until sign-off
+     - The tree table's port registers hold no scheduled register, but the
+       sign-off counts 648 port registers, ``res_row`` among them, and its
+       worst in run r18 is ``g_pair[0].u_engine/res_row[20]`` at 38.4 ps
+       from the mean at SS, against 44.45 ps (r17: 34.6 ps). At r18's tree
+       stage the port registers lay up to 52.0 ps from the mean, and the
+       swap stage brought them to 36.0 ps.
+     - ``tree_table.tcl`` on q1 and r18; run r18's sign-off port skew
+     - closed, figure listed (port-skew)
    * - Y5
      - low
      - A reset of each domain while the scheduled registers hold a strip.
@@ -919,8 +923,9 @@ and the swap stage's floor rule alone on run r17's routed database.
        and both netlists. The netlist runs are without delays, so they show
        that the copies gate the same registers; the reset timing to the
        scheduled registers is the sign-off command's setup and hold.
-     - the bench (``test=resets``); sign-off timing
-     - open until sign-off
+     - the bench (``test=resets``) on RTL and both netlists of run r18;
+       run r18's sign-off timing in both modes
+     - closed
    * - Y6
      - medium
      - The paths that pay for ``res_row``'s later clock.
@@ -928,8 +933,9 @@ and the swap stage's floor rule alone on run r17's routed database.
        stage (q0 +114.3 ps on p0's placement). In run r17 the same path
        went from +110.5 ps at the tree stage to +119.6 ps at sign-off,
        through RVT cells that the swap stage's setup pass can raise.
-     - ``boundary_table.tcl``; sign-off setup
-     - open until sign-off
+     - ``boundary_table.tcl``; run r18's sign-off setup (+41.5 ps worst, on
+       another path)
+     - closed
    * - Y7
      - medium
      - The swap floor set from the top: a top that the recovery lowers

@@ -9,7 +9,7 @@ in its own clock domain (``ring_clk``), two asynchronous resets and 32 scan
 chains. Port functions and frame formats are in the interface manual, and the
 internals in the specification.
 
-Every layout figure below comes from run r17, the layout of release 1.3,
+Every layout figure below comes from run r18, the layout of release 1.4,
 and from the views that ``make views`` wrote from it. With those views
 committed, ``signoff run --record`` and ``signoff run --release`` both gave
 SIGNOFF PASS at level ifs on that layout. The README lists the targets that
@@ -46,7 +46,7 @@ together with the GDS, the netlist without physical-only cells
 (``ifs.v``) and the extracted SPEF, and checks them. ``make handoff`` checks
 them again and copies the five files above into ``views/``. Each file names
 its generator in its first line. The files in ``views/`` are those of run
-r17, and the sign-off command compares every rebuild with them.
+r18, and the sign-off command compares every rebuild with them.
 
 The timing models are written with the functional constraints and an ideal
 drive at every input, as if nothing stood between the chip's driver and the
@@ -60,7 +60,7 @@ the block's registers, which they name (``-reference_pin``). They need none of
 the project's own constraint files. ``make check-sdc`` reads each on the final
 netlist with OpenSTA and fails on any warning while the file is read, on a
 port without a budget, on an input with a driving cell and on anything else
-that ``check_setup`` reports. On r17 both modes passed, with 439 inputs and
+that ``check_setup`` reports. On r18 both modes passed, with 439 inputs and
 109 outputs constrained. ``make test-sdc`` shows the check failing on a copy
 without the budget of ``res_ready`` and on a copy that drives ``res_ready``
 through a cell.
@@ -75,8 +75,10 @@ Outline and pins
 ----------------
 
 The figures of the outline, the pin spans and the supply straps are
-gathered here, from the LEF that ``make views`` wrote on run r17's layout.
-Release 1.3 moved no pin against release 1.2 (run r16). Release 1.2 moved
+gathered here, from the LEF that ``make views`` wrote on run r18's layout.
+Releases 1.4 and 1.3 moved no pin against release 1.2 (run r16); release
+1.4's LEF differs from release 1.3's only in the lower edge of its
+obstructions (0.043 against 0.133 um). Release 1.2 moved
 the east pins and the ``clk`` pin against release 1.1 (run r14), as the
 table shows; the outline, the span of the west pins and the straps are
 unchanged.
@@ -86,7 +88,7 @@ unchanged.
    :widths: 40 60
 
    * - figure
-     - runs r17 and r16 (releases 1.3 and 1.2)
+     - runs r18, r17 and r16 (releases 1.4, 1.3 and 1.2)
      - run r14 (release 1.1)
    * - outline
      - 248.832 x 155.520 um
@@ -184,18 +186,18 @@ chip leaves after the block's 3%.
 
    * - figure
      - limit
-     - run r17
+     - run r18
    * - static drop on VSS
      - 3%
-     - 1.93% (13.5 mV at 0.7 V), at the kernel 1 register file; 2.52% in
-       release 1.2, 1.61% in release 1.1
+     - 1.93% (13.5 mV at 0.7 V), at the kernel 1 register file, as in
+       release 1.3; 1.61% in release 1.1
    * - static drop on VDD
      - 3%
-     - 1.57% (11.0 mV), at the kernel 0 register file; 2.40% in release
-       1.2, 1.54% in release 1.1
+     - 1.57% (11.0 mV), at the kernel 0 register file, as in release 1.3;
+       1.54% in release 1.1
    * - average supply current at TT
      -
-     - about 116 mA (81.5 mW at 0.7 V)
+     - about 118 mA (82.9 mW at 0.7 V)
 
 The drop was computed at the workload power below, which is an estimate.
 
@@ -214,32 +216,37 @@ Clocks and latency
    * - ``clk``
      - 889 ps
      - 5 ns
-     - 236.1 to 388.1 ps
-     - 154.5 to 270.9 ps
+     - 191.7 to 407.0 ps
+     - 129.9 to 271.3 ps
    * - ``ring_clk``
      - 10 ns, asynchronous
      - 5 ns
-     - 54.2 to 59.2 ps
-     - 33.6 to 36.9 ps
+     - 54.4 to 62.2 ps
+     - 33.9 to 39.7 ps
 
 The timing models carry the block's clock tree as minimum and maximum
 clock-tree paths on each clock pin (rising edge, figures above from ``make
-views`` on run r17's layout), and their setup, hold and clock-to-output
+views`` on run r18's layout), and their setup, hold and clock-to-output
 figures count from the clock pin and include it. The chip's tree should treat
-the block's clock pin as a sink with that insertion delay. In release 1.3 the
-register files' clocks come from a branch of their own, earlier than the
-registers', which lowers the minimum path at SS from 277.7 ps (release 1.2)
-to 236.1 ps; in the r17 sign-off at SS the register files' clock pins are
-reached at 268 to 279 ps and the SRAMs' at 357 to 373 ps (release 1.2:
-register files 312 to 347 ps, SRAMs 345 to 378 ps), and no port path starts or
-ends at a macro. The mean register clock arrival, from which every port
-budget counts, is 347.0 ps at SS and 238.6 ps at FF for ``clk``, and 56.6 and
-35.2 ps for ``ring_clk``, with the ideal clock transition of the models
-(``make views`` on r17; release 1.2: 360.3 and 243.8 ps for ``clk``). With a
-BUFx2 driving the clock port, as in the r17 sign-off, it is 357.9 ps for
-``clk`` at SS (release 1.2: 371.2 ps). In that sign-off every register at a
-``clk`` port lies within 34.6 ps of the mean at SS (release 1.2: 28.9 ps),
-against the specification's 44.45 ps (5% of the period).
+the block's clock pin as a sink with that insertion delay. Since release 1.3
+the register files' clocks come from a branch of their own, earlier than the
+registers'; in release 1.4 some filter-stage registers are also clocked off
+the balance target on purpose (specification, Clock tree, Clock schedule),
+about 47 ps early for the lane ``digits`` and about 42 to 47 ps late for
+``res_row`` and ``pair_offset``, which widens the range of the clock-tree
+paths (release 1.3: 236.1 to 388.1 ps at SS). In the r18 sign-off at SS the
+register files' clock pins are reached at 220 to 257 ps and the SRAMs' at
+362 to 372 ps (release 1.3: register files 268 to 279 ps, SRAMs 357 to
+373 ps), and no port path starts or ends at a macro. The mean register clock
+arrival, from which every port budget counts, is 342.2 ps at SS and 232.3 ps
+at FF for ``clk``, and 57.9 and 36.3 ps for ``ring_clk``, with the ideal
+clock transition of the models (``make views`` on r18; release 1.3: 347.0
+and 238.6 ps for ``clk``). With a BUFx2 driving the clock port, as in the r18
+sign-off, it is 353.1 ps for ``clk`` at SS (release 1.3: 357.9 ps). In that
+sign-off every register at a ``clk`` port lies within 38.4 ps of the mean at
+SS (release 1.3: 34.6 ps), against the specification's 44.45 ps (5% of the
+period); the farthest is a ``res_row`` register of the schedule's later
+group.
 
 Port budgets
 ------------
@@ -379,7 +386,7 @@ Every register is a scan flip-flop, in 32 chains from ``scan_in[i]`` to
    * - 30, 31
      - ``ring_clk``
 
-In run r17, as in run r16, the chains hold 28 to 349 flip-flops each, against a
+In run r18, as in runs r17 and r16, the chains hold 28 to 349 flip-flops each, against a
 limit of 500.
 
 In shift mode ``scan_mode`` and ``scan_en`` are both 1 and both clocks run at
@@ -411,13 +418,13 @@ Power
      - assumed, added to its Liberty power
    * - the nine macros on ``test=workload``
      - 45.6 mW
-     - from their Liberty models and the assumed figures, r17 sign-off
+     - from their Liberty models and the assumed figures, r18 sign-off
    * - whole block at TT on ``test=workload``
-     - 81.5 mW
-     - r17 sign-off, leakage 1.39 mW of it and 10.1 mW in the clock tree
+     - 82.9 mW
+     - r18 sign-off, leakage 1.34 mW of it and 11.5 mW in the clock tree
    * - idle against full-load standard-cell power
      - 11.6%
-     - 5.90 of 50.70 mW at TT, r17 ``make idle-power``
+     - 6.13 of 52.69 mW at TT, r18 ``make idle-power``
 
 Errata of release 1.0
 ---------------------
@@ -440,8 +447,8 @@ rest on them are estimates:
 
 - The Liberty clock-to-output and setup figures of port registers, where their
   paths touch these models. ``make check-sdc`` counts the inputs with a path
-  into a macro and the outputs with a path from one, and on r17 it found none
-  in either mode. No port arc of the r17 models passes through them.
+  into a macro and the outputs with a path from one, and on r18 it found none
+  in either mode. No port arc of the r18 models passes through them.
 - The block's power and its supply drop, which take the macros' power from
   their Liberty models and the assumed figures above.
 - Internal timing through the macros, which carries a 10% derate for that

@@ -1304,6 +1304,13 @@ clock, not the lane load stage's earlier one, now carries most of the
 prediction, and the top is m+5 at about +319 ps with m+3 close behind. The
 release run r18 uses q1's form.
 
+Run r18 placed differently again (global placement is not repeatable at
+eight threads), and its own tree stage gave the earlier group 46.6 ps and
+the later ones 41.5 and 46.7 ps, with a predicted spread of 110.0 ps. The
+swap stage's probe read the top at +324.4 ps (m+5) and set the floor at
++214.4 ps, and at sign-off the stages lie between +214.4 ps (n+2) and
++324.4 ps (m+5), a spread of 110.0 ps (runs/r18_final_vt4.rst).
+
 Sizes
 -----
 
@@ -1884,7 +1891,9 @@ RVT after the recovery, stayed at +380.4 ps over a window that started at
 245 ps. On r17's routed database the derived floor would be 270.4 ps (top
 380.4 ps after a second probe at 280.4 ps), which the residual stage, all
 SLVT at +191.1 ps, cannot reach; the rule closes the spread only when the
-clock schedule has brought the top and the residual stage within it.
+clock schedule has brought the top and the residual stage within it. In run
+r18 one probe read the top at +324.4 ps and set the floor at 214.4 ps and
+the threshold at 224.4 ps.
 
 RTL freeze
 ----------

@@ -767,9 +767,10 @@ static timing in shift mode. The fanout check counts every register, control
 registers such as valids and selects included, and the scan input of the next
 flip-flop in the chain.
 
-The clock schedule of release 1.4 clocks the lane ``digits`` registers about
-70 ps early and ``pair_offset`` and ``res_row`` about 45 ps late at SS, each
-group below its own leaf buffers or gate copies on the same enable. The
+The clock schedule of release 1.4 clocks the lane ``digits`` registers
+46.6 ps early and ``res_row`` and ``pair_offset`` 41.5 and 46.7 ps late at
+SS at run r18's tree stage, each group below its own leaf buffers or gate
+copies on the same enable. The
 gate-level runs are without delays, so they check that the copies gate the
 same registers as the gates before them, not the skew. ``test=resets``
 (seeds 1 and 2) asserts ``rst_n`` and ``ring_rst_n`` each alone in

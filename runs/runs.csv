@@ -25,3 +25,6 @@ r15t,final,4,,12399,29.4,0.0,-2.8,0,0,the floorplan and margins of f4eb774 with 
 r16,final,4,86348,12251,45.3,0.0,8.0,0,0,release 1.2: one uninterrupted make signoff of e66dad6 at 8 threads; SRAMs flipped; clk tree built by level with gate copies; SIGNOFF PASS on --record and --release; stage spread 170.9 ps (n+2 +190.5 to m+5 +361.4); port skew 28.9 ps; clock slew met at every corner (54.0 ps SS); IR 2.52%; wire 526994 um
 r17t,tree stage,4,,,,,,,,trials on r16's placement: read-data buffers per engine (n+2 +110.1 to +134.6 ps at a global-route estimate); register-file clock branch in seven forms (t26g4 taken: n+2 +136.5 to +181.0 ps at the tree stage; n+1 +120.0); strap fit by floorplan dropped for straps in the grid; synthesis found to depend on the checkout path
 r17,final,4,86928,12310,34.9,0.0,7.9,0,0,release 1.3: one uninterrupted make signoff of 5685b5c at 8 threads; read-data buffers per engine; register-file clock branch; register-file straps in the grid; SIGNOFF PASS on --record and --release; n+2 +190.5 to +245.0 ps but stage spread 189.3 ps (n+10 +191.1 to m+5 +380.4); port skew 34.6 ps; clock slew 57.2 ps SS; IR 1.93%; wire 532975 um
+r18t,tree stage,4,,,,,,,,clock schedule trials: p1 on main's placement (pair_offset +40 digits -70 res_row +45 ps; copies two trunk levels up; predicted spread 110 ps); on the release clone's placement q0 (no schedule 141.2 ps predicted) q1 (copies one level up: 110 ps predicted; taken) q3 (head two levels up) q4 (stopped at the split); derived swap floor on r17's database 270.4 ps
+r18a,tree stage,4,,,,,,,,first release run of 6651709: stopped in the tree stage at the split (a gate copy's clock net 52.0 ps); its netlist differs from main's checkout (206 lines of kept-wire buffer names) and repeats at its own path
+r18,final,4,88237,12444,41.5,0.0,8.0,0,0,release 1.4: one uninterrupted make signoff of 01b2875 at 8 threads; clock schedule (digits -46.6 res_row +41.5 pair_offset +46.7 ps at the tree stage) and swap floor from the probed top (214.4 ps); stage spread 110.0 ps (n+2 +214.4 to m+5 +324.4) within 120; port skew 38.4 ps; clock slew 55.3 ps SS; SLVT 17.2%; IR 1.93%; wire 535980 um; global placement differed from r18a with the same netlist

@@ -8,48 +8,48 @@ against the source by SATD, adds the rate cost and returns the cheapest pair.
 It holds two reference windows and two source superblocks in six 256x128 SRAMs
 and its intermediate rows in three 128x64 register files.
 
-<img src="runs/img/r17_final.png" width="800" alt="final layout of run r17, cells coloured by unit">
+<img src="runs/img/r18_final.png" width="800" alt="final layout of run r18, cells coloured by unit">
 
-Release 1.3 is run r17: `make signoff` built it in one uninterrupted pass
-in a clean clone of commit 5685b5c at the default eight threads, and on its
+Release 1.4 is run r18: `make signoff` built it in one uninterrupted pass
+in a clean clone of commit 01b2875 at the default eight threads, and on its
 final layout, with its views committed, `signoff run signoff/ifs.toml
 --record` and then `signoff run --release` both give **SIGNOFF PASS** at
 level ifs (29 and 30 checks), with the die-area goal met (38,698 um2 against
-38,800). The slack spread of the filter stages is 189.3 ps against 120 ps, so the design
-is **not signed off** against the specification's stage-spread target;
-every other target is met. Setup (+34.9 ps) and hold (+7.9 ps) are above
-release 1.0's margins. Releases 1.2 (run r16), 1.1 (run r14) and 1.0 (run
+38,800). The slack spread of the filter stages is 110.0 ps against 120 ps,
+so every target of the specification is met, the stage spread for the
+first time. Setup (+41.5 ps) and hold (+8.0 ps) are above release 1.0's
+margins. Releases 1.3 (run r17), 1.2 (run r16), 1.1 (run r14) and 1.0 (run
 r12) stay listed.
 
 ## Targets and results
 
-Every figure comes from run r17, built from commit 5685b5c, unless the row
+Every figure comes from run r18, built from commit 01b2875, unless the row
 names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, setup | 889 ps, every mode and corner | met at every corner and mode, +34.9 ps worst (`res_ready` to `u_result_queue/res_data[39]`) | r17 sign-off |
-| hold, every corner | 0 ps | met at every corner and mode, +7.9 ps worst (FF, `job_data[7]` to `u_sequencer/queue_head[7]`; +45.8 ps at the register files' pins) | r17 sign-off |
+| clock at SS, setup | 889 ps, every mode and corner | met at every corner and mode, +41.5 ps worst (`job_valid` to `u_sequencer/queue_next[11]`) | r18 sign-off |
+| hold, every corner | 0 ps | met at every corner and mode, +8.0 ps worst (FF, `u_fill/ref_wr_data[105]` to an SRAM's `wd_in[105]`; +46.5 ps at the register files' pins) | r18 sign-off |
 | 16x16 block, sustained | at most 600 cycles | 512 | bench `test=workload` |
-| bit-exact with the AV1 convolution | every result | all bench runs pass on RTL, synthesized and final netlists, the window-edge jobs of `test=edges` included | r17 sign-off |
-| netlist equal to the RTL | | passes | r17 sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 (survivors in doc/verification.rst) | r17 sign-off |
-| coverage, lines and branches | 90% | 99.8% and 99.2% | r17 sign-off |
+| bit-exact with the AV1 convolution | every result | all bench runs pass on RTL, synthesized and final netlists, the window-edge jobs of `test=edges` included | r18 sign-off |
+| netlist equal to the RTL | | passes | r18 sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 (survivors in doc/verification.rst) | r18 sign-off |
+| coverage, lines and branches | 90% | 99.8% and 99.2% | r18 sign-off |
 | vertical latency | at most 9 cycles | 9 (RTL assertion) | bench |
-| outline | 1.6:1, 54% at floorplan, die at most 38,800 um2 | 248.832 x 155.52 um (38,698 um2), 55.51% at the floorplan | r17 |
-| cells | about 86,000 placed (corrected plan), ceiling 100,000 | 86,928 in the final layout without taps, fillers and decaps, 85,861 at synthesis | r17 |
-| SLVT share | at most 35% of cells | 14.4% (15.5% in release 1.2, 11.2% in release 1.1) | r17, `make check-final-floorplan` |
-| 32 scan chains of at most 500 | | 28 to 349 flops, every chain shifts a pattern | r17, `make scan-shift` |
-| clock-pin slew | 60 ps at typical, tree built to it at SS | met at every corner and mode: 57.2 ps at SS (kernel 2's register-file read clock pin), 48.9 ps at TT, 44.9 ps at FF; register pins at most 28.6 ps at SS; the sign-off clock check reads 23.9 ps at TT | r17, `make checks` |
-| port skew | the sign-off command's limit | 34.6 ps against 44.45 ps at SS (28.9 ps in release 1.2) | r17 sign-off |
-| slew, capacitance, fanout | Liberty's limits | met | r17 sign-off |
-| power at TT | | 81.5 mW (81.3 mW in release 1.2), 1.39 mW leakage, 10.1 mW in the clock tree's cells; the macros' share rests on their models (estimate) | r17 sign-off |
-| IR drop | at most 3% | 1.93% (2.52% in release 1.2, 1.61% in release 1.1) | r17 sign-off |
-| idle power | at most 15% of full load | 11.6% (11.2% in release 1.2) | r17, `make idle-power` |
-| slack spread, filter stages | within 120 ps | **missed**: 189.3 ps (n+10 engine residual +191.1 to m+5 lane load +380.4 ps); 170.9 in r16, 133.5 in r14, 209.2 in r12 | r17, `make checks` |
-| datapath fanout | at most 32 | met, worst register 30 loads | r17, `make checks` |
-| DRC | none beyond a stock block's | none | r17 sign-off |
-| LVS | | passes (metal traced to cell pins) | r17 sign-off |
+| outline | 1.6:1, 54% at floorplan, die at most 38,800 um2 | 248.832 x 155.52 um (38,698 um2), 55.51% at the floorplan | r18 |
+| cells | about 86,000 placed (corrected plan), ceiling 100,000 | 88,237 in the final layout without taps, fillers and decaps, 85,861 at synthesis | r18 |
+| SLVT share | at most 35% of cells | 17.2% (14.4% in release 1.3, 11.2% in release 1.1) | r18, `make check-final-floorplan` |
+| 32 scan chains of at most 500 | | 28 to 349 flops, every chain shifts a pattern | r18, `make scan-shift` |
+| clock-pin slew | 60 ps at typical, tree built to it at SS | met at every corner and mode: 55.3 ps at SS (kernel 2's register-file read clock pin), 46.8 ps at TT, 45.8 ps at FF; register pins at most 49.9 ps at SS; the sign-off clock check reads 46.3 ps at TT | r18, `make checks` |
+| port skew | the sign-off command's limit | 38.4 ps against 44.45 ps at SS, at a scheduled `res_row` register (34.6 ps in release 1.3) | r18 sign-off |
+| slew, capacitance, fanout | Liberty's limits | met | r18 sign-off |
+| power at TT | | 82.9 mW (81.5 mW in release 1.3), 1.34 mW leakage, 11.5 mW in the clock tree's cells (10.1 mW in release 1.3); the macros' share rests on their models (estimate) | r18 sign-off |
+| IR drop | at most 3% | 1.93% (the same as release 1.3; 1.61% in release 1.1) | r18 sign-off |
+| idle power | at most 15% of full load | 11.6% (as in release 1.3) | r18, `make idle-power` |
+| slack spread, filter stages | within 120 ps | met: 110.0 ps (n+2 engine accumulate +214.4 to m+5 lane load +324.4 ps); 189.3 in r17, 170.9 in r16, 133.5 in r14, 209.2 in r12 | r18, `make checks` |
+| datapath fanout | at most 32 | met, worst register 30 loads | r18, `make checks` |
+| DRC | none beyond a stock block's | none | r18 sign-off |
+| LVS | | passes (metal traced to cell pins) | r18 sign-off |
 
 Figures that rest on the SRAM and register-file models are estimates, because
 those models have typical timing only. The outline is fixed from the frozen
@@ -60,7 +60,7 @@ planned size, with the cells of each unit in doc/spec.rst (Sizes).
 
 ## Hand-off and release
 
-The views of run r17 are committed in `views/` (LEF, Liberty at SS and FF,
+The views of run r18 are committed in `views/` (LEF, Liberty at SS and FF,
 the SDC of each mode, described in doc/integration.rst), and the sign-off
 command compares every rebuild with them (`[[rebuilt]]` in
 signoff/ifs.toml). The models' clock-to-output and setup figures at the SRAM
@@ -68,10 +68,52 @@ and register-file paths rest on typical-only models and are estimates.
 
 | release | run | build from | views | threads, time | sign-off | stage spread |
 |---|---|---|---|---|---|---|
+| 1.4 | r18 | commit 01b2875 | commit bb2bc5b (record 17a4908) | 8 (the Makefile's default), 1 h 47 min to GDS in one pass, 2 h 24 min with views, sign-off and own checks | `--record` and `--release` SIGNOFF PASS (29 and 30 checks) | 110.0 ps |
 | 1.3 | r17 | commit 5685b5c | commit 84f4d71 (record f021997) | 8 (the Makefile's default), 2 h 38 min to GDS in one pass, 3 h 37 min with views, sign-off and own checks | `--record` and `--release` SIGNOFF PASS (29 and 30 checks) | 189.3 ps |
 | 1.2 | r16 | commit e66dad6 | commit b22fd63 (record c3dde02) | 8 (the Makefile's default), 2 h 37 min to GDS in one pass, 3 h 40 min with views, sign-off and own checks | `--record` and `--release` SIGNOFF PASS (29 and 30 checks) | 170.9 ps |
 | 1.1 | r14 | commit bdf277c | commit e7e5d71 (record 19d4c35) | 8 (the Makefile's default), about 2 h 30 min to GDS counting each stage's last pass | `--record` and `--release` SIGNOFF PASS (29 and 30 checks) | 133.5 ps |
 | 1.0 | r12 | commit 13d8114 (flow of a211caa) | commit ca247cc | 8, 2 h 35 min | `--record` and `--release` SIGNOFF PASS (29 and 30 checks) | 209.2 ps |
+
+**Release 1.4** is run r18. `make signoff` ran once, uninterrupted, in a
+clean clone of commit 01b2875 at the Makefile's default of eight threads,
+and no stage script changed during the run (runs/r18_final_vt4.rst). Inside
+the make the sign-off run passed every check but `rebuilt`, which compared
+with release 1.3's views (`record`, against release 1.3's figures, passed);
+with r18's views committed by `make handoff` (commit bb2bc5b), `signoff run
+--record` gave SIGNOFF PASS and wrote runs/signoff.csv, and `signoff run
+--release` on the same layout gave SIGNOFF PASS, the lock compared in both.
+`--record` ran in the clone brought to commit bb2bc5b and `--release` in it
+brought to the record commit 17a4908; the commits between change only
+documents, views and runs/signoff.csv. Every own check passed on r18's
+layout, the stage-spread check included, and the tree stage's new
+clock-gate enable check and its self-test (`make test-gate-enable`) ran
+inside the make and passed. The make ended with failure on the sign-off run
+alone (`rebuilt`, as expected before the views were committed).
+
+Release 1.4 changes the layout only. Three groups of filter-stage registers
+are clocked off the balance target (specification, Clock tree, Clock
+schedule): the lane `digits` 46.6 ps early below copies of the front-end
+gate clocked one trunk level higher, and `res_row` and `pair_offset` 41.5
+and 46.7 ps late below leaves of their own. The swap stage sets its raise
+floor 110 ps under the top of the stage table that a probe recovery finds
+(214.4 ps in r18) instead of a fixed 245 ps; the ECO keeps every filter stage
+at that floor when it adds a delay cell; the read-data buffers take the
+placement's buffers on their nets; and the tree stage fails if any clock
+gate's enable keeps less than 50 ps at SS. The trials behind the changes,
+on main's placement and on the release clone's, are in
+runs/r18t_trials_vt4.rst.
+
+The netlist is synthesized with the platform's repeatable-build switch
+(`SYNTH_REPEATABLE_BUILD`, set since commit 7ceb7ab), but it still
+follows the checkout's path: main's checkout and the release clone gave
+netlists that differ in 206 lines (the names of the buffers on the lane
+adder's kept wires), while two builds at the clone's path were the same byte
+for byte. Global placement at eight threads is not repeatable either: the
+first release attempt (r18a) and r18, with the same netlist at the same
+path, placed differently from the initial placement's first iteration on.
+So release 1.4 rebuilds from commit 01b2875 at any path as a layout of the
+same design, but its exact layout is not expected again; release 1.3's
+netlist came without the switch and is rebuilt only at its clone's path.
 
 **Release 1.3** is run r17. `make signoff` ran once, uninterrupted, in a
 clean clone of commit 5685b5c at the Makefile's default of eight threads,
@@ -83,7 +125,7 @@ with r17's views committed by `make handoff` (commit 84f4d71), `signoff run
 --release` on the same layout gave SIGNOFF PASS, the lock compared in both.
 `--record` ran in the clone brought to commit 84f4d71 and `--release` in
 it brought to the record commit f021997; their flow differs from the build
-commit only in a CI self-test target and the synthesis switch below, and
+commit only in a CI self-test target and the synthesis switch (above), and
 neither changes the layout or the views that the sign-off reads. Every own check that release 1.2 passes
 passes on r17's layout, and the clock-slew check's corrected self-test ran
 inside the make and passed. The make ended with failure on the sign-off run
@@ -99,15 +141,6 @@ to the swap stage's floor (+245.0 ps), but this run's placement put the
 engine residual stage at +191.1 ps and the lane load stage at +380.4 ps, so
 the spread is 189.3 ps (Open items). The trials behind the changes are in
 runs/r17t_trials_vt4.rst.
-
-Since release 1.3, main sets the platform's repeatable-build switch for
-synthesis (`SYNTH_REPEATABLE_BUILD`): without it the netlist depends on the
-checkout's path, and a clone at another path than r16's synthesized other
-nets and placed elsewhere; with it, two checkouts at different paths gave
-the same netlist. Run r17 was built without it, so its netlist comes again
-only from commit 5685b5c at its clone's path, and even then global
-placement was seen to differ between sessions (runs/r17t_trials_vt4.rst).
-Main also runs the strap check's self-test in `make ci-place`.
 
 **Release 1.2** is run r16. `make signoff` ran once, uninterrupted, in a
 clean clone of commit e66dad6 at the Makefile's default of eight threads, and
@@ -140,24 +173,24 @@ answered with error 3, because its sequencer tests `X + N + 4 > 79`; with
 release 1.0, `X` and `Y` must be kept at most `75 - N`. Release 1.1 fixes it
 (doc/integration.rst, Errata of release 1.0).
 
-| figure | release 1.0 (run r12) | run r13 | release 1.1 (run r14) | release 1.2 (run r16) | release 1.3 (run r17) |
-|---|---|---|---|---|---|
-| slack spread, filter stages (SS) | 209.2 ps, m+7 +155.5 to m+1 +364.7 ps | 130.8 ps, n+10 +128.5 to m+1 +259.3 ps | 133.5 ps, m+3 read data +161.8 to m+5 lane load +295.3 ps | 170.9 ps, n+2 engine accumulate +190.5 to m+5 lane load +361.4 ps | 189.3 ps, n+10 engine residual +191.1 to m+5 lane load +380.4 ps |
-| setup, worst at SS | +21.2 ps | +10.3 ps | +6.0 ps | +45.3 ps | +34.9 ps |
-| hold, worst at FF | +4.6 ps | +7.4 ps | +2.1 ps | +8.0 ps | +7.9 ps |
-| port skew at SS (limit 44.45 ps) | 35.4 ps | 78.5 ps | 40.0 ps | 28.9 ps | 34.6 ps |
-| sign-off | SIGNOFF PASS, `--release` PASS | SIGNOFF FAIL (port skew, views, record) | SIGNOFF PASS (29 and 30 checks) | SIGNOFF PASS (29 and 30 checks) | SIGNOFF PASS (29 and 30 checks) |
-| mutants caught | 28 of 30, 15 of 20 | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 (the same draw as r13) | 27 of 30, 16 of 20 (the same seven survivors) | 27 of 30, 16 of 20 |
-| coverage, lines and branches | 99.8%, 99.2% | 99.8%, 99.2% | 99.8%, 99.2% | 99.8%, 99.2% |99.8%, 99.2% |
-| cells, final and at synthesis | 87,742 and 84,836 | 86,935 and 85,300 | 87,212 and 85,573 | 86,348 and 85,861 | 86,928 and 85,861 |
-| hold buffers at the tree stage | 2,921 | 2,316 cells (1,351 insertions) | 1,971 | 1,507 (888 on stream inputs) | 1,354 (717 on stream inputs) |
-| SLVT share | 17.4% | 12.6% | 11.2% | 15.5% | 14.4% |
-| power at TT (SRAM share an estimate) | 80.7 mW, leakage 1.38 mW | 80.0 mW, leakage 1.33 mW | 80.4 mW, leakage 1.32 mW | 81.3 mW, leakage 1.40 mW, clock tree cells 10.0 mW | 81.5 mW, leakage 1.39 mW, clock tree cells 10.1 mW |
-| IR drop | 1.63% | 1.61% | 1.61% | 2.52% | 1.93% |
-| idle power | 11.3% | 11.0% | 10.8% | 11.2% | 11.6% |
-| clock-pin slew, worst at SS | 56.9 ps | 68.2 ps | **67.7 ps** at SS, one tree-buffer input | 54.0 ps | 57.2 ps |
-| datapath fanout, worst register | 31 | 45 | 29 | 30 | 30 |
-| window-edge jobs (`X + N + 3` = 79) | error 3 (erratum) | error 3 | results as the model | results as the model | results as the model |
+| figure | release 1.0 (run r12) | run r13 | release 1.1 (run r14) | release 1.2 (run r16) | release 1.3 (run r17) | release 1.4 (run r18) |
+|---|---|---|---|---|---|---|
+| slack spread, filter stages (SS) | 209.2 ps, m+7 +155.5 to m+1 +364.7 ps | 130.8 ps, n+10 +128.5 to m+1 +259.3 ps | 133.5 ps, m+3 read data +161.8 to m+5 lane load +295.3 ps | 170.9 ps, n+2 engine accumulate +190.5 to m+5 lane load +361.4 ps | 189.3 ps, n+10 engine residual +191.1 to m+5 lane load +380.4 ps | 110.0 ps, n+2 engine accumulate +214.4 to m+5 lane load +324.4 ps |
+| setup, worst at SS | +21.2 ps | +10.3 ps | +6.0 ps | +45.3 ps | +34.9 ps | +41.5 ps |
+| hold, worst at FF | +4.6 ps | +7.4 ps | +2.1 ps | +8.0 ps | +7.9 ps | +8.0 ps |
+| port skew at SS (limit 44.45 ps) | 35.4 ps | 78.5 ps | 40.0 ps | 28.9 ps | 34.6 ps | 38.4 ps |
+| sign-off | SIGNOFF PASS, `--release` PASS | SIGNOFF FAIL (port skew, views, record) | SIGNOFF PASS (29 and 30 checks) | SIGNOFF PASS (29 and 30 checks) | SIGNOFF PASS (29 and 30 checks) | SIGNOFF PASS (29 and 30 checks) |
+| mutants caught | 28 of 30, 15 of 20 | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 (the same draw as r13) | 27 of 30, 16 of 20 (the same seven survivors) | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 |
+| coverage, lines and branches | 99.8%, 99.2% | 99.8%, 99.2% | 99.8%, 99.2% | 99.8%, 99.2% |99.8%, 99.2% | 99.8%, 99.2% |
+| cells, final and at synthesis | 87,742 and 84,836 | 86,935 and 85,300 | 87,212 and 85,573 | 86,348 and 85,861 | 86,928 and 85,861 | 88,237 and 85,861 |
+| hold buffers at the tree stage | 2,921 | 2,316 cells (1,351 insertions) | 1,971 | 1,507 (888 on stream inputs) | 1,354 (717 on stream inputs) | 2,606 (1,529 on stream inputs) |
+| SLVT share | 17.4% | 12.6% | 11.2% | 15.5% | 14.4% | 17.2% |
+| power at TT (SRAM share an estimate) | 80.7 mW, leakage 1.38 mW | 80.0 mW, leakage 1.33 mW | 80.4 mW, leakage 1.32 mW | 81.3 mW, leakage 1.40 mW, clock tree cells 10.0 mW | 81.5 mW, leakage 1.39 mW, clock tree cells 10.1 mW | 82.9 mW, leakage 1.34 mW, clock tree cells 11.5 mW |
+| IR drop | 1.63% | 1.61% | 1.61% | 2.52% | 1.93% | 1.93% |
+| idle power | 11.3% | 11.0% | 10.8% | 11.2% | 11.6% | 11.6% |
+| clock-pin slew, worst at SS | 56.9 ps | 68.2 ps | **67.7 ps** at SS, one tree-buffer input | 54.0 ps | 57.2 ps | 55.3 ps |
+| datapath fanout, worst register | 31 | 45 | 29 | 30 | 30 | 30 |
+| window-edge jobs (`X + N + 3` = 79) | error 3 (erratum) | error 3 | results as the model | results as the model | results as the model | results as the model |
 
 ## Layout of the repository
 
@@ -170,7 +203,7 @@ release 1.0, `X` and `Y` must be kept at most `75 - N`. Release 1.1 fixes it
 | tests/ | model tests, generated bench cases and their generators, the four-state reset check, the internal rules (clock-gate closing, totals, copies, the moved datapath), the scan shift and idle-power checks, the bench runs at other sizes (`make bench-sizes`), the equivalence check against release 1.0 (`make test-equivalence`) |
 | flow/ | ORFS configuration, Tcl hooks per stage, constraints by mode, the layout checks (flow/checks), views (flow/views) and trials that are not in the flow (flow/trials) |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
-| views/ | hand-off views of run r17 (release 1.3), written by `make views` and copied by `make handoff` |
+| views/ | hand-off views of run r18 (release 1.4), written by `make views` and copied by `make handoff` |
 | runs/ | table of runs, a record of each, and the sign-off figures (signoff.csv) |
 
 ## Tools
@@ -200,10 +233,10 @@ and calls it.
     make views
 
 `make signoff` builds the layout from a clean checkout to GDS on eight
-threads by default (in run r17: 11 minutes to detailed placement, 10 for
-the tree stage, 9 for global routing, 44 in detailed routing at about 30 GB,
-so nothing else large may run beside it, 22 in the swap stage and 57 in the
-ECO stage, mostly its two incremental detailed routes), writes and
+threads by default (in run r18: 10 minutes to detailed placement, 13 for
+the tree stage, 7 for global routing, 36 in detailed routing at about 30 GB,
+so nothing else large may run beside it, 15 in the swap stage and 22 in the
+ECO stage, mostly its incremental detailed route), writes and
 checks the views, runs `signoff run signoff/ifs.toml` in both modes, which
 also compares the views with the committed ones, and then the project's own
 checks, each with its self-test: the floorplan and scan chains on the final
@@ -268,57 +301,42 @@ freeze section (doc/spec.rst):
 ## Open items
 
 These stand in `signoff/pending` for the layout that this commit builds
-(run r17, release 1.3):
+(run r18, release 1.4); no target of the specification is missed.
 
-- Slack spread of the filter stages, 189.3 ps against 120 ps (170.9 ps in
-  release 1.2, 133.5 ps in release 1.1, 209.2 ps in release 1.0). This is the
-  seventh attempt, and the target stays listed; the design is not signed off
-  against it. Release 1.2's low end, the engine accumulate stage (n+2), rose
-  from +190.5 to +245.0 ps, the swap stage's floor, at both of its causes:
-  each register-file read-data net now has a buffer for each engine (routed,
-  before the swaps, n+2 read +174.5 ps against r16's +97.6 ps), and the
-  register files' read clocks come from a branch of their own, 113 to 123 ps
-  before the registers' mean at the tree stage (r16: 56 to 82 ps). The new
-  low end is the engine residual stage (n+10, +191.1 ps, all SLVT), whose
-  capture registers this run's tree clocks 63.9 ps before its launch
-  registers (they hang below different copies of the back-end gates); in
-  r16 it reached the floor. The upper end is the lane load stage (m+5,
-  +380.4 ps, all RVT, 19.0 ps above r16's). Both ends moved with the
-  placement, which this flow does not pin (runs/r17t_trials_vt4.rst).
-- The engine read stage (n+1) ended at +241.0 ps, 4.1 ps under r16's, where
-  the plan for release 1.3 kept it from falling; it read +154.7 ps at the
-  tree stage (r16: +119.8) and +245.4 ps in the swap session.
-- IR drop 1.93% (release 1.2: 2.52%, release 1.1: 1.61%; limit 3%): every
-  register file now has two pairs of M5 straps of its own, but the worst
-  points are still the register files (VSS at kernel 1's, VDD at kernel 0's),
-  whose current reaches the M8 mesh through those two pairs and six
-  M5-to-M8 stacks a supply, since the core grid's straps stop at their halo.
-- Figures worse than release 1.2 with their limits met: port skew 34.6 ps
-  against 28.9 ps (limit 44.45 ps); idle power 11.6% against 11.2% (limit
-  15%); clock-pin slew 57.2 ps at SS against 54.0 ps (limit 60 ps), at
-  kernel 2's register-file read clock pin; setup +34.9 ps against +45.3 ps
-  (release 1.0's +21.2 ps kept). Not analysed beyond the run record.
-- With the tree built, the enable of kernel 0's register-file gate kept
-  +12.7 ps in the tree stage's estimate (kernel 1's +68.1 ps), below the
-  100 ps that the plan keeps for paths into the register files: the reset
-  synchronizer's output reaches that gate's enable pin through a BUFx2 on
-  22.1 fF. Sign-off setup is met there; the branch has no guard for the
-  margin (design review X1).
+- Figures worse than release 1.3 with their limits met: port skew 38.4 ps
+  against 34.6 ps (limit 44.45 ps), at a `res_row` register that the
+  schedule clocks 41.5 ps late, which the sign-off counts as a port
+  register; SLVT share 17.2% against 14.4% (limit 35%); register clock
+  pins at most 49.9 ps at SS against 28.6 ps (limit 60 ps); power
+  82.9 mW against 81.5 mW, of it
+  11.5 mW in the clock tree's cells against 10.1 mW. Not analysed beyond
+  the run record.
+- The hold buffers at the tree stage rose to 2,606 (release 1.3: 1,354):
+  1,529 on the stream inputs and 823 on scan hops inside a gate's branch,
+  where the schedule's groups meet unscheduled registers.
+- IR drop 1.93% as in release 1.3 (release 1.1: 1.61%; limit 3%), at the
+  same points on the register files (VSS at kernel 1's, VDD at kernel 0's),
+  whose current reaches the M8 mesh through their own two pairs of M5
+  straps and six M5-to-M8 stacks a supply.
+- The schedule's earlier group got 46.6 ps of its planned 70 ps in r18, and
+  what a trunk level gives depends on the placement (73.8 ps for two levels
+  on main's placement, 36.8 ps for one on the first release attempt's); the
+  spread closed because the residual stage's later clock and the derived
+  floor carry the rest (design review Y8).
 
 Other open items:
 
 - The hold buffers on the stream inputs into the fill stage registers and
-  the ungated registers (717 of the 1,354 at the tree stage of run r17, 888
-  of 1,507 in release 1.2) follow the clock skew from the register that the
-  input delays count from to the capture registers, which the tree was not
-  built to reduce.
-- Hold at FF is +7.9 ps in release 1.3 (+45.8 ps at the register files'
+  the ungated registers (1,529 of the 2,606 at the tree stage of run r18,
+  717 of 1,354 in release 1.3) follow the clock skew from the register that
+  the input delays count from to the capture registers, which the tree was
+  not built to reduce.
+- Hold at FF is +8.0 ps in release 1.4 (+46.5 ps at the register files'
   pins). Flat timing at the top can read a block's hold 4 to 6 ps worse than
   the block alone, so the chip should time the macro pins flat.
-- The layout is a draw: the same commit placed at another checkout path, or
-  in another session at the same path, gave other placements and trees
-  (runs/r17t_trials_vt4.rst). Main now makes the netlist path-independent;
-  the placer's own variation is not pinned.
+- The layout is a draw: the netlist follows the checkout's path, and global
+  placement at eight threads differed between two runs with the same
+  netlist (runs/r18_final_vt4.rst). The flow does not pin either.
 - Bench runs at `VERT_TAPS` 2 and 8 beyond the workload (`test=reuse` at
   both, `test=backpressure` at 8) fail their schedule or fill expectations
   in the same way on release 1.0's RTL (doc/design_review.rst, V9); the
