@@ -19,8 +19,8 @@ The make started at 16:36 and wrote the final database at 18:23 (1 h 47 min
 to GDS): synthesis 3 min, floorplan to pins 3 min, placement 4 min, the tree
 stage 13 min, global routing 7 min, detailed routing 36 min, the swap stage
 15 min, the ECO 22 min in one pass, fill and GDS 4 min. The views, the
-sign-off command and the own checks followed; the make ended at 19:00
-(2 h 24 min).
+sign-off command and the own checks followed; the make ended at 19:02
+(2 h 26 min).
 
 The netlist is the one that the first attempt synthesized at the same path,
 byte for byte, but global placement was not: its initial placement's

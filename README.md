@@ -68,7 +68,7 @@ and register-file paths rest on typical-only models and are estimates.
 
 | release | run | build from | views | threads, time | sign-off | stage spread |
 |---|---|---|---|---|---|---|
-| 1.4 | r18 | commit 01b2875 | commit bb2bc5b (record 17a4908) | 8 (the Makefile's default), 1 h 47 min to GDS in one pass, 2 h 24 min with views, sign-off and own checks | `--record` and `--release` SIGNOFF PASS (29 and 30 checks) | 110.0 ps |
+| 1.4 | r18 | commit 01b2875 | commit bb2bc5b (record 17a4908) | 8 (the Makefile's default), 1 h 47 min to GDS in one pass, 2 h 26 min with views, sign-off and own checks | `--record` and `--release` SIGNOFF PASS (29 and 30 checks) | 110.0 ps |
 | 1.3 | r17 | commit 5685b5c | commit 84f4d71 (record f021997) | 8 (the Makefile's default), 2 h 38 min to GDS in one pass, 3 h 37 min with views, sign-off and own checks | `--record` and `--release` SIGNOFF PASS (29 and 30 checks) | 189.3 ps |
 | 1.2 | r16 | commit e66dad6 | commit b22fd63 (record c3dde02) | 8 (the Makefile's default), 2 h 37 min to GDS in one pass, 3 h 40 min with views, sign-off and own checks | `--record` and `--release` SIGNOFF PASS (29 and 30 checks) | 170.9 ps |
 | 1.1 | r14 | commit bdf277c | commit e7e5d71 (record 19d4c35) | 8 (the Makefile's default), about 2 h 30 min to GDS counting each stage's last pass | `--record` and `--release` SIGNOFF PASS (29 and 30 checks) | 133.5 ps |
@@ -239,8 +239,9 @@ so nothing else large may run beside it, 15 in the swap stage and 22 in the
 ECO stage, mostly its incremental detailed route), writes and
 checks the views, runs `signoff run signoff/ifs.toml` in both modes, which
 also compares the views with the committed ones, and then the project's own
-checks, each with its self-test: the floorplan and scan chains on the final
-DEF, the four-state reset check, the internal rules, the scan shift through every chain, idle
+checks, each with its self-test: the tree stage's clock-gate enable check
+(`make test-gate-enable`), the floorplan and scan chains on the final DEF,
+the four-state reset check, the internal rules, the scan shift through every chain, idle
 against full-load power, clock-tree slew at every corner and mode, stage slack
 spread and register fanout. Every step runs, and the target fails if one of
 them failed. `make views` writes the GDS, LEF, Liberty at SS and FF (each in a
