@@ -50,9 +50,13 @@ netlist:
 	&& echo "netlist: inputs unchanged" || { \
 	  rm -f $(build)/netlist.stamp && \
 	  $(stamp) write $(build)/netlist.pending $(netlist_inputs) && \
-	  $(orfs) do-yosys-canonicalize do-yosys && \
-	  cp $(results)/1_2_yosys.v $(build)/synth.v && \
-	  cp $(reports)/synth_stat.txt $(build)/synth_stat.txt && \
+	  bash $(CURDIR)/flow/synthesize.sh $(RTL_DIR) $(CURDIR)/flow $(build)/synthesis $(VERT_TAPS) '$(dont_use)' && \
+	  mkdir -p $(results) $(logs) $(reports) && \
+	  cp $(build)/synthesis/1_1_yosys_canonicalize.rtlil $(build)/synthesis/1_2_yosys.v $(results)/ && \
+	  cp $(build)/synthesis/1_1_yosys_canonicalize.log $(build)/synthesis/1_2_yosys.log $(logs)/ && \
+	  cp $(build)/synthesis/synth_stat.txt $(build)/synthesis/synth_check.txt $(reports)/ && \
+	  cp $(build)/synthesis/1_2_yosys.v $(build)/synth.v && \
+	  cp $(build)/synthesis/synth_stat.txt $(build)/synth_stat.txt && \
 	  mv $(build)/netlist.pending $(build)/netlist.stamp; }
 
 synth: netlist
@@ -118,7 +122,8 @@ scan: pdn
 
 # chains stitched from a first placement, then pins
 pins_inputs := $(build)/scan.stamp $(CURDIR)/flow/scan_stitch.tcl $(CURDIR)/flow/pins.tcl \
-	--config $(config):design,libraries,scan,placement
+	$(CURDIR)/flow/schedule_groups.tcl $(CURDIR)/flow/checks/stages.tcl \
+	--config $(config):design,libraries,scan,placement,schedule
 
 pins: scan
 	@$(stamp) check $(build)/pins.stamp $(pins_inputs) --output $(build)/pins.odb \
@@ -165,8 +170,8 @@ cts_inputs := $(build)/dplace.stamp $(constraints) $(CURDIR)/flow/cts_pre.tcl \
 	$(CURDIR)/flow/cts_post.tcl $(CURDIR)/flow/clock_split.tcl $(CURDIR)/flow/clock_balance.tcl \
 	$(CURDIR)/flow/clock_macros.tcl $(CURDIR)/flow/clock_tree.tcl $(CURDIR)/flow/reload_sdc.tcl \
 	$(CURDIR)/flow/rdata_buffer.tcl $(CURDIR)/flow/gate_enable.tcl $(CURDIR)/flow/clock_schedule.tcl \
-	$(CURDIR)/flow/checks/stages.tcl \
-	--config $(config):design,libraries,cts
+	$(CURDIR)/flow/checks/stages.tcl $(CURDIR)/flow/schedule_groups.tcl \
+	--config $(config):design,libraries,cts,schedule
 
 cts: dplace
 	@$(stamp) check $(build)/cts.stamp $(cts_inputs) --output $(build)/cts.odb \

@@ -1311,6 +1311,126 @@ swap stage's probe read the top at +324.4 ps (m+5) and set the floor at
 +214.4 ps, and at sign-off the stages lie between +214.4 ps (n+2) and
 +324.4 ps (m+5), a spread of 110.0 ps (runs/r18_final_vt4.rst).
 
+Clock plan for release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Written before the trials of release 1.5, from run r18's tree-stage
+database (SS and FF with placement parasitics) and its hold table. The
+schedule of release 1.4 stays (``pair_offset`` +40, ``digits`` -70,
+``res_row`` +45 ps); three costs of it are taken at their causes.
+
+*Stream inputs.* r18 put 1,529 of its 2,606 tree-stage hold buffers on the
+stream inputs. Their input delays count from the reference pin that the
+sign-off's ``at_mean_arrival`` picks (an engine register, 393.9 ps at SS,
+265.9 ps at FF). Against it the capture registers stood as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 28 28
+
+   * - registers (r18, tree stage)
+     - count
+     - SS, ps from the reference
+     - FF, ps from the reference
+   * - ``u_fill/ref_stage_data``, ``src_stage_data``
+     - 256
+     - +7.6 to +22.8 (mean +14.4)
+     - +5.1 to +11.6 (mean +6.3)
+   * - ``u_sequencer/queue_head``, ``queue_next``
+     - 132
+     - +35.9 to +48.4 (mean +42.5)
+     - +21.7 to +31.8 (mean +27.0)
+
+The hold check at the fill registers counts 49.8 ps of clock skew at FF
+(median of the stream-input group in the hold table of trial q1, r18's
+placement): the launch is the reference pin's early clock and the capture
+the register's late clock, each with the SDC's 5% derate over the part of
+the tree that they do not share, which is all but the root; of the 49.8 ps
+only about 6 ps is the registers' own lateness. The data path from the port
+about covers the register's hold time (the table's slack without buffers,
+-67.8 ps in the flow's view with its 20 ps input margin, leaves +2.0 ps for
+the two together). To keep the repair's 10 ps margin without a buffer, a
+capture register would have to be clocked some 58 ps earlier at FF, about
+85 ps at SS, which is far beyond the port-skew window (44.45 ps at SS, and
+the swap stage's own 34 ps). The goal of a tenth of r18's buffers is
+therefore not expected; what a clock within the window gives is measured:
+
+* The stream group (``CLOCK_SCHEDULE_STREAM``, ``flow/schedule_groups.tcl``)
+  is the set of registers whose D pin a stream input reaches through
+  buffers and inverters only: the 256 fill stage registers. They move to
+  copies of their gates, one trunk level up, as an earlier group does, and
+  are balanced to the target plus the group's offset.
+* The queue registers stay: they are ungated, and job_valid's paths into
+  ``queue_next`` are the block's worst setup (+41.5 ps at sign-off in r18),
+  which an earlier capture clock would take.
+* What pays: the fill stage registers' paths into the write registers
+  (``ref_wr_data``, ``src_wr_data``), which stay at the target: r18 read
+  their hold at FF at +10.3 ps worst, +21.5 ps median, so about 11 ps at FF
+  above the tree stage's 10 ps repair margin, some 16 ps at SS, comes free,
+  less what the copies lose of the shared clock path. The write registers'
+  paths into the SRAMs' ``wd_in`` (r18's worst hold, +8.0 ps at FF at
+  sign-off) do not change, since the write registers keep their clock.
+  Setup from the ports into the fill stage registers has no logic on it.
+  Port skew: an offset of -15 or -30 ps from the balance target puts the
+  group 10 to 25 ps before the mean at SS, inside both windows.
+* Trials: T1 at -15 ps (the free margin), T2 at -30 ps (within the swap
+  stage's port-skew target), both with the scan order and leaf cell below.
+
+*Scan order.* 823 of r18's 990 hold buffers on scan inputs stood on hops
+between registers of one gate's branch, where a scheduled group meets the
+gate's other registers, and 113 on the hops from the scan_in ports. The
+stitch (``flow/scan_stitch.tcl``) now keys each stretch of a chain by gate
+and schedule group, and runs the stretches from the latest offset to the
+earliest, so that a hop inside a chain goes from a later clock to an
+earlier one. A chain starts at an unscheduled register (a later group in
+front moves behind one) and ends at an unscheduled register that is no
+synchronizer's first stage, since the scan_out register counts among the
+port registers. That leaves at most two hops a chain against the schedule
+(into a later group, and out of the earlier group at the end). Chains stay
+32, balanced, at most 500. Goal: under a quarter of r18's 990 (247).
+
+*Clock tree cost.* At r18's tree stage (``flow/trials/clock_power.tcl``, TT,
+OpenSTA's instance power without the bench's activity, so a comparison
+between trials only) the clk tree had 1,364 cells and 16.9 mW, of which the
+schedule's were 329 cells and 2.13 mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 12
+
+   * - cells of the schedule (r18, tree stage)
+     - count
+     - mW
+   * - later groups' leaves (BUFx12)
+     - 96
+     - 1.00
+   * - balance buffers below only scheduled registers
+     - 192
+     - 0.53
+   * - the copies' leaf, middle and driver levels
+     - 37
+     - 0.56
+   * - gate copies
+     - 4
+     - 0.03
+
+A later group's leaf drives 3.4 registers on average (324 ``res_row`` and
+55 ``pair_offset`` registers on 96 leaves), with the cell of a shared leaf
+that serves up to 24. ``CLOCK_SCHEDULE_LEAF_CELL`` gives them
+BUFx4f_ASAP7_75t_SL, which draws less power and gives more of the offset
+itself, so that fewer balance buffers follow. The copies and their levels
+remain (they give the earlier group its offset), and so do the balance
+buffers that the later offsets still need.
+
+*Judging.* Each trial at the tree stage (``flow/trials/judge_tree.sh``): the
+stage table with the predicted spread (rule above; r18: 110.0 ps), the tree
+table, the clock-power table and the hold buffers by group (r18: 2,606;
+1,529 stream inputs, 990 scan inputs). T0 is the scan order alone. A trial
+is routed only at a predicted spread of at most 110 ps. The release takes
+the trial with the fewest hold buffers among those that meet the
+prediction, with the port registers within 40 ps of the mean at the tree
+stage.
+
 Sizes
 -----
 

@@ -9,8 +9,7 @@
 # levels of its own below it. clock_balance then brings each group to the
 # target plus its offset by delay alone.
 # the hooks are sourced inside a procedure, so the stage table is kept global
-source [file join [file dirname [info script]] checks stages.tcl]
-set ::sched_stages $stages
+source [file join [file dirname [info script]] schedule_groups.tcl]
 
 set ::sched_groups {}
 set ::sched_offsets {}
@@ -23,26 +22,6 @@ proc sched_driver {net} {
     }
   }
   return ""
-}
-
-proc sched_entries {} {
-  set entries {}
-  foreach entry $::env(CLOCK_SCHEDULE) {
-    if {![regexp {^([mn]\+\d+):([^:]+):([-+]?\d+(\.\d+)?)$} $entry -> id name offset]} {
-      utl::error FLW 970 "clock_schedule: cannot read entry '$entry', expected STAGE:NAME:OFFSET"
-    }
-    set found 0
-    foreach {stage prefix names} $::sched_stages {
-      if {[lindex $stage 0] eq $id && $name in $names} {
-        lappend entries [list $stage $prefix $name [expr {double($offset)}]]
-        set found 1
-      }
-    }
-    if {!$found} {
-      utl::error FLW 971 "clock_schedule: '$name' is not a register name of stage $id in the stage table"
-    }
-  }
-  return $entries
 }
 
 # the clock gate above a register, and the trunk net that many levels above
@@ -128,9 +107,9 @@ proc sched_prune {net} {
 }
 
 # the earlier registers below one gate move to a copy of it higher up
-proc sched_early {gate pins levels} {
+proc sched_early {gate pins levels {suffix ""}} {
   set block [ord::get_db_block]
-  set name [$gate getName]_sched
+  set name [$gate getName]_sched$suffix
   set copy [odb::dbInst_create $block [$gate getMaster] $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
@@ -172,31 +151,13 @@ proc clock_schedule {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set hoist $::env(CLOCK_SCHEDULE_HOIST)
-  set registers {}
-  # database names escape the brackets that the stage table's patterns match
-  foreach inst [$block getInsts] {
-    lappend registers [list [string map {\\ {}} [$inst getName]] $inst]
-  }
-
   # scheduled registers by group, a group for each offset
-  foreach entry [sched_entries] {
-    lassign $entry stage prefix name offset
-    set key [format "schedule%+.0f" $offset]
-    dict set ::sched_offsets $key $offset
-    set count 0
-    foreach item [stage_matches $registers $prefix $name] {
-      dict set ::sched_groups [[lindex $item 1] getName] $key
-      incr count
-    }
-    if {!$count} {
-      utl::error FLW 972 "clock_schedule: no register of $stage matches $name"
-    }
-    puts [format "clock_schedule: %s %s, %d registers, offset %+.0f ps" $stage $name $count $offset]
-  }
+  set ::sched_groups [sched_group_members $block]
 
   # earlier groups: their registers by gate
   set early {}
   set leaves {}
+  set ungated 0
   dict for {name key} $::sched_groups {
     set iterm [[$block findInst $name] findITerm CLK]
     if {[$iterm getNet] eq "NULL"} {
@@ -204,16 +165,26 @@ proc clock_schedule {} {
     }
     if {[dict get $::sched_offsets $key] < 0} {
       set gate [sched_gate $iterm]
+      if {$gate eq "" && [string match stream* $key]} {
+        # an ungated capture register stays on its leaf, at the target
+        dict unset ::sched_groups $name
+        incr ungated
+        continue
+      }
       if {$gate eq ""} {
         utl::error FLW 974 "clock_schedule: $name of an earlier group has no clock gate above it"
       }
-      dict lappend early [$gate getName] $iterm
+      dict lappend early [list [$gate getName] $key] $iterm
     } else {
       dict lappend leaves [list [[$iterm getNet] getName] $key] $iterm
     }
   }
-  dict for {gate_name pins} $early {
-    sched_early [$block findInst $gate_name] $pins $hoist
+  if {$ungated} {
+    puts "clock_schedule: $ungated capture registers of the stream inputs have no clock gate above them and stay at the target"
+  }
+  dict for {gate_key pins} $early {
+    lassign $gate_key gate_name key
+    sched_early [$block findInst $gate_name] $pins $hoist [expr {[string match stream* $key] ? "_stream" : ""}]
   }
 
   # later groups: a leaf buffer of their own beside each shared one
@@ -243,7 +214,14 @@ proc clock_schedule {} {
       set y [expr {$y + $py}]
     }
     set name clksched_[incr created]
-    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+    set master [$leaf_driver getMaster]
+    if {[info exists ::env(CLOCK_SCHEDULE_LEAF_CELL)] && $::env(CLOCK_SCHEDULE_LEAF_CELL) ne ""} {
+      set master [[ord::get_db] findMaster $::env(CLOCK_SCHEDULE_LEAF_CELL)]
+      if {$master eq "NULL"} {
+        utl::error FLW 979 "clock_schedule: no cell $::env(CLOCK_SCHEDULE_LEAF_CELL)"
+      }
+    }
+    set buffer [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$buffer findITerm Y] connect $output

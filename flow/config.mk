@@ -34,11 +34,12 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 889
-# Without it the netlist depends on the checkout's path, through the source
-# attributes that the reader keeps: a clone at another path than run r16's
-# synthesized other net numbering in the lanes' adders and placed elsewhere.
-# With it, two checkouts at different paths gave the same netlist byte for
-# byte (runs/r17t_trials_vt4.rst).
+# The canonical RTLIL keeps no source attributes with it, so that its
+# content does not follow the checkout's path. That alone did not make the
+# netlist repeatable: Yosys's heap layout follows the strings of its
+# environment, and some of its passes order objects by address, so the
+# Makefile runs synthesis through flow/synthesize.sh, in a folder at a fixed
+# path under a fixed environment (doc/spec.rst, Flow: repeatable build).
 export SYNTH_REPEATABLE_BUILD = 1
 
 # floorplan
@@ -126,15 +127,6 @@ export CLOCK_SPLIT_LEVELS = 2
 # least setup slack at a clock gate's enable at SS at the end of the tree
 # stage (flow/gate_enable.tcl), in ps
 export CLOCK_GATE_ENABLE_MIN = 50
-# Clock offsets of filter-stage registers from the balance target, in ps at
-# SS (flow/clock_schedule.tcl): STAGE:NAME:OFFSET, an earlier group below
-# copies of its gates CLOCK_SCHEDULE_HOIST trunk levels higher. Two levels
-# up, run r18's first tree stage stopped at the split (a copy's clock net at
-# 52.0 ps with one load), so the copies hang one level up.
-export CLOCK_SCHEDULE ?= m+3:pair_offset:40 m+5:digits:-70 n+10:res_row:45
-export CLOCK_SCHEDULE_HOIST ?= 1
-export CLOCK_SCHEDULE_MID ?= 1
-export CLOCK_SCHEDULE_HEAD ?=
 # Each register-file read-data bit drives three engines: in run r16 its wire
 # to the farthest took 110.0 ps at SS at sign-off (33 loads, 39.7 fF), the
 # low end of the stage spread. flow/rdata_buffer.tcl gives each engine's
@@ -157,6 +149,25 @@ export HOLD_SLACK_MARGIN = 10
 # (runs/r13_final_vt4.rst, hold buffers).
 export IFS_INPUT_HOLD_MARGIN = 0
 export SETUP_SLACK_MARGIN = 10
+
+# schedule
+# The scan stitch (pins stage) and the tree stage read these.
+# Clock offsets of filter-stage registers from the balance target, in ps at
+# SS (flow/clock_schedule.tcl): STAGE:NAME:OFFSET, an earlier group below
+# copies of its gates CLOCK_SCHEDULE_HOIST trunk levels higher. Two levels
+# up, run r18's first tree stage stopped at the split (a copy's clock net at
+# 52.0 ps with one load), so the copies hang one level up.
+export CLOCK_SCHEDULE ?= m+3:pair_offset:40 m+5:digits:-70 n+10:res_row:45
+export CLOCK_SCHEDULE_HOIST ?= 1
+export CLOCK_SCHEDULE_MID ?= 1
+export CLOCK_SCHEDULE_HEAD ?=
+# cell of a later group's own leaves (empty: the shared leaf's cell)
+export CLOCK_SCHEDULE_LEAF_CELL ?=
+# The stream group (flow/schedule_groups.tcl): the capture registers of the
+# stream inputs, offset by CLOCK_SCHEDULE_STREAM ps at SS from the balance
+# target (empty: no group), below copies of their gates like an earlier group.
+export CLOCK_SCHEDULE_STREAM ?=
+export CLOCK_SCHEDULE_STREAM_PORTS = job_* ref_fill_* src_fill_*
 
 # swap
 # Threshold swaps on the routed database (flow/eco_swap.tcl), in ps. The

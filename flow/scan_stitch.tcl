@@ -85,6 +85,27 @@ proc clock_group {iterm} {
   return [$net getName]
 }
 
+# The clock schedule's groups (flow/schedule_groups.tcl): registers of one
+# gate and one offset run in one stretch, and the stretches run from the
+# latest offset to the earliest, so that a hop goes from a register clocked
+# later to one clocked earlier. Run r18 stitched by gate alone, and 823 of its
+# 990 hold buffers on scan inputs stood on hops between a scheduled group and
+# the other registers of its gate.
+source [file join [file dirname [info script]] schedule_groups.tcl]
+set ::stitch_offsets [dict create]
+set ::stitch_members [dict create]
+if {$::env(CLOCK_SCHEDULE) ne "" || ([info exists ::env(CLOCK_SCHEDULE_STREAM)] && $::env(CLOCK_SCHEDULE_STREAM) ne "")} {
+  set ::stitch_members [sched_group_members $block]
+  set ::stitch_offsets $::sched_offsets
+}
+proc stitch_offset {inst} {
+  set name [$inst getName]
+  if {[dict exists $::stitch_members $name]} {
+    return [dict get $::stitch_offsets [dict get $::stitch_members $name]]
+  }
+  return 0.0
+}
+
 # flops by clock
 set clk_flops {}
 set ring_flops {}
@@ -94,7 +115,7 @@ foreach inst [$block getInsts] {
   }
   set clock [clock_source [$inst findITerm CLK]]
   lassign [$inst getLocation] x y
-  set flop [list $x $y $inst [clock_group [$inst findITerm CLK]]]
+  set flop [list $x $y $inst [list [clock_group [$inst findITerm CLK]] [stitch_offset $inst]]]
   switch $clock {
     clk { lappend clk_flops $flop }
     ring_clk { lappend ring_flops $flop }
@@ -119,10 +140,16 @@ proc fold_chains {flops groups} {
       dict lappend groups_of_chain [lindex $flop 3] [lindex $flop 2]
     }
 
-    # each clock group's flops run in one stretch
-    set chain {}
+    # each clock group's flops run in one stretch, the stretches from the
+    # latest offset to the earliest (in the order met where offsets are equal)
+    set stretches {}
+    set order 0
     dict for {key members_of_group} $groups_of_chain {
-      lappend chain {*}$members_of_group
+      lappend stretches [list [lindex $key 1] [incr order] $members_of_group]
+    }
+    set chain {}
+    foreach stretch [lsort -real -decreasing -index 0 [lsort -integer -index 1 $stretches]] {
+      lappend chain {*}[lindex $stretch 2]
     }
     lappend chains $chain
   }
@@ -152,13 +179,32 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     utl::error FLW 922 "scan_stitch: chain $chain would hold [llength $flops] flops"
   }
 
+  # A chain starts at an unscheduled register, so that the scan_in port
+  # does not meet a later group's clock, and ends at one, since the scan_out
+  # register counts among the port registers (within 44.45 ps of the mean):
+  # the first unscheduled register moves to the front if a later group
+  # leads, and the last one that is no synchronizer's first stage to the end.
+  if {[stitch_offset [lindex $flops 0]] != 0} {
+    set head -1
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+      if {[stitch_offset [lindex $flops $index]] == 0} {
+        set head $index
+        break
+      }
+    }
+    if {$head < 0} {
+      utl::error FLW 978 "scan_stitch: chain $chain holds only scheduled registers"
+    }
+    set flops [concat [list [lindex $flops $head]] [lreplace $flops $head $head]]
+  }
+
   # no chain ends on a synchronizer's first stage
   set tail [llength $flops]
-  while {$tail > 0 && [first_stage [lindex $flops $tail-1] $clock]} {
+  while {$tail > 0 && ([first_stage [lindex $flops $tail-1] $clock] || [stitch_offset [lindex $flops $tail-1]] != 0)} {
     incr tail -1
   }
-  if {$tail == 0} {
-    utl::error FLW 923 "scan_stitch: chain $chain holds only synchronizer first stages"
+  if {$tail <= 1} {
+    utl::error FLW 923 "scan_stitch: chain $chain has no unscheduled register that is no synchronizer first stage to end at"
   }
   set flops [concat [lrange $flops 0 $tail-2] [lrange $flops $tail end] [lindex $flops $tail-1]]
 

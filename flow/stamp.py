@@ -25,19 +25,28 @@ def config_sections(path, names):
     return "\n\n".join(keep)
 
 
+# The checkout's own path counts as ".", so that a stage's hash is the same
+# in every checkout and a build folder moved to another one is still reused.
+ROOT = str(pathlib.Path(__file__).resolve().parent.parent)
+
+
+def local(text):
+    return text.replace(ROOT + "/", "./").replace(ROOT, ".")
+
+
 def digest(args):
     hasher = hashlib.sha256()
     for text in args.text:
-        hasher.update(b"text\0" + text.encode() + b"\0")
+        hasher.update(b"text\0" + local(text).encode() + b"\0")
     for spec in args.config:
         path, _, names = spec.partition(":")
-        hasher.update(b"config\0" + path.encode() + b"\0")
+        hasher.update(b"config\0" + local(path).encode() + b"\0")
         hasher.update(config_sections(path, set(names.split(","))).encode())
-    for name in sorted(args.files):
+    for name in sorted(args.files, key=local):
         path = pathlib.Path(name)
         if not path.is_file():
             sys.exit(f"stamp: missing input {name}")
-        hasher.update(b"file\0" + name.encode() + b"\0")
+        hasher.update(b"file\0" + local(name).encode() + b"\0")
         hasher.update(hashlib.sha256(path.read_bytes()).digest())
     return hasher.hexdigest()
 
