@@ -9,7 +9,10 @@ FLOW_HOME ?= /opt/orfs/flow
 VARIANT ?= vt$(VERT_TAPS)
 variant := $(VARIANT)
 build := $(CURDIR)/build/flow/$(variant)
-orfs_work := $(CURDIR)/build/orfs
+# ORFS's work folder and the mirror of flow/ and the RTL that its tools read
+# (flow/orfs.sh): a folder whose name has one length at every checkout
+scratch := /var/tmp/prestwick-ifs-$(shell printf '%s' '$(CURDIR)' | sha1sum | cut -c1-16)
+orfs_work := $(scratch)/orfs
 results := $(orfs_work)/results/asap7/ifs/$(variant)
 logs := $(orfs_work)/logs/asap7/ifs/$(variant)
 reports := $(orfs_work)/reports/asap7/ifs/$(variant)
@@ -18,11 +21,13 @@ reports := $(orfs_work)/reports/asap7/ifs/$(variant)
 # to it. DFFHQx4 has no scan twin.
 dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-orfs := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(orfs_work) \
-	FLOW_VARIANT=$(variant) VERT_TAPS=$(VERT_TAPS) RTL_DIR=$(RTL_DIR) \
+orfs := bash $(CURDIR)/flow/orfs.sh $(scratch) $(CURDIR) $(RTL_DIR) \
+	FLOW_VARIANT=$(variant) VERT_TAPS=$(VERT_TAPS) \
 	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(dont_use)'
-openroad_script = $(orfs) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(CURDIR)/flow/$(1).tcl
+orfs_flow := $(scratch)/flow
+$(shell mkdir -p $(results) $(logs) $(reports))
+# $(call openroad_script,script[,make variables])
+openroad_script = $(orfs) $(2) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(orfs_flow)/$(1).tcl
 
 # signoff/ifs.toml reads this variant as build/flow/ifs
 signoff_variant := vt4
@@ -65,7 +70,7 @@ synth: netlist
 	  rm -f $(build)/synth.stamp && \
 	  $(stamp) write $(build)/synth.pending $(synth_inputs) && \
 	  cp $(build)/synth.v $(results)/1_2_yosys.v && \
-	  echo 'source $(CURDIR)/flow/constraints/ifs.sdc' > $(results)/1_2_yosys.sdc && \
+	  echo 'source $(orfs_flow)/constraints/ifs.sdc' > $(results)/1_2_yosys.sdc && \
 	  $(orfs) do-1_synth && \
 	  $(call openroad_script,sweep) && \
 	  cp $(results)/1_synth.odb $(build)/synth.odb && \
@@ -183,6 +188,7 @@ cts: dplace
 	  $(orfs) do-4_1_cts do-4_cts && \
 	  cp $(results)/4_cts.odb $(build)/cts.odb && \
 	  cp $(results)/4_cts.sdc $(build)/cts.sdc && \
+	  cp $(logs)/4_1_cts.log $(build)/cts.log && \
 	  mv $(build)/cts.pending $(build)/cts.stamp; }
 
 # global routing with repair and antenna diodes
@@ -252,13 +258,13 @@ eco: swap
 	  rm -f $(build)/eco.failed $(results)/eco_blocked_nets.txt $(results)/5_2_eco.odb && \
 	  { $(call openroad_script,eco) || \
 	    { test -s $(results)/eco_blocked_nets.txt && \
-	      ECO_BLOCKED_NETS="$$(cat $(results)/eco_blocked_nets.txt)" $(call openroad_script,eco); } || \
+	      $(call openroad_script,eco,ECO_BLOCKED_NETS="$$(cat $(results)/eco_blocked_nets.txt)"); } || \
 	    { test -s $(results)/eco_blocked_nets.txt && \
-	      ECO_BLOCKED_NETS="$$(cat $(results)/eco_blocked_nets.txt)" $(call openroad_script,eco); } || true; } && \
+	      $(call openroad_script,eco,ECO_BLOCKED_NETS="$$(cat $(results)/eco_blocked_nets.txt)"); } || true; } && \
 	  { ! grep -q '^eco: routed, [1-9][0-9]* hold endpoints under' $(logs)/eco.log || \
 	    { test -s $(results)/5_2_eco.odb && cp $(results)/5_2_eco.odb $(results)/5_2_eco_pass1.odb && \
-	      { ECO_INPUT=5_2_eco_pass1.odb ECO_SPEF=5_2_eco.spef $(orfs) run RUN_LOG_NAME_STEM=eco_pass2 \
-	          RUN_SCRIPT=$(CURDIR)/flow/eco.tcl || \
+	      { $(orfs) ECO_INPUT=5_2_eco_pass1.odb ECO_SPEF=5_2_eco.spef run RUN_LOG_NAME_STEM=eco_pass2 \
+	          RUN_SCRIPT=$(orfs_flow)/eco.tcl || \
 	        { echo "eco: the second pass stopped, so the first pass's result goes on" && \
 	          cp $(results)/5_2_eco_pass1.odb $(results)/5_2_eco.odb; }; }; }; } && \
 	  { test -s $(results)/5_2_eco.odb && cp $(results)/5_2_eco.odb $(build)/eco.odb || { \
@@ -298,17 +304,17 @@ lefs := $(foreach flavor,L R SL,--lef $(lef_dir)/asap7sc7p5t_28_$(flavor)_1x_220
 	--lef $(lef_dir)/fakeram_256x128.lef --lef $(lef_dir)/fakeregfile_128x64.lef
 
 # Reads the SDC in one mode, fails on check_setup or a warning while reading.
-ci_mode = CHECK_MODE=$(1) CHECK_DB=$(build)/place.odb CHECK_DEF=$(build)/place.def \
-	$(orfs) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_$(1) && \
+ci_mode = $(orfs) CHECK_MODE=$(1) CHECK_DB=$(build)/place.odb CHECK_DEF=$(build)/place.def \
+	run RUN_SCRIPT=$(orfs_flow)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_$(1) && \
 	awk '/^ci: constraints begin/ {on = 1} /^ci: constraints end/ {on = 0} \
 	  on && /WARNING|ERROR/' $(logs)/ci_$(1).log > $(build)/ci_$(1).warnings && \
 	{ test ! -s $(build)/ci_$(1).warnings || { cat $(build)/ci_$(1).warnings; false; }; }
 
-write_def = ODB_FILE=$(1) DEF_FILE=$(2) $(orfs) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl \
+write_def = $(orfs) ODB_FILE=$(1) DEF_FILE=$(2) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl \
 	RUN_LOG_NAME_STEM=write_def
 
 ci-place: place
-	CHECK_MODE=grid CHECK_DB=$(build)/pdn.odb $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl \
+	$(orfs) CHECK_MODE=grid CHECK_DB=$(build)/pdn.odb run RUN_SCRIPT=$(orfs_flow)/ci_checks.tcl \
 	  RUN_LOG_NAME_STEM=ci_grid
 	$(call ci_mode,flow)
 	$(call ci_mode,func)
@@ -320,7 +326,7 @@ ci-place: place
 # supply: every register file has two (flow/pdn.tcl)
 test-macro-straps:
 	@mkdir -p $(build)
-	@if MACRO_STRAPS_DB=$(build)/pdn.odb $(orfs) IFS_MACRO_STRAPS=3 run RUN_SCRIPT=$(CURDIR)/flow/macro_straps.tcl \
+	@if $(orfs) MACRO_STRAPS_DB=$(build)/pdn.odb IFS_MACRO_STRAPS=3 run RUN_SCRIPT=$(orfs_flow)/macro_straps.tcl \
 	    RUN_LOG_NAME_STEM=test_macro_straps > $(build)/test-macro-straps.log 2>&1; then \
 	  echo "macro_straps.tcl passed a grid with two straps a supply against three"; exit 1; fi
 	@grep "FLW-0951" $(build)/test-macro-straps.log
@@ -337,8 +343,8 @@ gate_line := ^gate_enable: [^ ]* ICG[^ ]* clock .* enable -\?[0-9.]* ps$$
 
 test-gate-enable:
 	@mkdir -p $(build)
-	@if GATE_ENABLE_DB=$(GATE_ENABLE_DB) GATE_ENABLE_SDC=$(GATE_ENABLE_SDC) $(orfs) CLOCK_GATE_ENABLE_MIN=5000 \
-	    run RUN_SCRIPT=$(CURDIR)/flow/gate_enable_run.tcl RUN_LOG_NAME_STEM=test_gate_enable \
+	@if $(orfs) GATE_ENABLE_DB=$(GATE_ENABLE_DB) GATE_ENABLE_SDC=$(GATE_ENABLE_SDC) CLOCK_GATE_ENABLE_MIN=5000 \
+	    run RUN_SCRIPT=$(orfs_flow)/gate_enable_run.tcl RUN_LOG_NAME_STEM=test_gate_enable \
 	    > $(gate_enable_log) 2>&1; then \
 	  echo "gate_enable.tcl passed the gate enables against 5000 ps"; exit 1; fi
 	@grep "FLW-0961" $(gate_enable_log) || { grep "ERROR" $(gate_enable_log); \
@@ -370,7 +376,7 @@ test-check-floorplan:
 	@$(MAKE) --no-print-directory test-floorplan-faults
 
 # cell counts after synthesis and placement, placed timing and a picture
-report_run = REPORT_DB=$(1) $(orfs) run RUN_SCRIPT=$(CURDIR)/flow/$(2).tcl RUN_LOG_NAME_STEM=$(2) \
+report_run = $(orfs) REPORT_DB=$(1) run RUN_SCRIPT=$(orfs_flow)/$(2).tcl RUN_LOG_NAME_STEM=$(2) \
 	| grep -v "^read_liberty\|STA-1[12]" > $(3)
 
 report:

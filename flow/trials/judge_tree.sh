@@ -6,20 +6,20 @@
 #   tree.log     insertion delay and levels by gate group (tree_table.tcl)
 #   power.log    the clock tree's cells by kind with their power at TT
 #   hold.log     the tree stage's hold buffers by start and end (hold_table)
-# usage: flow/trials/judge_tree.sh BUILD_DIR OUT_DIR
-# BUILD_DIR is a build/flow/vt4 folder with cts.odb and dplace.odb, next to
-# whose build/orfs lies the stage's 4_1_cts.log. The schedule's variables
+# usage: flow/trials/judge_tree.sh BUILD_DIR OUT_DIR [CTS_LOG]
+# BUILD_DIR is a build/flow/vt4 folder with cts.odb, dplace.odb and the
+# stage's log cts.log (or the log given as CTS_LOG). The schedule's variables
 # are read from flow/config.mk unless set in the environment.
 set -u
-if [ $# -ne 2 ]; then
-  echo "usage: $0 BUILD_DIR OUT_DIR" >&2
+if [ $# -lt 2 ] || [ $# -gt 3 ]; then
+  echo "usage: $0 BUILD_DIR OUT_DIR [CTS_LOG]" >&2
   exit 2
 fi
 build=$(cd "$1" && pwd)
 out=$2
 root=$(cd "$(dirname "$0")/../.." && pwd)
 mkdir -p "$out"
-cts_log=$build/../../orfs/logs/asap7/ifs/vt4/4_1_cts.log
+cts_log=${3:-$build/cts.log}
 for file in "$build/cts.odb" "$build/dplace.odb" "$cts_log"; do
   test -s "$file" || { echo "judge_tree: missing $file" >&2; exit 1; }
 done
