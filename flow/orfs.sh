@@ -1,17 +1,22 @@
 #!/bin/bash
-# ORFS's make for the layout stages, with every path that the tools see under
-# SCRATCH, a folder whose name has the same length at every checkout, and an
-# environment that is the same at every checkout and for every user.
+# ORFS's make for the layout stages, with every path that the tools see the
+# same at every checkout, and an environment that is the same at every
+# checkout and for every user.
 #
-# Global placement's initial solve read another residual from its first
-# iteration on (and placed elsewhere) when only the checkout's path, and so
-# the length of the strings in OpenROAD's arguments and environment, changed;
-# at one path and environment it repeated exactly, at eight threads too
-# (doc/spec.rst, Flow: repeatable build). The tools' heap layout follows those
-# lengths, and the solver's vectorized sums follow its alignment. So flow/
-# and the RTL are mirrored into SCRATCH, ORFS's work folder lies there, and
-# make runs under env -i with a fixed variable list. The name of SCRATCH
-# differs between checkouts only in a hash of fixed length.
+# OpenROAD's results followed the checkout's path. Global placement's
+# initial solve read another residual from its first iteration on when only
+# the length of the checkout's path changed; with paths of one length but
+# other characters it still read another from the third iteration on, and
+# the databases written before it held some lists in another order (their
+# DEFs were equal). At one path and environment every stage repeated
+# exactly, at one thread as at eight (doc/spec.rst, Flow stages, Repeatable
+# build). So flow/ and the RTL are mirrored into SCRATCH, a folder of this
+# checkout, which holds ORFS's work folder too, and make runs in a private
+# mount namespace in which SCRATCH is mounted at one fixed path, under env -i
+# with a fixed variable list. The tools see that path only; the mount is
+# gone when make ends, and two builds on one machine each see their own.
+# This needs the right to create a mount namespace (root, as on the build
+# machine); without it the script stops.
 #
 # usage: orfs.sh SCRATCH PROJECT_DIR RTL_DIR [make arguments]
 set -euo pipefail
@@ -37,12 +42,17 @@ mkdir -p "$scratch/home"
   done
 ) 9> "$scratch/mirror.lock"
 
+fixed=/var/tmp/prestwick-ifs-flow
+mkdir -p "$fixed"
 python_exe=()
 if [ -n "${PYTHON_EXE:-}" ]; then
   python_exe=("PYTHON_EXE=$PYTHON_EXE")
 fi
 cd /
-exec env -i PATH=/usr/local/bin:/usr/bin:/bin HOME="$scratch/home" LANG=C LC_ALL=C \
+exec unshare --mount --propagation private \
+  env -i PATH=/usr/local/bin:/usr/bin:/bin HOME="$fixed/home" LANG=C LC_ALL=C \
   FLOW_HOME="$flow_home" "${python_exe[@]}" \
-  make --no-print-directory -C "$flow_home" DESIGN_CONFIG="$scratch/flow/config.mk" \
-  WORK_HOME="$scratch/orfs" RTL_DIR="$scratch/rtl" "$@"
+  /bin/sh -c 'mount --bind "$0" "$1" || { echo "orfs.sh: cannot mount $0 at $1" >&2; exit 1; }; shift 2; exec "$@"' \
+  "$scratch" "$fixed" \
+  make --no-print-directory -C "$flow_home" DESIGN_CONFIG="$fixed/flow/config.mk" \
+  WORK_HOME="$fixed/orfs" RTL_DIR="$fixed/rtl" "$@"

@@ -8,9 +8,11 @@
 # the lane adders' kept prefix wires when only a path's length changed, or a
 # variable was added to the environment (doc/spec.rst, Flow: repeatable
 # build). The step therefore sees only fixed strings: its inputs are copied to
-# SCRATCH, ORFS's make runs under env -i with a fixed variable list, one
-# Yosys thread and one core, and the results are copied back. A lock keeps
-# two builds on one machine from sharing the folder.
+# SCRATCH (of flow/config.mk only the sections that the netlist's stamp
+# counts, since every exported variable is a string in Yosys's environment),
+# ORFS's make runs under env -i with a fixed variable list, one Yosys thread
+# and one core, and the results are copied back. A lock keeps two builds on
+# one machine from sharing the folder.
 #
 # usage: synthesize.sh RTL_DIR FLOW_DIR OUTPUT_DIR VERT_TAPS DONT_USE_CELLS
 # (FLOW_DIR holds config.mk and constraints/)
@@ -31,7 +33,11 @@ flock 9
 rm -rf "$scratch"
 mkdir -p "$scratch/flow" "$scratch/rtl"
 cp "$rtl_dir"/*.sv "$scratch/rtl/"
-cp "$flow_dir/config.mk" "$scratch/flow/"
+# only the sections that the netlist's stamp counts (the Makefile's
+# netlist_inputs), so that no other variable reaches Yosys's environment
+python3 -c "import sys; sys.path.insert(0, sys.argv[1]); import stamp; \
+print(stamp.config_sections(sys.argv[2], {'design', 'libraries', 'synthesis'}))" \
+  "$flow_dir" "$flow_dir/config.mk" > "$scratch/flow/config.mk"
 cp -r "$flow_dir/constraints" "$scratch/flow/"
 
 work=$scratch/orfs
