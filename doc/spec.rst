@@ -1304,8 +1304,8 @@ clock, not the lane load stage's earlier one, now carries most of the
 prediction, and the top is m+5 at about +319 ps with m+3 close behind. The
 release run r18 uses q1's form.
 
-Run r18 placed differently again (global placement is not repeatable at
-eight threads), and its own tree stage gave the earlier group 46.6 ps and
+Run r18 placed differently again (global placement followed the tools'
+environment, Flow stages, Repeatable build), and its own tree stage gave the earlier group 46.6 ps and
 the later ones 41.5 and 46.7 ps, with a predicted spread of 110.0 ps. The
 swap stage's probe read the top at +324.4 ps (m+5) and set the floor at
 +214.4 ps, and at sign-off the stages lie between +214.4 ps (n+2) and
@@ -1935,15 +1935,16 @@ Flow stages
      - work
    * - synth
      - Yosys with LVT, RVT and SLVT cells, no adder map, hierarchy kept,
-       source attributes dropped (after run r17)
+       source attributes dropped (after run r17), in a folder at a fixed
+       path under a fixed environment (release 1.5, below)
    * - floorplan, pdn
      - the fixed outline, macros, taps, power grid with the register files'
        own straps, and the strap check
    * - scan
      - every flip-flop swapped for its scan twin
    * - pins
-     - a first placement, chains stitched by location and clock gate, pins by
-       side, ``clk`` above its sinks
+     - a first placement, chains stitched by location, clock gate and clock
+       schedule group, pins by side, ``clk`` above its sinks
    * - place, dplace
      - global placement at a target density of 0.70, repair and legalization
    * - cts
@@ -1980,7 +1981,49 @@ Flow stages
      - filler and decap cells, extraction, netlist, DEF and GDS
 
 Each stage keeps its database under ``build/flow/`` with a hash of its inputs'
-content, and ``make`` redoes a stage only when that hash changes.
+content, and ``make`` redoes a stage only when that hash changes. The hash
+counts the checkout's own path as ``.``, so a build folder is reused in
+another checkout.
+
+Repeatable build
+~~~~~~~~~~~~~~~~
+
+Up to release 1.4 a rebuild of the same commit gave another layout. Two
+causes were found, both in how the tools were started, and both fixed there
+for release 1.5:
+
+* Synthesis. From the same canonical RTLIL (byte for byte at every path,
+  since the source attributes are dropped), Yosys 0.69 wrote other netlists:
+  the buffers on the lane adders' kept prefix wires drove other net names.
+  The netlist changed when only the length of one path in its environment
+  changed (one character more), or when one variable was added to the
+  environment; a path of the same length with other characters gave the
+  same netlist, and so did a repeat at one path, with one Yosys thread as
+  with several. So the netlist follows the tool's heap layout, which
+  follows the lengths of the strings that it is handed; some pass orders
+  objects by their address. ``flow/synthesize.sh`` therefore runs ORFS's two
+  synthesis steps in a folder at one fixed path
+  (``/tmp/prestwick-ifs-synth``, locked against a second build on the
+  machine) under ``env -i`` with a fixed variable list and one thread, and
+  copies the results back.
+* Global placement. At one path and environment, eight threads, the first
+  placement, the pin placement and global placement repeated exactly (two
+  runs at each of two paths). Across the two paths, with the same netlist
+  and the same placed pins (their DEFs equal), global placement differed
+  from its initial solve's first iteration on (conjugate-gradient residual
+  0.00067073 against 0.00073788 at the same wire length), as between r18a
+  and r18. The solver's vectorized sums follow the alignment of its
+  vectors, which the heap layout sets. ``flow/orfs.sh`` therefore runs every
+  layout stage with ORFS's work folder and a mirror of ``flow/`` and the
+  RTL under ``/var/tmp/prestwick-ifs-`` and 16 hexadecimal digits of a hash
+  of the checkout's path, so that every path the tools see has the same
+  length at every checkout, under ``env -i`` with a fixed variable list.
+  Variables for a stage go to ORFS's make as arguments, not through the
+  environment.
+
+The databases' own bytes differ between checkouts even where their content
+is equal (the floorplan's database did, with equal DEFs), so builds are
+compared by their DEFs, netlists and GDS.
 
 The repairs before routing stop at a setup margin of 10 ps, so the stages of
 the filter paths leave routing with very different slack (run r10: +54.0 ps

@@ -52,7 +52,7 @@ cd /
 exec unshare --mount --propagation private \
   env -i PATH=/usr/local/bin:/usr/bin:/bin HOME="$fixed/home" LANG=C LC_ALL=C \
   FLOW_HOME="$flow_home" "${python_exe[@]}" \
-  /bin/sh -c 'mount --bind "$0" "$1" || { echo "orfs.sh: cannot mount $0 at $1" >&2; exit 1; }; shift 2; exec "$@"' \
+  /bin/sh -c 'mount --bind "$0" "$1" || { echo "orfs.sh: cannot mount $0 at $1" >&2; exit 1; }; shift; exec "$@"' \
   "$scratch" "$fixed" \
   make --no-print-directory -C "$flow_home" DESIGN_CONFIG="$fixed/flow/config.mk" \
   WORK_HOME="$fixed/orfs" RTL_DIR="$fixed/rtl" "$@"

@@ -193,8 +193,12 @@ placement differs from p0's with it. There three of the four gate copies
 hung on one trunk3 repeater's net, which read 78.3 ps, and the split's
 repeater toward one copy left that copy's net at 52.0 ps.
 
-The trials below ran on r18a's detailed placement, which a clean clone at
-the same path builds again.
+The trials below ran on r18a's detailed placement. This record said here
+that a clean clone at the same path builds that placement again; it does
+not: run r18, a clean clone of the same commit at the same path with the
+same netlist, placed differently from the initial solve's first iteration
+on (runs/r18_final_vt4.rst). Release 1.5 found the cause in the tools'
+environment and fixed it (specification, Flow stages, Repeatable build).
 
 .. list-table::
    :header-rows: 1
