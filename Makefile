@@ -21,10 +21,12 @@ reports := $(orfs_work)/reports/asap7/ifs/$(variant)
 # to it. DFFHQx4 has no scan twin.
 dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-orfs := bash $(CURDIR)/flow/orfs.sh $(scratch) $(CURDIR) $(RTL_DIR) \
+# the path at which the tools see the scratch folder (flow/orfs.sh)
+orfs_fixed := /var/tmp/prestwick-ifs-flow
+orfs := bash $(CURDIR)/flow/orfs.sh $(scratch) $(orfs_fixed) $(CURDIR) $(RTL_DIR) \
 	FLOW_VARIANT=$(variant) VERT_TAPS=$(VERT_TAPS) \
 	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(dont_use)'
-orfs_flow := $(scratch)/flow
+orfs_flow := $(orfs_fixed)/flow
 $(shell mkdir -p $(results) $(logs) $(reports))
 # $(call openroad_script,script[,make variables])
 openroad_script = $(orfs) $(2) run RUN_LOG_NAME_STEM=$(1) RUN_SCRIPT=$(orfs_flow)/$(1).tcl

@@ -18,13 +18,15 @@
 # This needs the right to create a mount namespace (root, as on the build
 # machine); without it the script stops.
 #
-# usage: orfs.sh SCRATCH PROJECT_DIR RTL_DIR [make arguments]
+# usage: orfs.sh SCRATCH FIXED PROJECT_DIR RTL_DIR [make arguments]
+# Paths handed to the tools in the make arguments lie under FIXED.
 set -euo pipefail
 
 scratch=$1
-project=$2
-rtl_dir=$3
-shift 3
+fixed=$2
+project=$3
+rtl_dir=$4
+shift 4
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 
 mkdir -p "$scratch/home"
@@ -42,7 +44,6 @@ mkdir -p "$scratch/home"
   done
 ) 9> "$scratch/mirror.lock"
 
-fixed=/var/tmp/prestwick-ifs-flow
 mkdir -p "$fixed"
 python_exe=()
 if [ -n "${PYTHON_EXE:-}" ]; then
