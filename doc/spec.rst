@@ -1305,8 +1305,9 @@ prediction, and the top is m+5 at about +319 ps with m+3 close behind. The
 release run r18 uses q1's form.
 
 Run r18 placed differently again (global placement followed the tools'
-environment, Flow stages, Repeatable build), and its own tree stage gave the earlier group 46.6 ps and
-the later ones 41.5 and 46.7 ps, with a predicted spread of 110.0 ps. The
+environment, Flow stages, Repeatable build), and its own tree stage gave
+the earlier group 46.6 ps and the later ones 41.5 and 46.7 ps, with a
+predicted spread of 110.0 ps. The
 swap stage's probe read the top at +324.4 ps (m+5) and set the floor at
 +214.4 ps, and at sign-off the stages lie between +214.4 ps (n+2) and
 +324.4 ps (m+5), a spread of 110.0 ps (runs/r18_final_vt4.rst).
@@ -2006,20 +2007,28 @@ for release 1.5:
   (``/tmp/prestwick-ifs-synth``, locked against a second build on the
   machine) under ``env -i`` with a fixed variable list and one thread, and
   copies the results back.
-* Global placement. At one path and environment, eight threads, the first
+* The layout stages. At one path and environment, eight threads, the first
   placement, the pin placement and global placement repeated exactly (two
-  runs at each of two paths). Across the two paths, with the same netlist
-  and the same placed pins (their DEFs equal), global placement differed
-  from its initial solve's first iteration on (conjugate-gradient residual
-  0.00067073 against 0.00073788 at the same wire length), as between r18a
-  and r18. The solver's vectorized sums follow the alignment of its
-  vectors, which the heap layout sets. ``flow/orfs.sh`` therefore runs every
-  layout stage with ORFS's work folder and a mirror of ``flow/`` and the
-  RTL under ``/var/tmp/prestwick-ifs-`` and 16 hexadecimal digits of a hash
-  of the checkout's path, so that every path the tools see has the same
-  length at every checkout, under ``env -i`` with a fixed variable list.
-  Variables for a stage go to ORFS's make as arguments, not through the
-  environment.
+  runs at each of two paths, and one path at one thread as at eight).
+  Across two paths, with the same netlist and the same placed pins (their
+  DEFs equal), global placement differed from its initial solve's first
+  iteration on (conjugate-gradient residual 0.00067073 against 0.00073788
+  at the same wire length), as between r18a and r18. With the paths given
+  one length (a fixed-length folder name) it still parted at the third
+  iteration, and already the database that reads the netlist held some
+  lists in another order: the tools' results follow the characters of the
+  paths they are handed, not only their lengths. ``flow/orfs.sh``
+  therefore runs every layout stage in a private mount namespace in which
+  the checkout's scratch folder (``/var/tmp/prestwick-ifs-`` and a hash of
+  the checkout's path, holding ORFS's work folder and a mirror of
+  ``flow/`` and the RTL) is mounted at one fixed path,
+  ``/var/tmp/prestwick-ifs-flow``, and under ``env -i`` with a fixed
+  variable list. The tools see that path only, so every string that they
+  are handed is the same at every checkout; two builds on one machine each
+  see their own folder there. Variables for a stage go to ORFS's make as
+  arguments, not through the environment. This needs the right to create a
+  mount namespace (root, as on the build machine); without it the flow
+  stops.
 
 The databases' own bytes differ between checkouts even where their content
 is equal (the floorplan's database did, with equal DEFs), so builds are

@@ -215,6 +215,15 @@ KLayout's Python module (`$PYTHON_EXE`) with NumPy for the layout pictures
 (`flow/layout_picture.py`).
 Only SIGNOFF PASS from `signoff run signoff/ifs.toml` counts as signed off.
 
+The layout stages run the tools in a private mount namespace (`unshare`
+and `mount` from util-linux, as root), so that they see the build's scratch
+folder at one fixed path, `/var/tmp/prestwick-ifs-flow`, under a fixed
+environment; synthesis runs in `/tmp/prestwick-ifs-synth` under a lock
+(`flock`). Each checkout keeps ORFS's work folder in
+`/var/tmp/prestwick-ifs-` and a hash of its path. Without the right to
+create a mount namespace the flow stops. The specification (Flow stages,
+Repeatable build) says why.
+
 ## Test command
 
     make ci
