@@ -140,13 +140,16 @@ while {1} {
     utl::error FLW 926 "sweep: still removing cells after 50 rounds"
   }
 
-  set nets {}
+  # nets by name: a net's handle spells its address, so sorting handles
+  # would destroy the nets in an order that follows the heap, and the
+  # database would reuse their numbers in another order in every run
+  set nets [dict create]
   foreach item $found {
     lassign $item inst type
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets $net
+        dict set nets [$net getName] $net
       }
     }
     dict incr swept [list [module_of $inst] $type]
@@ -155,7 +158,8 @@ while {1} {
 
   # nets the sweep left without pins, and no net left without a driver
   set removed_nets 0
-  foreach net [lsort -unique $nets] {
+  foreach name [lsort [dict keys $nets]] {
+    set net [dict get $nets $name]
     if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
       odb::dbNet_destroy $net
       incr removed_nets
