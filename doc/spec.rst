@@ -1432,6 +1432,28 @@ the trial with the fewest hold buffers among those that meet the
 prediction, with the port registers within 40 ps of the mean at the tree
 stage.
 
+The trials (runs/r19t_trials_vt4.rst) gave:
+
+* The stream group cannot be clocked a trunk level earlier: the fill gate's
+  enable is timed against the gate's clock, and in T1 (-15 ps) and T2
+  (-30 ps) the copies kept +30.4 and +11.7 ps of it, so the tree stage
+  stopped on its enable check (50 ps). The release keeps the stream
+  registers on their gates (``CLOCK_SCHEDULE_STREAM`` empty). T0, without
+  the group, read 893 hold buffers on stream inputs (r18: 1,529) on its
+  own placement.
+* The scan order by gate and group took the scan-input hold buffers from
+  990 to 747 (T0). Stitching again after the tree with each leaf's
+  registers together (t4) took them to 463, but its scan wires loaded the
+  engines' functional outputs and n+10 fell by 134 ps, so it is not used.
+* The leaf cell for later groups was not measured: T3 stopped on a
+  register-file gate's enable on its own placement (50.0 ps). The
+  schedule's cells in T0 cost what r18's did (324 cells, 2.13 mW in the
+  trial table).
+* T0 met the prediction (110.0 ps) with its port registers up to 53.9 ps
+  from the mean at the tree stage (r18: 52.0 ps), above the 40 ps that the
+  rule above asked; no trial met both, and the release takes T0's form,
+  leaving the port registers to the swap stage's pass as in r18.
+
 Sizes
 -----
 
@@ -2030,9 +2052,21 @@ for release 1.5:
   mount namespace (root, as on the build machine); without it the flow
   stops.
 
-The databases' own bytes differ between checkouts even where their content
-is equal (the floorplan's database did, with equal DEFs), so builds are
-compared by their DEFs, netlists and GDS.
+* The sweep after synthesis (``flow/sweep.tcl``, since commit b790d6a,
+  after release 1.0) destroyed the nets that it emptied in the order of
+  ``lsort -unique`` on their Tcl handles, which spell their addresses. The
+  database then reused the nets' numbers in an order that followed each
+  run's heap, and every later stage read its lists in that order: two
+  sweeps of one database wrote other bytes. It now destroys them in the
+  order of their names, and two sweeps write the same bytes.
+
+The databases' own bytes differ where their content is equal but their
+lists are in another order (the floorplan's database did, with equal DEFs),
+so builds are compared by their DEFs, netlists and GDS. Every exported
+variable of flow/config.mk is a string in the layout stages' environment:
+a changed or added variable can move the placement even if no stage reads
+it (trial T3, runs/r19t_trials_vt4.rst), so a trial predicts its release
+only at the release's own config.
 
 The repairs before routing stop at a setup margin of 10 ps, so the stages of
 the filter paths leave routing with very different slack (run r10: +54.0 ps

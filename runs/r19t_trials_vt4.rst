@@ -79,3 +79,175 @@ and a fixed environment. A first version passed the checkout's own scratch
 path to the tools in the SDC's source line and the hooks' paths; with that
 corrected, the step that reads the netlist wrote the same database in two
 scratch folders and again in one (``0d4feb13``).
+
+With that, two clean clones of commit 6d2dcaf at other paths
+(``rep/c`` and ``rep/dddddd``), ``make cts`` at the Makefile's eight
+threads side by side, gave the same netlist, the same databases after
+every stage (ORFS's checksums), and the same DEFs
+(``flow/trials/compare_builds.sh``)::
+
+   compare: synth.v equal 20139d08f7d72d857af8ed6e8de360c0
+   compare: pins.def equal b121fc40b36b596ee662c9e0307a4a3f
+   compare: place.def equal ad6ae348567bf600c331e38f5a2c58ee
+   compare: dplace.def equal dca4e325e9fbe1a4788fe868824a8615
+   compare: cts.def equal 81974a888d290b5b9209bae78a517cb3
+
+The first release attempt of commit a894a6d (r19a) and a second clone of
+it, started side by side, then parted at the floorplan: their swept
+synthesis databases differed in bytes. ``flow/sweep.tcl`` destroyed the
+nets that it left empty in the order of ``lsort -unique`` on their Tcl
+handles, which spell the nets' addresses, so the database reused their
+numbers in an order that followed the heap of each run; the floorplan's
+DEF was still equal, but the databases' lists were not, and every later
+stage read them. Two sweeps of one database gave other bytes before the
+fix (``b9cd752b``, ``0d12341f``) and the same after it (``b76959c2``
+twice). The pair ``rep/c`` and ``rep/dddddd`` had matched by chance. Both
+attempts were stopped and the release started again from commit e3f08d2
+(run r19, below).
+
+The sweep entered the flow with commit b790d6a, after release 1.0 (build
+commit 13d8114, which a clean checkout on another machine rebuilt with
+equal views) and before release 1.1 (bdf277c); releases 1.1 to 1.4 all ran
+it.
+
+Trials of the clock plan
+------------------------
+
+The trials follow the plan in the specification (Stage budget, Clock plan
+for release 1.5), committed with its scripts (commit 5ecb90e) before any of
+them started. Each was read with ``flow/trials/judge_tree.sh``: the stage
+table at SS with placement parasitics and the predicted sign-off spread
+(``flow/trials/predict_spread.py``), the tree table, the clock tree's cells
+by kind with their power at TT (``flow/trials/clock_power.tcl``; OpenSTA's
+instance power without the bench's activity, so for comparing trials
+only), and the tree stage's hold buffers by start and end at FF
+(``flow/trials/hold_table.tcl``). r18's tree stage read 2,606 hold buffers
+(1,529 on stream inputs, 990 on scan inputs) and, in the same clock-power
+table, 1,364 clk tree cells and 16.9 mW, 329 cells and 2.13 mW of them the
+schedule's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 16 12 12 22
+
+   * - trial
+     - form, placement
+     - predicted spread
+     - hold buffers
+     - stream, scan inputs
+     - result
+   * - x0
+     - scan order by group (T0's form) on the first flow's placement
+       (commit 5ecb90e, clone ``rep/x``)
+     - 112.7 ps
+     - 2,026
+     - 1,130, 757
+     - balance target 449.6 ps
+   * - T1
+     - stream group at -15 ps, later leaves BUFx4f (commit a01b384, fixed
+       path length only)
+     - not read
+     - 2,050
+     - not read
+     - stopped by the enable check: ``u_gate_fill/gate_sched_stream``
+       +30.4 ps against 50 ps
+   * - T2
+     - stream group at -30 ps, later leaves BUFx4f (as T1)
+     - not read
+     - 1,841
+     - not read
+     - stopped by the enable check: +11.7 ps
+   * - T0
+     - scan order by group, no stream group (commit 6d2dcaf, clone
+       ``rep/c``; ``rep/dddddd`` the same)
+     - 110.0 ps
+     - 1,919
+     - 893, 747
+     - meets the prediction; release form
+   * - T3
+     - T0 with later leaves BUFx4f (clone ``trials/t3``)
+     - not read
+     - 2,039
+     - not read
+     - stopped by the enable check at a register-file gate
+       (``g_gate_tb[0]``, 50.0 ps, on T3's own placement)
+   * - t4
+     - T0's detailed placement with the chains stitched again after the
+       tree (``flow/trials/restitch.tcl``)
+     - 219.9 ps
+     - 1,636
+     - 893, 463
+     - n+10 fell from +225.2 to +91.2 ps; dropped
+
+Every trial but t4 builds its own placement: the stream group changes the
+scan order, hence the pin stage, and every exported variable of
+flow/config.mk is a string in the layout stages' environment, so T3's
+leaf-cell setting alone gave it another placement than T0's. t4 and its
+control (``t0c``, which repeated T0's 1,919 hold buffers) ran the tree stage
+with ``flow/trials/cts_trial.sh`` on T0's detailed placement.
+
+T0 at the tree stage (SS, placement parasitics)::
+
+   stage m+1 +258.5, m+3 +291.1, m+4 +253.0, m+5 +287.5, m+6 +244.1,
+         m+7 +271.8, n+1 +151.3, n+2 +175.8, n+10 +225.2 ps
+   predict: top 301.1 ps, floor 191.1 ps, n+10 215.2 ps, raises n+1 39.8, n+2 15.3, predicted spread 110.0 ps
+   clock_balance: target 410.2 ps, the mean of g_gate_back\[1\].u_gate/gate_copy2
+   clock_schedule: schedule-70 429 registers at 344.4 ps, -65.8 ps from the target 410.2 ps
+   clock_schedule: schedule+45 324 registers at 458.7 ps, +48.5 ps from the target 410.2 ps
+   clock_schedule: schedule+40 55 registers at 453.1 ps, +42.8 ps from the target 410.2 ps
+   tree_table: port registers 620, 372.2 to 459.6 ps, mean insertion 405.7 ps, at most +53.9 ps from it
+   gate_enable: 33 gates (clk 33, ring_clk 0), 0 untimed, worst enable 74.3 ps at u_gate_fill/gate, minimum 50 ps
+
+Its hold buffers by start and end (FF, ``hold_table.tcl``; r18 beside)::
+
+   buffers  start                     end                             r18
+       893  stream input              functional D                   1529
+       582  register, same branch     scan input (SI)                 823
+       177  register                  SRAM or register file pin        12
+        99  scan_in port              scan input (SI)                 113
+        96  register, same branch     functional D                     23
+        66  register, other branch    scan input (SI)                  54
+         6  register, other branch    functional D                     52
+      1919  total                                                    2606
+
+Its clock tree by kind (TT, no activity file; r18's tree stage beside)::
+
+   kind                                      cells        mW   r18 cells     mW
+   tree levels                                 959    14.104         958 14.042
+   schedule: later groups' leaves               93     0.975          96  1.004
+   schedule: copies' levels                     41     0.603          37  0.561
+   schedule: balance buffers                   186     0.516         192  0.530
+   gates                                        29     0.342          30  0.354
+   balance buffers of the gates' groups         40     0.170          33  0.147
+   split buffers                                14     0.168          11  0.136
+   other clk cells                               3     0.107           3  0.107
+   schedule: gate copies                         4     0.033           4  0.034
+   clk tree, all                              1369    17.018        1364 16.914
+   of it the schedule's                        324     2.127         329  2.128
+
+What the trials show:
+
+* Stream inputs. The fill gate's enable is the payer that the plan missed:
+  it is timed against the gate's clock, and the stream group's copies, one
+  trunk level up, take that level's delay from it. In T1 and T2 the tree
+  stage stopped on its own check (``CLOCK_GATE_ENABLE_MIN``, 50 ps) at the
+  copies, +30.4 and +11.7 ps, where the fill gate itself had +69 to +86 ps.
+  So the stream group cannot move earlier by a trunk level, and an offset
+  by delay alone cannot make a group earlier. T0 without the group has 893
+  buffers on stream inputs, against r18's 1,529, on its own placement, at a
+  check skew of 24.2 ps (r18's placement in q1: 49.8 ps); the goal of 153
+  is missed.
+* Scan order. Stitching by gate and schedule group took the hops inside a
+  branch from 823 to 582 buffers and the scan-input total from 990 to 747.
+  Most of what is left is the repair's 10 ps margin against hops between
+  leaves: their median slack without buffers is -2.3 ps at a check skew of
+  26.2 ps, of which 8.8 ps is skew and the rest the derates below the leaf
+  level. t4 put each leaf's registers together and halved the hops between
+  leaves (4,829 to 2,377) and the same-branch buffers (582 to 298), but its
+  scan wires loaded the functional outputs (QN) of the engines' registers,
+  and n+1, n+2 and n+10 fell by 56, 37 and 134 ps. The goal of 247 is
+  missed; the form that reaches it needs the leaves known at stitching, with
+  the hops' wire held short.
+* Clock tree. The later groups' leaves in BUFx4f were not measured: T3
+  stopped on a register-file gate's enable on its own placement. T0's
+  schedule costs 324 cells and 2.13 mW, the same as r18's.
