@@ -177,7 +177,7 @@ cts_inputs := $(build)/dplace.stamp $(constraints) $(CURDIR)/flow/cts_pre.tcl \
 	$(CURDIR)/flow/cts_post.tcl $(CURDIR)/flow/clock_split.tcl $(CURDIR)/flow/clock_balance.tcl \
 	$(CURDIR)/flow/clock_macros.tcl $(CURDIR)/flow/clock_tree.tcl $(CURDIR)/flow/reload_sdc.tcl \
 	$(CURDIR)/flow/rdata_buffer.tcl $(CURDIR)/flow/gate_enable.tcl $(CURDIR)/flow/clock_schedule.tcl \
-	$(CURDIR)/flow/checks/stages.tcl $(CURDIR)/flow/schedule_groups.tcl \
+	$(CURDIR)/flow/checks/stages.tcl $(CURDIR)/flow/schedule_groups.tcl $(CURDIR)/flow/port_clock.tcl \
 	--config $(config):design,libraries,cts,schedule
 
 cts: dplace

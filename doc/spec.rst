@@ -1947,6 +1947,26 @@ depends on the placement: two levels gave 73.8 ps in trial p1, and one level
 An earlier group that ends short of its offset is reported and kept. The
 balance reports every group's final offset.
 
+Late port registers
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off holds every register on a port path within 44.45 ps of the
+mean clock arrival at SS, and the swap stage's pass takes only about 12 ps
+off by faster flavours (run r18: 48.2 to 36.0 ps after routing). On run
+r19b's placement the tree stage put 18 ungated port registers of the fill
+unit and the sequencer 30 to 70.6 ps after the mean, below two split
+repeaters. After the balance, ``flow/port_clock.tcl`` finds the port
+registers of ``clk`` as the swap stage does (a port reached through logic
+alone), and each ungated one more than 30 ps after the mean leaves its leaf
+for a BUFx12 leaf of its own on the first net up its clock path whose
+driver's input the clock reaches by the mean; registers that shared a leaf
+and take the same net share the new leaf. A gated one is counted and left,
+since its clock cannot pass its gate. On r19b's tree-stage database it moved
+the 18 registers to 6 leaves, at 412.8 to 420.3 ps against a mean of
+392.3 ps, and left every port register within 34.3 ps of the mean. The
+limit is the script's own (``PORT_CLOCK_LIMIT`` in the environment only),
+so that flow/config.mk, part of every stage's environment, is unchanged.
+
 Flow stages
 -----------
 
@@ -1977,7 +1997,8 @@ Flow stages
        registers and the register-file gates on a branch of their own, the
        tree builder's tree of ``ring_clk``, the macros' read
        clocks earlier, the clock schedule, far clock loads split, the groups
-       balanced to their targets, repair against the tree, and the check of
+       balanced to their targets, late ungated port registers on leaves of
+       their own higher up, repair against the tree, and the check of
        every clock gate's enable (at least 50 ps at SS)
    * - grt
      - global routing on M2 to M7, repair, antenna diodes

@@ -25,6 +25,10 @@ clock_split BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L $::env(CLOCK_SPLIT_LIMIT) $::
 source [file join [file dirname [info script]] clock_balance.tcl]
 clock_balance BUFx4_ASAP7_75t_L 15 8
 
+# port registers far after the mean clock arrival get leaves higher up
+source [file join [file dirname [info script]] port_clock.tcl]
+port_clock
+
 # a trial of the tree stage (flow/trials) joins here
 if {[info exists ::env(CTS_TRIAL_TCL)]} {
   source $::env(CTS_TRIAL_TCL)

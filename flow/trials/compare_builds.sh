@@ -1,8 +1,8 @@
 #!/bin/bash
 # Trial, not part of the flow: compares two builds of one commit stage by
 # stage (doc/spec.rst, Flow stages, Repeatable build). For each database the
-# two builds have (synthesis netlist, then pins, place, dplace, cts, route,
-# final), it writes a DEF and prints its MD5 in both builds and whether they
+# two builds have (synthesis netlist, then pins, place, dplace, cts,
+# grt, route, swap, eco, final), it writes a DEF and prints its MD5 in both builds and whether they
 # are equal; the netlist and the final GDS are compared as files. The
 # databases' own bytes differ between checkouts, so they are not compared.
 # usage: flow/trials/compare_builds.sh BUILD_A BUILD_B OUT_DIR
@@ -38,7 +38,7 @@ for file in synth.v final.gds; do
 done
 script=$out/write_def.tcl
 printf 'read_db $::env(CMP_ODB)\nwrite_def $::env(CMP_DEF)\n' > "$script"
-for stage in pins place dplace cts route final; do
+for stage in pins place dplace cts grt route swap eco final; do
   if [ ! -f "$a/$stage.odb" ] && [ ! -f "$b/$stage.odb" ]; then
     continue
   fi
