@@ -960,3 +960,107 @@ and the swap stage's floor rule alone on run r17's routed database.
        36.8 ps in q1.
      - runs/r18t_trials_vt4.rst
      - open
+
+Findings of the ninth review
+----------------------------
+
+The ninth review worked cases through the changes of release 1.5
+(specification, Flow stages, Repeatable build; Stage budget, Clock plan
+for release 1.5; Clock tree, Late port registers): the build made
+repeatable, the scan order by clock group, the stream group that was
+tried and dropped, and the late port registers moved higher up the tree.
+It read the trials of runs/r19t_trials_vt4.rst at the tree stage (SS for
+setup, FF for hold, placement parasitics) and run r19's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 32 16 8
+
+   * - id
+     - severity
+     - case
+     - result
+     - covered by
+     - status
+   * - Z1
+     - high
+     - A clean rebuild of the release commit at another path.
+     - Three causes: Yosys's netlist followed the lengths of its
+       environment's strings; OpenROAD's stages followed the checkout's
+       paths; the sweep destroyed nets in the order of their handles'
+       addresses. Synthesis runs in a fixed folder under a fixed
+       environment, the layout stages in a mount namespace at one fixed
+       path, and the sweep by name. Two clean clones of the release commit
+       at other paths gave the same netlist and the same DEF after pins,
+       placement, detailed placement, the tree stage and global routing.
+     - ``flow/trials/compare_builds.sh`` on run r19 and its twin
+       (runs/r19_final_vt4.rst)
+     - closed
+   * - Z2
+     - medium
+     - Hold at FF at moved port registers and their SRAM write paths.
+     - No stream register moved: the stream group failed the fill gate's
+       enable (Z4). The port registers that moved are ungated control and
+       status registers of the fill unit and the sequencer, 40 to 50 ps
+       earlier; the tree stage's repair brings their paths to its margin.
+       The write registers' paths into the SRAMs' ``wd_in`` keep their
+       clocks.
+     - run r19's sign-off hold at FF in both modes
+     - closed
+   * - Z3
+     - medium
+     - Setup from and into the moved port registers, among them
+       ``queue_next``, whose paths from ``job_valid`` were release 1.4's
+       worst setup.
+     - The moved ``queue_next`` registers lose about 40 ps of capture
+       clock; in trial t5 the tree stage's repair left +38.5 ps of setup
+       at SS (placement parasitics), and the swap stage raises paths under
+       25 ps.
+     - trial t5; run r19's sign-off setup at SS
+     - closed
+   * - Z4
+     - medium
+     - The stream group's gate copies and the fill gate's enable.
+     - A copy one trunk level up gives its enable that level's delay less:
+       +30.4 and +11.7 ps in T1 and T2 against 50 ps, and the tree stage
+       stopped on its check. The group is not used.
+     - ``flow/gate_enable.tcl`` in trials T1 and T2
+     - closed
+   * - Z5
+     - medium
+     - Shift-mode hold on the reordered hops and at the chain ends.
+     - The flow repairs shift-mode hold with the scan enable left free;
+       the chains start and end at unscheduled registers. Every chain
+       shifts a pattern.
+     - run r19's sign-off hold in shift mode; ``make scan-shift`` on r19
+     - closed
+   * - Z6
+     - medium
+     - Port skew at every corner, with the chain ends chosen among
+       unscheduled registers and the late port registers moved.
+     - The tree stage leaves every port register within 35 ps of the mean
+       at SS (trial t5: 34.6 ps, from the earliest, ``res_data[39]``); the
+       sign-off checks every corner.
+     - ``flow/port_clock.tcl``; run r19's sign-off port skew
+     - closed
+   * - Z7
+     - low
+     - A reset of each domain while a fill is mid-transfer.
+     - ``test=resets`` phase 3 asserts ``rst_n`` in the middle of both
+       fills, which are then refilled from beat 0, and phase 4 asserts
+       ``ring_rst_n`` in mid-traffic after a window fill was issued; every
+       later result is compared with the model, on the RTL and both
+       netlists. The netlist runs are without delays; the reset timing is
+       the sign-off command's.
+     - the bench (``test=resets``) in run r19's sign-off
+     - closed
+   * - Z8
+     - low
+     - A trial that is to predict its release.
+     - Every exported variable of flow/config.mk is a string in the layout
+       stages' environment, so a changed or added variable moved the
+       placement (T3). A trial predicts its release only at the release's
+       own config; a knob that only a trial needs is read from the
+       environment by its script.
+     - runs/r19t_trials_vt4.rst (T3)
+     - open

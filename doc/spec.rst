@@ -1445,14 +1445,23 @@ The trials (runs/r19t_trials_vt4.rst) gave:
   990 to 747 (T0). Stitching again after the tree with each leaf's
   registers together (t4) took them to 463, but its scan wires loaded the
   engines' functional outputs and n+10 fell by 134 ps, so it is not used.
-* The leaf cell for later groups was not measured: T3 stopped on a
-  register-file gate's enable on its own placement (50.0 ps). The
-  schedule's cells in T0 cost what r18's did (324 cells, 2.13 mW in the
-  trial table).
+* The leaf cell for later groups: T3 stopped on a register-file gate's
+  enable on its own placement (50.0 ps); on r19b's placement (t6 against
+  t5) it saved 0.63 mW of the clk tree's 17.18 mW in the trial table, with
+  the later groups 3.3 and 3.5 ps less late. It is not in release 1.5,
+  whose config was committed before it was measured.
 * T0 met the prediction (110.0 ps) with its port registers up to 53.9 ps
   from the mean at the tree stage (r18: 52.0 ps), above the 40 ps that the
-  rule above asked; no trial met both, and the release takes T0's form,
-  leaving the port registers to the swap stage's pass as in r18.
+  rule above asked. The release's own placement (r19b, with the sweep
+  fixed) put them up to 70.6 ps from it, and the tree stage now moves late
+  ungated port registers higher up (Clock tree, Late port registers):
+  34.6 ps in t5 and in run r19.
+* r19's tree stage predicts 126.1 ps by the rule, with n+10 the low end,
+  which the rule holds at its routed figure since r17's residual stage was
+  all SLVT. r19's residual paths hold 6 or 7 RVT cells of 9 to 11, which
+  the swap stage's raise reaches; counted like n+1 and n+2 the prediction
+  is 110.0 ps. The release was routed on that reading, against the rule
+  as written.
 
 Sizes
 -----

@@ -103,7 +103,27 @@ stage read them. Two sweeps of one database gave other bytes before the
 fix (``b9cd752b``, ``0d12341f``) and the same after it (``b76959c2``
 twice). The pair ``rep/c`` and ``rep/dddddd`` had matched by chance. Both
 attempts were stopped and the release started again from commit e3f08d2
-(run r19, below).
+(run r19b, below).
+
+r19b and a second clean clone of e3f08d2 (its twin, folder ``r19b``), side
+by side at the Makefile's eight threads, then gave the same netlist and the
+same DEF at every stage that both reached::
+
+   compare: synth.v equal 20139d08f7d72d857af8ed6e8de360c0
+   compare: pins.def equal b121fc40b36b596ee662c9e0307a4a3f
+   compare: place.def equal d3439d019609c95a9c7368df7a07e9b8
+   compare: dplace.def equal 738814e100ea8e1d1e599224d5e297f0
+   compare: cts.def equal f7e8564d657f3da0e3ff6d39419c0e7a
+   compare: grt.def equal 2b3003dedf6cfc9fe339af086a0c3ad2
+
+r19b's own tree stage (judged from the twin's identical database) put 18
+ungated port registers of the fill unit and the sequencer 30 to 70.6 ps
+after the mean clock arrival (r18: at most 52.0 ps, which the swap stage
+brought to 36.0), beyond what the swap stage's pass can take off. r19b was
+stopped in detailed routing, and ``flow/port_clock.tcl`` was written and
+tried on its detailed placement (t5 below). The release, run r19, is built
+from the commit that adds it (da1387c); the change is in a tree-stage
+script only, so the environment and the placement are r19b's.
 
 The sweep entered the flow with commit b790d6a, after release 1.0 (build
 commit 13d8114, which a clean checkout on another machine rebuilt with
@@ -178,6 +198,21 @@ schedule's.
      - 1,636
      - 893, 463
      - n+10 fell from +225.2 to +91.2 ps; dropped
+   * - t5
+     - r19b's detailed placement, with ``flow/port_clock.tcl`` after the
+       balance (commit da1387c's tree stage)
+     - 126.1 ps
+     - 2,149
+     - 1,316, 730
+     - port registers within 34.6 ps of the mean (r19b: 70.6 ps); release
+       form; r19's own tree stage read the same
+   * - t6
+     - t5 with the later groups' leaves in BUFx4f_ASAP7_75t_SL
+     - 128.6 ps
+     - 2,130
+     - not read by group
+     - the clk tree 0.63 mW less in the trial table (16.56 against
+       17.18 mW), the later groups 3.3 and 3.5 ps less late
 
 Every trial but t4 builds its own placement: the stream group changes the
 scan order, hence the pin stage, and every exported variable of
@@ -248,6 +283,26 @@ What the trials show:
   and n+1, n+2 and n+10 fell by 56, 37 and 134 ps. The goal of 247 is
   missed; the form that reaches it needs the leaves known at stitching, with
   the hops' wire held short.
-* Clock tree. The later groups' leaves in BUFx4f were not measured: T3
-  stopped on a register-file gate's enable on its own placement. T0's
-  schedule costs 324 cells and 2.13 mW, the same as r18's.
+* Clock tree. T3, the leaf cell on a placement of its own, stopped on a
+  register-file gate's enable (50.0 ps). On r19b's placement the same
+  setting (t6, beside t5) took the later groups' leaves from 0.99 to
+  0.37 mW and the clk tree from 17.18 to 16.56 mW in the trial table, with
+  the same 188 balance buffers, and left ``res_row`` and ``pair_offset``
+  3.3 and 3.5 ps less late (n+10 2.5 ps lower at the tree stage). It came
+  after the release commit, whose config it would change, and is not in
+  release 1.5.
+* Late port registers (t5). On r19b's placement the port registers lay up
+  to 70.6 ps after the mean at the tree stage; ``flow/port_clock.tcl`` moved
+  18 ungated ones to 6 leaves of their own higher up, and every port
+  register then lay within 34.6 ps of the mean (the earliest,
+  ``u_result_queue/res_data[39]``, 34.6 ps before it), for 25 hold buffers
+  more than r19b and +38.5 ps of setup at SS after the repair (placement
+  parasitics). Run r19's own tree stage, from commit da1387c, read t5's
+  figures exactly.
+* Prediction. t5 and r19 predict 126.1 ps by the plan's rule, over its
+  110 ps, with n+10 (+184.5 ps at the tree stage) the low end: the rule
+  holds the residual stage at its routed figure, because in r17 it was all
+  SLVT. In r19b's tree its five worst paths hold 6 or 7 RVT cells of 9 to
+  11, which the swap stage's raise can make faster; counted as raisable
+  like n+1 and n+2, the prediction is 110.0 ps. The release was routed on
+  that reading, against the rule as written.
