@@ -1004,7 +1004,9 @@ setup, FF for hold, placement parasitics) and run r19's sign-off.
        status registers of the fill unit and the sequencer, 40 to 50 ps
        earlier; the tree stage's repair brings their paths to its margin.
        The write registers' paths into the SRAMs' ``wd_in`` keep their
-       clocks.
+       clocks. Run r19 signed off at +8.1 ps of hold at FF, on a scan input
+       (``scan_in[10]``), with 11 hold buffers at macro pins at the tree
+       stage (r18: 12).
      - run r19's sign-off hold at FF in both modes
      - closed
    * - Z3
@@ -1015,7 +1017,8 @@ setup, FF for hold, placement parasitics) and run r19's sign-off.
      - The moved ``queue_next`` registers lose about 40 ps of capture
        clock; in trial t5 the tree stage's repair left +38.5 ps of setup
        at SS (placement parasitics), and the swap stage raises paths under
-       25 ps.
+       25 ps. Run r19's worst setup at SS is +46.0 ps, on the SATD
+       transform from ``res_row``, not on a moved register.
      - trial t5; run r19's sign-off setup at SS
      - closed
    * - Z4
@@ -1031,7 +1034,8 @@ setup, FF for hold, placement parasitics) and run r19's sign-off.
      - Shift-mode hold on the reordered hops and at the chain ends.
      - The flow repairs shift-mode hold with the scan enable left free;
        the chains start and end at unscheduled registers. Every chain
-       shifts a pattern.
+       shifts a pattern. r19's worst shift-mode hold at FF is +8.1 ps, at
+       the scan input that ``scan_in[10]`` drives.
      - run r19's sign-off hold in shift mode; ``make scan-shift`` on r19
      - closed
    * - Z6
@@ -1040,7 +1044,9 @@ setup, FF for hold, placement parasitics) and run r19's sign-off.
        unscheduled registers and the late port registers moved.
      - The tree stage leaves every port register within 35 ps of the mean
        at SS (trial t5: 34.6 ps, from the earliest, ``res_data[39]``); the
-       sign-off checks every corner.
+       sign-off read 31.4, 24.7 and 20.6 ps at SS, TT and FF on run r19
+       (648 port registers, limit 44.45 ps), at ``u_fill/src_fill_error``,
+       a moved register.
      - ``flow/port_clock.tcl``; run r19's sign-off port skew
      - closed
    * - Z7

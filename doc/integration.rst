@@ -9,8 +9,9 @@ in its own clock domain (``ring_clk``), two asynchronous resets and 32 scan
 chains. Port functions and frame formats are in the interface manual, and the
 internals in the specification.
 
-Every layout figure below comes from run r18, the layout of release 1.4,
-and from the views that ``make views`` wrote from it. With those views
+Every layout figure below comes from run r19, the layout of release 1.5,
+and from the views that ``make views`` wrote from it, unless it names an
+earlier run. With those views
 committed, ``signoff run --record`` and ``signoff run --release`` both gave
 SIGNOFF PASS at level ifs on that layout. The README lists the targets that
 the project's own checks still find missed.
@@ -46,7 +47,9 @@ together with the GDS, the netlist without physical-only cells
 (``ifs.v``) and the extracted SPEF, and checks them. ``make handoff`` checks
 them again and copies the five files above into ``views/``. Each file names
 its generator in its first line. The files in ``views/`` are those of run
-r18, and the sign-off command compares every rebuild with them.
+r19, and the sign-off command compares every rebuild with them. Since
+release 1.5 a rebuild of the release commit gives the same layout (README,
+Hand-off and release, with the files' checksums).
 
 The timing models are written with the functional constraints and an ideal
 drive at every input, as if nothing stood between the chip's driver and the
@@ -60,7 +63,7 @@ the block's registers, which they name (``-reference_pin``). They need none of
 the project's own constraint files. ``make check-sdc`` reads each on the final
 netlist with OpenSTA and fails on any warning while the file is read, on a
 port without a budget, on an input with a driving cell and on anything else
-that ``check_setup`` reports. On r18 both modes passed, with 439 inputs and
+that ``check_setup`` reports. On r19 both modes passed, with 439 inputs and
 109 outputs constrained. ``make test-sdc`` shows the check failing on a copy
 without the budget of ``res_ready`` and on a copy that drives ``res_ready``
 through a cell.
@@ -76,6 +79,9 @@ Outline and pins
 
 The figures of the outline, the pin spans and the supply straps are
 gathered here, from the LEF that ``make views`` wrote on run r18's layout.
+Release 1.5 (run r19) moved one pin against release 1.4: ``scan_in[6]`` on
+the north edge (M5) from x 104.16 to 109.92 um, since its chain now starts
+at another register; its LEF's obstructions start at 0.133 um again.
 Releases 1.4 and 1.3 moved no pin against release 1.2 (run r16); release
 1.4's LEF differs from release 1.3's only in the lower edge of its
 obstructions (0.043 against 0.133 um). Release 1.2 moved
@@ -216,17 +222,17 @@ Clocks and latency
    * - ``clk``
      - 889 ps
      - 5 ns
-     - 191.7 to 407.0 ps
-     - 129.9 to 271.3 ps
+     - 169.0 to 432.6 ps (release 1.4: 191.7 to 407.0 ps)
+     - 113.7 to 292.9 ps (release 1.4: 129.9 to 271.3 ps)
    * - ``ring_clk``
      - 10 ns, asynchronous
      - 5 ns
-     - 54.4 to 62.2 ps
-     - 33.9 to 39.7 ps
+     - 55.2 to 59.9 ps
+     - 35.1 to 38.3 ps
 
 The timing models carry the block's clock tree as minimum and maximum
 clock-tree paths on each clock pin (rising edge, figures above from ``make
-views`` on run r18's layout), and their setup, hold and clock-to-output
+views`` on run r19's layout), and their setup, hold and clock-to-output
 figures count from the clock pin and include it. The chip's tree should treat
 the block's clock pin as a sink with that insertion delay. Since release 1.3
 the register files' clocks come from a branch of their own, earlier than the
@@ -234,19 +240,24 @@ registers'; in release 1.4 some filter-stage registers are also clocked off
 the balance target on purpose (specification, Clock tree, Clock schedule),
 about 47 ps early for the lane ``digits`` and about 42 to 47 ps late for
 ``res_row`` and ``pair_offset``, which widens the range of the clock-tree
-paths (release 1.3: 236.1 to 388.1 ps at SS). In the r18 sign-off at SS the
-register files' clock pins are reached at 220 to 257 ps and the SRAMs' at
-362 to 372 ps (release 1.3: register files 268 to 279 ps, SRAMs 357 to
-373 ps), and no port path starts or ends at a macro. The mean register clock
-arrival, from which every port budget counts, is 342.2 ps at SS and 232.3 ps
-at FF for ``clk``, and 57.9 and 36.3 ps for ``ring_clk``, with the ideal
-clock transition of the models (``make views`` on r18; release 1.3: 347.0
-and 238.6 ps for ``clk``). With a BUFx2 driving the clock port, as in the r18
-sign-off, it is 353.1 ps for ``clk`` at SS (release 1.3: 357.9 ps). In that
-sign-off every register at a ``clk`` port lies within 38.4 ps of the mean at
-SS (release 1.3: 34.6 ps), against the specification's 44.45 ps (5% of the
-period); the farthest is a ``res_row`` register of the schedule's later
-group.
+paths (release 1.3: 236.1 to 388.1 ps at SS). In release 1.5 the tree
+stage also moves ungated port registers that lie more than 30 ps after the
+mean to leaves of their own higher up (specification, Clock tree, Late port
+registers). In the r18 sign-off at SS the register files' clock pins were
+reached at 220 to 257 ps and the SRAMs' at 362 to 372 ps (release 1.3:
+register files 268 to 279 ps, SRAMs 357 to 373 ps); these were not read
+again on r19. No port path starts or ends at a macro. The mean register
+clock arrival, from which every port budget counts, is 342.8 ps at SS and
+233.1 ps at FF for ``clk``, and 57.6 and 36.8 ps for ``ring_clk``, with the
+ideal clock transition of the models (``make views`` on r19; release 1.4:
+342.2 and 232.3 ps for ``clk``). With a BUFx2 driving the clock port, as in
+the r19 sign-off, it is 353.7 ps for ``clk`` at SS (release 1.4: 353.1 ps).
+In that sign-off every register at a ``clk`` port lies within 31.4 ps of the
+mean at SS, 24.7 ps at TT and 20.6 ps at FF (release 1.4: 38.4 ps at SS),
+against the specification's 44.45 ps (5% of the period); the farthest is
+``u_fill/src_fill_error``, one of the moved registers. The input and output
+budgets' reference pin is now
+``g_pair[3].u_engine/lane_tree[3].accum_carry[9]$_DFF_P_/CLK``.
 
 Port budgets
 ------------
@@ -386,8 +397,11 @@ Every register is a scan flip-flop, in 32 chains from ``scan_in[i]`` to
    * - 30, 31
      - ``ring_clk``
 
-In run r18, as in runs r17 and r16, the chains hold 28 to 349 flip-flops each, against a
-limit of 500.
+In run r19, as in runs r18 to r16, the chains hold 28 to 349 flip-flops
+each, against a limit of 500. Since release 1.5 each chain runs the
+registers of one clock gate and schedule group together, the latest group
+first, and starts and ends at an unscheduled register; the chains' members
+are unchanged, their order within a chain is not.
 
 In shift mode ``scan_mode`` and ``scan_en`` are both 1 and both clocks run at
 5 ns (200 MHz). ``scan_mode`` holds every clock gate open and ``scan_en``
@@ -418,13 +432,14 @@ Power
      - assumed, added to its Liberty power
    * - the nine macros on ``test=workload``
      - 45.6 mW
-     - from their Liberty models and the assumed figures, r18 sign-off
+     - from their Liberty models and the assumed figures, r19 sign-off
    * - whole block at TT on ``test=workload``
-     - 82.9 mW
-     - r18 sign-off, leakage 1.34 mW of it and 11.5 mW in the clock tree
+     - 83.1 mW
+     - r19 sign-off, leakage 1.31 mW of it and 11.8 mW in the clock tree's
+       cells
    * - idle against full-load standard-cell power
-     - 11.6%
-     - 6.13 of 52.69 mW at TT, r18 ``make idle-power``
+     - 12.7%
+     - r19 ``make idle-power``
 
 Errata of release 1.0
 ---------------------
@@ -447,8 +462,8 @@ rest on them are estimates:
 
 - The Liberty clock-to-output and setup figures of port registers, where their
   paths touch these models. ``make check-sdc`` counts the inputs with a path
-  into a macro and the outputs with a path from one, and on r18 it found none
-  in either mode. No port arc of the r18 models passes through them.
+  into a macro and the outputs with a path from one, and on r19 it found none
+  in either mode. No port arc of the r19 models passes through them.
 - The block's power and its supply drop, which take the macros' power from
   their Liberty models and the assumed figures above.
 - Internal timing through the macros, which carries a 10% derate for that

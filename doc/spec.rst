@@ -2090,6 +2090,13 @@ for release 1.5:
   sweeps of one database wrote other bytes. It now destroys them in the
   order of their names, and two sweeps write the same bytes.
 
+With the three fixed, run r19 (release 1.5) and a second clean clone of
+its commit at another path, side by side at eight threads, gave the same
+netlist and the same DEF after the pins, global placement, detailed
+placement, the tree stage and global routing (runs/r19_final_vt4.rst); the
+second clone went no further, for the memory that a second detailed route
+takes.
+
 The databases' own bytes differ where their content is equal but their
 lists are in another order (the floorplan's database did, with equal DEFs),
 so builds are compared by their DEFs, netlists and GDS. Every exported

@@ -28,3 +28,7 @@ r17,final,4,86928,12310,34.9,0.0,7.9,0,0,release 1.3: one uninterrupted make sig
 r18t,tree stage,4,,,,,,,,clock schedule trials: p1 on main's placement (pair_offset +40 digits -70 res_row +45 ps; copies two trunk levels up; predicted spread 110 ps); on the release clone's placement q0 (no schedule 141.2 ps predicted) q1 (copies one level up: 110 ps predicted; taken) q3 (head two levels up) q4 (stopped at the split); derived swap floor on r17's database 270.4 ps
 r18a,tree stage,4,,,,,,,,first release run of 6651709: stopped in the tree stage at the split (a gate copy's clock net 52.0 ps); its netlist differs from main's checkout (206 lines of kept-wire buffer names) and repeats at its own path
 r18,final,4,88237,12444,41.5,0.0,8.0,0,0,release 1.4: one uninterrupted make signoff of 01b2875 at 8 threads; clock schedule (digits -46.6 res_row +41.5 pair_offset +46.7 ps at the tree stage) and swap floor from the probed top (214.4 ps); stage spread 110.0 ps (n+2 +214.4 to m+5 +324.4) within 120; port skew 38.4 ps; clock slew 55.3 ps SS; SLVT 17.2%; IR 1.93%; wire 535980 um; global placement differed from r18a with the same netlist
+r19t,tree stage,4,,,,,,,,release 1.5 trials: repeatable build (Yosys and OpenROAD followed their paths and environment; the sweep destroyed nets by address); T0 scan order by group (predicted 110.0 ps; 1919 hold buffers); T1/T2 stream group -15/-30 ps stopped by the fill gate's enable check; T3 leaf cell stopped at a register-file gate on its own placement; t4 restitch after the tree 463 scan-input buffers but n+10 -134 ps; t5 late port registers moved (release form); t6 later leaves BUFx4f 0.63 mW less
+r19a,floorplan,4,,,,,,,,first release attempt of a894a6d with a twin clone: parted at the floorplan (the sweep's handle order); stopped
+r19b,detailed routing,4,,,,,,,,release attempt of e3f08d2 with a twin clone: same netlist and DEFs through global routing; port registers up to +70.6 ps at the tree stage; stopped in detailed routing for flow/port_clock.tcl
+r19,final,4,87851,12417,46.0,0.0,8.1,0,0,release 1.5: one uninterrupted make signoff of da1387c at 8 threads with a twin clone equal through global routing; scan order by clock group; late port registers moved up the tree; stage spread 107.6 ps (n+2 +192.7 to m+3 +300.3); port skew 31.4 ps; SLVT 6.6%; hold buffers at the tree stage 2149; power 83.1 mW; SIGNOFF PASS on --record and --release

@@ -1,10 +1,11 @@
 #!/bin/bash
 # Trial, not part of the flow: compares two builds of one commit stage by
-# stage (doc/spec.rst, Flow stages, Repeatable build). For each database the
-# two builds have (synthesis netlist, then pins, place, dplace, cts,
-# grt, route, swap, eco, final), it writes a DEF and prints its MD5 in both builds and whether they
-# are equal; the netlist and the final GDS are compared as files. The
-# databases' own bytes differ between checkouts, so they are not compared.
+# stage (doc/spec.rst, Flow stages, Repeatable build). For each database
+# the two builds have (pins, place, dplace, cts, grt, route, swap, eco,
+# final), it writes a DEF and prints its MD5 in both builds and whether
+# they are equal; the netlists (synth.v, final.v) are compared as files and
+# the final GDS with its dates zeroed (gds_digest.py). The databases' own
+# bytes differ between checkouts, so they are not compared.
 # usage: flow/trials/compare_builds.sh BUILD_A BUILD_B OUT_DIR
 # where BUILD_X is a build/flow/vt4 folder. Exits 1 if any pair differs or
 # a database is in one build only.
@@ -26,14 +27,20 @@ same() {
     status=1
   fi
 }
-for file in synth.v final.gds; do
+for file in synth.v final.v final.gds; do
   if [ -f "$a/$file" ] || [ -f "$b/$file" ]; then
     if [ ! -f "$a/$file" ] || [ ! -f "$b/$file" ]; then
       echo "compare: $file in one build only"
       status=1
       continue
     fi
-    same "$file" "$(md5sum < "$a/$file" | cut -c1-32)" "$(md5sum < "$b/$file" | cut -c1-32)"
+    if [ "$file" = final.gds ]; then
+      # the GDS carries its write time: compared with the dates zeroed
+      same "$file" "$(python3 "$(dirname "$0")/gds_digest.py" "$a/$file" | cut -c1-32)" \
+        "$(python3 "$(dirname "$0")/gds_digest.py" "$b/$file" | cut -c1-32)"
+    else
+      same "$file" "$(md5sum < "$a/$file" | cut -c1-32)" "$(md5sum < "$b/$file" | cut -c1-32)"
+    fi
   fi
 done
 script=$out/write_def.tcl

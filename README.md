@@ -8,48 +8,51 @@ against the source by SATD, adds the rate cost and returns the cheapest pair.
 It holds two reference windows and two source superblocks in six 256x128 SRAMs
 and its intermediate rows in three 128x64 register files.
 
-<img src="runs/img/r18_final.png" width="800" alt="final layout of run r18, cells coloured by unit">
+<img src="runs/img/r19_final.png" width="800" alt="final layout of run r19, cells coloured by unit">
 
-Release 1.4 is run r18: `make signoff` built it in one uninterrupted pass
-in a clean clone of commit 01b2875 at the default eight threads, and on its
+Release 1.5 is run r19: `make signoff` built it in one uninterrupted pass
+in a clean clone of commit da1387c at the default eight threads, and on its
 final layout, with its views committed, `signoff run signoff/ifs.toml
 --record` and then `signoff run --release` both give **SIGNOFF PASS** at
-level ifs (29 and 30 checks), with the die-area goal met (38,698 um2 against
-38,800). The slack spread of the filter stages is 110.0 ps against 120 ps,
-so every target of the specification is met, the stage spread for the
-first time. Setup (+41.5 ps) and hold (+8.0 ps) are above release 1.0's
-margins. Releases 1.3 (run r17), 1.2 (run r16), 1.1 (run r14) and 1.0 (run
-r12) stay listed.
+level ifs (29 and 30 checks), with the die-area goal met (38,698 um2
+against 38,800). Every target of the specification is met, the slack
+spread of the filter stages at 107.6 ps against 120 ps. The build is now
+repeatable: a second clean clone of the same commit at another path gave
+the same netlist and the same DEFs through global routing, and the files
+that a rebuild should reproduce are listed below with their checksums.
+Setup (+46.0 ps) and hold (+8.1 ps) are above release 1.0's margins.
+Releases 1.4 (run r18), 1.3 (run r17), 1.2 (run r16), 1.1 (run r14) and
+1.0 (run r12) stay listed.
 
 ## Targets and results
 
-Every figure comes from run r18, built from commit 01b2875, unless the row
+Every figure comes from run r19, built from commit da1387c, unless the row
 names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, setup | 889 ps, every mode and corner | met at every corner and mode, +41.5 ps worst (`job_valid` to `u_sequencer/queue_next[11]`) | r18 sign-off |
-| hold, every corner | 0 ps | met at every corner and mode, +8.0 ps worst (FF, `u_fill/ref_wr_data[105]` to an SRAM's `wd_in[105]`; +46.5 ps at the register files' pins) | r18 sign-off |
+| clock at SS, setup | 889 ps, every mode and corner | met at every corner and mode, +46.0 ps worst (`g_pair[6].u_engine/res_row[27]` to `g_pair[6].u_satd/transform[9]`) | r19 sign-off |
+| hold, every corner | 0 ps | met at every corner and mode, +8.1 ps worst (FF, `scan_in[10]` to `g_pair[1].u_engine/lane_tree[3].accum_carry[8]`'s scan input, in both modes) | r19 sign-off |
 | 16x16 block, sustained | at most 600 cycles | 512 | bench `test=workload` |
-| bit-exact with the AV1 convolution | every result | all bench runs pass on RTL, synthesized and final netlists, the window-edge jobs of `test=edges` included | r18 sign-off |
-| netlist equal to the RTL | | passes | r18 sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 (survivors in doc/verification.rst) | r18 sign-off |
-| coverage, lines and branches | 90% | 99.8% and 99.2% | r18 sign-off |
+| bit-exact with the AV1 convolution | every result | all bench runs pass on RTL, synthesized and final netlists, the window-edge jobs of `test=edges` included | r19 sign-off |
+| netlist equal to the RTL | | passes | r19 sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 (survivors in doc/verification.rst) | r19 sign-off |
+| coverage, lines and branches | 90% | 99.8% and 99.2% | r19 sign-off |
 | vertical latency | at most 9 cycles | 9 (RTL assertion) | bench |
-| outline | 1.6:1, 54% at floorplan, die at most 38,800 um2 | 248.832 x 155.52 um (38,698 um2), 55.51% at the floorplan | r18 |
-| cells | about 86,000 placed (corrected plan), ceiling 100,000 | 88,237 in the final layout without taps, fillers and decaps, 85,861 at synthesis | r18 |
-| SLVT share | at most 35% of cells | 17.2% (14.4% in release 1.3, 11.2% in release 1.1) | r18, `make check-final-floorplan` |
-| 32 scan chains of at most 500 | | 28 to 349 flops, every chain shifts a pattern | r18, `make scan-shift` |
-| clock-pin slew | 60 ps at typical, tree built to it at SS | met at every corner and mode: 55.3 ps at SS (kernel 2's register-file read clock pin), 46.8 ps at TT, 45.8 ps at FF; register pins at most 49.9 ps at SS; the sign-off clock check reads 46.3 ps at TT | r18, `make checks` |
-| port skew | the sign-off command's limit | 38.4 ps against 44.45 ps at SS, at a scheduled `res_row` register (34.6 ps in release 1.3) | r18 sign-off |
-| slew, capacitance, fanout | Liberty's limits | met | r18 sign-off |
-| power at TT | | 82.9 mW (81.5 mW in release 1.3), 1.34 mW leakage, 11.5 mW in the clock tree's cells (10.1 mW in release 1.3); the macros' share rests on their models (estimate) | r18 sign-off |
-| IR drop | at most 3% | 1.93% (the same as release 1.3; 1.61% in release 1.1) | r18 sign-off |
-| idle power | at most 15% of full load | 11.6% (as in release 1.3) | r18, `make idle-power` |
-| slack spread, filter stages | within 120 ps | met: 110.0 ps (n+2 engine accumulate +214.4 to m+5 lane load +324.4 ps); 189.3 in r17, 170.9 in r16, 133.5 in r14, 209.2 in r12 | r18, `make checks` |
-| datapath fanout | at most 32 | met, worst register 30 loads | r18, `make checks` |
-| DRC | none beyond a stock block's | none | r18 sign-off |
-| LVS | | passes (metal traced to cell pins) | r18 sign-off |
+| outline | 1.6:1, 54% at floorplan, die at most 38,800 um2 | 248.832 x 155.52 um (38,698 um2), 55.51% at the floorplan | r19 |
+| cells | about 86,000 placed (corrected plan), ceiling 100,000 | 87,851 in the final layout without taps, fillers and decaps, 85,861 at synthesis | r19 |
+| SLVT share | at most 35% of cells | 6.6% (17.2% in release 1.4, 14.4% in release 1.3) | r19, `make check-final-floorplan` |
+| 32 scan chains of at most 500 | | 28 to 349 flops, every chain shifts a pattern | r19, `make scan-shift` |
+| clock-pin slew | 60 ps at typical, tree built to it at SS | met at every corner and mode: 56.3 ps at SS (kernel 1's register-file read clock pin), 48.0 ps at TT, 44.0 ps at FF; register pins at most 30.6 ps at SS; the sign-off clock check reads 27.0 ps at TT | r19, `make checks` |
+| port skew | the sign-off command's limit | 31.4 ps against 44.45 ps at SS (24.7 at TT, 20.6 at FF), at `u_fill/src_fill_error` (38.4 ps in release 1.4, 34.6 ps in release 1.3) | r19 sign-off |
+| slew, capacitance, fanout | Liberty's limits | met | r19 sign-off |
+| power at TT | | 83.1 mW (82.9 mW in release 1.4, 81.5 mW in release 1.3), 1.31 mW leakage, 11.8 mW in the clock tree's cells (1,393 cells; 11.5 mW in release 1.4 and 10.1 mW in release 1.3 by their records) in the clock tree's cells; the macros' share rests on their models (estimate) | r19 sign-off |
+| IR drop | at most 3% | 1.92% (1.93% in releases 1.4 and 1.3; 1.61% in release 1.1) | r19 sign-off |
+| idle power | at most 15% of full load | 12.7% (11.6% in releases 1.4 and 1.3) | r19, `make idle-power` |
+| slack spread, filter stages | within 120 ps | met: 107.6 ps (n+2 engine accumulate +192.7 to m+3 read data +300.3 ps); 110.0 in r18, 189.3 in r17, 170.9 in r16, 133.5 in r14, 209.2 in r12 | r19, `make checks` |
+| datapath fanout | at most 32 | met, worst register 30 loads | r19, `make checks` |
+| DRC | none beyond a stock block's | none | r19 sign-off |
+| LVS | | passes (metal traced to cell pins) | r19 sign-off |
 
 Figures that rest on the SRAM and register-file models are estimates, because
 those models have typical timing only. The outline is fixed from the frozen
@@ -60,7 +63,7 @@ planned size, with the cells of each unit in doc/spec.rst (Sizes).
 
 ## Hand-off and release
 
-The views of run r18 are committed in `views/` (LEF, Liberty at SS and FF,
+The views of run r19 are committed in `views/` (LEF, Liberty at SS and FF,
 the SDC of each mode, described in doc/integration.rst), and the sign-off
 command compares every rebuild with them (`[[rebuilt]]` in
 signoff/ifs.toml). The models' clock-to-output and setup figures at the SRAM
@@ -68,11 +71,49 @@ and register-file paths rest on typical-only models and are estimates.
 
 | release | run | build from | views | threads, time | sign-off | stage spread |
 |---|---|---|---|---|---|---|
+| 1.5 | r19 | commit da1387c | commit db0755c (record 996fc11) | 8 (the Makefile's default), 2 h 10 min to GDS in one pass, 2 h 51 min with views, sign-off and own checks | `--record` and `--release` SIGNOFF PASS (29 and 30 checks) | 107.6 ps |
 | 1.4 | r18 | commit 01b2875 | commit bb2bc5b (record 17a4908) | 8 (the Makefile's default), 1 h 47 min to GDS in one pass, 2 h 26 min with views, sign-off and own checks | `--record` and `--release` SIGNOFF PASS (29 and 30 checks) | 110.0 ps |
 | 1.3 | r17 | commit 5685b5c | commit 84f4d71 (record f021997) | 8 (the Makefile's default), 2 h 38 min to GDS in one pass, 3 h 37 min with views, sign-off and own checks | `--record` and `--release` SIGNOFF PASS (29 and 30 checks) | 189.3 ps |
 | 1.2 | r16 | commit e66dad6 | commit b22fd63 (record c3dde02) | 8 (the Makefile's default), 2 h 37 min to GDS in one pass, 3 h 40 min with views, sign-off and own checks | `--record` and `--release` SIGNOFF PASS (29 and 30 checks) | 170.9 ps |
 | 1.1 | r14 | commit bdf277c | commit e7e5d71 (record 19d4c35) | 8 (the Makefile's default), about 2 h 30 min to GDS counting each stage's last pass | `--record` and `--release` SIGNOFF PASS (29 and 30 checks) | 133.5 ps |
 | 1.0 | r12 | commit 13d8114 (flow of a211caa) | commit ca247cc | 8, 2 h 35 min | `--record` and `--release` SIGNOFF PASS (29 and 30 checks) | 209.2 ps |
+
+**Release 1.5** is run r19. `make signoff` ran once, uninterrupted, in a
+clean clone of commit da1387c at a path other than main's checkout, at the
+Makefile's default of eight threads, and no stage script changed during the
+run (runs/r19_final_vt4.rst). A second clean clone of the same commit at
+another path ran `make grt` beside it, and the two gave the same netlist
+and the same DEF after the pins, global placement, detailed placement, the
+tree stage and global routing (`flow/trials/compare_builds.sh`). Inside
+the make the sign-off run passed every check but `rebuilt`, which compared
+with release 1.4's views (`record`, against release 1.4's figures, passed),
+and every own check passed with its self-test.
+With r19's views committed by `make handoff` (commit db0755c), `signoff run
+--record` gave SIGNOFF PASS and wrote runs/signoff.csv, and `signoff run
+--release` on the same layout gave SIGNOFF PASS, the lock compared in both.
+
+Release 1.5 changes the flow and the layout, not the RTL. The build is
+repeatable: synthesis runs in a folder at one fixed path under a fixed
+environment (`flow/synthesize.sh`), every layout stage runs in a private
+mount namespace that shows the tools the checkout's scratch folder at one
+fixed path, under a fixed environment (`flow/orfs.sh`), and the sweep after
+synthesis destroys nets in the order of their names, not of their
+addresses (specification, Flow stages, Repeatable build). The scan chains
+are stitched by clock gate and schedule group, latest group first, and
+start and end at unscheduled registers; ungated port registers more than
+30 ps after the mean clock arrival get leaves of their own higher up the
+tree (`flow/port_clock.tcl`). A rebuild of commit da1387c is expected to
+give r19's files exactly:
+
+| file of run r19 | MD5 |
+|---|---|
+| netlist after synthesis (`build/flow/vt4/synth.v`) | `20139d08f7d72d857af8ed6e8de360c0` |
+| final netlist (`final.v`) | `609ddf06366da278792b2e265b6335d4` |
+| routed DEF (`final.def`) | `06dc32eb391aada915ee7a7cc675a063` |
+| GDS (`final.gds`), its dates zeroed by `flow/trials/gds_digest.py` | `4c7898fbab66cd6db99f05f7604d3c49` |
+
+The GDS carries the time it was written, so its own MD5 differs in every
+build (`dc2fa305227330857ad887d247059d75` for r19's).
 
 **Release 1.4** is run r18. `make signoff` ran once, uninterrupted, in a
 clean clone of commit 01b2875 at the Makefile's default of eight threads,
@@ -114,6 +155,9 @@ path, placed differently from the initial placement's first iteration on.
 So release 1.4 rebuilds from commit 01b2875 at any path as a layout of the
 same design, but its exact layout is not expected again; release 1.3's
 netlist came without the switch and is rebuilt only at its clone's path.
+Release 1.5 found the causes (Yosys and OpenROAD following the strings of
+their paths and environment, and the sweep destroying nets in the order of
+their addresses) and fixed them, below.
 
 **Release 1.3** is run r17. `make signoff` ran once, uninterrupted, in a
 clean clone of commit 5685b5c at the Makefile's default of eight threads,
@@ -173,24 +217,24 @@ answered with error 3, because its sequencer tests `X + N + 4 > 79`; with
 release 1.0, `X` and `Y` must be kept at most `75 - N`. Release 1.1 fixes it
 (doc/integration.rst, Errata of release 1.0).
 
-| figure | release 1.0 (run r12) | run r13 | release 1.1 (run r14) | release 1.2 (run r16) | release 1.3 (run r17) | release 1.4 (run r18) |
-|---|---|---|---|---|---|---|
-| slack spread, filter stages (SS) | 209.2 ps, m+7 +155.5 to m+1 +364.7 ps | 130.8 ps, n+10 +128.5 to m+1 +259.3 ps | 133.5 ps, m+3 read data +161.8 to m+5 lane load +295.3 ps | 170.9 ps, n+2 engine accumulate +190.5 to m+5 lane load +361.4 ps | 189.3 ps, n+10 engine residual +191.1 to m+5 lane load +380.4 ps | 110.0 ps, n+2 engine accumulate +214.4 to m+5 lane load +324.4 ps |
-| setup, worst at SS | +21.2 ps | +10.3 ps | +6.0 ps | +45.3 ps | +34.9 ps | +41.5 ps |
-| hold, worst at FF | +4.6 ps | +7.4 ps | +2.1 ps | +8.0 ps | +7.9 ps | +8.0 ps |
-| port skew at SS (limit 44.45 ps) | 35.4 ps | 78.5 ps | 40.0 ps | 28.9 ps | 34.6 ps | 38.4 ps |
-| sign-off | SIGNOFF PASS, `--release` PASS | SIGNOFF FAIL (port skew, views, record) | SIGNOFF PASS (29 and 30 checks) | SIGNOFF PASS (29 and 30 checks) | SIGNOFF PASS (29 and 30 checks) | SIGNOFF PASS (29 and 30 checks) |
-| mutants caught | 28 of 30, 15 of 20 | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 (the same draw as r13) | 27 of 30, 16 of 20 (the same seven survivors) | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 |
-| coverage, lines and branches | 99.8%, 99.2% | 99.8%, 99.2% | 99.8%, 99.2% | 99.8%, 99.2% |99.8%, 99.2% | 99.8%, 99.2% |
-| cells, final and at synthesis | 87,742 and 84,836 | 86,935 and 85,300 | 87,212 and 85,573 | 86,348 and 85,861 | 86,928 and 85,861 | 88,237 and 85,861 |
-| hold buffers at the tree stage | 2,921 | 2,316 cells (1,351 insertions) | 1,971 | 1,507 (888 on stream inputs) | 1,354 (717 on stream inputs) | 2,606 (1,529 on stream inputs) |
-| SLVT share | 17.4% | 12.6% | 11.2% | 15.5% | 14.4% | 17.2% |
-| power at TT (SRAM share an estimate) | 80.7 mW, leakage 1.38 mW | 80.0 mW, leakage 1.33 mW | 80.4 mW, leakage 1.32 mW | 81.3 mW, leakage 1.40 mW, clock tree cells 10.0 mW | 81.5 mW, leakage 1.39 mW, clock tree cells 10.1 mW | 82.9 mW, leakage 1.34 mW, clock tree cells 11.5 mW |
-| IR drop | 1.63% | 1.61% | 1.61% | 2.52% | 1.93% | 1.93% |
-| idle power | 11.3% | 11.0% | 10.8% | 11.2% | 11.6% | 11.6% |
-| clock-pin slew, worst at SS | 56.9 ps | 68.2 ps | **67.7 ps** at SS, one tree-buffer input | 54.0 ps | 57.2 ps | 55.3 ps |
-| datapath fanout, worst register | 31 | 45 | 29 | 30 | 30 | 30 |
-| window-edge jobs (`X + N + 3` = 79) | error 3 (erratum) | error 3 | results as the model | results as the model | results as the model | results as the model |
+| figure | release 1.0 (run r12) | run r13 | release 1.1 (run r14) | release 1.2 (run r16) | release 1.3 (run r17) | release 1.4 (run r18) | release 1.5 (run r19) |
+|---|---|---|---|---|---|---|---|
+| slack spread, filter stages (SS) | 209.2 ps, m+7 +155.5 to m+1 +364.7 ps | 130.8 ps, n+10 +128.5 to m+1 +259.3 ps | 133.5 ps, m+3 read data +161.8 to m+5 lane load +295.3 ps | 170.9 ps, n+2 engine accumulate +190.5 to m+5 lane load +361.4 ps | 189.3 ps, n+10 engine residual +191.1 to m+5 lane load +380.4 ps | 110.0 ps, n+2 engine accumulate +214.4 to m+5 lane load +324.4 ps | 107.6 ps, n+2 engine accumulate +192.7 to m+3 read data +300.3 ps |
+| setup, worst at SS | +21.2 ps | +10.3 ps | +6.0 ps | +45.3 ps | +34.9 ps | +41.5 ps | +46.0 ps |
+| hold, worst at FF | +4.6 ps | +7.4 ps | +2.1 ps | +8.0 ps | +7.9 ps | +8.0 ps | +8.1 ps |
+| port skew at SS (limit 44.45 ps) | 35.4 ps | 78.5 ps | 40.0 ps | 28.9 ps | 34.6 ps | 38.4 ps | 31.4 ps |
+| sign-off | SIGNOFF PASS, `--release` PASS | SIGNOFF FAIL (port skew, views, record) | SIGNOFF PASS (29 and 30 checks) | SIGNOFF PASS (29 and 30 checks) | SIGNOFF PASS (29 and 30 checks) | SIGNOFF PASS (29 and 30 checks) | SIGNOFF PASS (29 and 30 checks) |
+| mutants caught | 28 of 30, 15 of 20 | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 (the same draw as r13) | 27 of 30, 16 of 20 (the same seven survivors) | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 | 27 of 30, 16 of 20 |
+| coverage, lines and branches | 99.8%, 99.2% | 99.8%, 99.2% | 99.8%, 99.2% | 99.8%, 99.2% |99.8%, 99.2% | 99.8%, 99.2% | 99.8%, 99.2% |
+| cells, final and at synthesis | 87,742 and 84,836 | 86,935 and 85,300 | 87,212 and 85,573 | 86,348 and 85,861 | 86,928 and 85,861 | 88,237 and 85,861 | 87,851 and 85,861 |
+| hold buffers at the tree stage | 2,921 | 2,316 cells (1,351 insertions) | 1,971 | 1,507 (888 on stream inputs) | 1,354 (717 on stream inputs) | 2,606 (1,529 on stream inputs) | 2,149 (1,316 on stream inputs, 730 on scan inputs) |
+| SLVT share | 17.4% | 12.6% | 11.2% | 15.5% | 14.4% | 17.2% | 6.6% |
+| power at TT (SRAM share an estimate) | 80.7 mW, leakage 1.38 mW | 80.0 mW, leakage 1.33 mW | 80.4 mW, leakage 1.32 mW | 81.3 mW, leakage 1.40 mW, clock tree cells 10.0 mW | 81.5 mW, leakage 1.39 mW, clock tree cells 10.1 mW | 82.9 mW, leakage 1.34 mW, clock tree cells 11.5 mW | 83.1 mW, leakage 1.31 mW, clock tree cells 11.8 mW |
+| IR drop | 1.63% | 1.61% | 1.61% | 2.52% | 1.93% | 1.93% | 1.92% |
+| idle power | 11.3% | 11.0% | 10.8% | 11.2% | 11.6% | 11.6% | 12.7% |
+| clock-pin slew, worst at SS | 56.9 ps | 68.2 ps | **67.7 ps** at SS, one tree-buffer input | 54.0 ps | 57.2 ps | 55.3 ps | 56.3 ps |
+| datapath fanout, worst register | 31 | 45 | 29 | 30 | 30 | 30 | 30 |
+| window-edge jobs (`X + N + 3` = 79) | error 3 (erratum) | error 3 | results as the model | results as the model | results as the model | results as the model | results as the model |
 
 ## Layout of the repository
 
@@ -311,43 +355,43 @@ freeze section (doc/spec.rst):
 ## Open items
 
 These stand in `signoff/pending` for the layout that this commit builds
-(run r18, release 1.4); no target of the specification is missed.
+(run r19, release 1.5); no target of the specification is missed.
 
-- Figures worse than release 1.3 with their limits met: port skew 38.4 ps
-  against 34.6 ps (limit 44.45 ps), at a `res_row` register that the
-  schedule clocks 41.5 ps late, which the sign-off counts as a port
-  register; SLVT share 17.2% against 14.4% (limit 35%); register clock
-  pins at most 49.9 ps at SS against 28.6 ps (limit 60 ps); power
-  82.9 mW against 81.5 mW, of it
-  11.5 mW in the clock tree's cells against 10.1 mW. Not analysed beyond
-  the run record.
-- The hold buffers at the tree stage rose to 2,606 (release 1.3: 1,354):
-  1,529 on the stream inputs and 823 on scan hops inside a gate's branch,
-  where the schedule's groups meet unscheduled registers.
-- IR drop 1.93% as in release 1.3 (release 1.1: 1.61%; limit 3%), at the
-  same points on the register files (VSS at kernel 1's, VDD at kernel 0's),
-  whose current reaches the M8 mesh through their own two pairs of M5
-  straps and six M5-to-M8 stacks a supply.
-- The schedule's earlier group got 46.6 ps of its planned 70 ps in r18, and
-  what a trunk level gives depends on the placement (73.8 ps for two levels
-  on main's placement, 36.8 ps for one on the first release attempt's); the
-  spread closed because the residual stage's later clock and the derived
-  floor carry the rest (design review Y8).
+- Goals of release 1.5 missed in two trials each (runs/r19t_trials_vt4.rst):
+  hold buffers on the stream inputs 1,316 at r19's tree stage (release 1.4:
+  1,529; goal 153), since the capture registers would need their clock some
+  85 ps at SS before the input delays' reference, beyond the port-skew
+  window, and a trunk level earlier left the fill gate's enable under its
+  50 ps check; on scan inputs 730 (release 1.4: 990; goal 247), most on hops
+  between leaves of one branch, against the repair's 10 ps margin, where a
+  restitch after the tree reached 463 but cost the residual stage 134 ps;
+  the clock tree's cells 11.8 mW of 83.1 mW (release 1.4: 11.5 of
+  82.9 mW; goal release 1.3's 10.1 of 81.5 mW), where later leaves in
+  BUFx4f saved 0.63 mW in a trial table but came after the release's
+  config.
+- Figures worse than release 1.3 or 1.4 with their limits met: register
+  clock pins at most 30.6 ps at SS (release 1.3: 28.6 ps), hold buffers at
+  the tree stage 2,149 (release 1.3: 1,354), idle power 12.7% (release 1.4:
+  11.6%), IR drop 1.92% (release 1.1: 1.61%), not analysed beyond the run
+  record.
+- The schedule's earlier group got 46.7 ps of its planned 70 ps, and what a
+  trunk level gives depends on the placement (design review Y8).
+- Every exported variable of flow/config.mk is part of the layout stages'
+  environment, so changing or adding one moves the placement even where no
+  stage reads it: a trial predicts its release only at the release's own
+  config (design review Z8).
+- r19's tree stage predicted a spread of 126.1 ps by the plan's rule, over
+  the 110 ps at which it routes; it was routed on the reading that counts
+  the residual stage as raisable, and signed off at 107.6 ps. The rule is
+  not yet corrected in the specification.
 
 Other open items:
 
-- The hold buffers on the stream inputs into the fill stage registers and
-  the ungated registers (1,529 of the 2,606 at the tree stage of run r18,
-  717 of 1,354 in release 1.3) follow the clock skew from the register that
-  the input delays count from to the capture registers, which the tree was
-  not built to reduce.
-- Hold at FF is +8.0 ps in release 1.4 (+46.5 ps at the register files'
-  pins). Flat timing at the top can read a block's hold 4 to 6 ps worse than
-  the block alone, so the chip should time the macro pins flat.
-- The layout is a draw: the netlist follows the checkout's path, and global
-  placement at eight threads differed between two runs with the same
-  netlist (runs/r18_final_vt4.rst). The flow does not pin either.
+- Hold at FF is +8.1 ps in release 1.5. Flat timing at the top can read a
+  block's hold 4 to 6 ps worse than the block alone, so the chip should
+  time the macro pins flat.
 - Bench runs at `VERT_TAPS` 2 and 8 beyond the workload (`test=reuse` at
   both, `test=backpressure` at 8) fail their schedule or fill expectations
   in the same way on release 1.0's RTL (doc/design_review.rst, V9); the
   product size is `VERT_TAPS` 4.
+
