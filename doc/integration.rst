@@ -192,18 +192,18 @@ chip leaves after the block's 3%.
 
    * - figure
      - limit
-     - run r18
+     - run r19
    * - static drop on VSS
      - 3%
-     - 1.93% (13.5 mV at 0.7 V), at the kernel 1 register file, as in
-       release 1.3; 1.61% in release 1.1
+     - 1.92% (13.5 mV at 0.7 V), at the kernel 1 register file, as in
+       releases 1.4 and 1.3; 1.61% in release 1.1
    * - static drop on VDD
      - 3%
-     - 1.57% (11.0 mV), at the kernel 0 register file, as in release 1.3;
-       1.54% in release 1.1
+     - 1.57% (11.0 mV), at the kernel 0 register file, as in releases 1.4
+       and 1.3; 1.54% in release 1.1
    * - average supply current at TT
      -
-     - about 118 mA (82.9 mW at 0.7 V)
+     - about 119 mA (83.1 mW at 0.7 V)
 
 The drop was computed at the workload power below, which is an estimate.
 
@@ -267,7 +267,12 @@ counted from the clock edge at the mean arrival of the block's registers. An
 input must arrive no later than its maximum after that edge, and the chip has
 its output maximum from the pin to the capturing register, setup included.
 All minimums are 0, so the chip keeps its own hold margin on paths to and
-from the pins, counted from the same edge.
+from the pins, counted from the same edge. Inside the block the inputs'
+hold against that edge is met by delay cells on the input paths: in run r19
+the tree stage put 1,316 hold buffers on the stream inputs (release 1.4:
+1,529), because the hold check at a capture register counts the derates on
+the clock path that it does not share with the reference register; the
+minimum input delay of 0 ps at the pins stands as before.
 
 .. list-table::
    :header-rows: 1

@@ -162,7 +162,7 @@ commits after da1387c change documents, trial scripts, views and
 runs/signoff.csv only)::
 
    SIGNOFF PASS ifs: 29 passed; not applicable: frozen, antenna, levels, faults, record    (--record)
-   RELEASE_LINE
+   SIGNOFF PASS ifs: 30 passed; not applicable: frozen, antenna, levels, faults            (--release)
 
 .. list-table::
    :header-rows: 1

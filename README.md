@@ -247,7 +247,7 @@ release 1.0, `X` and `Y` must be kept at most `75 - N`. Release 1.1 fixes it
 | tests/ | model tests, generated bench cases and their generators, the four-state reset check, the internal rules (clock-gate closing, totals, copies, the moved datapath), the scan shift and idle-power checks, the bench runs at other sizes (`make bench-sizes`), the equivalence check against release 1.0 (`make test-equivalence`) |
 | flow/ | ORFS configuration, Tcl hooks per stage, constraints by mode, the layout checks (flow/checks), views (flow/views) and trials that are not in the flow (flow/trials) |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
-| views/ | hand-off views of run r18 (release 1.4), written by `make views` and copied by `make handoff` |
+| views/ | hand-off views of run r19 (release 1.5), written by `make views` and copied by `make handoff` |
 | runs/ | table of runs, a record of each, and the sign-off figures (signoff.csv) |
 
 ## Tools
@@ -286,10 +286,10 @@ and calls it.
     make views
 
 `make signoff` builds the layout from a clean checkout to GDS on eight
-threads by default (in run r18: 10 minutes to detailed placement, 13 for
-the tree stage, 7 for global routing, 36 in detailed routing at about 30 GB,
-so nothing else large may run beside it, 15 in the swap stage and 22 in the
-ECO stage, mostly its incremental detailed route), writes and
+threads by default (in run r19: 10 minutes to detailed placement, 11 for
+the tree stage, 7 for global routing, 38 in detailed routing at about 30 GB,
+so nothing else large may run beside it, 17 in the swap stage and 46 in the
+ECO stage's two passes, mostly their incremental detailed routes), writes and
 checks the views, runs `signoff run signoff/ifs.toml` in both modes, which
 also compares the views with the committed ones, and then the project's own
 checks, each with its self-test: the tree stage's clock-gate enable check
