@@ -42,7 +42,8 @@ MD5; the netlist as a file)::
 ORFS's own checksums of each stage's database were equal too, from
 synthesis to global routing. The placement equals that of run r19b (commit
 e3f08d2), since the commits between change tree-stage scripts and
-documents only. For any later rebuild of commit da1387c, r19's files read:
+documents only. For any later rebuild of commit da1387c, r19's files read
+(the stages after global routing were built once):
 
 ::
 

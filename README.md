@@ -102,8 +102,13 @@ addresses (specification, Flow stages, Repeatable build). The scan chains
 are stitched by clock gate and schedule group, latest group first, and
 start and end at unscheduled registers; ungated port registers more than
 30 ps after the mean clock arrival get leaves of their own higher up the
-tree (`flow/port_clock.tcl`). A rebuild of commit da1387c is expected to
-give r19's files exactly:
+tree (`flow/port_clock.tcl`). Two release attempts before r19 were
+stopped: r19a, whose twin parted from it at the floorplan through the
+sweep's order, and r19b, whose tree stage left port registers up to
+70.6 ps late; both are in runs/r19t_trials_vt4.rst. Two builds of commit
+da1387c gave the same files through global routing; the stages after it
+were built once, and a rebuild of the commit is to be compared with r19's
+files:
 
 | file of run r19 | MD5 |
 |---|---|
