@@ -782,3 +782,18 @@ rests on the sign-off command's setup and hold in both modes, as for any
 other path. The tree stage checks every clock gate's enable at SS
 (``flow/gate_enable.tcl``, 50 ps), and ``make test-gate-enable`` shows it
 failing on the built tree when asked for 5000 ps.
+
+In release 1.5 (run r19) the schedule's groups sit at -46.7, +41.7 and
++45.8 ps at the tree stage, the scan chains run each gate's and group's
+registers together, and 18 ungated port registers clock from leaves of
+their own higher up the tree. The chains' order changed, not their
+members: ``make scan-shift`` traces every chain from its port on the final
+netlist and shifts a pattern through it, and it passed on r19. The gate
+copies and the moved leaves change no logic; equivalence and the bench on
+the final netlist passed in r19's sign-off. ``test=resets`` phase 3
+asserts ``rst_n`` in the middle of both fills, which are refilled from
+beat 0, and phase 4 asserts ``ring_rst_n`` after a window fill was issued.
+The build's repeatability is not a check of this page: the trial script
+``flow/trials/compare_builds.sh`` compares two builds, and it fails on two
+builds that part (the clones of runs x and yy in runs/r19t_trials_vt4.rst
+parted at global placement).
