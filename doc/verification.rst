@@ -795,5 +795,5 @@ asserts ``rst_n`` in the middle of both fills, which are refilled from
 beat 0, and phase 4 asserts ``ring_rst_n`` after a window fill was issued.
 The build's repeatability is not a check of this page: the trial script
 ``flow/trials/compare_builds.sh`` compares two builds, and it fails on two
-builds that part (the clones of runs x and yy in runs/r19t_trials_vt4.rst
-parted at global placement).
+builds that part (clones ``rep/x`` and ``rep/yy`` in
+runs/r19t_trials_vt4.rst, which parted at global placement).

@@ -73,6 +73,17 @@ folders at one thread, and again at eight in one). Their databases' bytes
 differed already after the netlist was read, in small runs of swapped
 object numbers, with equal DEFs. So the characters of the paths count too.
 
+``flow/trials/compare_builds.sh``, written for these comparisons, read the
+two clones as::
+
+   compare: synth.v equal c141ba466d336fc60b5b92f808eced80
+   compare: pins.def equal b121fc40b36b596ee662c9e0307a4a3f
+   compare: place.def DIFFERS 56d46048e8cfbfcf2c549c5842596c6e against 2e525ae15bf0b5bc8b467a16b5f80b50
+   compare: dplace.def DIFFERS 46ebe778279afe331a1d8e0cbcbf99fa against 76dd9c418551149e8dc49b0000c5410e
+   compare: cts.odb in one build only
+
+and exited 1.
+
 ``flow/orfs.sh`` now runs every layout stage in a private mount namespace
 with the checkout's scratch folder mounted at ``/var/tmp/prestwick-ifs-flow``
 and a fixed environment. A first version passed the checkout's own scratch
