@@ -380,7 +380,7 @@ A write or read request that follows another by fewer than five idle
 checks the status of every returned frame. A read is a read request followed
 by a read collect. The collect returns the value of the last completed read in
 bytes 2 and 3 with the status accepted, or busy while the request is still
-crossing (at least three ``ring_clk`` cycles after the request), in which case
+crossing (for three ``ring_clk`` cycles after the request's last byte), in which case
 bytes 2 and 3 pass unchanged. Bits that a register does not hold, entries of
 kernel 3 and addresses above 0x82 read 0. ``ring_rst_n`` alone keeps the
 tables.

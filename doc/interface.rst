@@ -331,8 +331,9 @@ slots, and a slot is held from the start of a job until its result is taken
 from ``res_data``. A job that names a buffer in the retiring or filling state
 waits, and so does every job behind it.
 
-To reuse a window right after a last-use job, the host refills it and sends the
-next job on it. Consecutive jobs on alternate windows keep the filters busy,
+To reuse a window right after a last-use job that is not an error job, the host
+refills it and sends the next job on it. An error job retires no buffer, so a
+refill behind it waits for a later last-use job. Consecutive jobs on alternate windows keep the filters busy,
 and a 16x16 block then takes 512 cycles of filtering. A window refilled right
 after its last use costs about 400 cycles of fill.
 
@@ -350,7 +351,8 @@ and frames may follow each other with no gap. A node counts the bytes of a
 frame from the first valid byte after a cycle with ``ring_in_valid`` low. A
 frame broken by a low cycle is not performed. Its byte 0 has already been
 passed on with ``hops`` less one and, at the addressed node, its status, and
-the remaining bytes pass unchanged.
+the remaining bytes pass unchanged, except byte 2 of a read collect broken
+after it, which already carries the read value.
 
 .. list-table::
    :header-rows: 1
@@ -384,13 +386,14 @@ A write or a read request is accepted when the node's crossing to ``clk`` is
 free, and is then applied in the ``clk`` domain. Otherwise the node sets busy
 and drops the frame, and the host resends it. The crossing is a request and
 acknowledge handshake. It is free again five ``ring_clk`` cycles after the
-frame's last byte, or later while ``rst_n`` is asserted, so a write or read
-request that follows another with fewer than five idle cycles between them is
-busy, and a read collect is busy for three cycles after its read request. A read collect frame
-returns the value of the last completed read in bytes 2 and 3 with accepted, or
-busy while a read request is still crossing, in which case bytes 2 and 3 pass
-unchanged. Bytes of frames for other nodes,
-and bytes 1 to 3 of write and read request frames, leave unchanged. A node that
+frame's last byte, or, for a request that ``rst_n`` holds, after the reset
+ends, so a write or read request that follows another with fewer than five idle
+cycles between them is busy, and a read collect is busy for three ``ring_clk``
+cycles after the request's last byte. A read collect frame returns the value of
+the last completed read (0 after ``ring_rst_n``) in bytes 2 and 3 with
+accepted, or busy while a read request is still crossing, in which case bytes 2
+and 3 pass unchanged. Bytes of frames for other nodes, and bytes 1 to 3 of write
+and read request frames, leave unchanged. A node that
 receives command 3 passes the frame on with its status unchanged.
 
 Register map
@@ -462,9 +465,11 @@ With all bits 0 the clocks are gated by activity alone.
    * - 7:6
      - source buffer 1 state
    * - 8
-     - front end busy
+     - front end busy: set from a job's start until the last row segment of
+       its last strip pass has been requested
    * - 9
-     - back end busy
+     - back end busy: set while a strip pass is held in a transpose buffer,
+       from the start of its front-end pass to its last vertical tap
    * - 11:10
      - descriptors in the job queue
    * - 12
@@ -492,8 +497,8 @@ Each reset is asserted asynchronously at its port, synchronized into its
 domain and used synchronously. A domain is in reset from the first cycle in
 which its synchronized reset is high, and in that cycle every ready and valid
 output of the domain is already low. No port takes or offers a transfer while
-the logic behind it is in reset, and every port accepts a transfer in the first
-cycle after its reset ends.
+the logic behind it is in reset, and every stream port accepts a transfer in
+the first cycle after its reset ends.
 
 .. list-table::
    :header-rows: 1
@@ -506,9 +511,13 @@ cycle after its reset ends.
      - 8 ``clk`` cycles
      - clears the job queue, every job in flight, the results waiting, every
        buffer state (to empty), the fill counters, the rate tables, the gating
-       control and the status counters. The ring domain keeps running. A ring
-       write or read whose crossing has not completed when the reset begins is
-       applied when the reset ends.
+       control and the status counters. The ring domain keeps running. The
+       ``clk`` side performs a ring write or read at the fifth ``clk`` edge
+       after the ``ring_clk`` edge that takes the frame's last byte (the sixth
+       when the two edges nearly coincide). One whose edge falls in the reset
+       is performed when the reset ends. One performed before is cleared by
+       the reset like the tables, and its read returns the value from before
+       the reset.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - clears the ring node: its byte counter, a frame in passage and the
@@ -517,7 +526,8 @@ cycle after its reset ends.
        its tables are kept.
 
 After ``ring_rst_n`` ends, the node ignores ``ring_in_valid`` until it has been
-low for one cycle, so that the rest of a frame in passage is not read as a new
-frame. Until then it passes no byte on. At power-up both resets must be asserted together, with both clocks
-running, for the longer of the two minimums. The ``clk`` domain ignores ring
+low for one cycle after the reset, so a byte in the first cycle out of reset is
+never taken, and the rest of a frame in passage is not read as a new frame.
+Until then it passes no byte on. At power-up both resets must be asserted
+together, with both clocks running, for the longer of the two minimums. The ``clk`` domain ignores ring
 requests while the ring domain is in reset.

@@ -619,7 +619,7 @@ and jobs.
 The 16x16 target of 600 cycles leaves 88 cycles a block for gaps at
 ``VERT_TAPS`` 4, and back-to-back 16x16 jobs on alternate windows run with no
 gap (512 cycles a block in ``test=workload``). At ``VERT_TAPS`` 8, 8x8 jobs are
-held to about 81 cycles a block by the two result slots and the 43 cycles that
+held to at most 82 cycles a block by the two result slots and the 43 cycles that
 the decision unit takes to cost a job. At ``VERT_TAPS`` 2 a 16x16 block takes over 1,024 cycles and
 misses the target.
 
@@ -680,8 +680,8 @@ Resets
 ------
 
 Both resets are synchronized by two flip-flops without reset. A reset asserted
-at any time reaches the synchronizer output after at most three edges of its
-clock, and the domain is in reset from that cycle. Every clock gate opens while
+or released at any time reaches the synchronizer output after two or three
+edges of its clock, and the domain is in reset from that cycle. Every clock gate opens while
 its domain's synchronized reset is high, so the gated registers see the reset
 edge at the next rising edge, and the enable register beside each gate clears
 at the same edge.
@@ -690,8 +690,9 @@ The minimum of ``rst_n`` is eight ``clk`` cycles. Three cycles carry the
 assertion through the synchronizer, one opens the gates, and one resets every
 register, gated or not. The rest is margin for a release that falls near a clock
 edge. The ring side of a crossing that was in progress holds its request and
-data, so after ``rst_n`` the ``clk`` side completes that request, or repeats it
-with the same data.
+data, so after ``rst_n`` the ``clk`` side repeats, with the same data, a request
+that ``rst`` cut before its write or read edge. A request already performed is
+not repeated.
 
 The minimum of ``ring_rst_n`` is four ``ring_clk`` cycles, three for the
 synchronizer and one to clear the node. The ``clk`` side synchronizes
